@@ -1,0 +1,413 @@
+Ashwell-LMM specification
+=========================
+
+Ashwell-LMM is the census-transform landmark matcher of the lander navigation
+processor. During descent it scores each warped image patch against the
+onboard map and reports the offset at which they agree best, with a subpixel
+fit. It is built on IHP SG13G2 at a 133 MHz core clock as two levels: the
+hardened tile ``lmm_tile``, placed four times as ``u_tile0`` to ``u_tile3``
+from south to north, and the top ``lmm_top``, which holds the census units,
+ten SRAMs, the feeders, the sequencer, the minimum and fit units, the result
+port and the APB registers. The ports and registers are given in the
+interface description, which this page does not repeat.
+
+Function
+--------
+
+Census codes
+~~~~~~~~~~~~
+
+A census code describes the 5x5 window around a pixel, center excluded. Bit 23
+belongs to neighbor (-2, -2) and bit 0 to (+2, +2), in raster order with the
+center skipped, where (row, column) offsets count down and to the right. A bit
+is 1 where the neighbor is strictly darker (smaller) than the center. Codes
+exist only where the whole window lies inside the frame, so a 20x20 patch gives
+16x16 codes and a 60x76 strip gives 56x72. Patch code (r, c) is centered on
+pixel (r + 2, c + 2), and map code (y, x) on strip pixel (y + 2, x + 2).
+
+Map column x (0 to 55) is along-track and row y (0 to 71) across-track.
+
+Search and cost
+~~~~~~~~~~~~~~~
+
+A job gives a search origin (x0, y0). Offset (dx, dy), with dx = 0 to E-1 and
+dy = 0 to 23, compares patch code (r, c) with map code (y0 + dy + r,
+x0 + dx + c). Its cost is the sum over the 256 patch codes of the Hamming
+distance between the two codes, at most 256 x 24 = 6,144, so 13 bits.
+
+The origin is legal when x0 + E + 14 <= 55 and y0 <= 33. A job with an illegal
+origin still consumes its patch, but it is not searched and its result carries
+``ORIGIN_ERROR``.
+
+Minimum
+~~~~~~~
+
+The winner is the offset of least cost. Where several offsets share that cost,
+the one with the smallest raster index dy E + dx wins. The winner's cost is
+c0. Its neighbors along-track are c- at dx - 1 and c+ at dx + 1, and across
+track c- at dy - 1 and c+ at dy + 1.
+
+Subpixel fit
+~~~~~~~~~~~~
+
+For each axis the subpixel offset, in 1/64 pixel, is
+
+    sub = trunc(32 (c- - c+) / (c- - 2 c0 + c+))
+
+with the quotient truncated toward zero. It is 0 and the edge flag of the axis
+is set when the winner lies on the search edge of that axis (dx = 0 or E-1,
+dy = 0 or 23). Otherwise it is 0 and the plateau flag is set when c+ equals
+c0. The tie rule makes c- strictly larger than c0, so where neither flag is
+set both differences are positive, the divisor is at least 2 and the offset
+lies between -31 and 31.
+
+Result
+~~~~~~
+
+Each job gives one 64-bit result word, in job order. The layout is in the
+interface description. ``STRIP_ERROR`` is the value of the strip-error flag
+when the job's search starts, after its own strip load if it requested one.
+
+Pixel frames
+~~~~~~~~~~~~
+
+A patch is 20 rows of 3 beats, a strip 76 rows of 8 beats, pixel 0 of a beat
+in bits 7:0 and each row starting on a new beat. The patch census fills the
+patch bank that is free, and the strip census fills the map banks during a
+strip load. Frames are counted from ``tlast`` as the interface description
+states, including the rule for the first frame after ``rst_n``.
+
+Memories
+--------
+
+All ten SRAMs are ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um,
+pins on one long edge, 5.26 to 5.40 ns from clock to data at the slow corner)
+behind the wrapper ``lmm_sram_256x48``. The wrapper ties the BIST pins off,
+ties ``A_DLY`` high and sets every bit of ``A_BM``. A word holds two codes, the
+even column in bits 23:0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Contents
+     - Mapping
+   * - map 0 to 7, as pairs k = 0 to 3 (banks 2k and 2k + 1)
+     - the 56x72-code strip
+     - Row y goes to pair k = y mod 4. Word w = x div 2 goes to bank
+       2k + (w mod 2) at address 14 (y div 4) + (w div 2). Addresses 0 to 251
+       are used.
+   * - patch 0 and 1
+     - ping-pong patch codes
+     - Code (r, c) at address 8r + (c div 2), 128 words a patch.
+
+The four tiles always read four consecutive map rows, which lie in four
+different pairs, so each pair serves one tile a cycle. A pair delivers four
+consecutive codes (96 bits) starting at an even column. The bank of the even
+word and the bank of the odd word read the same address when the first word
+is even. When it is odd (x0 mod 4 = 2 or 3), the first word is in bank 2k + 1
+and the second in bank 2k at the next address, and the rotator swaps the pair's
+halves.
+
+Search schedule
+---------------
+
+A search is a preload slot and 6 passes of 16 row slots. In pass p, tile t
+computes the row of offsets dy = 4p + t, all E values of dx at once, one engine
+for each dx. Row slot s (0 to 15) of a pass compares patch row r = s.
+
+A row slot lasts S = ceil((E + 16) / 4) cycles. In its cycles 0 to 7 the
+feeder reads patch words 8s + k (k = 0 to 7) and broadcasts codes 2k and
+2k + 1 to every engine. In its cycles 0 to S - 1 each tile loads the next map
+row, four codes a cycle, from column 2 (x0 div 2) onward. A tile needs
+E + 15 codes from x0, and one more when x0 is odd, which S beats of four
+always cover. Slot s loads row s + 1 of the pass, and slot 15 loads row 0 of
+the next pass, or of the next search when one is ready. The preload slot loads
+row 0 of the first pass and reads no patch words.
+
+With searches back to back the patch interval is 96 S cycles, and the first
+search of a run adds one preload slot and the pipeline, about 40 cycles.
+
+.. list-table:: Patch interval by engine count
+   :header-rows: 1
+
+   * - E
+     - S
+     - Cycles a patch
+     - At 133 MHz
+   * - 24
+     - 10
+     - 960
+     - 7.2 us
+   * - 25 to 28
+     - 11
+     - 1,056
+     - 7.9 us
+   * - 29 to 32
+     - 12
+     - 1,152
+     - 8.7 us
+   * - 33 to 36
+     - 13
+     - 1,248
+     - 9.4 us
+   * - 37 to 40
+     - 14
+     - 1,344
+     - 10.1 us
+
+Each of the 384 row loads of a patch needs at least E + 15 codes and the banks
+give 16 codes a cycle, so no schedule of this dataflow does better than
+24 (E + 15) cycles, which is 1,320 at E = 40. E is therefore chosen between 24
+and 36, where the rate of 1,300 cycles a patch holds.
+
+The next patch loads into the other patch bank, in about 160 cycles, while
+the current one is searched.
+
+Pipeline
+--------
+
+Every map and patch code takes the same five register stages from its SRAM
+address to the tile, in every tile. There are no skid buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Map path
+     - Patch path
+   * - 0
+     - address register at the bank pins
+     - address register at the bank pins
+   * - 1
+     - capture register at the bank pins, no logic after ``A_DOUT``
+     - capture register
+   * - 2
+     - rotator register in the feeder column; tile t takes pair
+       (y0 + 4p + t + r) mod 4 for map row r of pass p
+     - broadcast register in the feeder column
+   * - 3
+     - tile input register at the west edge
+     - tile input register
+   * - 4
+     - load window B
+     - group operand register, one for every 8 engines
+
+The control that belongs to a code travels with it through the same stages:
+valid, ``map_odd``, swap, pass and search start and end. In the cycle in which
+the first patch beat of a slot reaches stage 4, the work window A takes the
+complete row from B and B takes the first beat of the next row. Engine e then
+compares window positions e + o and e + o + 1 with the operand pair, where o
+is x0 bit 0, and A moves two codes toward engine 0 with each later beat. The
+engine takes one cycle for XOR and popcount (48 bits to 6) and one to add to
+its 13-bit cost, which the first beat of a pass loads instead. At the end of a
+pass each engine's cost moves into its shadow register, and the shadow
+registers drain east at one cost a cycle, dx = 0 first, during the next pass.
+
+Stall
+-----
+
+``stall`` is a register in the sequencer, with a copy for each tile, one for
+the feeder column and one for the east band, all loaded from the same
+next-state logic and kept apart by synthesis. In any cycle in which it is 1, no
+feeder, sequencer schedule, window, engine, cost-drain or minimum-unit register
+changes, and every SRAM read enable is held low. SRAM writes are not stalled.
+It is set by:
+
+* a strip load, from its start until its last code is written. A load starts
+  only when the job that requests it is at the head of the queue and the
+  result of every earlier job has entered the result queue, so no search is in
+  flight during it;
+* result backpressure, when the result queue is full and the fit unit holds a
+  finished result.
+
+The stall register is loaded from registered state only, so it acts in the
+cycle after its cause. Because the whole pipeline holds together and the SRAM
+output holds its last read while reads are off, no data is lost or repeated.
+
+Internal structure
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Place
+   * - stream ports and census
+     - ``lmm_stream_port``, ``lmm_census_patch``, ``lmm_census_strip``
+     - census band
+   * - SRAM wrapper
+     - ``lmm_sram_256x48``
+     - SRAM column
+   * - feeders
+     - ``lmm_feeder``
+     - SRAM channels and feeder column
+   * - sequencer and stall registers
+     - ``lmm_sequencer``
+     - feeder column, middle
+   * - APB registers and job FIFO
+     - ``lmm_apb_regs``, ``lmm_job_fifo``
+     - feeder column, north end
+   * - tile
+     - ``lmm_tile``, ``lmm_engine``
+     - tile stack
+   * - minimum, fit and result queue
+     - ``lmm_min``, ``lmm_fit``, ``lmm_result_queue``
+     - east band
+   * - wrappers
+     - ``lmm_clock_gate`` (sg13g2_slgcp_1), ``lmm_sync`` (two flops),
+       ``lmm_reset_sync``
+     - where used
+
+The units meet at these internal interfaces, all on ``clk`` unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Meaning
+   * - census, feeder
+     - ``patch_wr_valid``, ``patch_wr_bank``, ``patch_wr_addr[6:0]``,
+       ``patch_wr_data[47:0]``
+     - Write one patch word.
+   * - census, feeder
+     - ``map_wr_valid``, ``map_wr_pair[1:0]``, ``map_wr_addr[7:0]``,
+       ``map_wr_data[95:0]``
+     - Write an even word (bits 47:0, bank 2k) and the odd word after it
+       (bits 95:48, bank 2k + 1) at one address.
+   * - census, sequencer
+     - ``patch_full[1:0]``, ``patch_error[1:0]``
+     - Patch bank b holds a closed frame, flagged or not. Banks fill in turn,
+       0 first after reset.
+   * - sequencer, census
+     - ``patch_release[1:0]``
+     - A pulse frees bank b once its last read has been captured or its job
+       was not searched.
+   * - sequencer, census
+     - ``strip_start``
+     - A pulse opens a strip load.
+   * - census, sequencer
+     - ``strip_done``, ``strip_bad``
+     - A pulse after the load's last write, with its frame flag.
+   * - sequencer, feeder
+     - ``rd_map_valid``, ``rd_map_row[6:0]``, ``rd_map_word[4:0]``,
+       ``rd_map_odd``
+     - Read one map beat for all four tiles. Tile t takes row
+       ``rd_map_row + t`` and words ``rd_map_word`` and the next.
+   * - sequencer, feeder
+     - ``rd_patch_valid``, ``rd_patch_bank``, ``rd_patch_addr[6:0]``,
+       ``rd_patch_swap``, ``rd_patch_pass_start``, ``rd_patch_pass_end``,
+       ``rd_patch_search_start``, ``rd_patch_search_end``
+     - Read one patch word and its control for the tiles.
+   * - sequencer, everyone
+     - ``stall_tile[3:0]``, ``stall_feeder``, ``stall_east``
+     - The stall copies.
+   * - job FIFO, sequencer
+     - ``job_valid``, ``job_data[20:0]``, ``job_pop``
+     - The head job: tag [20:13], new_strip [12], x0 [11:6], y0 [5:0].
+   * - sequencer, fit
+     - ``order_push``, ``order_data[11:0]``, ``order_full``
+     - One record for each job in order: tag [11:4], searched [3],
+       strip error [2], frame error [1], origin error [0].
+   * - tiles, minimum
+     - ``cost_valid``, ``cost_first``, ``cost_last``, ``cost_data[12:0]``
+       from each tile
+     - The cost streams, registered again in the east band.
+   * - minimum, fit
+     - ``win_valid``, ``win_ready``, dx, dy, c0 and the four neighbors
+     - A finished search. The minimum unit holds it until the fit unit takes
+       it.
+   * - fit, result queue
+     - ``res_valid``, ``res_data[63:0]``, ``res_full``
+     - Write one result.
+   * - result queue, APB registers
+     - ``result_gray[7:0]``
+     - The result count in Gray code, from a ``clk`` register.
+   * - core, APB registers
+     - ``strip_flag``, ``core_idle``
+     - Status levels from ``clk`` registers.
+   * - fit and result queue, sequencer
+     - ``res_valid``, ``res_full``
+     - The backpressure stall is set when both are 1. Both are registered.
+
+Clocking
+--------
+
+``clk`` runs at 133 MHz (7.518 ns), twice the imager's pixel rate, and
+``pclk`` at 50 MHz, asynchronous to it. Every crossing goes through
+``lmm_sync``, and each is bounded by a maximum delay of one core period
+(7.518 ns) without clock latency. The job FIFO crosses pointers in Gray code,
+the result count in Gray code, and the status bits as levels.
+
+The core clock tree runs from ``clk`` at the north edge down the feeder column
+to the SRAM channels, the census band, each tile's clock pin (the middle of its
+west edge) and, through one channel, the east band. Its insertion budget at
+the slow corner is 2.5 ns from the top's pin to each tile's pin and 2.0 ns
+inside the tile, within the 5.1 ns cap to every flop and SRAM.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. ``rst_n`` is
+synchronized into ``clk`` for the core and into ``pclk`` for the job FIFO's
+write side and every ``pclk`` receiver of a core signal. ``presetn`` is
+synchronized into ``pclk``. ``test_mode`` bypasses the synchronizers. Each
+reset's minimum length is four ``pclk`` periods (80 ns) with the clocks
+running, which covers the two synchronizer stages and the synchronous clear of
+the APB bus registers. What each reset does alone is given in the interface
+description.
+
+Sizes
+-----
+
+The planned size is 32 engines a tile, a 32x24 search, within the accepted 24
+to 40 engines. The figures at first synthesis are recorded in the run log and
+replace the plan's estimates below.
+
+Floorplan
+---------
+
+The data flows west to east. The streams enter the census band, the codes go
+into the SRAM column, the feeders send them to the tiles, and the costs leave
+the tiles on their east edges for the minimum unit beside the result port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - census band
+     - both census units, their line buffers and the stream ports
+   * - SRAM column
+     - five facing pairs, south to north: map pair 0, map pair 1, patch pair,
+       map pair 2, map pair 3. The banks of a pair face an 80 um channel
+       (upper R0, lower MX) that holds their address, write and capture
+       registers.
+   * - feeder column
+     - rotator, broadcast and tile-side registers, the sequencer and stall
+       registers in the middle, the APB registers and job FIFO at the north
+       end
+   * - tile stack
+     - ``u_tile0`` to ``u_tile3``, 25 um channels, all R0, inputs on the west
+       edge, costs and scan outputs on the east edge
+   * - east band
+     - minimum unit, fit unit, result queue and result port
+
+Power
+-----
+
+The tile has Metal1 rails, Metal4 straps and Metal5 straps with its supply
+pins on Metal5. The top has Metal1 rails, TopMetal1 and TopMetal2 straps,
+Metal5 straps across the SRAMs' Metal4 supply pins, and TopVia1 onto the
+tiles' Metal5. The 3% static drop is shared as 1.5% in the tile and 1.5% in
+the top.
+
+Test
+----
+
+Every flop is a scan flop (sg13g2_sdfrbpq), swapped after the floorplan and
+stitched by location after global placement. Clock gates are sg13g2_slgcp_1
+with the test enable on ``scan_en``. The chains are listed in the interface
+description.
