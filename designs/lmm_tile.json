@@ -1,0 +1,68 @@
+{
+ "top": "lmm_tile",
+ "files": [
+  "rtl/lmm_clock_gate.sv",
+  "rtl/lmm_engine.sv",
+  "rtl/lmm_tile.sv"
+ ],
+ "inc": [],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/lmm_model.py",
+ "platform": "ihp-sg13g2",
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ },
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 7.518,
+   "target_ns": 7.518
+  }
+ ],
+ "bench": {
+  "top": "lmm_top_tb",
+  "files": [
+   "rtl/lmm_sync.sv",
+   "rtl/lmm_reset_sync.sv",
+   "rtl/lmm_sram_256x48.sv",
+   "rtl/lmm_stream_port.sv",
+   "rtl/lmm_census_patch.sv",
+   "rtl/lmm_census_strip.sv",
+   "rtl/lmm_feeder.sv",
+   "rtl/lmm_sequencer.sv",
+   "rtl/lmm_min.sv",
+   "rtl/lmm_fit.sv",
+   "rtl/lmm_result_queue.sv",
+   "rtl/lmm_job_fifo.sv",
+   "rtl/lmm_apb_regs.sv",
+   "rtl/lmm_top.sv",
+   "tb/lmm_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_tile0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "macros": [],
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/lmm_tile.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ }
+}
