@@ -1,0 +1,23 @@
+# Tools of the flow
+
+# Threads of every layout run, pinned so that runs repeat
+PNR_THREADS ?= 8
+SYNTH_THREADS ?= 8
+
+# Synthesis: gatesyn runs tools/synth.tcl with the settings in its environment
+SYNTH = gatesyn tools/synth.tcl
+
+# Layout: laypnr runs a stage script with OpenROAD commands
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Equivalence: eqcheck through tools/equiv.sh
+EQUIV = tools/equiv.sh
+
+# Simulation
+SIM = poppy
+
+# Pictures and other open-tool steps
+OPENROAD = openroad -no_splash -exit
+
+# Sign-off
+SIGNOFF = signoff
