@@ -1,0 +1,152 @@
+# Ashwell-LMM build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+.SECONDEXPANSION:
+
+BUILD ?= build
+BLOCKS := lmm_tile lmm_top
+export PDK_ROOT FLOW_HOME
+
+# Kit views at the slow corner, macros last, as the flow platform holds them
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+SLOW_LIBS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef
+
+# Sources of a block: the file list of designs/NAME.json, else every file in rtl/
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+rtl_files = $(or $(RTL_$(1)),$(if $(wildcard designs/$(1).json),$(call json_files,designs/$(1).json),$(sort $(wildcard rtl/*.sv))))
+
+# Hardened tile as the top sees it
+TILE_VIEWS := $(BUILD)/lmm_tile/views
+TILE_VIEW_FILES := $(TILE_VIEWS)/lmm_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/lmm_tile_$(corner).lib)
+blackboxes_lmm_top := lmm_tile
+resets_lmm_tile := rst_n
+resets_lmm_top := rst_n presetn
+views_lmm_top := $(TILE_VIEW_FILES)
+view_libs_lmm_top := $(TILE_VIEWS)/lmm_tile_slow.lib
+
+# Content stamps
+# A stage runs again only when the content of one of its inputs changes. Its
+# stamp holds the inputs' hashes and is rewritten only when they differ, so
+# make's dates follow content.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+
+# Run a step with its log, and show the log's end if it fails
+define logged
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "make: $(2) of $(1)"
+	@start=$$SECONDS; if $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	    echo "make: $(2) of $(1) done in $$((SECONDS - start)) s"; else \
+	    tail -40 $(BUILD)/$(1)/logs/$(2).log; echo "make: $(2) of $(1) failed, see $(BUILD)/$(1)/logs/$(2).log"; false; fi
+endef
+
+# Synthesis
+$(BUILD)/%/synth.stamp: FORCE | $$(views_$$*)
+	$(call stamp,$(call rtl_files,$*) constraints/$*.sdc tools/synth.tcl $(views_$*))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
+	$(call logged,$*,synth,DESIGN=$* SYNTH_DIR=$(BUILD)/$*/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	    LIB_FILES="$(SLOW_LIBS) $(view_libs_$*)" LEF_FILES="$(KIT_LEFS)" BLACKBOXES="$(blackboxes_$*)" RESET_INPUTS="$(resets_$*)" \
+	    RTL_FILES="$(call rtl_files,$*)" SDC_FILE=constraints/$*.sdc $(SYNTH))
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(BUILD)/$*/synth/results.txt
+
+synth-%: $(BUILD)/%/synth/netlist.v ;
+
+# Layout stages
+# Each saves its database, DEF and netlist, and starts from the one before.
+flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1).sdc $(views_$(1))
+
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(3) $(call flow_files,$(1),$(2)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call logged,$(1),$(2),BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
+	    TILE_VIEWS=$(TILE_VIEWS) $(PNR) flow/stages/$(2).tcl)
+	@grep -hE "^(flow|scan|floorplan):|^Design area|^(worst slack|tns)" $(BUILD)/$(1)/logs/$(2).log | tail -20
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb ;
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),floorplan,synth/netlist.v)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),place_global,floorplan.odb)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),place,place_global.odb)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),clock,place.odb)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),route,clock.odb)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
+
+# Tile views for the top
+# One corner a session, from the placed tile and from constraints without the
+# drivers, which a view would otherwise count into every arc.
+$(BUILD)/lmm_tile/views.stamp: $(BUILD)/lmm_tile/place.odb FORCE
+	$(call stamp,$(BUILD)/lmm_tile/place.odb $(call flow_files,lmm_tile,views))
+
+$(TILE_VIEWS)/lmm_tile_%.lib: $(BUILD)/lmm_tile/views.stamp
+	@mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell constraints/lmm_tile.sdc > $(TILE_VIEWS)/views_$*.sdc
+	$(call logged,lmm_tile,views_$*,BLOCK=lmm_tile BUILD_DIR=$(BUILD)/lmm_tile CORNER=$* \
+	    VIEW_SDC=$(TILE_VIEWS)/views_$*.sdc $(PNR) flow/stages/views.tcl)
+
+$(TILE_VIEWS)/lmm_tile.lef: $(TILE_VIEWS)/lmm_tile_slow.lib ;
+
+.PHONY: lmm_tile lmm_top
+lmm_tile: place-lmm_tile
+lmm_top: place-lmm_top
+
+# CI checks
+# ci-flow takes the tile through global placement. Its stages fail on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply pin.
+.PHONY: ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad
+ci: ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad
+
+ci-flow: place_global-lmm_tile
+
+ci-equiv: $(BUILD)/lmm_tile/place_global.odb
+	$(call logged,lmm_tile,equiv,$(EQUIV) $(BUILD)/lmm_tile/equiv lmm_tile $(BUILD)/lmm_tile/place_global.v \
+	    $(BUILD)/lmm_tile/synth/stages "$(SLOW_LIBS)" "$(call rtl_files,lmm_tile)" clk "scan_en=0" scan_out 900)
+	@tail -1 $(BUILD)/lmm_tile/logs/equiv.log
+
+ci-early: $(BUILD)/lmm_tile/place_global.odb $(BUILD)/lmm_top/place_global.odb
+	$(SIGNOFF) run signoff/lmm_tile.toml --early $(BUILD)/lmm_tile/place_global.def
+	$(SIGNOFF) run signoff/lmm_top.toml --early $(BUILD)/lmm_top/place_global.def
+
+# The tile is held at its global placement, as CI leaves it, and the top
+# once legalized, since globally placed cells still overlap its macros.
+CHECK_FLOORPLAN = TILE_VIEWS=$(TILE_VIEWS) $(OPENROAD) scripts/check_floorplan.tcl
+ci-floorplan: $(BUILD)/lmm_tile/place_global.odb $(BUILD)/lmm_top/place.odb
+	BLOCK=lmm_tile STAGE=floorplan DEF=$(BUILD)/lmm_tile/floorplan.def $(CHECK_FLOORPLAN)
+	BLOCK=lmm_tile STAGE=placed DEF=$(BUILD)/lmm_tile/place_global.def $(CHECK_FLOORPLAN)
+	BLOCK=lmm_top STAGE=floorplan DEF=$(BUILD)/lmm_top/floorplan.def $(CHECK_FLOORPLAN)
+	BLOCK=lmm_top STAGE=placed DEF=$(BUILD)/lmm_top/place.def $(CHECK_FLOORPLAN)
+
+# The check must fail on a tile whose cost output was moved to the west edge
+ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
+	@mkdir -p $(BUILD)/tests/floorplan_pin_side
+	BLOCK=lmm_tile DEF=$(BUILD)/lmm_tile/place_global.def OUT=$(BUILD)/tests/floorplan_pin_side/bad.def \
+	    $(OPENROAD) tests/cases/floorplan_pin_side/make_bad.tcl
+	@if BLOCK=lmm_tile STAGE=placed DEF=$(BUILD)/tests/floorplan_pin_side/bad.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/tests/floorplan_pin_side/check.log 2>&1; then \
+	    echo "ci-floorplan-bad: FAIL, the check passed a tile with an output on the west edge"; false; \
+	elif grep -q "cost_valid is on the west edge" $(BUILD)/tests/floorplan_pin_side/check.log; then \
+	    echo "ci-floorplan-bad: PASS, the check refused the bad tile"; \
+	else \
+	    tail -5 $(BUILD)/tests/floorplan_pin_side/check.log; echo "ci-floorplan-bad: FAIL, the check failed for another reason"; false; \
+	fi
+
+# Tests
+# The testbench, simulation and sign-off targets go here.
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/lmm_tile $(BUILD)/lmm_top $(BUILD)/tests

@@ -1,0 +1,21 @@
+# lmm_tile settings
+
+# Design
+set design lmm_tile
+set sdc_file constraints/lmm_tile.sdc
+set block_views {}
+
+# Routing layers
+# Signals stay on Metal1 to Metal4, so that Metal5 carries the grid and the
+# top routes over the tile.
+set signal_layers Metal2-Metal4
+set pin_layer Metal3
+
+# Placement
+set place_density 0.66
+
+# Scan: five chains of clk flops, each a band that runs west to east
+set scan_enable scan_en
+set scan_chains [list clk [lmap chain {0 1 2 3 4} {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
+set scan_layout bands
+set scan_strip 20.0

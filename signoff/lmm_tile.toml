@@ -1,0 +1,66 @@
+# Offset-engine tile, as built by the flow
+include = "signoff/lmm_tile.limits.toml"
+design = "designs/lmm_tile.json"
+
+[files]
+synth = "build/lmm_tile/synth/netlist.v"
+def = "build/lmm_tile/route.def"
+gds = "build/lmm_tile/final.gds"
+
+# Functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/lmm_tile.sdc"]
+
+# Scan shift, with both clocks at 20 ns
+[[mode]]
+name = "shift"
+sdc = ["constraints/lmm_tile.sdc"]
+
+# Scan flops replace every flop after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; scan_out is 0 in the RTL"
+
+# Port budgets of the tile, from the top floorplan (see the specification's
+# floorplan section): inputs come from feeder-column registers at the west
+# edge, costs go east to the east band, stall reaches every clock gate
+[[timing.port]]
+name = ["map_*", "patch_*", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.1, 3.9]
+
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.1, 2.8]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.1, 3.5]
+
+[[timing.port]]
+name = ["cost_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+# Every port while the chains shift, as at the top
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.1, 8.0]
+output_ns = [0.0, 8.0]
+
+# Clock driver
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+# Drivers and loads of every other port
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

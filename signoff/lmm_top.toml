@@ -1,0 +1,61 @@
+# Landmark matcher top level, as built by the flow
+include = "signoff/lmm_top.limits.toml"
+design = "designs/lmm_top.json"
+
+[files]
+synth = "build/lmm_top/synth/netlist.v"
+def = "build/lmm_top/route.def"
+gds = "build/lmm_top/final.gds"
+
+# Functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/lmm_top.sdc"]
+
+# Scan shift, with both clocks at 20 ns
+[[mode]]
+name = "shift"
+sdc = ["constraints/lmm_top.sdc"]
+
+# Hardened tile, placed four times
+[[macro]]
+name = "lmm_tile"
+lef = "build/lmm_tile/views/lmm_tile.lef"
+gds = "build/lmm_tile/final.gds"
+lib = { slow = "build/lmm_tile/views/lmm_tile_slow.lib", typical = "build/lmm_tile/views/lmm_tile_typ.lib", fast = "build/lmm_tile/views/lmm_tile_fast.lib" }
+
+# The kit's SRAM, ten banks
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Scan flops replace every flop after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after global placement; scan_out is 0 in the RTL"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "rst_n and presetn are asserted asynchronously and released through lmm_reset_sync in each clock domain"
+
+# presetn also enters the APB bus clear as data
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+reason = "the synchronous clear of the APB bus registers takes presetn through a two-flop synchronizer"
+
+# Gray pointers and counts, and status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_job_fifo.write_gray", "u_job_fifo.read_gray", "u_result_queue.result_gray", "core_idle", "u_sequencer.strip_error"]
+reason = "Gray-coded FIFO pointers and result count, and static status levels, each into a two-flop synchronizer"
+
+# Job FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_fifo.entries"]
+reason = "a job word is read only after the synchronized write pointer shows it written"
