@@ -26,6 +26,7 @@ module lmm_fit (
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
+    MAGNITUDE,
     DIVIDE,
     SIGN,
     WRITE
@@ -64,6 +65,7 @@ module lmm_fit (
   // Divider
   logic [13:0] remainder;
   logic [13:0] divisor;
+  logic [13:0] difference;
   logic [4:0]  quotient;
   logic        negative;
 
@@ -72,7 +74,6 @@ module lmm_fit (
   logic [12:0] minus;
   logic [12:0] plus;
   logic [13:0] minus_less_plus;
-  logic [13:0] plus_less_minus;
   logic [14:0] trial;
   logic [7:0]  signed_quotient;
 
@@ -128,7 +129,6 @@ module lmm_fit (
   assign plus = axis ? plus_y : plus_x;
   assign skip = axis ? (edge_y || plateau_y) : (edge_x || plateau_x);
   assign minus_less_plus = {1'b0, minus} - {1'b0, plus};
-  assign plus_less_minus = {1'b0, plus} - {1'b0, minus};
 
   // Restore on a negative trial
   assign trial = {remainder, 1'b0} - {1'b0, divisor};
@@ -156,6 +156,7 @@ module lmm_fit (
       sub_y <= '0;
       remainder <= '0;
       divisor <= '0;
+      difference <= '0;
       quotient <= '0;
       negative <= 1'b0;
     end else begin
@@ -202,13 +203,19 @@ module lmm_fit (
               axis <= 1'b1;
             end
           end else begin
-            remainder <= minus_less_plus[13] ? plus_less_minus : minus_less_plus;
-            negative <= minus_less_plus[13];
+            difference <= minus_less_plus;
             divisor <= {1'b0, minus} + {1'b0, plus};
-            quotient <= '0;
-            step <= '0;
-            state <= DIVIDE;
+            state <= MAGNITUDE;
           end
+        end
+
+        // Split the dividend into sign and magnitude
+        MAGNITUDE: begin
+          remainder <= difference[13] ? 14'd0 - difference : difference;
+          negative <= difference[13];
+          quotient <= '0;
+          step <= '0;
+          state <= DIVIDE;
         end
 
         // Find five quotient bits, the magnitude being below 32
