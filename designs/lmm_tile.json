@@ -48,11 +48,22 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 20,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=search",
+   "+test=frames",
+   "+test=sequencing",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=reset_sweep +seed=1",
+   "+test=reset_sweep +seed=2",
+   "+test=registers"
+  ],
+  "timescale": "1ns/1ps"
  },
  "macros": [],
  "flow": {

@@ -118,7 +118,7 @@ module lmm_fit (
   end
 
   // The sequencer never pushes into a full queue.
-  assert property (@(posedge clk) order_push |-> !order_full);
+  assert property (@(posedge clk) disable iff (!rst_n) order_push |-> !order_full);
 
   // Take the record of a searched job
   assign win_ready = (state == IDLE) && head_valid && head_searched;

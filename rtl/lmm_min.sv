@@ -278,7 +278,7 @@ module lmm_min #(
 
   // The tracking registers hold the record, so the next search must not reach
   // them before the fit unit has taken it.
-  assert property (@(posedge clk) advance && s1_first |-> !record_valid || win_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) advance && s1_first |-> !record_valid || win_ready);
 
   // Hide the record in a stall, so that no register changes then
   assign win_valid = record_valid && !stall;
