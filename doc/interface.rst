@@ -52,8 +52,10 @@ A reset of ``rst_n`` alone does the following.
   are 0 while ``rst_n`` is low and until the core has left reset.
 * The job FIFO is emptied on both sides. Every ``pclk`` register that receives
   a core signal (result count, status levels, the edge detectors of the
-  interrupt sources) is cleared through ``rst_n`` synchronized into the
-  ``pclk`` domain, so that no stale or phantom event appears afterwards.
+  interrupt sources) returns to the value that matches the core's reset
+  state, through ``rst_n`` synchronized into the ``pclk`` domain, so that no
+  stale or phantom event appears afterwards. The strip-error flag that
+  ``rst_n`` sets therefore raises no ``STRIP`` interrupt.
 * A job write while ``rst_n`` is low, or before its release has reached the
   ``pclk`` domain, is refused with ``apb_pslverr`` and queues nothing.
   ``STATUS.CORE_RESET`` shows this state.
@@ -72,7 +74,9 @@ the bus interface. The job FIFO, its queued jobs and the core are untouched.
 ``presetn`` is synchronized into the ``pclk`` domain and acts on the registers
 that feed the job FIFO as a synchronous reset, so a job write at the moment of
 its assertion is either pushed completely or not at all. While ``presetn`` is
-low, ``apb_pready`` is 0.
+low, ``apb_pready`` is 0. An access whose setup phase falls in the first
+cycles after the release of ``presetn`` can take one more wait cycle, since
+the synchronous clear still holds its setup phase.
 
 Patch and strip streams
 -----------------------
@@ -241,7 +245,8 @@ completes with ``apb_pslverr`` at 1 and has no effect.
      - ``JOB``
      - WO
      - [5:0] x0, [13:8] y0, [16] ``NEW_STRIP``, [31:24] tag. A write queues
-       the job. Reads return 0.
+       the job. Reads return 0. The FIFO holds four jobs, counting the one
+       that waits at its head for a patch or a strip.
    * - 0x00C
      - ``STATUS``
      - RO

@@ -66,7 +66,8 @@ Result
 
 Each job gives one 64-bit result word, in job order. The layout is in the
 interface description. ``STRIP_ERROR`` is the value of the strip-error flag
-when the job's search starts, after its own strip load if it requested one.
+when the job's search starts, after its own strip load if it requested one,
+or, for a job that is not searched, when the job is taken.
 
 Pixel frames
 ~~~~~~~~~~~~

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan of the matcher was reviewed against its requirements before design
+work, by working concrete cases through it: ordinary operation, limits and
+errors, resets and mode changes, and the budgets. A second review of the plan
+added R9 to R12. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. The runs are the testbench's runs (named by their
+``+test`` plusarg) and the flow's runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A registered ``result_ready`` sends a result twice. With two results
+       queued and ready held at 1, the output register cannot know that the
+       first left at one edge and presents it again at the next.
+     - serious
+     - ``result_ready`` drives the output register's load enable and the
+       queue's pop through one gate. It is the one port that is not
+       registered, and about 3.4 ns remain after its 3.8 ns budget.
+     - Runs ``backpressure`` (random ready and long holds) and ``workload``
+       (ready held high), bit-exact against the model. The result port
+       budget at placement.
+   * - R2
+     - Map halves swapped when x0 mod 4 is 2 or 3. At x0 = 2 the first word
+       lies in bank 2k + 1, so without a rotation engine 0 compares column 4
+       instead of 2.
+     - serious
+     - x0 bits 1:0 travel with the data. The rotator swaps the pair's halves
+       when the fetch starts on an odd word, and the tile offsets its engines
+       by x0 bit 0.
+     - Run ``search``: x0 = 0, 1, 2, 3 and the largest legal x0 (14),
+       bit-exact.
+   * - R3
+     - Frames counted by beats and never ended at ``tlast``. A strip with
+       ``tlast`` at beat 600 holds the stall forever, a 61-beat patch shifts
+       every later patch by a third of a row, and ``rst_n`` mid-frame
+       misaligns every later frame.
+     - serious
+     - Every frame ends at ``tlast``. Early and late frames are flagged, the
+       first beat after reset starts a frame, and the first frame after
+       ``rst_n`` that ends early is discarded (R10).
+     - Runs ``frames`` (early and late ``tlast`` on both streams) and
+       ``core_reset``.
+   * - R4
+     - Jobs and patches lose their pairing. An out-of-range job refused by
+       ``apb_pslverr`` leaves its patch to the next job, and ``presetn`` alone
+       emptying the job FIFO leaves queued patches without jobs.
+     - serious
+     - An out-of-range job is queued with a flag, consumes its patch and
+       returns a flagged result. Only a write to a full FIFO (or during
+       ``rst_n``) is refused. ``presetn`` alone leaves the job FIFO and the
+       core untouched.
+     - Runs ``search`` (out-of-range jobs mid-sequence) and ``apb_reset``
+       (``presetn`` with four jobs queued).
+   * - R5
+     - A toggle crossing reports a phantom event after ``rst_n`` alone, since
+       the ``clk`` side returns to 0 while the ``pclk`` side still holds 1.
+     - serious
+     - Core signals cross as levels or a Gray count, and every ``pclk``
+       receiver of a core signal is reset by ``rst_n`` synchronized into
+       ``pclk``.
+     - Run ``core_reset`` (status and ``irq`` stay clear after ``rst_n``
+       alone) and the four-state reset simulation of the netlists.
+   * - R6
+     - Tile area undercounted. A patch operand register for every engine adds
+       1,536 flops, and scan flops are 63.5 um2, which starts the planned tile
+       at 73% instead of 58%.
+     - serious
+     - One operand register for every 8 engines. Areas counted with scan
+       flops, and the outline derived from the first synthesis.
+     - First synthesis counts in ``runs/``. The floorplan check in CI holds
+       the tile at 58% and the top at 52% and 1.6:1.
+   * - R7
+     - The die had no core margin, since the regions summed to the die width.
+     - moderate
+     - 20 um a side for the TopMetal ring, and utilization measured on the
+       core.
+     - Floorplan check in CI.
+   * - R8
+     - Engine counts 37 to 40 cannot meet 1,300 cycles a patch. Each of the
+       384 row loads needs E + 15 codes and the banks give 16 a cycle, so the
+       floor is 1,320 cycles at E = 40.
+     - noted, no change
+     - E is chosen within 24 to 36, and the specification gives the rate for
+       every E.
+     - The goal ``bench_patch_cycles`` at most 1,300, from run ``workload``.
+   * - R9
+     - A strip load queued behind a search freezes that search's result. The
+       load stalls the core once the last read is captured, so the running
+       search cannot finish. If software waits for that result before it
+       lets the DMA send the strip, nothing moves again.
+     - serious
+     - A strip load starts only when every earlier job's result has entered
+       the result queue. This costs some tens of cycles for each reload and
+       leaves the sustained rate unchanged.
+     - Run ``sequencing``: the strip is withheld until the earlier result
+       has been received.
+   * - R10
+     - After ``rst_n`` in mid-frame, the sender completes the frame, and the
+       remainder uses up the first new job with a frame error. Every later
+       patch is then searched with the job before it.
+     - serious
+     - On each stream, the first frame after ``rst_n`` that ends early is
+       discarded. It uses up no job and completes no strip load.
+     - Run ``core_reset``: ``rst_n`` after 30 of 60 patch beats and after 300
+       strip beats, then clean frames with exact results.
+   * - R11
+     - An asynchronous ``presetn`` can corrupt a job push. It clears the bus
+       registers that drive the FIFO's push inside the setup window of the
+       FIFO, which it does not reset, so a partial job can be queued.
+     - serious
+     - ``presetn`` is synchronized into ``pclk`` and clears the bus registers
+       that feed the FIFO synchronously, so each push is whole or absent.
+     - Run ``apb_reset``: ``presetn`` swept over 24 phases of a job write,
+       each job checked as queued whole or not at all.
+   * - R12
+     - A job after ``rst_n`` can search a partly written or uninitialized map
+       with no error flag, since the strip-error flag was only set by a wrong
+       ``tlast``.
+     - serious
+     - ``rst_n`` sets the strip-error flag, and only a complete strip load
+       clears it.
+     - Run ``core_reset``: ``rst_n`` during a strip load, then a job without
+       a new strip returns ``STRIP_ERROR``.
+   * - R13
+     - Top area undercounted. The plan gave the top's own cells 460,000 um2,
+       and its first synthesis gave about 500,000 um2 with scan flops, which
+       would have started the top above 52%.
+     - moderate
+     - The floorplan script sizes the core from the measured cell area and
+       fails when the top moves more than 15% from the figure it was
+       derived for.
+     - Floorplan check in CI, which holds the top at 52% and 1.6:1.
