@@ -24,7 +24,7 @@ rtl_files = $(or $(RTL_$(1)),$(if $(wildcard designs/$(1).json),$(call json_file
 
 # Hardened tile as the top sees it
 TILE_VIEWS := $(BUILD)/lmm_tile/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/lmm_tile.lef $(foreach corner,slow typ fast,$(TILE_VIEWS)/lmm_tile_$(corner).lib)
+TILE_VIEW_FILES := $(TILE_VIEWS)/lmm_tile.lef $(TILE_VIEWS)/lmm_tile.gds $(foreach corner,slow typ fast,$(TILE_VIEWS)/lmm_tile_$(corner).lib)
 blackboxes_lmm_top := lmm_tile
 resets_lmm_tile := rst_n
 resets_lmm_top := rst_n presetn
@@ -84,12 +84,13 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),place,place_global
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),clock,place.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),route,clock.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb)))
 
 # Tile views for the top
-# One corner a session, from the placed tile and from constraints without the
+# One corner a session, from the routed tile and from constraints without the
 # drivers, which a view would otherwise count into every arc.
-$(BUILD)/lmm_tile/views.stamp: $(BUILD)/lmm_tile/place.odb FORCE
-	$(call stamp,$(BUILD)/lmm_tile/place.odb $(call flow_files,lmm_tile,views))
+$(BUILD)/lmm_tile/views.stamp: $(BUILD)/lmm_tile/final.odb FORCE
+	$(call stamp,$(BUILD)/lmm_tile/final.odb $(call flow_files,lmm_tile,views))
 
 $(TILE_VIEWS)/lmm_tile_%.lib: $(BUILD)/lmm_tile/views.stamp
 	@mkdir -p $(TILE_VIEWS)
@@ -97,11 +98,34 @@ $(TILE_VIEWS)/lmm_tile_%.lib: $(BUILD)/lmm_tile/views.stamp
 	$(call logged,lmm_tile,views_$*,BLOCK=lmm_tile BUILD_DIR=$(BUILD)/lmm_tile CORNER=$* \
 	    VIEW_SDC=$(TILE_VIEWS)/views_$*.sdc $(PNR) flow/stages/views.tcl)
 
-$(TILE_VIEWS)/lmm_tile.lef: $(TILE_VIEWS)/lmm_tile_slow.lib ;
+$(TILE_VIEWS)/lmm_tile.lef $(TILE_VIEWS)/lmm_tile.gds: $(TILE_VIEWS)/lmm_tile_slow.lib ;
 
 .PHONY: lmm_tile lmm_top
-lmm_tile: place-lmm_tile
-lmm_top: place-lmm_top
+lmm_tile: final-lmm_tile
+lmm_top: final-lmm_top
+
+# Layout pictures for runs/, 800 pixels across
+.PHONY: pictures
+pictures: runs/lmm_tile.png runs/lmm_top.png
+
+runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
+	EXTRA_LEFS="$(if $(filter lmm_top,$*),$(TILE_VIEWS)/lmm_tile.lef)" DEF=$(BUILD)/$*/final.def RESOLUTION=2 \
+	    PICTURE=$(BUILD)/$*/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/stages/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	convert $(BUILD)/$*/final.png -resize 800x -colors 64 $@
+
+# Sign-off
+# Every level is built to GDS, then signed off tile first, since the top's
+# run reads the tile's. The project's own checks follow. Each run goes on
+# when one before it fails, and the target fails at the end.
+include scripts/checks.mk
+
+.PHONY: signoff
+signoff: final-lmm_tile final-lmm_top
+	@status=0; \
+	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) || status=1; \
+	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make: signoff failed"; fi; exit $$status
 
 # CI checks
 # ci-flow takes the tile through global placement. Its stages fail on an
@@ -145,7 +169,32 @@ ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 	fi
 
 # Tests
-# The testbench, simulation and sign-off targets go here.
+# make test is what CI runs: the model's self-test, the cases as committed,
+# the RTL checks of sign-off at both levels, and the flow's CI targets.
+PYTHON ?= python3
+.PHONY: test model-test cases-check rtl-signoff rtl-signoff-lmm_tile rtl-signoff-lmm_top
+
+test: model-test cases-check rtl-signoff ci
+
+model-test:
+	$(PYTHON) -m model.selftest
+	@if $(PYTHON) -m model.selftest --deliberately-wrong > $(BUILD)/model_wrong.log 2>&1; then \
+	    echo "model-test: FAIL, the self-test passed a wrong census code"; false; \
+	else echo "model-test: the self-test refused a wrong census code"; fi
+
+# The committed cases must be exactly what the generator writes
+cases-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
+	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
+	    -x layout_targets_wide_line tests/cases $(BUILD)/cases
+	@echo "cases-check: the committed cases match the generator"
+
+# Lock, design, testbench and mutants of each level, each in its own folder
+RTL_CHECKS ?= lock,design,bench,mutants
+rtl-signoff: rtl-signoff-lmm_tile rtl-signoff-lmm_top
+rtl-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(RTL_CHECKS) --out $(BUILD)/signoff/rtl_$*
 
 .PHONY: clean
 clean:
