@@ -21,3 +21,6 @@ OPENROAD = openroad -no_splash -exit
 
 # Sign-off
 SIGNOFF = signoff
+
+# Netlist simulation with the kit's cell models, without timing checks
+SIM_NETLIST = $(SIM) sim -nospecify
