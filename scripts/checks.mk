@@ -1,0 +1,122 @@
+# Project checks of the final layouts
+
+# Final layouts, as sign-off reads them
+CHECKS_STAGE ?= final
+CHECKS_DIR ?= $(BUILD)/checks
+TILE_NETLIST ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).v
+TOP_NETLIST ?= $(BUILD)/lmm_top/$(CHECKS_STAGE).v
+TILE_DEF ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).def
+TOP_DEF ?= $(BUILD)/lmm_top/$(CHECKS_STAGE).def
+TILE_LEF ?= $(TILE_VIEWS)/lmm_tile.lef
+
+# Parasitics that sign-off extracts in a whole run, one file a corner
+SLOW_CORNER := slow_1p08V_125C
+FAST_CORNER := fast_1p32V_m40C
+TILE_SPEF_DIR ?= $(BUILD)/signoff/lmm_tile/parasitics
+TOP_SPEF_DIR ?= $(BUILD)/signoff/lmm_top/parasitics
+FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Cell models of the kit for netlist simulation
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v
+
+# Netlist simulation needs the simulator's command from the tools layer
+need_simulator = @test -n "$(SIM_NETLIST)" || { echo "checks: SIM_NETLIST is not set; tools/tools.mk gives the simulator's netlist command"; false; }
+
+# Run a check with its log, and keep its exit code
+define check_run
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@echo "checks: $(1)"
+	@start=$$SECONDS; set -o pipefail; if $(2) 2>&1 | tee $(CHECKS_DIR)/$(1)/check.log; then \
+	    echo "checks: $(1) passed in $$((SECONDS - start)) s"; else \
+	    echo "checks: $(1) FAILED after $$((SECONDS - start)) s, see $(CHECKS_DIR)/$(1)/check.log"; false; fi
+endef
+
+# A bad input must fail its check for the given reason
+define check_bad
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@echo "checks: $(1), which must fail"
+	@if $(2) > $(CHECKS_DIR)/$(1)/check.log 2>&1; then \
+	    echo "checks: $(1) FAILED, the check passed a bad input"; false; \
+	elif grep -q -e $(3) $(CHECKS_DIR)/$(1)/check.log; then \
+	    grep -e $(3) $(CHECKS_DIR)/$(1)/check.log | head -3; \
+	    echo "checks: $(1) passed, the check refused the bad input"; \
+	else \
+	    tail -8 $(CHECKS_DIR)/$(1)/check.log; \
+	    echo "checks: $(1) FAILED, the check failed for another reason"; false; \
+	fi
+endef
+
+# Each run ends after half an hour, which fails it
+CHECKS_TIMEOUT ?= 1800
+SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
+RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
+LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
+flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
+    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC=constraints/lmm_top.sdc timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
+
+.PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
+.PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad
+checks: scan-shift reset-state flat-timing layout-targets
+checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad
+
+# Scan shift through every chain of each level
+scan-shift:
+	$(need_simulator)
+	$(call check_run,scan_shift_lmm_tile,SIM_NETLIST="$(SIM_NETLIST)" $(SCAN_SHIFT) --level lmm_tile \
+	    --netlist $(TILE_NETLIST) --chains 5 --work $(CHECKS_DIR)/scan_shift_lmm_tile)
+	$(call check_run,scan_shift_lmm_top,SIM_NETLIST="$(SIM_NETLIST)" $(SCAN_SHIFT) --level lmm_top \
+	    --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --chains 32 --work $(CHECKS_DIR)/scan_shift_lmm_top)
+
+# A tile flop whose scan enable is tied low breaks chain 2
+scan-shift-bad:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	python3 tests/cases/scan_shift_enable/make_bad.py $(TILE_NETLIST) $(CHECKS_DIR)/scan_shift_bad/lmm_tile.v
+	$(call check_bad,scan_shift_bad,SIM_NETLIST="$(SIM_NETLIST)" $(SCAN_SHIFT) --level lmm_tile \
+	    --netlist $(CHECKS_DIR)/scan_shift_bad/lmm_tile.v --chains 5 --work $(CHECKS_DIR)/scan_shift_bad,"chain 2: FAIL")
+
+# Control outputs known after reset
+reset-state:
+	$(need_simulator)
+	$(call check_run,reset_state_lmm_tile,SIM_NETLIST="$(SIM_NETLIST)" $(RESET_STATE) --level lmm_tile \
+	    --netlist $(TILE_NETLIST) --work $(CHECKS_DIR)/reset_state_lmm_tile)
+	$(call check_run,reset_state_lmm_top,SIM_NETLIST="$(SIM_NETLIST)" $(RESET_STATE) --level lmm_top \
+	    --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --work $(CHECKS_DIR)/reset_state_lmm_top)
+
+# A tile whose cost_valid output buffer floats
+reset-state-bad:
+	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)/reset_state_bad
+	python3 tests/cases/reset_state_floating/make_bad.py $(TILE_NETLIST) $(CHECKS_DIR)/reset_state_bad/lmm_tile.v
+	$(call check_bad,reset_state_bad,SIM_NETLIST="$(SIM_NETLIST)" $(RESET_STATE) --level lmm_tile \
+	    --netlist $(CHECKS_DIR)/reset_state_bad/lmm_tile.v --work $(CHECKS_DIR)/reset_state_bad,"cost_valid: FAIL")
+
+# Flat timing, one corner a session
+flat-timing: flat-timing-slow flat-timing-fast
+flat-timing-slow:
+	$(call check_run,flat_timing_slow,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST)))
+flat-timing-fast:
+	$(call check_run,flat_timing_fast,$(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(TOP_NETLIST)))
+
+# A top whose stall into u_tile0 passes a chain of delay cells
+flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/flat_timing_bad
+	python3 tests/cases/flat_timing_stall/make_bad.py $(TOP_NETLIST) $(CHECKS_DIR)/flat_timing_bad/lmm_top.v
+	$(call check_bad,flat_timing_bad,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(CHECKS_DIR)/flat_timing_bad/lmm_top.v),"FAIL  u_tile0 stall setup")
+
+# Utilization, outline, channels and wide TopMetal2 lines
+layout-targets:
+	$(call check_run,layout_targets_lmm_tile,BLOCK=lmm_tile DEF=$(TILE_DEF) $(LAYOUT_TARGETS))
+	$(call check_run,layout_targets_lmm_top,BLOCK=lmm_top DEF=$(TOP_DEF) $(LAYOUT_TARGETS))
+
+# A top with a wide TopMetal2 line 3 um beside a strap
+layout-targets-bad:
+	@mkdir -p $(CHECKS_DIR)/layout_targets_bad
+	DEF=$(TOP_DEF) TILE_LEF=$(TILE_LEF) OUT=$(CHECKS_DIR)/layout_targets_bad/lmm_top.def \
+	    $(OPENROAD) tests/cases/layout_targets_wide_line/make_bad.tcl
+	$(call check_bad,layout_targets_bad,BLOCK=lmm_top DEF=$(CHECKS_DIR)/layout_targets_bad/lmm_top.def \
+	    $(LAYOUT_TARGETS),"FAIL  [1-9][0-9]* wide TopMetal2 pairs closer")

@@ -1,0 +1,247 @@
+# Flat timing across the hierarchy
+
+# Inputs from make: one corner a session
+set corner $::env(CORNER)
+set liberty_files $::env(LIBERTY)
+set top_netlist $::env(TOP_NETLIST)
+set tile_netlist $::env(TILE_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set tile_spef $::env(TILE_SPEF)
+set sdc_file $::env(SDC)
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set failures 0
+set start [clock seconds]
+
+# Core insertion cap of the specification, at the slow corner
+set insertion_cap 5.1
+
+proc say {text} {
+    puts "flat_timing: $text"
+    flush stdout
+}
+
+proc check {ok text} {
+    global failures
+    if {$ok} {
+        say "pass  $text"
+    } else {
+        say "FAIL  $text"
+        incr failures
+    }
+}
+
+proc give_up {text} {
+    say "FAIL, $text"
+    exit 1
+}
+
+# Inputs that must exist
+foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc_file]] {
+    if {![file isfile $path]} {
+        give_up "missing file $path"
+    }
+}
+say "corner $corner, top $top_netlist, tile $tile_netlist"
+say "parasitics $top_spef, and $tile_spef for each tile"
+
+# Design
+foreach path $liberty_files {
+    read_liberty $path
+}
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design lmm_top
+foreach tile $tiles {
+    if {[llength [get_cells $tile]] != 1} {
+        give_up "the top has no instance $tile"
+    }
+}
+
+# Constraints of the functional mode, with the tree built
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Parasitics
+read_spef $top_spef
+foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+say "parasitics read after [expr {[clock seconds] - $start}] s"
+puts $annotation
+# Take a SPEF that leaves more than 1% of the drivers unannotated as the
+# wrong one, since a net without parasitics times too fast
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    give_up "the parasitic annotation report was not understood"
+}
+set nets [llength [get_nets -hierarchical *]]
+check [expr {$unannotated <= 0.01 * $nets}] "$unannotated of $nets nets without parasitics, at most 1%"
+
+# Worst slack of the paths through some pins, or empty where none exist
+proc worst {pins delay} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    set best ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$best eq "" || $slack < $best} {
+            set best $slack
+        }
+    }
+    return $best
+}
+
+# Stall and broadcast into each tile
+# Both must show positive setup and hold slack at each corner.
+foreach tile $tiles {
+    foreach {group pattern} {stall stall broadcast patch_*} {
+        set pins [get_pins $tile/$pattern]
+        if {![llength $pins]} {
+            give_up "$tile has no pin $pattern"
+        }
+        foreach {delay kind} {max setup min hold} {
+            set slack [worst $pins $delay]
+            if {$slack eq ""} {
+                check 0 "$tile $group $kind: no path found"
+                continue
+            }
+            check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s" $tile $group $kind $slack $corner]
+        }
+    }
+}
+
+# Worst paths between the levels
+set tile_inputs [get_pins -filter "direction == input" [lmap tile $tiles {string cat $tile /*}]]
+set tile_outputs [get_pins -filter "direction == output" [lmap tile $tiles {string cat $tile /*}]]
+set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs {get_full_name $pin}] */clk]
+foreach {name pins} [list "into the tiles" $tile_inputs "out of the tiles" [lmap pin $tile_outputs {get_full_name $pin}]] {
+    foreach {delay kind} {max setup min hold} {
+        say "worst $kind paths $name at $corner:"
+        report_checks -through [get_pins $pins] -path_delay $delay -group_path_count 3 -format end
+    }
+}
+say "worst setup path into the tiles, in full:"
+report_checks -through [get_pins $tile_inputs] -path_delay max -fields {fanout cap slew}
+say "worst hold path into the tiles, in full:"
+report_checks -through [get_pins $tile_inputs] -path_delay min -fields {fanout cap slew}
+
+# Clock arrival at a pin, {early late} of its rising edge, empty if the clock does not reach it
+proc rise_arrival {pin clock} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+# Insertion delay to every flop and SRAM, tiles included
+if {$corner eq "slow"} {
+    set sinks [all_registers -clock_pins -rise_clock clk -edge_triggered]
+    set srams [get_pins -hierarchical */A_CLK]
+    set pins {}
+    foreach pin [concat $sinks $srams] {
+        dict set pins [get_full_name $pin] $pin
+    }
+    set count 0
+    set late_pin ""
+    set latest 0.0
+    set earliest ""
+    set missing 0
+    foreach pin [dict values $pins] {
+        set arrival [rise_arrival $pin clk]
+        if {![llength $arrival]} {
+            incr missing
+            continue
+        }
+        incr count
+        lassign $arrival early late
+        if {$late > $latest} {
+            set latest $late
+            set late_pin [get_full_name $pin]
+        }
+        if {$earliest eq "" || $early < $earliest} {
+            set earliest $early
+        }
+    }
+    say "clk reaches $count clock pins ([llength $srams] SRAMs) after [expr {[clock seconds] - $start}] s"
+    check [expr {$count > 0 && $missing == 0}] "$missing flop or SRAM clock pins with no clk arrival"
+    if {$count > 0} {
+        check [expr {$latest <= $insertion_cap}] \
+            [format "insertion delay %.3f to %.3f ns, at most %.1f ns, latest at %s" $earliest $latest $insertion_cap $late_pin]
+        # Give each tile's clock arrival at the first cells inside its pin
+        foreach tile $tiles {
+            set loads [get_pins -of_objects [get_nets $tile/clk] -filter "direction == input"]
+            set arrivals [lmap pin $loads {lindex [rise_arrival $pin clk] 1}]
+            say [format "%s clock pin loads at %.3f to %.3f ns" $tile \
+                [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        }
+    }
+}
+
+# Skew at the port registers
+# These figures are printed, not judged: sign-off judges the skew at the
+# port registers of each level.
+foreach {clock ports} {
+    clk {patch_* strip_* result_* scan_in[*] scan_out[*]}
+    pclk {apb_* irq scan_in[31] scan_out[31]}
+} {
+    set registers {}
+    foreach port [get_ports $ports] {
+        if {[get_property $port direction] eq "input"} {
+            set cells [get_fanout -from $port -endpoints_only -only_cells]
+        } else {
+            set cells [get_fanin -to $port -startpoints_only -only_cells]
+        }
+        foreach cell $cells {
+            if {[get_full_name $cell] eq ""} continue
+            foreach clock_pin [get_pins -of_objects $cell] {
+                if {[get_property $clock_pin lib_pin_name] in {CLK A_CLK}} {
+                    dict set registers [get_full_name $clock_pin] $clock_pin
+                }
+            }
+        }
+    }
+    set times {}
+    foreach pin [dict values $registers] {
+        set arrival [rise_arrival $pin $clock]
+        if {[llength $arrival]} {
+            lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        check 0 "no port register of $clock found"
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    say [format "port registers of %s: %d, arrival %.3f to %.3f ns, mean %.3f, at most %.3f ns from the mean" \
+        $clock [llength $times] $low $high $mean [expr {max($high - $mean, $mean - $low)}]]
+}
+
+# Clock-path slew
+# The slew at every pin of the tree is measured only where the constraints
+# limit it, and this script does not measure it yet.
+set limited {}
+foreach path [glob -nocomplain [file join [file dirname $sdc_file] *.sdc]] {
+    set text [read [set handle [open $path]]]
+    close $handle
+    if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $text]} {
+        lappend limited $path
+    }
+}
+if {[llength $limited]} {
+    check 0 "clock-path slew is limited in $limited, and this script does not measure it"
+} else {
+    say "skip clock-path slew: no constraint file sets set_max_transition -clock_path"
+}
+
+# Verdict
+set elapsed [expr {[clock seconds] - $start}]
+if {$failures} {
+    say "FAIL, $failures checks failed at $corner, in $elapsed s"
+    exit 1
+}
+say "PASS at $corner, in $elapsed s"
+exit 0
