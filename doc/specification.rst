@@ -364,10 +364,12 @@ Sizes
 -----
 
 The plan started from 32 engines a tile, a 32x24 search, within the accepted
-24 to 40. At its first synthesis at E = 32 the tile had 18,692 cells (3,687
+24 to 40. At its first synthesis at E = 32 the tile had 18,673 cells (3,702
 flops), 17% over the 16,000 cells planned for it. The cell count falls by
-about 480 for each engine removed, so E is set to the value within 24 to 36
-that comes nearest 16,000 cells.
+about 490 for each engine removed, so E is set to the value within 24 to 36
+that comes nearest 16,000 cells. The counts below come from the flow's
+synthesis script at the slow corner, with every register kept, and the run
+log records them.
 
 .. list-table:: Tile synthesis by engine count
    :header-rows: 1
@@ -377,25 +379,25 @@ that comes nearest 16,000 cells.
      - Flops
      - Cell area (um2, before scan)
    * - 26
-     - 15,658
-     - 3,254
-     - 282,930
+     - 15,718
+     - 3,269
+     - 284,328
    * - 27
-     - 16,119
-     - 3,310
-     - 290,114
+     - 16,176
+     - 3,325
+     - 291,267
    * - 28
-     - 16,629
-     - 3,366
-     - 297,002
+     - 16,711
+     - 3,381
+     - 298,059
    * - 32
-     - 18,692
-     - 3,687
-     - 330,038
+     - 18,673
+     - 3,702
+     - 330,804
 
 The design is built with E = 27: a 27x24 search, S = 11 cycles a row slot and
 1,056 cycles a patch back to back, 19% inside the rate of 1,300. The largest
-legal x0 is 14. The run log records these syntheses.
+legal x0 is 14.
 
 Floorplan
 ---------
