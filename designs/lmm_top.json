@@ -65,6 +65,7 @@
    "+test=workload",
    "+test=backpressure +seed=1",
    "+test=backpressure +seed=2",
+   "+test=phases +seed=1",
    "+test=search",
    "+test=frames",
    "+test=sequencing",

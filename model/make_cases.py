@@ -617,7 +617,56 @@ DESCRIPTIONS = {
     "pool": "the traffic of each random reset, restarted after rst_n",
     "crossing": "a lost job and a check job for each step of the rst_n sweep",
     "registers": "a full job FIFO and both interrupt sources",
+    "phases": "one strip and 24 searches whose winners lie in the rows of the first pass",
+    "count_crossing": "a lost job and a check job for each step of the rst_n sweep over the result count",
+    "job_crossing": "one unsearched job for each step of the presetn sweep over a job's crossing",
 }
+
+
+def make_phases(rng, engines):
+    segment = Segment("phases", rng, engines)
+    strip = terrain(rng)
+    segment.add_strip(strip)
+
+    # Put each winner in a row of the first pass or just below it, where a
+    # stall early in the search would change its cost or a neighbour's
+    for index in range(24):
+        x0, y0 = random_origin(rng, engines)
+        dx = 1 + (index * 7) % (engines - 2)
+        dy = 1 + index % 4
+        segment.search_job(strip, 0x80 + index, x0, y0, dx, dy, random_fraction(rng),
+                           new_strip=index == 0)
+    segment.evaluate(lmm.Matcher(engines))
+    require(all(fields is not None for fields in segment.details), "phases has an unsearched job")
+    return segment
+
+
+def make_crossings(rng, engines):
+    """Unsearched jobs for the reset sweeps over the crossings between clocks."""
+
+    # Each step: a job whose result a reset of rst_n flushes, then a check job
+    counts = Segment("count_crossing", rng, engines)
+    model = lmm.Matcher(engines)
+    for step in range(24):
+        lost = Segment("lost", rng, engines)
+        lost.junk_job(0xC0 + step, largest_x0(engines) + 1 + step % 8, step, expect=False)
+        counts.patch_frames += lost.patch_frames
+        counts.jobs += lost.jobs
+        check = Segment("check", rng, engines)
+        check.junk_job(0xD8 + step, 0, 34 + step % 8)
+        model.reset()
+        check.evaluate(model)
+        counts.patch_frames += check.patch_frames
+        counts.jobs += check.jobs
+        counts.results += check.results
+        counts.masks += check.masks
+
+    # One job a step, which a reset of presetn must not lose
+    jobs = Segment("job_crossing", rng, engines)
+    for step in range(16):
+        jobs.junk_job(0xA0 + step, largest_x0(engines) + 1 + step % 8, step)
+    jobs.evaluate(lmm.Matcher(engines))
+    return [counts, jobs]
 
 
 def write_readme(root, rows, engines, seed):
@@ -657,6 +706,8 @@ def main():
     segments += make_apb_reset(rng, engines)
     segments += make_reset_sweep(rng, engines)
     segments.append(make_registers(rng, engines))
+    segments.append(make_phases(rng, engines))
+    segments += make_crossings(rng, engines)
 
     os.makedirs(arguments.out, exist_ok=True)
     rows = [segment.write(arguments.out, DESCRIPTIONS[segment.name]) for segment in segments]

@@ -13,6 +13,13 @@ module lmm_top_tb;
   localparam int PATCH_BEATS = 60;
   localparam int STRIP_BEATS = 608;
 
+  // Schedule of the phases test, in clk cycles
+  localparam int SEARCH_CYCLES = 1056;
+  localparam int START_CYCLES = 10;
+  localparam int PATCH_LATENCY = 158;
+  localparam int STALL_LATENCY = 58;
+  localparam int RESULT_LATENCY = 57;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -82,6 +89,8 @@ module lmm_top_tb;
   logic [31:0] sampled_prdata = '0;
   logic sampled_irq = 1'b0;
   bit core_reset_seen = 1'b1;
+  bit rst_n_fell = 1'b0;
+  bit presetn_fell = 1'b0;
 
   lmm_top dut (
     .clk          (clk),
@@ -211,6 +220,7 @@ module lmm_top_tb;
   int ready_percent = 50;
   int ready_burst = 0;
   int ready_burst_per_10000 = 3;
+  int ready_pulses = 0;
 
   // APB state
   bit apb_lock = 1'b0;
@@ -306,8 +316,24 @@ module lmm_top_tb;
   end
 
   // Note a reset between the sample and the edge
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     core_reset_seen = 1'b1;
+    rst_n_fell = 1'b1;
+  end
+
+  // Check that both resets fall before the first edge of their clocks, so
+  // that every asynchronous reset acts from any start state
+  initial begin
+    @(posedge clk);
+    if (!rst_n_fell)
+      fail("rst_n did not fall before the first clk edge");
+  end
+
+  initial begin
+    @(posedge pclk);
+    if (!presetn_fell)
+      fail("presetn did not fall before the first pclk edge");
+  end
 
   always @(negedge pclk) begin
     sampled_pready = apb_pready;
@@ -364,7 +390,11 @@ module lmm_top_tb;
     logic ready;
     case (ready_mode)
       READY_HIGH: ready = 1'b1;
-      READY_LOW: ready = 1'b0;
+      READY_LOW: begin
+        ready = ready_pulses > 0;
+        if (ready_pulses > 0)
+          ready_pulses--;
+      end
       default: begin
         if (ready_burst > 0) begin
           ready_burst--;
@@ -457,6 +487,7 @@ module lmm_top_tb;
 
   // Drop the bus when presetn is asserted
   always @(negedge presetn) begin
+    presetn_fell = 1'b1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   end
@@ -977,6 +1008,66 @@ module lmm_top_tb;
     wait_results(20000, "jobs 11 to 16");
   endtask
 
+  // Backpressure stalls that begin at every beat of a row slot
+  // A result stalls the core a fixed time after its search ends. Each patch
+  // arrives a random time after the search before it ends, so that the stall
+  // lands at a random point of the preload slot and the first pass, while
+  // every map row is loading. result_ready stays low except for one cycle
+  // that takes a result a random time after the stall began.
+  task automatic test_phases();
+    longint search_end;
+    longint start;
+    int lateness;
+    int hold;
+    start_bench("phases");
+    ready_mode = READY_LOW;
+    apb_gap_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      load_segment("phases");
+      push_strip_frames(1);
+      push_patch_frames(2);
+      push_expected(1000);
+      start_job_writer(0, job_count);
+
+      // Find the end of search 1 from the result of search 0, which enters
+      // an empty queue
+      start = clk_cycles;
+      while (sampled_result_valid !== 1'b1 && clk_cycles - start < 20000)
+        @(posedge clk);
+      search_end = clk_cycles - RESULT_LATENCY + SEARCH_CYCLES;
+
+      for (int index = 2; index < job_count; index++) begin
+        lateness = (random_range(7) == 0) ? -30 : int'(random_range(60));
+        hold = random_range(40, 1);
+        while (clk_cycles < search_end - PATCH_LATENCY + lateness)
+          @(posedge clk);
+        push_patch_frames(1);
+        note($sformatf("patch %0d %0d cycles after the search end, result taken %0d cycles into the stall",
+                       index, lateness, hold));
+
+        // Release the stall once two results wait ahead of the stalled one
+        if (index == 2)
+          hold = 0;
+        while (clk_cycles < search_end + STALL_LATENCY + hold)
+          @(posedge clk);
+        if (index > 2)
+          ready_pulses = 1;
+        if (lateness < 0)
+          search_end = search_end + SEARCH_CYCLES + hold;
+        else
+          search_end = search_end + lateness + SEARCH_CYCLES + START_CYCLES + hold;
+      end
+
+      // Drain the queue
+      while (clk_cycles < search_end + STALL_LATENCY + 10)
+        @(posedge clk);
+      ready_mode = READY_HIGH;
+      wait_results(20000, "phases round");
+      wait_idle(2000, "after a phases round");
+      ready_mode = READY_LOW;
+    end
+  endtask
+
   // Clear and check the interrupt state
   task automatic clear_interrupts();
     write_mapped(ADDRESS_IRQ_STATUS, 32'h3);
@@ -1348,6 +1439,68 @@ module lmm_top_tb;
       wait_results(5000, "check job after rst_n in a job write");
     end
     note($sformatf("rst_n sweep: %0d steps", job_count / 2));
+
+    // Sweep rst_n over the crossing of the result count into pclk. The lost
+    // job's result waits in the queue, and rst_n falls a set time after the
+    // edge that wrote it. DONE may or may not have been set before the reset.
+    load_segment("count_crossing");
+    for (int step = 0; step < job_count / 2; step++) begin
+      offset = 4.3 + step * 2.9;
+      ready_mode = READY_LOW;
+      push_patch_frames(1);
+      start_job_writer(2 * step, 1);
+      delay_cycles = 0;
+      @(negedge clk);
+      while (result_valid !== 1'b1 && delay_cycles < 5000) begin
+        @(negedge clk);
+        delay_cycles++;
+      end
+      if (result_valid !== 1'b1)
+        fail("result of a lost job never entered the queue");
+      #(offset - clk_period_ns / 2.0);
+      core_reset_assert();
+      #80;
+      core_reset_release();
+      repeat (10)
+        @(posedge pclk);
+      expect_register(ADDRESS_STATUS, status_value(0, 0, 0, 1, 1, 0), 32'h0000_FF7F,
+                      $sformatf("STATUS after rst_n %0.1f ns after a result entered the queue", offset));
+      clear_interrupts();
+      expect_no_event("IRQ_STATUS after rst_n over the result count");
+      ready_mode = READY_HIGH;
+      push_patch_frames(1);
+      push_expected(1);
+      start_job_writer(2 * step + 1, 1);
+      wait_results(5000, "check job after rst_n over the result count");
+      wait_idle(2000, "after a check job");
+      expect_register(ADDRESS_STATUS, status_value(0, 0, 0, 1, 1, 1), 32'h0000_FF7F,
+                      "STATUS after a check job");
+      expect_register(ADDRESS_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS after a check job");
+    end
+    note($sformatf("rst_n sweep over the result count: %0d steps", job_count / 2));
+
+    // Sweep presetn over a job's crossing into clk. The write has completed
+    // without an error, so the job must run.
+    load_segment("job_crossing");
+    ready_mode = READY_HIGH;
+    for (int step = 0; step < job_count; step++) begin
+      logic [31:0] unused;
+      offset = 0.7 + step * 2.5;
+      push_patch_frames(1);
+      wait_patch_idle(5000);
+      push_expected(1);
+      apb_acquire();
+      apb_transfer(1'b1, ADDRESS_JOB, job_memory[step], unused, error_response, completed);
+      #(offset);
+      apb_reset_assert();
+      #80.3;
+      apb_reset_release();
+      apb_release();
+      if (!completed || error_response)
+        fail($sformatf("job write before presetn at %0.1f ns was not accepted", offset));
+      wait_results(5000, $sformatf("job written %0.1f ns before presetn", offset));
+    end
+    note($sformatf("presetn sweep over the job crossing: %0d steps", job_count));
   endtask
 
   // Register map, job FIFO full, interrupts
@@ -1490,6 +1643,23 @@ module lmm_top_tb;
     expect_register(ADDRESS_IRQ_STATUS, 32'h1, '1, "IRQ_STATUS after the complete strip");
     if (sampled_irq !== 1'b0)
       fail("irq set with only DONE pending and only STRIP enabled");
+
+    // Reset the core through the synchronizer bypass of test mode
+    clear_interrupts();
+    test_mode = 1'b1;
+    repeat (2)
+      @(posedge pclk);
+    core_reset_assert();
+    #80;
+    core_reset_release();
+    repeat (4)
+      @(posedge pclk);
+    test_mode = 1'b0;
+    repeat (6)
+      @(posedge pclk);
+    expect_register(ADDRESS_STATUS, status_value(0, 0, 0, 1, 1, 0), 32'h0000_FF7F,
+                    "STATUS after rst_n in test mode");
+    expect_no_event("IRQ_STATUS after rst_n in test mode");
   endtask
 
   // Watchdog
@@ -1510,6 +1680,7 @@ module lmm_top_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
+      "phases": test_phases();
       "search": test_search();
       "frames": test_frames();
       "sequencing": test_sequencing();
