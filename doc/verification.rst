@@ -59,13 +59,15 @@ Verilator, and the same runs serve the tile. Together they simulate about
    * - ``phases``
      - Searches delayed by 0 to 60 cycles and results taken one at a time, so
        that backpressure stalls begin at every beat of the preload slot and
-       the first slots while every tile loads map rows.
+       the first slots while every tile loads map rows. 28 of its 52 searches
+       have their winners at dx 0 to 7 and dy 0 to 3, where a stall on the
+       first beats of a pass changes the result.
 
 Sign-off figures
 ----------------
 
 The figures below come from ``signoff run --only bench,coverage,mutants`` at
-both levels on the commit that added the ``phases`` run.
+both levels on the commit that gave the ``phases`` run its 52 searches.
 
 .. list-table::
    :header-rows: 1
@@ -84,20 +86,20 @@ both levels on the commit that added the ``phases`` run.
      - 100%
      - 100%
      - 28 of 30
-     - 15 of 20
+     - 17 of 20
 
 Surviving mutants
 -----------------
 
-Two survivors of the tile can be reached and are not caught yet, so they
-stand as weaknesses of the bench: window A's first gate shifting during a
-stall (``lmm_tile.sv`` line 166) and group 0's ``start_s4`` loading during a
-stall (line 267). Both need a stall on a patch beat of the first pass with a
-winner or its neighbor at dx 0 to 7, which the ``phases`` segment rarely
-gives.
+Window A's first gate shifting during a stall and group 0's ``start_s4``
+loading during a stall survived until the ``phases`` segment had searches
+with winners at dx 0 to 7. They are caught only where a stall meets the first
+beat of a pass, which happens for two of those searches with the bench's
+random sequence at seed 1. A change to the bench's random draws can move that
+meeting and let them survive again.
 
-The others change nothing that a port can show, for the reasons below. They
-were found by reading the RTL, and no proof was run.
+The remaining survivors change nothing that a port can show, for the reasons
+below. They were found by reading the RTL, and no proof was run.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +137,16 @@ Known gaps
 
 * Scan is held off in every run, and ``scan_out`` is not checked by the
   bench. The scan shift check of the netlists covers the chains.
-* The result-count sweep and the job-crossing sweep of ``presetn`` pass on the
-  RTL, but have not been seen to fail on a faulty design.
+* The ``rst_n`` sweep over the result count was seen to fail once, on a copy
+  of the RTL whose count steps one cycle late through a register that
+  ``rst_n`` does not clear ("register 00c reads 00000160, expected
+  00000060"). The ``presetn`` sweep over a job's crossing was seen to fail
+  once, on a copy whose job push passes through two ``pclk`` registers that
+  ``presetn`` clears ("1 results missing after 5000 cycles").
+* A result-count receiver reset by ``presetn`` instead of ``rst_n`` passes
+  ``reset_sweep``, ``apb_reset``, ``core_reset``, ``registers``,
+  ``backpressure`` (seed 1) and ``workload``. The other runs were not tried
+  on it.
 * Metastability is not modelled. Crossings are checked structurally by
   sign-off and by the sweeps above at zero delay.
 * Backpressure stalls can begin only in the preload slot, in about the first

@@ -10,6 +10,13 @@ from model import lmm_model as lmm
 
 GENERATOR = "model/make_cases.py"
 
+# Searches appended to the phases segment
+# With 28 of them, the phases run with seed 1 begins a stall in the cycle in
+# which the first beat of the search reaches stage 4 for job 48 of its first
+# round and job 39 of its second, whose winners lie in group 0. Another count
+# moves that landing to other jobs.
+PHASES_EXTRA = 28
+
 
 def require(condition, message):
     if not condition:
@@ -617,13 +624,14 @@ DESCRIPTIONS = {
     "pool": "the traffic of each random reset, restarted after rst_n",
     "crossing": "a lost job and a check job for each step of the rst_n sweep",
     "registers": "a full job FIFO and both interrupt sources",
-    "phases": "one strip and 24 searches whose winners lie in the rows of the first pass",
+    "phases": f"one strip and {24 + PHASES_EXTRA} searches whose winners lie in the rows of the "
+              f"first pass, the last {PHASES_EXTRA} at dx 0 to 7 and dy 0 to 3",
     "count_crossing": "a lost job and a check job for each step of the rst_n sweep over the result count",
     "job_crossing": "one unsearched job for each step of the presetn sweep over a job's crossing",
 }
 
 
-def make_phases(rng, engines):
+def make_phases(rng, extra_rng, engines):
     segment = Segment("phases", rng, engines)
     strip = terrain(rng)
     segment.add_strip(strip)
@@ -636,8 +644,21 @@ def make_phases(rng, engines):
         dy = 1 + index % 4
         segment.search_job(strip, 0x80 + index, x0, y0, dx, dy, random_fraction(rng),
                            new_strip=index == 0)
+
+    # Append searches with winners at dx 0 to 7 and dy 0 to 3, in group 0 of
+    # the tiles of the first pass. Their own generator keeps the other
+    # segments as they were.
+    segment.rng = extra_rng
+    dy_order = [0, 1, 2, 0, 1, 3]
+    for index in range(PHASES_EXTRA):
+        x0, y0 = random_origin(extra_rng, engines)
+        dx = (index * 5) % 8
+        dy = dy_order[index % len(dy_order)]
+        segment.search_job(strip, 0x98 + index, x0, y0, dx, dy, random_fraction(extra_rng))
     segment.evaluate(lmm.Matcher(engines))
     require(all(fields is not None for fields in segment.details), "phases has an unsearched job")
+    winners = [(fields["dx"], fields["dy"]) for fields in segment.details[24:]]
+    require(all(dx < 8 and dy < 4 for dx, dy in winners), f"phases winners {winners}")
     return segment
 
 
@@ -706,7 +727,7 @@ def main():
     segments += make_apb_reset(rng, engines)
     segments += make_reset_sweep(rng, engines)
     segments.append(make_registers(rng, engines))
-    segments.append(make_phases(rng, engines))
+    segments.append(make_phases(rng, np.random.default_rng([arguments.seed, 1]), engines))
     segments += make_crossings(rng, engines)
 
     os.makedirs(arguments.out, exist_ok=True)
