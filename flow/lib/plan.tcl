@@ -11,7 +11,7 @@ set tile_count 4
 # Regions of the top, west to east
 set census_band 300.0
 set sram_column 640.0
-set east_band 70.0
+set east_band 120.0
 
 # Area of the top's own cells, scan flops included
 # The tile's height follows from the top's core, which needs this figure

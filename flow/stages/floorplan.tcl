@@ -9,11 +9,13 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_timing
 
-# Outline, macros, pins and routing layers
-source [file join flow $block floorplan.tcl]
-
 # Scan flops in place of plain ones
+# The swap makes new instances, so it comes before the floorplan fixes
+# cells or puts them in regions.
 scan_swap $scan_enable
+
+# Outline, macros, pins, routing layers and regions
+source [file join flow $block floorplan.tcl]
 
 # Power grid
 connect_supplies
