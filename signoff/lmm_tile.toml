@@ -2,10 +2,14 @@
 include = "signoff/lmm_tile.limits.toml"
 design = "designs/lmm_tile.json"
 
+# Build folder of the flow, as make's BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/lmm_tile/synth/netlist.v"
-def = "build/lmm_tile/route.def"
-gds = "build/lmm_tile/final.gds"
+synth = "$build/lmm_tile/synth/netlist.v"
+def = "$build/lmm_tile/final.def"
+gds = "$build/lmm_tile/final.gds"
 
 # Functional mode, the main one
 [[mode]]
@@ -16,6 +20,10 @@ sdc = ["constraints/lmm_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lmm_tile.sdc"]
+
+# The kit's SRAM, which the top's testbench runs around the tiles
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # Scan flops replace every flop after the floorplan
 [[inserted]]
@@ -28,9 +36,14 @@ reason = "the chains are stitched after global placement; scan_out is 0 in the R
 # floorplan section): inputs come from feeder-column registers at the west
 # edge, costs go east to the east band, stall reaches every clock gate
 [[timing.port]]
-name = ["map_*", "patch_*", "scan_in*", "scan_en"]
+name = ["map_*", "patch_*", "scan_en"]
 modes = ["func"]
 input_ns = [0.1, 3.9]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 5.4]
 
 [[timing.port]]
 name = ["stall"]
@@ -43,9 +56,15 @@ modes = ["func"]
 input_ns = [0.1, 3.5]
 
 [[timing.port]]
-name = ["cost_*", "scan_out*"]
+name = ["cost_*"]
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 4.5]
+
+# The tile's chains run straight to the top's scan ports on its north edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
 
 # Every port while the chains shift, as at the top
 [[timing.port]]
