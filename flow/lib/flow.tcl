@@ -253,3 +253,55 @@ proc check_constraints {} {
     }
     puts "flow: every endpoint is constrained"
 }
+
+# Antenna diode beside each given input pin
+# The abstract of a hardened block carries no antenna values, so the router
+# can't see the gates that a wire across the block's edge reaches.
+proc protect_pins {iterms} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set cell [odb::dbInst_create $block $diode "edge_diode_$count"]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect [$iterm getNet]
+        incr count
+    }
+    puts "flow: $count antenna diodes at the block's edge"
+}
+
+# Input pins of cells on the nets of the block's input ports
+proc input_port_loads {} {
+    set loads {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+# Input pins of cells that a hardened block's outputs drive
+proc block_output_loads {master} {
+    set loads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {![$pin isOutputSignal] || $net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+    }
+    return $loads
+}

@@ -19,3 +19,7 @@ set scan_enable scan_en
 set scan_chains [list clk [lmap chain {0 1 2 3 4} {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
 set scan_layout bands
 set scan_strip 20.0
+
+# Antenna diodes beside the gates behind the input ports, which the top's
+# wires reach
+set edge_loads input_port_loads

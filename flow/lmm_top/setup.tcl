@@ -6,6 +6,7 @@ set sdc_file constraints/lmm_top.sdc
 set tile_views $::env(TILE_VIEWS)
 set block_views [list [dict create \
     lef [file join $tile_views lmm_tile.lef] \
+    gds [file join $tile_views lmm_tile.gds] \
     slow [file join $tile_views lmm_tile_slow.lib] \
     typ [file join $tile_views lmm_tile_typ.lib] \
     fast [file join $tile_views lmm_tile_fast.lib]]]
@@ -36,3 +37,6 @@ set scan_chains [list \
     pclk [list {scan_in[31] scan_out[31]}]]
 set scan_layout snake
 set scan_strip 40.0
+
+# Antenna diodes beside the gates that the tiles' outputs drive
+set edge_loads {block_output_loads lmm_tile}

@@ -15,8 +15,10 @@ read_timing
 estimate_parasitics -placement
 
 # Setup at the slow corner, hold at both
+# Hold keeps 0.1 ns in hand for the routed wires, the margin that the SRAMs'
+# inputs were seen to need on this kit.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 

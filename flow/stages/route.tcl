@@ -3,8 +3,9 @@ source flow/lib/flow.tcl
 set ::clock_tree_built 1
 load_stage clock {slow fast}
 
-# Fill the rows, without decap cells, which break the Metal1 rules
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Antenna diodes at the edge
+protect_pins [{*}$edge_loads]
+detailed_placement
 global_connect
 
 # Global routing
@@ -14,11 +15,39 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file [file join $report_dir congestion.rpt]
+
+# Repair on the global routes
+# Hold is brought back to 0.1 ns in hand. The SRAMs' inputs, whose hold
+# time is about 1 ns, keep 0.1 ns more through their clock pins' hold
+# uncertainty, since the routed wires were seen to take 0.04 ns of it there.
+estimate_parasitics -global_routing
+set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_name"] -filter "name == A_CLK"]
+if {[llength $sram_clocks]} {
+    set_clock_uncertainty -hold 0.15 $sram_clocks
+}
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
+
+# Constraints as written again, with their own hold uncertainty
+read_timing
+
+# Antenna repair on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement
+
+# Fill the rows, without decap cells, which break the Metal1 rules
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Detailed routing
 detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 0
+check_antennas -report_file [file join $report_dir antenna.rpt]
 check_supplies
 
 report_stage route
