@@ -88,6 +88,11 @@ if {$mode eq "shift"} {
     set_output_delay {*}$apb -max 8.0 [concat $apb_outputs $apb_scan_output]
     set_input_delay {*}$core -min 0.1 [get_ports {test_mode rst_n}]
     set_input_delay {*}$apb -min 0.1 [get_ports presetn]
+
+    # Hold rst_n high while the chains shift: test_mode hands it straight
+    # to the reset pin of every flop in both clock domains, so the chains
+    # shift only with it released
+    set_case_analysis 1 [get_ports rst_n]
 }
 
 # Early arrivals in both modes

@@ -2,10 +2,14 @@
 include = "signoff/lmm_top.limits.toml"
 design = "designs/lmm_top.json"
 
+# Build folder of the flow, as make's BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/lmm_top/synth/netlist.v"
-def = "build/lmm_top/route.def"
-gds = "build/lmm_top/final.gds"
+synth = "$build/lmm_top/synth/netlist.v"
+def = "$build/lmm_top/final.def"
+gds = "$build/lmm_top/final.gds"
 
 # Functional mode, the main one
 [[mode]]
@@ -20,9 +24,9 @@ sdc = ["constraints/lmm_top.sdc"]
 # Hardened tile, placed four times
 [[macro]]
 name = "lmm_tile"
-lef = "build/lmm_tile/views/lmm_tile.lef"
-gds = "build/lmm_tile/final.gds"
-lib = { slow = "build/lmm_tile/views/lmm_tile_slow.lib", typical = "build/lmm_tile/views/lmm_tile_typ.lib", fast = "build/lmm_tile/views/lmm_tile_fast.lib" }
+lef = "$build/lmm_tile/views/lmm_tile.lef"
+gds = "$build/lmm_tile/views/lmm_tile.gds"
+lib = { slow = "$build/lmm_tile/views/lmm_tile_slow.lib", typical = "$build/lmm_tile/views/lmm_tile_typ.lib", fast = "$build/lmm_tile/views/lmm_tile_fast.lib" }
 
 # The kit's SRAM, ten banks
 [[macro]]
@@ -36,17 +40,13 @@ stage = "layout"
 reason = "the top's chains are stitched after global placement; scan_out is 0 in the RTL"
 
 # Resets
+# presetn also enters the synchronous clear of the APB bus registers, through
+# a two-flop synchronizer, which this entry covers as well.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "rst_n and presetn are asserted asynchronously and released through lmm_reset_sync in each clock domain"
-
-# presetn also enters the APB bus clear as data
-[[crossing]]
-scheme = "synchroniser"
-from = ["presetn"]
-reason = "the synchronous clear of the APB bus registers takes presetn through a two-flop synchronizer"
 
 # Gray pointers and counts, and status levels
 [[crossing]]
@@ -59,3 +59,11 @@ reason = "Gray-coded FIFO pointers and result count, and static status levels, e
 scheme = "qualified"
 from = ["u_job_fifo.entries"]
 reason = "a job word is read only after the synchronized write pointer shows it written"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[14]", "apb_pwdata[15]",
+    "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+    "apb_pwdata[23]"]
+reason = "registers are word-aligned, so the two low address bits are ignored, and the write data bits that no register field holds are ignored"
