@@ -1,0 +1,211 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow (``make final-lmm_tile``,
+``make final-lmm_top`` or an earlier stage), on IHP SG13G2 at the slow corner
+unless a column says otherwise. Setup and hold are sign-off's where a
+sign-off run was made on that layout, otherwise the flow's own report of the
+stage, which the Stage column names. Area is the standard-cell area without
+fill, and for the top it leaves out the SRAMs and tiles. A dash marks a
+figure that the run did not reach or did not record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+     - Record
+   * - P1
+     - top
+     - placement, flow as first committed
+     - +0.312
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - top placement budgets
+   * - P2
+     - top
+     - placement, east band region of registers alone
+     - -3.166
+     - -113.8
+     - --
+     - --
+     - --
+     - --
+     - top placement budgets
+   * - P3
+     - top
+     - placement, regions guide global placement only
+     - +0.030
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - top placement budgets
+   * - P4
+     - top
+     - placement, cost input box, reset branch, scan ports moved
+     - +0.638
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - top placement budgets
+   * - T1
+     - tile
+     - GDS, sign-off whole
+     - +0.853
+     - 0
+     - +0.090 fast
+     - 0
+     - 0
+     - 363,052
+     - clock and hold, sign-off
+   * - F1
+     - top
+     - GDS
+     - --
+     - --
+     - -0.128 on global routes
+     - 0
+     - 3
+     - --
+     - clock and hold, routing
+   * - F2
+     - top
+     - GDS, repair on global routes
+     - --
+     - --
+     - --
+     - 0
+     - 8
+     - --
+     - routing
+   * - F2b
+     - top
+     - detailed routing, abstract with blocked layers
+     - --
+     - --
+     - --
+     - 0
+     - 2,872
+     - --
+     - routing
+   * - F3
+     - top
+     - GDS, sign-off slack and electrical
+     - -7.030 (shift mode)
+     - -591.8 (shift mode)
+     - +0.039 fast
+     - 0
+     - 0
+     - --
+     - sign-off
+   * - T2
+     - tile
+     - GDS, sign-off whole
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - sign-off
+   * - F4
+     - top
+     - GDS, sign-off whole
+     - +0.362
+     - 0
+     - +0.080 fast
+     - 0
+     - 0
+     - --
+     - sign-off
+   * - F5
+     - top
+     - GDS, sign-off of timing, structure and crossings
+     - +0.362
+     - 0
+     - +0.080 fast
+     - 0
+     - 0
+     - --
+     - sign-off, tile port budgets
+   * - T3
+     - tile
+     - GDS, sign-off whole
+     - +0.692
+     - 0
+     - +0.118 fast
+     - 0
+     - 0
+     - 364,923
+     - tile port budgets, sign-off
+   * - T4
+     - tile
+     - GDS, sign-off whole, PASS
+     - +0.692
+     - 0
+     - +0.118 fast
+     - 0
+     - 0
+     - 364,923
+     - sign-off
+   * - F6
+     - top
+     - GDS, SRAM clock pins at 0.35 ns on global routes
+     - +0.630 flow
+     - 0
+     - met at both corners
+     - 0
+     - 0
+     - --
+     - clock and hold
+   * - F6b
+     - top
+     - detailed routing without repair on global routes
+     - +0.553 flow
+     - 0
+     - met at both corners
+     - 0
+     - 0
+     - --
+     - clock and hold
+   * - F7
+     - top
+     - GDS, sign-off whole, PASS
+     - +0.571
+     - 0
+     - +0.066 fast
+     - 0
+     - 0
+     - 606,842
+     - all
+
+The records:
+
+* top_placement_budgets.rst: the top's placement against the tile's port
+  budgets (P1 to P4).
+* tile_port_budgets.rst: the tile's port budgets derived again from the
+  routed top.
+* clock_and_hold.rst: the trees of both levels, hold repair and the scan
+  enable's tree.
+* routing.rst: routing, antennas, fill, GDS and the markers at the tile
+  edges.
+* signoff.rst: the sign-off runs of both levels, and what each failing item
+  led to.
+
+Layout pictures of the last runs are lmm_tile.png and lmm_top.png, made by
+``make pictures`` from the final DEF files. ``signoff.csv`` holds the figures
+of the last whole sign-off runs, which sign-off's record check compares.

@@ -1,0 +1,159 @@
+Sign-off of both levels
+=======================
+
+Each level was signed off with ``signoff run signoff/NAME.toml`` on the
+flow's final DEF and GDS, the tile first, since the top's run reads the
+tile's. Runs between layouts used ``--only slack,electrical``.
+
+Tile
+----
+
+T1, the first routed tile, passed every layout, timing, logic and deck check
+at once (setup +0.853 ns at the slow corner, hold +0.090 ns at the fast
+corner, DRC and LVS clean, static drop 0.05%). It failed three checks of the
+testbench, which was then still being completed:
+
+.. code-block:: none
+
+   FAIL  coverage     fail lines: 80.488 % (at least 90), 99 of 123 covered
+   FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  gatesim      fail synth/test=workload: fails from seed1, ones:
+                      %Error: lmm_fit.sv:121: Assertion failed in lmm_top_tb.dut.u_fit
+
+The same three failed on T2. T3, the tile with its budgets derived again,
+passed them all with the finished testbench, and failed only on the pending
+rows that still named them (``nothing fails under the pending row``). With
+those rows gone, T4 on the same layout gave:
+
+.. code-block:: none
+
+   SIGNOFF PASS lmm_tile: 27 passed; not applicable: frozen, macros, rebuilt,
+   levels, goals, faults, record
+   figures: setup_slack_ns=0.69215 hold_slack_ns=0.11834 cell_area_um2=3.6492e+05
+   utilisation_pct=62.3 power_mw=34.959 ir_drop_pct=0.049 clock_latency_ns=1.277
+   clock_skew_ns=0.085
+
+.. list-table:: Tile slack by sign-off, T4 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.692
+     - +0.922
+     - +1.045
+     - +0.233
+     - +0.167
+     - +0.118
+   * - shift
+     - +8.592
+     - +9.830
+     - +10.533
+     - +0.233
+     - +0.167
+     - +0.118
+
+Top
+---
+
+F3 passed electrical checks but one, and missed setup in the shift mode:
+
+.. code-block:: none
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: patch_tlast
+   FAIL  slack        fail setup/shift/slow_1p08V_125C: -7.0298 ns (at least 0),
+                      rst_n to u_job_fifo.entries[1][18]$_DFFE_PP0P_/D; 92 of 13686 endpoints miss
+                      fail recovery/shift/slow_1p08V_125C: -5.2299 ns (at least 0),
+                      rst_n to u_apb_regs.u_level_sync.stage1[0]$_DFF_PP1_/RESET_B
+
+* Timing repair after the tree had taken out the port buffer of
+  ``patch_tlast``. The placement stage now keeps port buffers
+  (``set_opt_config -keep_port_buffers 1``).
+* In the shift mode ``test_mode`` hands ``rst_n`` straight to the reset pins
+  of both clock domains. Its 8.0 ns input delay counts from ``clk``, so at
+  the ``pclk`` flops it met the crossing bound of 7.518 ns, which the input
+  delay alone exceeds. F4 timed ``rst_n`` against ``pclk`` as well and cut
+  each clock's delay from the other domain with false paths. That passed
+  slack, but the whole run of F4 then failed ``constrained``, since a full
+  false path takes the crossing's bound away:
+
+  .. code-block:: none
+
+     FAIL  constrained  fail crossings/shift: clk to pclk: no bound on the paths to
+                        u_apb_regs.apb_prdata[4]$_DFF_PP0_/D ... and 219 more
+
+  ``rst_n`` must be released while the chains shift, or every flop is held in
+  reset, so the constraints now hold it at 1 by case analysis in the shift
+  mode (F5), in place of the false paths.
+
+The same run of F4 also failed:
+
+* ``structure``: 13 APB inputs that no register reads (``apb_paddr[1:0]``
+  and 11 write-data bits that no register field holds), now listed under
+  ``[[allow]]`` with that reason;
+* ``crossings``: an entry for ``presetn`` as a synchronizer, which the reset
+  entry before it had already taken; it was folded into the reset entry;
+* ``levels``, on the tile's run, which had failed its testbench checks;
+* ``record``, since ``runs/signoff.csv`` had no row for the top yet;
+* ``mutants``: 21 of 30 caught, 70% against 85%.
+
+F5 passed ``structure``, ``crossings``, ``electrical``, ``slack``,
+``exceptions``, ``constrained`` and ``sdc`` (run with ``--only``).
+
+By F7 the testbench was complete and its mutants were caught at both
+levels, so the last pending row went, and F7, the last layout, passed a whole
+run:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1537 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: bench_patch_cycles=1056 synth_cells=17371 die_area_um2=4.8513e+06
+   cell_area_um2=6.0684e+05 power_mw=209.2 setup_slack_ns=0.57056 hold_slack_ns=0.066121
+   SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top slack by sign-off, F7 (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.571
+     - +2.013
+     - +2.520
+     - +0.070
+     - +0.083
+     - +0.066
+   * - shift
+     - +6.281
+     - +6.763
+     - +7.042
+     - +0.070
+     - +0.083
+     - +0.066
+
+Other figures of F7: utilization 78.5% by sign-off's measure (cells and
+macros, the tiles among them, over the core), 56.8% by the plan's (the top's
+cells and SRAMs over the core less the tiles); static drop 0.21% at the top
+and 0.05% in the tile, against 1.5% each; clock skew between the top's
+registers 0.27 ns, with their mean insertion at 1.87 ns at the slow corner.
+The top is timed by the tile's Liberty views, so its slack leaves out paths
+inside the tiles, which T4 covers.
+
+Both levels were built again from scratch in a separate build folder with
+the final scripts, and gave the same DEF and GDS files byte for byte.
+
+Not run here: the project's own checks (``make checks``: scan shift, the
+four-state reset simulation, flat timing and the layout targets), which
+``make signoff`` runs after both levels, and the stricter antenna deck.
