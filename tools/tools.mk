@@ -24,3 +24,6 @@ SIGNOFF = signoff
 
 # Netlist simulation with the kit's cell models, without timing checks
 SIM_NETLIST = $(SIM) sim -nospecify
+
+# Steps of the layout stages that laypnr provides in its own way
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
