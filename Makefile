@@ -64,7 +64,7 @@ synth-%: $(BUILD)/%/synth/netlist.v ;
 
 # Layout stages
 # Each saves its database, DEF and netlist, and starts from the one before.
-flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) constraints/$(1).sdc $(views_$(1))
+flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3) FORCE

@@ -19,6 +19,9 @@ proc corner_libs {corner} {
         [file join $platform_dir lib ${sram_name}_[dict get $sram_names $corner].lib]]
 }
 
+# Steps that the layout tool provides in its own way
+source $::env(LAYOUT_HOOKS)
+
 # Stage folders and settings from make
 set block $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)

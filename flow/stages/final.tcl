@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage eco {slow fast}
 
 # Parasitics of the routed wires
-extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+hook_extract_parasitics [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir final.spef]
 report_stage final
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > [file join $report_dir final_hold.rpt]
@@ -15,7 +15,7 @@ foreach view $block_views {
     lappend layouts [dict get $view gds]
 }
 # The SRAM's layout holds its bit-cell kit cells by reference alone.
-write_gds -tech [file join $platform_dir sg13g2.lyt] -cells $layouts \
-    -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
+hook_write_gds [file join $platform_dir sg13g2.lyt] $layouts \
+    {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
     [file join $build_dir final.gds]
 save_stage final

@@ -8,7 +8,7 @@ read_libraries $corner
 read_db [file join $build_dir final.odb]
 set sdc_file $::env(VIEW_SDC)
 read_timing
-extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+hook_extract_parasitics [file join $platform_dir rcx_patterns.rules]
 
 # Timing view and, once, the abstract, the layout and the netlist
 set views [file join $build_dir views]
