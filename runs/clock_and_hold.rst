@@ -107,7 +107,7 @@ Scan enable
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, and
 repair leaves such nets alone unless told. The placement stage repairs them
-with the other nets (``repair_design -case_ports``). In the tile,
+with the other nets, through a hook of the tool layer. In the tile,
 ``scan_en`` reaches its 3,366 pins through a tree of 17 levels, 8 loads a
 buffer at most, and sign-off's fanout, slew and capacitance checks pass at
 both levels.

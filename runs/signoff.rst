@@ -72,8 +72,8 @@ F3 passed electrical checks but one, and missed setup in the shift mode:
                       rst_n to u_apb_regs.u_level_sync.stage1[0]$_DFF_PP1_/RESET_B
 
 * Timing repair after the tree had taken out the port buffer of
-  ``patch_tlast``. The placement stage now keeps port buffers
-  (``set_opt_config -keep_port_buffers 1``).
+  ``patch_tlast``. The placement stage now keeps port buffers, through a
+  hook of the tool layer.
 * In the shift mode ``test_mode`` hands ``rst_n`` straight to the reset pins
   of both clock domains. Its 8.0 ns input delay counts from ``clk``, so at
   the ``pclk`` flops it met the crossing bound of 7.518 ns, which the input
@@ -154,6 +154,26 @@ inside the tiles, which T4 covers.
 Both levels were built again from scratch in a separate build folder with
 the final scripts, and gave the same DEF and GDS files byte for byte.
 
-Not run here: the project's own checks (``make checks``: scan shift, the
-four-state reset simulation, flat timing and the layout targets), which
-``make signoff`` runs after both levels, and the stricter antenna deck.
+Own checks
+----------
+
+``make checks`` then ran on the same layouts, with the parasitics that the
+sign-off runs extracted, and passed. Each check also refused its bad input
+(``make checks-bad``).
+
+.. code-block:: none
+
+   scan_shift: PASS, all 5 chains of lmm_tile shift (664 to 666 flops)
+   scan_shift: PASS, all 32 chains of lmm_top shift (tile chains as above,
+               core chains of 545 to 552 flops, the pclk chain of 207)
+   reset_state: PASS, every control output of lmm_tile is known after reset
+   reset_state: PASS, every control output of lmm_top is known after reset
+   flat_timing: PASS at slow: stall and broadcast setup +2.955 ns and hold
+                +0.884 ns at worst over the four tiles
+   flat_timing: PASS at fast: setup +5.647 ns and hold +0.287 ns at worst
+   flat_timing: pass  insertion delay 1.646 to 2.173 ns, at most 5.1 ns
+   layout_targets: utilization 62.3% (tile) and 56.8% (top), outline 1.5976:1,
+                   channels 18.90 um, widest TopMetal2 line 4.50 um
+
+Not run: the stricter antenna deck on the top's GDS, and a check of metal
+density, which sign-off leaves out (its DRC note says so).
