@@ -86,19 +86,37 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),route,clock.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb)))
 
-# Tile views for the top
-# One corner a session, from the routed tile and from constraints without the
-# drivers, which a view would otherwise count into every arc.
-$(BUILD)/lmm_tile/views.stamp: $(BUILD)/lmm_tile/final.odb FORCE
-	$(call stamp,$(BUILD)/lmm_tile/final.odb $(call flow_files,lmm_tile,views))
+# Block views
+# One corner a session, from the routed block and from constraints without
+# the drivers, which a view would otherwise count into every arc. The top
+# reads the tile's; both go into the hand-off.
+define block_views
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(call flow_files,$(1),views))
 
-$(TILE_VIEWS)/lmm_tile_%.lib: $(BUILD)/lmm_tile/views.stamp
-	@mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell constraints/lmm_tile.sdc > $(TILE_VIEWS)/views_$*.sdc
-	$(call logged,lmm_tile,views_$*,BLOCK=lmm_tile BUILD_DIR=$(BUILD)/lmm_tile CORNER=$* \
-	    VIEW_SDC=$(TILE_VIEWS)/views_$*.sdc $(PNR) flow/stages/views.tcl)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	@mkdir -p $(BUILD)/$(1)/views
+	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/views/views_$$*.sdc
+	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* \
+	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
 
-$(TILE_VIEWS)/lmm_tile.lef $(TILE_VIEWS)/lmm_tile.gds: $(TILE_VIEWS)/lmm_tile_slow.lib ;
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1)_slow.lib ;
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(foreach block,$(BLOCKS),$(foreach corner,slow typ fast,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+	@for block in $(BLOCKS); do \
+	    mkdir -p $(HANDOFF)/$$block; \
+	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
+	    cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
+	    cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
+	    cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$${block}_*.lib $(HANDOFF)/$$block/; \
+	    cp constraints/$$block.sdc $(HANDOFF)/$$block/; \
+	done
+	@ls -l $(HANDOFF)/*
 
 .PHONY: lmm_tile lmm_top
 lmm_tile: final-lmm_tile
