@@ -210,9 +210,12 @@ cases-check:
 
 # Lock, design, testbench and mutants of each level, each in its own folder
 RTL_CHECKS ?= lock,design,bench,mutants
-rtl-signoff: rtl-signoff-lmm_tile rtl-signoff-lmm_top
-rtl-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(RTL_CHECKS) --out $(BUILD)/signoff/rtl_$*
+# The two levels run side by side, each in its own folder.
+rtl-signoff:
+	$(MAKE) --no-print-directory -j2 rtl-signoff-lmm_tile rtl-signoff-lmm_top
+
+rtl-signoff-lmm_tile rtl-signoff-lmm_top:
+	$(SIGNOFF) run signoff/$(@:rtl-signoff-%=%).toml --only $(RTL_CHECKS) --out $(BUILD)/signoff/rtl_$(@:rtl-signoff-%=%)
 
 .PHONY: clean
 clean:
