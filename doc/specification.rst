@@ -428,6 +428,57 @@ the tiles on their east edges for the minimum unit beside the result port.
    * - east band
      - minimum unit, fit unit, result queue and result port
 
+The regions are sized from the first synthesis. The tile is 1434.24 x 408.24
+um, its 339,587 um2 of cells with scan flops filling 58.0% of it. The top's
+die is 2784.00 x 1742.58 um (1.598:1), with a core of 2743.68 x 1697.22 um
+inside a 20 um margin for the supply ring. Its own cells (499,296 um2) and
+the SRAMs (708,499 um2) fill 52.2% of the core less the four tiles. From west
+to east the census band is 300 um wide, the SRAM column 640 um, the feeder
+column 224 um, the tile stack 1434.24 um with 18.90 um channels, and the east
+band 120 um. The east band was widened from the plan's 70 um so that the
+minimum unit fits beside the tiles' east edges, and the minimum unit's input
+registers sit in the middle of the stack's height.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is closed on its own against input and output delays that count
+from the mean clock arrival at its registers at the slow corner. Each budget
+gives the outside its estimate from the top floorplan plus half of what is
+left of the 7.29 ns cycle (7.518 ns less 0.225 ns of uncertainty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Reason
+   * - ``map_*``, ``patch_*``
+     - 3.9 ns
+     - from feeder-column registers up to 225 um from the tile's west edge
+   * - ``stall``
+     - 2.8 ns
+     - inside the tile it must reach every clock gate along 1.4 mm
+   * - ``rst_n``
+     - 3.5 ns
+     - the core reset synchronizer stands in the middle of the feeder column
+       and drives the four tiles' reset pins through a branch of its own
+   * - ``cost_*``
+     - 4.5 ns
+     - the minimum unit loads all four tiles' costs into one row of
+       registers in the middle of the stack
+   * - ``scan_in``, ``scan_out``
+     - 5.4 ns, 6.0 ns
+     - each tile chain runs to a top scan port on the north edge, up to
+       1.7 mm away, which has the top's own 3.0 ns budget
+   * - every port while the chains shift
+     - 8.0 ns
+     - as at the top
+
+The routed top uses 2.32, 0.80, 0.93, 2.90, 4.90 and 5.03 ns of these outside
+the tile, and every path across the boundary closes with 1.5 ns or more in
+the top's sign-off.
+
 Power
 -----
 
