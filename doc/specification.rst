@@ -476,7 +476,7 @@ left of the 7.29 ns cycle (7.518 ns less 0.225 ns of uncertainty).
      - as at the top
 
 The routed top uses 2.32, 0.80, 0.93, 2.90, 4.90 and 5.03 ns of these outside
-the tile, and every path across the boundary closes with 1.5 ns or more in
+the tile, and every path across the boundary closes with 1.49 ns or more in
 the top's sign-off.
 
 Power
