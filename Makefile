@@ -208,8 +208,9 @@ cases-check:
 	    -x layout_targets_wide_line tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
-# Lock, design, testbench and mutants of each level, each in its own folder
-RTL_CHECKS ?= lock,design,bench,mutants
+# Lock, design, testbench, coverage and mutants of each level, each in its
+# own folder; coverage counts from the RTL freeze on
+RTL_CHECKS ?= lock,design,bench,coverage,mutants
 # The two levels run side by side, each in its own folder.
 rtl-signoff:
 	$(MAKE) --no-print-directory -j2 rtl-signoff-lmm_tile rtl-signoff-lmm_top
