@@ -193,6 +193,18 @@ figure that the run did not reach or did not record.
      - 606,842
      - all
 
+   * - S1
+     - both
+     - ``make signoff`` from a clean checkout of commit 39207cd: both levels
+       to GDS, SIGNOFF PASS at each, own checks passed
+     - tile +0.692, top +0.571
+     - 0
+     - tile +0.118, top +0.066 fast
+     - 0
+     - 0
+     - 364,923 and 606,842
+     - sign-off
+
 The records:
 
 * top_placement_budgets.rst: the top's placement against the tile's port

@@ -177,3 +177,28 @@ sign-off runs extracted, and passed. Each check also refused its bad input
 
 Not run: the stricter antenna deck on the top's GDS, and a check of metal
 density, which sign-off leaves out (its DRC note says so).
+
+Clean rebuild
+-------------
+
+S1 ran ``make signoff`` in a fresh clone of commit 39207cd with its own build
+folder. It rebuilt both levels, signed them off and ran the own checks, in
+about 45 minutes. Every figure equals those of T4 and F7, and the record
+check compared them with ``signoff.csv``:
+
+.. code-block:: none
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS  drc          3 of 3 items passed, 1685 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: scan_shift_lmm_tile passed in 2 s
+   checks: scan_shift_lmm_top passed in 5 s
+   checks: reset_state_lmm_tile passed in 1 s
+   checks: reset_state_lmm_top passed in 2 s
+   checks: flat_timing_slow passed in 4 s
+   checks: flat_timing_fast passed in 2 s
+   checks: layout_targets_lmm_tile passed in 3 s
+   checks: layout_targets_lmm_top passed in 22 s
+
