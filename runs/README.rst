@@ -204,6 +204,27 @@ figure that the run did not reach or did not record.
      - 0
      - 364,923 and 606,842
      - sign-off
+   * - D1
+     - tile
+     - GDS, the kit's density deck by hand: 7 global density faults
+     - --
+     - --
+     - --
+     - --
+     - 7 (density)
+     - 364,923
+     - density
+   * - D2
+     - both
+     - final stage with metal fill: the top's floorplan failed its supply
+       check (PSM-0069), dropped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - density
 
 The records:
 
@@ -217,6 +238,8 @@ The records:
   edges.
 * signoff.rst: the sign-off runs of both levels, and what each failing item
   led to.
+* density.rst: the kit's density deck on the tile, and the fill trial.
+* sizing.rst: the syntheses that set the engine count.
 
 Layout pictures of the last runs are lmm_tile.png and lmm_top.png, made by
 ``make pictures`` from the final DEF files. ``signoff.csv`` holds the figures
