@@ -27,7 +27,20 @@ M4.j, M5.j, TM1.c, TM2.c):
    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
 
 The layouts hold filler cells and no metal fill, so only Activ and GatPoly
-meet their limits.
+meet their limits. The same deck on the top's GDS, with the tiles and SRAMs
+merged, took 20 minutes and found Activ below its limit as well:
+
+.. code-block:: none
+
+   Activ      Density % = 33.47%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 21.85%  [Min = 15.00%]
+   Metal1     Density % = 27.85%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 11.98%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 16.97%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 17.36%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 16.94%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  6.35%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  6.69%  [Min = 25.00%,  Max = 70.00%]
 
 A trial added OpenROAD's ``density_fill`` with the flow platform's fill rules
 to the final stage, in a build folder of its own. In the tile it placed no
