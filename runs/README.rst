@@ -225,6 +225,16 @@ figure that the run did not reach or did not record.
      - --
      - --
      - density
+   * - A1
+     - top
+     - GDS, the stricter antenna deck by hand: no marker
+     - --
+     - --
+     - --
+     - --
+     - 0 (antenna)
+     - --
+     - antenna
 
 The records:
 
@@ -238,7 +248,8 @@ The records:
   edges.
 * signoff.rst: the sign-off runs of both levels, and what each failing item
   led to.
-* density.rst: the kit's density deck on the tile, and the fill trial.
+* density.rst: the kit's density deck on both levels, and the fill trial.
+* antenna.rst: the stricter antenna deck on the top's GDS.
 * sizing.rst: the syntheses that set the engine count.
 
 Layout pictures of the last runs are lmm_tile.png and lmm_top.png, made by
