@@ -175,8 +175,8 @@ sign-off runs extracted, and passed. Each check also refused its bad input
    layout_targets: utilization 62.3% (tile) and 56.8% (top), outline 1.5976:1,
                    channels 18.90 um, widest TopMetal2 line 4.50 um
 
-Not run: the stricter antenna deck on the top's GDS, and a check of metal
-density, which sign-off leaves out (its DRC note says so).
+The stricter antenna deck and the kit's density deck, which sign-off leaves
+out, were run by hand afterwards: ``antenna.rst`` and ``density.rst``.
 
 Clean rebuild
 -------------
