@@ -86,13 +86,33 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),route,clock.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb)))
 
+# Fill
+# Metal and Activ fill on the kit's filler layers, in the merged GDS of each
+# level; the tile's GDS view and so the top's merge hold the tile's fill.
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+fill_level_lmm_tile := tile
+fill_level_lmm_top := top
+define fill_stage
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/final.def flow/fill.py)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
+	@mkdir -p $(BUILD)/$(1)/reports
+	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --def $(BUILD)/$(1)/final.def \
+	    --in $(BUILD)/$(1)/unfilled.gds --out $$@ --report $(BUILD)/$(1)/reports/fill.rpt)
+	@cat $(BUILD)/$(1)/reports/fill.rpt
+
+fill-$(1): $(BUILD)/$(1)/final.gds ;
+endef
+$(foreach block,$(BLOCKS),$(eval $(call fill_stage,$(block))))
+
 # Block views
 # One corner a session, from the routed block and from constraints without
 # the drivers, which a view would otherwise count into every arc. The top
 # reads the tile's; both go into the hand-off.
 define block_views
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/final.odb $(call flow_files,$(1),views))
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views))
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
@@ -107,7 +127,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(foreach block,$(BLOCKS),$(foreach corner,slow typ fast,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
+handoff: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds $(foreach corner,slow typ fast,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 	@for block in $(BLOCKS); do \
 	    mkdir -p $(HANDOFF)/$$block; \
 	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
@@ -119,8 +139,8 @@ handoff: $(foreach block,$(BLOCKS),$(foreach corner,slow typ fast,$(BUILD)/$(blo
 	@ls -l $(HANDOFF)/*
 
 .PHONY: lmm_tile lmm_top
-lmm_tile: final-lmm_tile
-lmm_top: final-lmm_top
+lmm_tile: final-lmm_tile fill-lmm_tile
+lmm_top: final-lmm_top fill-lmm_top
 
 # Layout pictures for runs/, 800 pixels across
 .PHONY: pictures
@@ -138,7 +158,7 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 include scripts/checks.mk
 
 .PHONY: signoff
-signoff: final-lmm_tile final-lmm_top
+signoff: lmm_tile lmm_top
 	@status=0; \
 	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) || status=1; \
 	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) || status=1; \

@@ -96,10 +96,12 @@ TopMetal2 line of the block is wider than 5 um. The static drop of the block
 is specified at 1.5% of the supply in the top and 1.5% in each tile, 3% in
 all.
 
-The layouts hold filler cells but no metal fill, and the kit's density deck
-finds Metal1 to TopMetal2 below their minimum density inside the block. Any
-fill that you add must leave the tiles' Metal5 and the top's TopMetal1 and
-TopMetal2 supply shapes free, where the grids of the two levels meet.
+The GDS holds floating metal and Activ fill on the kit's filler layers
+(datatype 22), which the specification's fill section describes, and the
+kit's density deck passes on it. The fill keeps 2 um from the die edge and
+0.42 um or more from every pin. The SPEF and the timing views leave the
+fill out. Fill that you add at the chip must keep off the block's layers
+inside its outline.
 
 Scan
 ----

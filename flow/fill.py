@@ -1,0 +1,249 @@
+"""Metal and Activ fill of a routed level's GDS.
+
+Reads the merged GDS that the final stage writes, adds fill shapes on the
+kit's filler datatype (22) of each layer, and writes the GDS that sign-off
+and the hand-off read. The shapes are floating squares in cells of their
+own, kept away from every drawn shape of their layer, from the layer's
+no-fill markers, and from the outlines of the blocks that a level holds,
+so that no net, pin or abstract changes.
+
+The tile fills Metal1 to Metal5, the layers that its abstract blocks. The
+top fills Metal1 to Metal5 outside the tiles and (to Metal4) the SRAMs,
+TopMetal1 and TopMetal2 over the whole die, since the tile holds neither,
+and Activ outside every cell, tile and SRAM, where only the die margin,
+the channels and the halos are free.
+
+Usage, with the klayout module on the Python path:
+
+    python3 flow/fill.py --level tile|top --def final.def \
+        --in unfilled.gds --out final.gds --report fill.rpt
+
+The report gives, for each layer, the number of fill shapes and the share
+of the die that the layer covers before and after this fill (a top counts
+its tiles' fill as before), as this script measures it. The kit's density
+deck is the judge; these figures only show what the fill added.
+"""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+FILLER = 22
+NOFILL = 23
+SLIT = 24
+
+# Layer: GDS number, keep-out from drawn shapes (um), gap between fill
+# shapes (um), and the fill shapes (width, height in um), largest first;
+# each later shape fills what the ones before it left. The kit's filler
+# rules: Metal1..Metal5 fill at least 1.0 wide and 0.42 apart, TopMetal
+# fill at least 5.0 wide and 3.0 apart, Activ fill 1.0 to 5.0 wide and
+# 0.42 apart. Metal2 and Metal3, the busiest routing layers, need the
+# kit's least distance of 0.42 to reach 35% at the top; Metal4 and Metal5
+# keep 0.5, and Metal5, with most room, takes wider gaps so as to stay well
+# under its 60% maximum. The narrow shapes run along each layer's routing
+# direction (Metal1, Metal3 and Metal5 across, Metal2 and Metal4 upright),
+# so that they fit between wires. TopMetal fill keeps 5 um from the
+# supply straps, the distance that wide TopMetal2 lines keep.
+LAYERS = {
+    "Activ": (1, 1.1, 0.6, [(4.0, 4.0), (1.0, 1.0)]),
+    "Metal1": (8, 0.42, 0.6, [(2.0, 2.0), (4.0, 1.0), (1.0, 1.0)]),
+    "Metal2": (10, 0.42, 0.42, [(3.0, 3.0), (1.0, 4.0), (1.0, 1.0)]),
+    "Metal3": (30, 0.42, 0.42, [(3.0, 3.0), (4.0, 1.0), (1.0, 1.0)]),
+    "Metal4": (50, 0.5, 0.5, [(3.0, 3.0), (1.0, 4.0), (1.0, 1.0)]),
+    "Metal5": (67, 0.5, 2.0, [(3.0, 3.0), (4.0, 1.0)]),
+    "TopMetal1": (126, 5.0, 3.0, [(6.0, 6.0), (5.0, 5.0)]),
+    "TopMetal2": (134, 5.0, 3.0, [(6.0, 6.0), (5.0, 5.0)]),
+}
+
+# Layers that each level fills
+LEVEL_LAYERS = {
+    "tile": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+    "top": ["Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
+}
+
+# Distance of fill from the level's outline (um): the top's wires reach a
+# tile's pins at its edge
+EDGE = {"tile": 1.5, "top": 2.0}
+
+# Other layers that keep Activ fill away (GDS number, distance in um), after
+# the kit's Activ filler rules: gate poly and contacts 1.1, well edges 1.0,
+# PWell block edges 1.5
+ACTIV_KEEPOUTS = [(5, 1.1), (6, 1.1)]
+ACTIV_EDGE_KEEPOUTS = [(31, 1.0), (46, 1.5)]
+NO_METAL_FILL = (160, 0)
+TILE = "lmm_tile"
+SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+TRANS = (26, 0)
+
+
+def die_area(def_path):
+    """The die's corners in microns, from the DEF's DIEAREA."""
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                if units is None:
+                    raise SystemExit("fill: DIEAREA before UNITS in " + def_path)
+                x0, y0, x1, y1 = (int(v) / units for v in match.groups())
+                return x0, y0, x1, y1
+    raise SystemExit("fill: no DIEAREA in " + def_path)
+
+
+def region_of(layout, top, number, datatype, skip=()):
+    """Every shape of one layer and datatype, flat and merged, leaving out
+    the insides of the named cells."""
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    shapes = top.begin_shapes_rec(index)
+    present = [name for name in skip if layout.has_cell(name)]
+    if present:
+        shapes.unselect_cells([layout.cell(name).cell_index() for name in present])
+    region = db.Region(shapes)
+    region.merge()
+    return region
+
+
+def layer_area(layout, top, number, skip):
+    """Area (um2) of a layer's drawn and fill shapes: the top's own, and
+    each skipped block's once, times its instances (blocks do not overlap)."""
+    def area_in(cell, leave_out):
+        region = db.Region()
+        for datatype in (0, 2, FILLER):
+            region += region_of(layout, cell, number, datatype, leave_out)
+        region.merge()
+        return region.area() * layout.dbu * layout.dbu
+    total = area_in(top, skip)
+    for name in skip:
+        if layout.has_cell(name):
+            count = sum(inst.size() for inst in top.each_inst() if inst.cell.name == name)
+            total += count * area_in(layout.cell(name), ())
+    return total
+
+
+def sized(region, layout, microns):
+    return region.sized(int(round(microns / layout.dbu)))
+
+
+def block_outlines(layout, top, names):
+    """Outlines of the instances of the named cells (tiles, SRAMs)."""
+    region = db.Region()
+    for inst in top.each_inst():
+        if inst.cell.name in names:
+            region.insert(inst.bbox())
+    region.merge()
+    return region
+
+
+def cell_outlines(layout, top):
+    """Outlines of every instance in the top cell."""
+    region = db.Region()
+    for inst in top.each_inst():
+        region.insert(inst.bbox())
+    region.merge()
+    return region
+
+
+def fill_cell(layout, name, number, width, height, gap):
+    """A cell with one fill shape, and its footprint with half the gap round it."""
+    cell = layout.create_cell(name)
+    w = int(round(width / layout.dbu))
+    h = int(round(height / layout.dbu))
+    half_gap = int(round(gap / 2 / layout.dbu))
+    cell.shapes(layout.layer(number, FILLER)).insert(db.Box(0, 0, w, h))
+    return cell, db.Box(-half_gap, -half_gap, w + half_gap, h + half_gap)
+
+
+def fill(layout, top, free, name, number, gap, shapes):
+    """Each shape in turn, in what the shapes before it left free."""
+    placed = 0
+    remaining = free.dup()
+    for width, height in shapes:
+        cell, footprint = fill_cell(layout, "fill_%s_%gx%g" % (name, width, height), number, width, height, gap)
+        left = db.Region()
+        # No origin: the pattern is aligned to each free polygon on its own
+        top.fill_region(remaining, cell.cell_index(), footprint, None, left, db.Vector(0, 0), None)
+        count = sum(inst.size() for inst in top.each_inst() if inst.cell_index == cell.cell_index())
+        if count == 0:
+            layout.delete_cell(cell.cell_index())
+        placed += count
+        remaining = left
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", choices=sorted(LEVEL_LAYERS), required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--in", dest="source", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.source)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit("fill: %d top cells in %s" % (len(tops), args.source))
+    top = tops[0]
+    dbu = layout.dbu
+    x0, y0, x1, y1 = die_area(args.def_path)
+    die = db.Region(db.Box(int(round(x0 / dbu)), int(round(y0 / dbu)), int(round(x1 / dbu)), int(round(y1 / dbu))))
+    die_um2 = die.area() * dbu * dbu
+    inner = sized(die, layout, -EDGE[args.level])
+
+    tiles = block_outlines(layout, top, {TILE})
+    srams = block_outlines(layout, top, {SRAM})
+    # The blocks' insides are never filled at the top, and their outlines
+    # keep fill out of their layers, so their shapes are not read there
+    skip = (TILE, SRAM) if args.level == "top" else ()
+    if args.level == "top" and (tiles.count() != 4 or srams.count() != 10):
+        raise SystemExit("fill: expected 4 tiles and 10 SRAMs, found %d and %d" % (tiles.count(), srams.count()))
+    no_metal_fill = region_of(layout, top, *NO_METAL_FILL, skip)
+    trans = sized(region_of(layout, top, *TRANS, skip), layout, 1.0)
+
+    lines = ["# Fill of %s (%s level), by flow/fill.py" % (top.name, args.level),
+             "# layer shapes before_pct after_pct"]
+    for name in LEVEL_LAYERS[args.level]:
+        number, keepout, gap, shapes = LAYERS[name]
+        drawn_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
+        drawn = region_of(layout, top, number, 0, skip) + region_of(layout, top, number, 2, skip)
+        drawn.merge()
+        # The footprint already holds half the gap round each square
+        blocked = sized(drawn, layout, keepout - gap / 2)
+        blocked += region_of(layout, top, number, NOFILL, skip) + region_of(layout, top, number, SLIT, skip)
+        if name == "Activ":
+            for other, distance in ACTIV_KEEPOUTS:
+                blocked += sized(region_of(layout, top, other, 0, skip), layout, distance - gap / 2)
+            for other, distance in ACTIV_EDGE_KEEPOUTS:
+                well = region_of(layout, top, other, 0 if other == 31 else 21, skip)
+                outside = sized(well, layout, distance - gap / 2)
+                inside = sized(well, layout, -(distance + gap / 2))
+                blocked += outside - inside
+            blocked += sized(cell_outlines(layout, top), layout, 1.1 - gap / 2)
+        else:
+            blocked += no_metal_fill + trans
+            if args.level == "top" and name.startswith("Metal"):
+                blocked += sized(tiles, layout, 1.0 - gap / 2)
+                if name != "Metal5":
+                    blocked += sized(srams, layout, 1.0 - gap / 2)
+        free = inner - blocked
+        print("%s free %.2f" % (name, 100.0 * free.area() * dbu * dbu / die_um2), flush=True)
+        squares = fill(layout, top, free, name, number, gap, shapes)
+        filled_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
+        lines.append("%s %d %.2f %.2f" % (name, squares, drawn_pct, filled_pct))
+        print(lines[-1], flush=True)
+
+    layout.write(args.out)
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
