@@ -225,7 +225,7 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
-	    -x layout_targets_wide_line tests/cases $(BUILD)/cases
+	    -x layout_targets_wide_line -x fill_clearance tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
 # Lock, design, testbench, coverage and mutants of each level, each in its

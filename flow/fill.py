@@ -18,6 +18,10 @@ Usage, with the klayout module on the Python path:
     python3 flow/fill.py --level tile|top --def final.def \
         --in unfilled.gds --out final.gds --report fill.rpt
 
+Before it writes, the script checks the fill as placed (see verify()) and
+fails on any shape that comes too close to a drawn shape or enters a block;
+--verify-only runs that check alone on a filled GDS.
+
 The report gives, for each layer, the number of fill shapes and the share
 of the die that the layer covers before and after this fill (a top counts
 its tiles' fill as before), as this script measures it. The kit's density
@@ -177,14 +181,58 @@ def fill(layout, top, free, name, number, gap, shapes):
     return placed
 
 
+def verify(layout, top, level, skip, tiles, srams, inner):
+    """Check the fill as placed: each fill shape keeps its layer's distance
+    from every drawn shape of the layer (and Activ fill from gate poly and
+    contacts), lies inside the fill area, and at the top keeps clear of the
+    tiles and SRAMs whose layers it must not enter. Returns the failures."""
+    dbu = layout.dbu
+    failures = 0
+    for name in LEVEL_LAYERS[level]:
+        number, keepout, gap, shapes = LAYERS[name]
+        filler = region_of(layout, top, number, FILLER, skip)
+        if filler.is_empty():
+            print("fill: FAIL %s: no fill shape" % name)
+            failures += 1
+            continue
+        near = [(name, number, keepout)]
+        if name == "Activ":
+            near += [("GatPoly", 5, 1.1), ("Cont", 6, 1.1)]
+        for other, other_number, distance in near:
+            drawn = region_of(layout, top, other_number, 0, skip) + region_of(layout, top, other_number, 2, skip)
+            close = filler.interacting(sized(drawn, layout, distance - dbu))
+            if not close.is_empty():
+                box = close.bbox().to_dtype(dbu)
+                print("fill: FAIL %s: %d fill shapes closer than %.2f um to drawn %s, within %s"
+                      % (name, close.count(), distance, other, box))
+                failures += 1
+        outside = filler - inner
+        if not outside.is_empty():
+            print("fill: FAIL %s: fill outside the fill area, within %s" % (name, outside.bbox().to_dtype(dbu)))
+            failures += 1
+        if level == "top" and name != "TopMetal1" and name != "TopMetal2":
+            blocks = tiles + srams if name != "Metal5" else tiles
+            inside = filler.interacting(blocks)
+            if not inside.is_empty():
+                print("fill: FAIL %s: %d fill shapes on a tile or SRAM" % (name, inside.count()))
+                failures += 1
+    if failures == 0:
+        print("fill: every fill shape keeps its distances")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVEL_LAYERS), required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--in", dest="source", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--report")
+    parser.add_argument("--verify-only", action="store_true",
+                        help="check the fill already in --in, and write nothing")
     args = parser.parse_args()
+    if not args.verify_only and not (args.out and args.report):
+        parser.error("--out and --report are needed unless --verify-only is given")
 
     layout = db.Layout()
     layout.read(args.source)
@@ -205,6 +253,8 @@ def main():
     skip = (TILE, SRAM) if args.level == "top" else ()
     if args.level == "top" and (tiles.count() != 4 or srams.count() != 10):
         raise SystemExit("fill: expected 4 tiles and 10 SRAMs, found %d and %d" % (tiles.count(), srams.count()))
+    if args.verify_only:
+        return 1 if verify(layout, top, args.level, skip, tiles, srams, inner) else 0
     no_metal_fill = region_of(layout, top, *NO_METAL_FILL, skip)
     trans = sized(region_of(layout, top, *TRANS, skip), layout, 1.0)
 
@@ -212,34 +262,41 @@ def main():
              "# layer shapes before_pct after_pct"]
     for name in LEVEL_LAYERS[args.level]:
         number, keepout, gap, shapes = LAYERS[name]
+
+        def clear_of(region, distance):
+            """Where no footprint may lie so that its shape keeps the distance
+            from the region: a footprint holds half the gap round its shape,
+            and a band of one database unit stops one from straddling."""
+            return sized(region, layout, max(distance - gap / 2, dbu))
+
         drawn_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
         drawn = region_of(layout, top, number, 0, skip) + region_of(layout, top, number, 2, skip)
         drawn.merge()
-        # The footprint already holds half the gap round each square
-        blocked = sized(drawn, layout, keepout - gap / 2)
+        blocked = clear_of(drawn, keepout)
         blocked += region_of(layout, top, number, NOFILL, skip) + region_of(layout, top, number, SLIT, skip)
         if name == "Activ":
             for other, distance in ACTIV_KEEPOUTS:
-                blocked += sized(region_of(layout, top, other, 0, skip), layout, distance - gap / 2)
+                blocked += clear_of(region_of(layout, top, other, 0, skip), distance)
             for other, distance in ACTIV_EDGE_KEEPOUTS:
                 well = region_of(layout, top, other, 0 if other == 31 else 21, skip)
-                outside = sized(well, layout, distance - gap / 2)
-                inside = sized(well, layout, -(distance + gap / 2))
-                blocked += outside - inside
-            blocked += sized(cell_outlines(layout, top), layout, 1.1 - gap / 2)
+                band = max(distance - gap / 2, dbu)
+                blocked += sized(well, layout, band) - sized(well, layout, -band)
+            blocked += clear_of(cell_outlines(layout, top), 1.1)
         else:
             blocked += no_metal_fill + trans
             if args.level == "top" and name.startswith("Metal"):
-                blocked += sized(tiles, layout, 1.0 - gap / 2)
+                blocked += clear_of(tiles, 1.0)
                 if name != "Metal5":
-                    blocked += sized(srams, layout, 1.0 - gap / 2)
+                    blocked += clear_of(srams, 1.0)
         free = inner - blocked
-        print("%s free %.2f" % (name, 100.0 * free.area() * dbu * dbu / die_um2), flush=True)
         squares = fill(layout, top, free, name, number, gap, shapes)
         filled_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
         lines.append("%s %d %.2f %.2f" % (name, squares, drawn_pct, filled_pct))
         print(lines[-1], flush=True)
 
+    failures = verify(layout, top, args.level, skip, tiles, srams, inner)
+    if failures:
+        return 1
     layout.write(args.out)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
