@@ -77,6 +77,8 @@ EDGE = {"tile": 1.5, "top": 2.0}
 ACTIV_KEEPOUTS = [(5, 1.1), (6, 1.1)]
 ACTIV_EDGE_KEEPOUTS = [(31, 1.0), (46, 1.5)]
 NO_METAL_FILL = (160, 0)
+# The kit's drawing grid (um)
+GRID = 0.005
 TILE = "lmm_tile"
 SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 TRANS = (26, 0)
@@ -184,8 +186,9 @@ def fill(layout, top, free, name, number, gap, shapes):
 def verify(layout, top, level, skip, tiles, srams, inner):
     """Check the fill as placed: each fill shape keeps its layer's distance
     from every drawn shape of the layer (and Activ fill from gate poly and
-    contacts), lies inside the fill area, and at the top keeps clear of the
-    tiles and SRAMs whose layers it must not enter. Returns the failures."""
+    contacts), lies on the kit's grid and inside the fill area, and at the
+    top keeps clear of the tiles and SRAMs whose layers it must not enter.
+    Returns the failures."""
     dbu = layout.dbu
     failures = 0
     for name in LEVEL_LAYERS[level]:
@@ -206,6 +209,13 @@ def verify(layout, top, level, skip, tiles, srams, inner):
                 print("fill: FAIL %s: %d fill shapes closer than %.2f um to drawn %s, within %s"
                       % (name, close.count(), distance, other, box))
                 failures += 1
+        step = int(round(GRID / dbu))
+        off_grid = [polygon for polygon in filler.each()
+                    if any(point.x % step or point.y % step for point in polygon.each_point_hull())]
+        if off_grid:
+            print("fill: FAIL %s: %d fill shapes off the %g um grid, the first at %s"
+                  % (name, len(off_grid), GRID, off_grid[0].bbox().to_dtype(dbu)))
+            failures += 1
         outside = filler - inner
         if not outside.is_empty():
             print("fill: FAIL %s: fill outside the fill area, within %s" % (name, outside.bbox().to_dtype(dbu)))
@@ -266,8 +276,10 @@ def main():
         def clear_of(region, distance):
             """Where no footprint may lie so that its shape keeps the distance
             from the region: a footprint holds half the gap round its shape,
-            and a band of one database unit stops one from straddling."""
-            return sized(region, layout, max(distance - gap / 2, dbu))
+            and a band of one grid step stops one from straddling. Every
+            size is a multiple of the grid, so that the free area, and the
+            fill that is aligned to it, stay on the grid."""
+            return sized(region, layout, max(distance - gap / 2, GRID))
 
         drawn_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
         drawn = region_of(layout, top, number, 0, skip) + region_of(layout, top, number, 2, skip)
@@ -279,7 +291,7 @@ def main():
                 blocked += clear_of(region_of(layout, top, other, 0, skip), distance)
             for other, distance in ACTIV_EDGE_KEEPOUTS:
                 well = region_of(layout, top, other, 0 if other == 31 else 21, skip)
-                band = max(distance - gap / 2, dbu)
+                band = max(distance - gap / 2, GRID)
                 blocked += sized(well, layout, band) - sized(well, layout, -band)
             blocked += clear_of(cell_outlines(layout, top), 1.1)
         else:
