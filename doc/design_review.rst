@@ -4,7 +4,7 @@ Design review
 The plan of the matcher was reviewed against its requirements before design
 work, by working concrete cases through it: ordinary operation, limits and
 errors, resets and mode changes, and the budgets. A second review of the plan
-added R9 to R12. Each row gives the failing case, its severity, the fix and the
+added R9 to R12. R13 and R14 came from building the layouts. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. The runs are the testbench's runs (named by their
 ``+test`` plusarg) and the flow's runs recorded in ``runs/``.
 
@@ -139,3 +139,13 @@ test or run that covers it. The runs are the testbench's runs (named by their
        fails when the top moves more than 15% from the figure it was
        derived for.
      - Floorplan check in CI, which holds the top at 52% and 1.6:1.
+   * - R14
+     - The plan has no fill. The routed layouts reach none of the kit's
+       global metal density minimums (Metal2 at 12% on the whole die), and
+       sign-off's DRC leaves density out, so nothing would show it.
+     - serious
+     - A fill step adds floating fill to each level's GDS after the merge
+       and checks every fill shape against the drawn shapes and the grid
+       before it writes.
+     - The density check (the kit's density deck on the top's GDS) in
+       ``make signoff``, run S2; the fill step's own check.

@@ -204,6 +204,18 @@ figure that the run did not reach or did not record.
      - 0
      - 364,923 and 606,842
      - sign-off
+   * - S2
+     - both
+     - ``make signoff`` in a fresh clone of commit 0c549ad: both levels to
+       GDS with fill, SIGNOFF PASS at each, own checks passed, the density
+       deck among them
+     - tile +0.692, top +0.571
+     - 0
+     - tile +0.118, top +0.066 fast
+     - 0
+     - 0
+     - 364,923 and 606,842
+     - sign-off, density
    * - D1
      - tile
      - GDS, the kit's density deck by hand: 7 global density faults
@@ -223,6 +235,30 @@ figure that the run did not reach or did not record.
      - --
      - --
      - --
+     - --
+     - density
+   * - D3
+     - both
+     - GDS with the first fill step: the top failed sign-off's LVS (20
+       shorts) and DRC (17,981 M5Fil.c), since its Metal5 fill covered thin
+       wires; a clean rebuild then failed the tile's DRC on 72,072 Metal5
+       fill shapes off the grid
+     - --
+     - --
+     - --
+     - --
+     - 17,981 and 72,072
+     - --
+     - density
+   * - D4
+     - both
+     - GDS with the corrected fill step: every fill shape checked, the
+       kit's density deck passes on the top
+     - --
+     - --
+     - --
+     - --
+     - 0 (density)
      - --
      - density
    * - A1
@@ -248,7 +284,7 @@ The records:
   edges.
 * signoff.rst: the sign-off runs of both levels, and what each failing item
   led to.
-* density.rst: the kit's density deck on both levels, and the fill trial.
+* density.rst: the kit's density deck, the fill trials and the fill step.
 * antenna.rst: the stricter antenna deck on the top's GDS.
 * sizing.rst: the syntheses that set the engine count.
 

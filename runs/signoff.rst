@@ -202,3 +202,38 @@ check compared them with ``signoff.csv``:
    checks: layout_targets_lmm_tile passed in 3 s
    checks: layout_targets_lmm_top passed in 22 s
 
+
+Sign-off with fill
+------------------
+
+S2 ran ``make signoff`` in a fresh clone of commit 0c549ad, whose final GDS
+of each level holds the fill that the fill step adds (``density.rst``). The
+run was stopped once, after both levels had been built, and started again
+in the same clone, where it only signed off and ran the own checks, in 37
+minutes. The DEF, netlist and parasitics are those of S1, and every timing
+figure equals S1's. The top's DRC, with the fill, took 1,406 s:
+
+.. code-block:: none
+
+   PASS  lvs          9 of 9 items passed, 195 s
+   PASS  drc          3 of 3 items passed, 413 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS  lvs          11 of 11 items passed, 602 s
+   PASS  drc          3 of 3 items passed, 1406 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: scan_shift_lmm_tile passed in 1 s
+   checks: scan_shift_lmm_top passed in 5 s
+   checks: reset_state_lmm_tile passed in 0 s
+   checks: reset_state_lmm_top passed in 2 s
+   checks: flat_timing_slow passed in 4 s
+   checks: flat_timing_fast passed in 2 s
+   checks: layout_targets_lmm_tile passed in 2 s
+   checks: layout_targets_lmm_top passed in 20 s
+   checks: density_lmm_top passed in 351 s
+
+Each of the density and fill checks also refused its bad input: the
+density check the tile's GDS before fill (M2.j), and the fill step's own
+check a tile with one Metal2 fill square over a wire (``make density-bad``
+and ``make fill-bad``).
