@@ -233,6 +233,15 @@ figure equals S1's. The top's DRC, with the fill, took 1,406 s:
    checks: layout_targets_lmm_top passed in 20 s
    checks: density_lmm_top passed in 351 s
 
+The log of one of the kit's extra rule decks at the top lists 25 markers
+of M2.d and one of M3.d (least Metal2 and Metal3 area), all inside the
+tiles' outlines, up to 77 um from their edges, on small pieces of the
+tiles' wiring that the top's check layout holds without the via pads
+beside them. Sign-off counts none of them, since the tiles are black boxes
+at the top and pass their own DRC, which finds no marker of either rule.
+S1's log held 7 and one such markers. Why the count rose with the fill was
+not found out.
+
 Each of the density and fill checks also refused its bad input: the
 density check the tile's GDS before fill (M2.j), and the fill step's own
 check a tile with one Metal2 fill square over a wire (``make density-bad``
