@@ -13,6 +13,10 @@ ir_drop_pct = 1.5
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# The top's GDS is filled, so the kit's density rules apply to it
+[decks]
+density = true
+
 [timing]
 # Clock-domain crossings between clk and pclk stay within one core period
 max_delay_ns = 7.518
@@ -101,3 +105,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_patch_cycles"
 max = 1300
+
+# Outline frozen with the RTL: 2784.00 x 1742.58 um, 1.6:1, 52% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 4852000
