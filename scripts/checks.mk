@@ -57,7 +57,9 @@ RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --model
 DENSITY = python3 scripts/density_check.py --timeout $(CHECKS_TIMEOUT)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
 flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
-    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC=constraints/lmm_top.sdc timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
+    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC=constraints/lmm_top.sdc FIGURES=$(5) \
+    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
+FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tcl
 
 .PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets density
 .PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad density-bad fill-bad
@@ -96,18 +98,42 @@ reset-state-bad:
 	$(call check_bad,reset_state_bad,SIM_NETLIST="$(SIM_NETLIST)" $(RESET_STATE) --level lmm_tile \
 	    --netlist $(CHECKS_DIR)/reset_state_bad/lmm_tile.v --work $(CHECKS_DIR)/reset_state_bad,"cost_valid: FAIL")
 
-# Flat timing, one corner a session
+# Flat timing, one corner a session, then both corners in one table
+FLAT_FIGURES_SLOW = $(CHECKS_DIR)/flat_timing_slow/figures.txt
+FLAT_FIGURES_FAST = $(CHECKS_DIR)/flat_timing_fast/figures.txt
 flat-timing: flat-timing-slow flat-timing-fast
+	$(call check_run,flat_timing_table,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_FIGURES_FAST) \
+	    $(CHECKS_DIR)/flat_timing_table/table.rst)
 flat-timing-slow:
-	$(call check_run,flat_timing_slow,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST)))
+	@rm -f $(FLAT_FIGURES_SLOW)
+	$(call check_run,flat_timing_slow,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST),$(FLAT_FIGURES_SLOW)))
 flat-timing-fast:
-	$(call check_run,flat_timing_fast,$(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(TOP_NETLIST)))
+	@rm -f $(FLAT_FIGURES_FAST)
+	$(call check_run,flat_timing_fast,$(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(TOP_NETLIST),$(FLAT_FIGURES_FAST)))
 
-# A top whose stall into u_tile0 passes a chain of delay cells
-flat-timing-bad:
-	@mkdir -p $(CHECKS_DIR)/flat_timing_bad
-	python3 tests/cases/flat_timing_stall/make_bad.py $(TOP_NETLIST) $(CHECKS_DIR)/flat_timing_bad/lmm_top.v
-	$(call check_bad,flat_timing_bad,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(CHECKS_DIR)/flat_timing_bad/lmm_top.v),"FAIL  u_tile0 stall setup")
+# A top whose stall into u_tile0 passes a chain of delay cells, and tables
+# from the good figures with a tile dropped, a corner missing, a session cut
+# short, a line that cannot be read and a negative slack
+FLAT_BAD = $(CHECKS_DIR)/flat_timing_bad
+flat-timing-bad: flat-timing-slow flat-timing-fast
+	@mkdir -p $(FLAT_BAD)
+	python3 tests/cases/flat_timing_stall/make_bad.py $(TOP_NETLIST) $(FLAT_BAD)/lmm_top.v
+	$(call check_bad,flat_timing_bad,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(FLAT_BAD)/lmm_top.v,$(FLAT_BAD)/figures.txt),"FAIL  u_tile0 stall setup")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py drop-tile $(FLAT_FIGURES_FAST) $(FLAT_BAD)/fast_without_tile.txt
+	$(call check_bad,flat_timing_bad_tile,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/fast_without_tile.txt \
+	    $(FLAT_BAD)/table_without_tile.rst,"FAIL  u_tile2 map hold at fast: no figure")
+	@rm -f $(FLAT_BAD)/no_fast_figures.txt
+	$(call check_bad,flat_timing_bad_corner,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/no_fast_figures.txt \
+	    $(FLAT_BAD)/table_without_corner.rst,"FAIL  no figures of the fast corner")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py cut $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_cut.txt
+	$(call check_bad,flat_timing_bad_cut,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_cut.txt $(FLAT_FIGURES_FAST) \
+	    $(FLAT_BAD)/table_cut.rst,"FAIL  the slow session did not finish")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py garble $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_garbled.txt
+	$(call check_bad,flat_timing_bad_line,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_garbled.txt $(FLAT_FIGURES_FAST) \
+	    $(FLAT_BAD)/table_garbled.rst,"FAIL  .* line [0-9]* not understood")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_negative.txt
+	$(call check_bad,flat_timing_bad_slack,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_negative.txt $(FLAT_FIGURES_FAST) \
+	    $(FLAT_BAD)/table_negative.rst,"FAIL  u_tile1 map hold at slow: slack -0.012 ns is not positive")
 
 # Utilization, outline, channels and wide TopMetal2 lines
 layout-targets:

@@ -8,6 +8,7 @@ set tile_netlist $::env(TILE_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set tile_spef $::env(TILE_SPEF)
 set sdc_file $::env(SDC)
+set figures_file $::env(FIGURES)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 set failures 0
 set start [clock seconds]
@@ -32,8 +33,22 @@ proc check {ok text} {
 
 proc give_up {text} {
     say "FAIL, $text"
+    figure "verdict FAIL"
     exit 1
 }
+
+# Add a line to the corner's figures file
+proc figure {line} {
+    global figures
+    puts $figures $line
+    flush $figures
+}
+
+# Figures file, written from the start so that a session that stops early
+# leaves it incomplete
+set figures [open $figures_file w]
+figure "corner $corner"
+say "figures go to $figures_file"
 
 # Inputs that must exist
 foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc_file]] {
@@ -79,34 +94,52 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 set nets [llength [get_nets -hierarchical *]]
 check [expr {$unannotated <= 0.01 * $nets}] "$unannotated of $nets nets without parasitics, at most 1%"
 
-# Worst slack of the paths through some pins, or empty where none exist
+# Worst path through some pins, or empty where none exists
 proc worst {pins delay} {
     set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
-    set best ""
+    set worst_path ""
     foreach path $paths {
-        set slack [get_property $path slack]
-        if {$best eq "" || $slack < $best} {
-            set best $slack
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+            set worst_path $path
         }
     }
-    return $best
+    return $worst_path
 }
 
-# Stall and broadcast into each tile
-# Both must show positive setup and hold slack at each corner.
+# Port groups into each tile, by the tile's port names
+set groups {
+    stall {stall}
+    broadcast {patch_valid patch_code[*] patch_swap patch_pass_start patch_pass_end patch_search_start patch_search_end}
+    map {map_valid map_odd map_code[*]}
+}
+
+# Stall, broadcast and map paths into each tile
+# Each must show positive setup and hold slack at each corner. Every figure
+# also goes into the corner's figures file, from which the final step joins
+# both corners into one table.
 foreach tile $tiles {
-    foreach {group pattern} {stall stall broadcast patch_*} {
-        set pins [get_pins $tile/$pattern]
-        if {![llength $pins]} {
-            give_up "$tile has no pin $pattern"
+    foreach {group ports} $groups {
+        set pins {}
+        foreach port $ports {
+            set found [get_pins -quiet $tile/$port]
+            if {![llength $found]} {
+                give_up "$tile has no pin $port"
+            }
+            lappend pins {*}$found
         }
         foreach {delay kind} {max setup min hold} {
-            set slack [worst $pins $delay]
-            if {$slack eq ""} {
+            set path [worst $pins $delay]
+            if {$path eq ""} {
                 check 0 "$tile $group $kind: no path found"
+                figure "$tile $group $kind none"
                 continue
             }
-            check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s" $tile $group $kind $slack $corner]
+            set slack [get_property $path slack]
+            set from [get_full_name [get_property $path startpoint]]
+            set to [get_full_name [get_property $path endpoint]]
+            check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s, %s to %s" \
+                $tile $group $kind $slack $corner $from $to]
+            figure [format "%s %s %s %.4f" $tile $group $kind $slack]
         }
     }
 }
@@ -240,8 +273,11 @@ if {[llength $limited]} {
 # Verdict
 set elapsed [expr {[clock seconds] - $start}]
 if {$failures} {
+    figure "verdict FAIL"
     say "FAIL, $failures checks failed at $corner, in $elapsed s"
     exit 1
 }
+figure "verdict PASS"
+close $figures
 say "PASS at $corner, in $elapsed s"
 exit 0
