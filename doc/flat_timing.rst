@@ -1,4 +1,4 @@
-Flat timing into the tiles
+Flat timing into each tile
 ==========================
 
 Sign-off times each level on its own, and the top sees each tile only

@@ -1,69 +1,203 @@
 Integration notes
 =================
 
-These notes are for you when you place ``lmm_top`` in the navigation
-processor. The ports and registers are in the interface description, and the
-function, floorplan and clocking in the specification.
+``lmm_top`` is the census-transform landmark matcher of the navigation
+processor, a hard block on IHP SG13G2 with four instances of the tile
+``lmm_tile`` and ten SRAMs inside it. These notes give what you need to place
+it on the chip, connect its clocks, resets, supply and test ports, and close
+timing to its neighbors. The ports and registers are defined in the
+*Ashwell-LMM interface*, the function, floorplan and clocking in the
+*Ashwell-LMM specification*, and the files that you receive in
+*Hand-off views*.
 
-Views
------
+Every figure on this page comes from run S2 of the run table (*Layout runs*),
+``make signoff`` at commit 0c549ad, unless its table or sentence names
+another source. A figure of the outline, pins or supply comes from S2's final
+DEF of ``lmm_top`` and LEF of ``lmm_tile``, a timing, power or drop figure
+from S2's sign-off reports, and a scan, density or insertion figure from
+S2's own checks.
 
-``make handoff`` builds both levels from the RTL and collects the views of
-each in ``build/handoff/<level>/``:
+Clocks
+------
 
-.. list-table::
+``clk`` must run at 133 MHz (7.518 ns) or slower and ``pclk`` at 50 MHz
+(20 ns) or slower. The two have no phase relation, so keep them asynchronous
+in your constraints. The crossings inside the block are bounded by a
+maximum delay of one core period without clock latency and have no hold
+check.
+
+The block's own tree carries ``clk`` from the pin to every flop and SRAM,
+the tiles' included. The specification caps the core insertion delay at
+5.1 ns to every flop and SRAM at the slow corner, to match the warp engine
+and the navigation core. The latest arrival inside the block is 2.173 ns
+after the ``clk`` pin in S2, so your tree up to the pin may take up to
+2.93 ns at the slow corner.
+
+.. list-table:: Insertion delay of ``clk`` inside the block (ns)
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout, with the tiles and SRAMs merged into the top
-     - ``<level>.gds``
-   * - abstract
-     - ``<level>.lef``
-   * - timing models
-     - ``<level>_slow.lib``, ``_typ.lib`` and ``_fast.lib``, each written
-       in a session of its own from the constraints without driving cells
-   * - netlist
-     - ``<level>.v``
-   * - parasitics of the flow's extraction
-     - ``<level>.spef``
-   * - constraints, both modes
-     - ``<level>.sdc``
+   * - Corner
+     - Every flop and SRAM, tiles included
+     - Source of that range
+     - Reference arrival of the port budgets, ``clk``
+     - Reference arrival, ``pclk``
+   * - slow, 1.08 V, 125 C
+     - 1.646 to 2.173
+     - flat timing check of S2
+     - 1.869
+     - 0.397
+   * - typical, 1.20 V, 25 C
+     - 1.025 to 1.398
+     - read on S2's netlists and parasitics, outside the check
+     - 1.193
+     - 0.256
+   * - fast, 1.32 V, -40 C
+     - 0.678 to 0.969
+     - read on S2's netlists and parasitics, outside the check
+     - 0.811
+     - 0.178
 
-The SRAMs are the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist``, and their views
-come from the kit. Their timing at the slow corner comes from the kit's
-Liberty, which has all three corners.
+The flat ranges come from the top's netlist linked with the tile's in all
+four instances, with the parasitics that sign-off extracted for each level,
+and include the constraints' 5% derate, early for the lower bound and late
+for the upper. The flat timing check judges the cap at the slow corner only,
+where the specification sets it. The typical and fast ranges were read with
+the check's own commands at those corners, outside make, and no check judges
+them. The slack of the stall and broadcast paths into each tile is given in
+*Flat timing into each tile*.
 
-Clocks and timing
------------------
+The reference arrivals are those of sign-off's S2 reports, from the pin to
+the register nearest the mean arrival of all the top's registers of that
+clock. The port registers of ``clk`` lie within 0.108 ns of that reference at
+the slow corner (0.061 ns typical, 0.041 ns fast), and those of ``pclk``
+within 0.004 ns. To a neighbor, the block looks like a set of registers
+clocked at the reference arrival after its clock pin.
 
-``clk`` must be 133 MHz or slower and ``pclk`` 50 MHz or slower, with no
-phase relation between them. The block's clock tree reaches its own flops and
-SRAMs, the tiles' included, 1.65 to 2.17 ns after the ``clk`` pin at the slow
-corner (flat timing of the signed-off layouts, recorded in ``runs/``). The
-warp engine and the navigation core expect at most 5.1 ns, so your tree to
-the ``clk`` pin may take up to about 2.9 ns.
+Port budgets
+------------
 
-The port budgets of the constraints assume that each neighbor registers its
-side of the interface: 3.0 ns for the patch stream from the adjacent warp
-engine, 4.1 ns for the strip stream from the DMA, 3.8 ns for the result port
-and 8 ns for APB, each counted from the mean clock arrival at the block's port
-registers. ``result_ready`` is the one input that is not registered at the
-boundary. It drives the result output register's load enable through one gate,
-so drive it from a register.
+Each budget is the time that the outside may take, counted from the
+reference arrival in the table above. For an input, your driving register's
+clock-to-output time and the wire to the pin must fit in it. For an output,
+the wire from the pin, your receiving register's setup time and your clock
+skew must fit in it before the next edge. The stream, result and APB ports
+are registered at the boundary, one flop with no logic between it and the
+pin, so each of their budgets meets a single wire and flop inside the block.
+The scan ports meet the first or last flop of their chain, which for the
+tiles' chains stands inside a tile.
 
-Every clock-domain crossing inside the block is bounded by a maximum delay of
-one core period and has no hold check. In your own constraints, keep ``clk``
-and ``pclk`` asynchronous to each other.
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+
+   * - Interface, edge
+     - Ports
+     - Clock
+     - Budget (ns)
+     - Worst setup slack, slow (ns)
+     - Worst hold slack, fast (ns)
+   * - patch stream, west
+     - ``patch_tdata[63:0]``, ``patch_tvalid``, ``patch_tlast`` in,
+       ``patch_tready`` out
+     - ``clk``
+     - 3.0
+     - +3.098
+     - +0.134
+   * - strip stream, west
+     - ``strip_tdata[63:0]``, ``strip_tvalid``, ``strip_tlast`` in,
+       ``strip_tready`` out
+     - ``clk``
+     - 4.1
+     - +1.288
+     - +0.079
+   * - result port, east
+     - ``result_data[63:0]``, ``result_valid`` out, ``result_ready`` in
+     - ``clk``
+     - 3.8
+     - +1.098
+     - +0.332
+   * - APB and interrupt, north
+     - ``apb_*``, ``irq``
+     - ``pclk``
+     - 8.0
+     - +11.042
+     - +0.151
+   * - scan ports, north
+     - ``scan_en``, ``scan_in[30:0]``, ``scan_out[30:0]``
+     - ``clk``
+     - 3.0
+     - +1.293
+     - +0.243
+   * - scan chain 31, north
+     - ``scan_in[31]``, ``scan_out[31]``
+     - ``pclk``
+     - 3.0
+     - +15.305
+     - +0.290
+
+The slack columns come from sign-off's timing reports of S2 in the
+functional mode, which list the worst path of each endpoint. The hold slack
+of the result port is that of its outputs. The hold paths through
+``result_ready`` end on registers whose worst hold path starts elsewhere, so
+the reports do not give them separately.
+
+While the chains shift at 20 ns, every port has a budget of 8.0 ns from the
+reference arrival of its clock. In both modes the constraints also assume
+that an input changes no earlier than 0.1 ns after the reference arrival,
+and they time each output to change no earlier than that arrival, so your
+hold margin at a receiving register comes from your own wire and tree. The
+budgets hold for inputs driven as strongly as ``sg13g2_buf_4``, clocks as
+``sg13g2_buf_8``, and 20 fF on each output. Put a buffer near the pin where
+your load is larger.
+
+``result_ready`` is the one stream, result or APB input that is not
+registered at the boundary. It drives the load enable of the result output
+register and the pop of the result queue through one gate, so drive it from
+a register close to the east edge. It has the least setup slack of any port.
+
+``rst_n`` and ``presetn`` are asynchronous. The constraints bound them from
+the pin to their synchronizers by one core period and check no hold on them.
+At the slow corner in S2, ``rst_n`` has +6.516 ns of recovery slack and
+``presetn`` +7.006 ns of setup slack against that bound.
 
 Resets
 ------
 
-Assert ``rst_n`` and ``presetn`` for at least 80 ns with both clocks running.
-They may be asserted at any time and in any order. After ``rst_n`` the strip
-error flag is set, so load a strip with a job that has ``NEW_STRIP`` set before
-you trust a result. A sender that is cut by ``rst_n`` may finish its frame; the
-block discards the remainder.
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in every clock domain that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - What it clears alone
+   * - ``rst_n``
+     - core, and every ``pclk`` receiver of a core signal
+     - 80 ns (four ``pclk`` periods) with both clocks running
+     - the core, the tiles and the job FIFO on both sides
+   * - ``presetn``
+     - APB
+     - 80 ns (four ``pclk`` periods) with ``pclk`` running
+     - ``IRQ_ENABLE``, ``IRQ_STATUS``, ``irq`` and the bus interface
+
+You may assert either reset alone, or both, at any time and in any order,
+and release them in any order. The *Ashwell-LMM interface* (section Clocks
+and resets) gives what each one does alone. Shorter pulses, or pulses with
+the clocks stopped, are not specified. At power-up, hold both resets low
+until both clocks have run for at least 80 ns.
+
+While ``rst_n`` is low, and until its release has reached the ``pclk``
+domain, ``patch_tready``, ``strip_tready`` and ``result_valid`` are 0 and a
+write to ``JOB`` is refused with ``apb_pslverr``. After ``rst_n`` the
+strip-error flag is set, so load a strip with a job that has ``NEW_STRIP``
+set before you trust a result. A sender that ``rst_n`` cuts may finish its
+frame, and the block discards the remainder.
+
+``test_mode`` bypasses the reset synchronizers and takes both resets
+straight to the reset pins of the flops. Hold ``test_mode`` at 0 in the
+functional mode, and hold ``rst_n`` and ``presetn`` at 1 while the chains
+shift.
 
 Software sequence
 -----------------
@@ -73,42 +207,386 @@ Software sequence
 2. Enable the ``DONE`` interrupt in ``IRQ_ENABLE`` if you want it.
 3. Write a ``JOB`` with ``NEW_STRIP`` set for the first patch of a strip, and
    start the DMA on the strip. The strip is taken once that job reaches the
-   head of the queue and every earlier result has been delivered to the
-   result queue.
+   head of the queue and every earlier result has entered the result queue.
 4. Write one ``JOB`` for every patch that the warp engine sends. A write that
-   returns ``apb_pslverr`` was not queued: the FIFO was full, or ``rst_n`` was
-   asserted. Retry it later.
+   returns ``apb_pslverr`` was not queued, because the FIFO was full or
+   ``rst_n`` was asserted. Retry it later.
 5. Take the results from the result port in job order. Check the error flags
    before you use ``DX``, ``DY`` and the subpixel offsets.
 
 Nothing in the block waits for software between jobs, so a sustained stream
-needs only jobs ahead of the patches. With E = 27 the block takes 1,056 core
-cycles a patch with searches back to back.
+needs only jobs ahead of the patches. The block is built with E = 27 and
+takes 1,056 core cycles a patch with searches back to back (the testbench's
+``workload`` run in S2's sign-off).
 
-Physical integration
+Outline and pins
+----------------
+
+The die is 2784.00 x 1742.58 um (1.5976:1). Its core, 2743.68 x 1697.22 um,
+sits 20.16 um inside the west and east edges and 22.68 um inside the south
+and north edges, the planned 20 um margin rounded up to whole sites and rows.
+The margin holds the supply ring. The four tiles stand in a column toward
+the east side, and the ten SRAMs in a column toward the west side.
+
+The signal pins are on the west, east and north edges, none on the south
+edge. On the west and east edges each pin is a Metal3 rectangle of
+0.72 x 0.20 um at the edge. On the north edge each is a Metal4 rectangle of
+0.20 x 0.72 um, and ``clk`` one of 0.20 x 0.80 um.
+
+.. list-table:: Pins of ``lmm_top`` by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position along the edge (um)
+   * - west
+     - strip stream: ``strip_tdata[63:0]``, ``strip_tvalid``,
+       ``strip_tlast`` in, ``strip_tready`` out
+     - 67
+     - y 174.30 to 784.14
+   * - west
+     - patch stream: ``patch_tdata[63:0]``, ``patch_tvalid``,
+       ``patch_tlast`` in, ``patch_tready`` out
+     - 67
+     - y 1065.12 to 1416.66
+   * - east
+     - result port: ``result_data[63:0]``, ``result_valid`` out,
+       ``result_ready`` in
+     - 66
+     - y 1106.70 to 1218.84
+   * - north
+     - ``scan_in[31:20]``, the top's own chains
+     - 12
+     - x 30.72 to 958.08
+   * - north
+     - ``scan_en``
+     - 1
+     - x 282.72
+   * - north
+     - ``scan_out[31:20]``
+     - 12
+     - x 878.88 to 894.72
+   * - north
+     - ``test_mode``
+     - 1
+     - x 959.52
+   * - north
+     - APB and ``irq``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``, ``irq`` out
+     - 82
+     - x 960.96 to 1169.76
+   * - north
+     - ``presetn``, ``clk``, ``pclk``, ``rst_n``, among the APB pins
+     - 4
+     - x 1009.92, 1071.84, 1087.68 and 1092.00
+   * - north
+     - ``scan_in[19:0]``, the tiles' chains
+     - 20
+     - x 1120.80 to 1184.16
+   * - north
+     - ``scan_out[19:0]``, the tiles' chains
+     - 20
+     - x 2621.28 to 2648.64
+
+Positions are the pin centers, y from the south edge and x from the west
+edge. The west edge has 134 pins, the east edge 66 and the north edge 152,
+352 in all, and ``VDD`` and ``VSS`` add two supply pins.
+
+Signals inside the block use Metal2 to Metal5, the supply uses TopMetal1 and
+TopMetal2 over the whole die, and the GDS holds fill on every layer from
+Activ to TopMetal2. Route nothing of your own over the block, and reach the
+pins from outside its outline.
+
+The tile
+~~~~~~~~
+
+You place only ``lmm_top``. The tile's views are handed over with it, and
+its outline and pins are given here for a reader of those views. The tile is
+1434.24 x 408.24 um, placed four times in R0 at x 1184.16 um and y 26.46,
+453.60, 880.74 and 1307.88 um in ``lmm_top``, with 18.90 um channels between
+the instances. Its signal pins are Metal3 rectangles of 0.72 x 0.20 um
+(``clk`` 0.80 x 0.20 um), 161 on the west edge, 21 on the east edge and none
+on the others.
+
+.. list-table:: Pins of ``lmm_tile`` by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position, y from the south edge (um)
+   * - west
+     - ``map_code[95:0]``, ``map_valid``, ``map_odd``
+     - 98
+     - 42.00 to 193.20
+   * - west
+     - ``stall``, ``scan_in[4:0]``, ``scan_en``, ``rst_n``
+     - 8
+     - 194.46 to 203.28
+   * - west
+     - ``clk``
+     - 1
+     - 204.12
+   * - west
+     - ``patch_code[47:0]``, ``patch_valid``, ``patch_swap``,
+       ``patch_pass_start``, ``patch_pass_end``, ``patch_search_start``,
+       ``patch_search_end``
+     - 54
+     - 214.62 to 362.04
+   * - east
+     - ``cost_last``, ``cost_first``
+     - 2
+     - 101.22 and 106.26
+   * - east
+     - ``scan_out[4:0]``
+     - 5
+     - 165.48 to 170.52
+   * - east
+     - ``cost_valid``
+     - 1
+     - 191.94
+   * - east
+     - ``cost_data[12:0]``
+     - 13
+     - 306.60 to 365.82
+
+The tile's ``VDD`` and ``VSS`` pins are its Metal5 straps, 11 of each net,
+3.0 um wide, running the tile's length at a pitch of 37.80 um, with the two
+nets alternating. Its budgets are those of the specification's section Tile
+port budgets.
+
+Supply
+------
+
+``VDD`` and ``VSS`` enter the block on TopMetal1 and TopMetal2 only. The
+grid of ``lmm_top`` is a ring in the core margin and straps across the
+whole die, with Metal1 rails in the rows, Metal5 straps over the SRAMs and
+TopVia1 onto the tiles' Metal5 straps.
+
+.. list-table:: Supply grid of ``lmm_top``
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width (um)
+     - Pitch of one net (um)
+     - ``VDD``, ``VSS``
+     - Position
+   * - ring, west and east sides
+     - TopMetal1
+     - 4.5
+     - n/a
+     - 1 each a side
+     - ``VDD`` outside, 5.16 to 9.66 um from the edge, ``VSS`` 2.0 um
+       inside it, 4.0 um from the core
+   * - ring, south and north sides
+     - TopMetal2
+     - 4.5
+     - n/a
+     - 1 each a side
+     - ``VDD`` outside, 7.68 to 12.18 um from the edge, ``VSS`` 2.0 um
+       inside it, 4.0 um from the core
+   * - horizontal straps
+     - TopMetal2
+     - 2.2
+     - 75.6
+     - 22, 23
+     - ``VSS`` from y 36.28 um, ``VDD`` from y 74.08 um, 37.8 um apart,
+       x 5.16 to 2778.84 um
+   * - vertical straps
+     - TopMetal1
+     - 2.2
+     - 75.6
+     - 36, 37
+     - ``VSS`` from x 33.76 um, ``VDD`` from x 71.56 um, 37.8 um apart,
+       y 7.68 to 1734.90 um
+   * - straps over the SRAMs
+     - Metal5
+     - 3.0
+     - 12.0
+     - 100, 100
+     - across the SRAMs' Metal4 supply pins, joined to TopMetal1
+   * - rails
+     - Metal1
+     - 0.44
+     - one a row
+     - n/a
+     - in every row of standard cells
+
+The supply pins of the DEF are the ring and the straps on TopMetal1 and
+TopMetal2, 62 shapes of ``VDD`` (24 on TopMetal2) and 64 of ``VSS`` (25 on
+TopMetal2). Each TopMetal2 strap ends 5.16 um inside the west and east
+edges, and each TopMetal1 strap 7.68 um inside the south and north edges, so
+you can meet them there. Sign-off analysed the static drop with ideal
+supplies on every TopMetal2 pin shape, so feed every TopMetal2 strap to keep
+the drop that it measured.
+
+No TopMetal2 line of the block is wider than 5 um (the widest is the ring at
+4.50 um, by S2's layout targets check), so the kit's rule on wide TopMetal2
+lines side by side is not reached inside it. A TopMetal2 line of yours that
+is wider than 5 um and runs beside the block's ring or straps for more than
+50 um must keep 5 um from them.
+
+.. list-table:: Power and static drop
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured in S2
+   * - power of ``lmm_top``, the four tiles included, typical corner,
+       ``workload`` run at 133 MHz
+     - none
+     - 209.2 mW, of which 139.8 mW in the tiles and 37.3 mW in the SRAMs
+   * - static drop in the top, ``VDD`` and ``VSS``
+     - 1.5% of 1.2 V
+     - 0.205% (2.46 mV) and 0.205% (2.45 mV), both in ``u_tile1``'s area
+   * - static drop in each tile
+     - 1.5%
+     - 0.049% (0.59 mV)
+
+The power takes its activity from a simulation without cell delays, so
+glitch power is left out. The specification shares the 3% drop of each rail
+as 1.5% in the top and 1.5% in each tile, counted from the block's own
+pins, so the drop of your grid up to those pins comes on top of it.
+
+Fill and density
+----------------
+
+The block's GDS is filled. The fill is floating squares and bars on the
+kit's filler datatype (22) of each layer, in cells of their own, and changes
+no net, pin or abstract. In ``lmm_top`` it covers Activ outside every cell,
+tile and SRAM, Metal1 to Metal5 outside the tiles and Metal1 to Metal4 over
+the SRAMs, and TopMetal1 and TopMetal2 over the whole die. Each tile carries
+its own Metal1 to Metal5 fill. The fill keeps 2 um from the block's outline,
+at least 0.42 um from every drawn shape of its layer, pins included, and
+5 um on TopMetal1 and TopMetal2 from the supply straps.
+
+.. list-table:: Density of the filled ``lmm_top``, whole die, by the kit's density deck
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Measured in S2
+   * - Activ
+     - 35% to 55%
+     - 36.28%
+   * - GatPoly
+     - at least 15%
+     - 21.85%
+   * - Metal1
+     - 35% to 60%
+     - 42.82%
+   * - Metal2
+     - 35% to 60%
+     - 35.57%
+   * - Metal3
+     - 35% to 60%
+     - 36.31%
+   * - Metal4
+     - 35% to 60%
+     - 47.02%
+   * - Metal5
+     - 35% to 60%
+     - 37.66%
+   * - TopMetal1
+     - 25% to 70%
+     - 37.43%
+   * - TopMetal2
+     - 25% to 70%
+     - 37.37%
+
+The deck also found no 800 um window under its limit on the block. Metal2
+has the least margin. A tile's GDS alone stays under the global minimum on
+Metal2 and Metal3 (31.6% and 29.6% by the fill step's count in S2), so the
+figures hold for the tiles only inside ``lmm_top``.
+
+In S2 the fill is in the GDS only. The DEF, the netlists, the parasitics
+and the timing views leave it out, so no timing or power figure on this page
+counts its capacitance. Add no fill of your own inside the block's outline.
+
+Scan and test
+-------------
+
+Every flop is a scan flop (``sg13g2_sdfrbpq``), and every clock gate takes
+``scan_en`` as its test enable. To shift, set ``scan_en`` and ``test_mode``
+to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
+``presetn`` at 1. The longest chain needs 666 shift cycles.
+
+.. list-table:: Scan chains of ``lmm_top``
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Through
+   * - 0 to 19
+     - ``clk``
+     - 664 to 666
+     - chain 5t + j is chain j of ``u_tile<t>``
+   * - 20 to 30
+     - ``clk``
+     - 545 to 552
+     - the top's own ``clk`` flops
+   * - 31
+     - ``pclk``
+     - 207
+     - the top's ``pclk`` flops
+
+The chains hold 6,228 flops of the top and 3,325 in each tile, 19,528 in
+all, and S2's scan shift check shifted every chain through the routed
+netlists. The chains are stitched by location after placement, so their
+order changes with the layout, and the routed netlist in *Hand-off views*
+is the reference for your test pattern generation.
+
+The SRAMs are not in the chains, and their wrapper ``lmm_sram_256x48`` ties
+off their test pins as below. The block therefore gives you no test access
+to the SRAMs. Only the function reaches them, through a strip load and the
+searches that read it.
+
+.. list-table:: Tied pins of each SRAM
+   :header-rows: 1
+
+   * - Pin of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - Tied to
+   * - ``A_BIST_EN``
+     - 0, so the functional pins are used
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR[7:0]``, ``A_BIST_DIN[47:0]``, ``A_BIST_BM[47:0]``
+     - 0
+   * - ``A_BM[47:0]``
+     - all 1, so every write writes the whole word
+   * - ``A_DLY``
+     - 1
+
+``VDDARRAY!`` of each SRAM is joined to ``VDD`` with ``VDD!``.
+
+What was not checked
 --------------------
 
-The die is a 1.6:1 rectangle. The stream ports are on the west edge, the
-result port on the east edge, and APB, ``irq``, scan, ``clk`` and ``rst_n`` on
-the north edge. Signals use Metal1 to Metal5. The supply ``VDD`` and ``VSS``
-is on TopMetal1 and TopMetal2 straps and a ring in the 20 um margin. No
-TopMetal2 line of the block is wider than 5 um. The static drop of the block
-is specified at 1.5% of the supply in the top and 1.5% in each tile, 3% in
-all.
-
-The GDS holds floating metal and Activ fill on the kit's filler layers
-(datatype 22), which the specification's fill section describes, and the
-kit's density deck passes on it. The fill keeps 2 um from the die edge and
-0.42 um or more from every pin. The SPEF and the timing views leave the
-fill out. Fill that you add at the chip must keep off the block's layers
-inside its outline.
-
-Scan
-----
-
-Every flop is a scan flop. There are 32 chains, which shift with ``scan_en``
-and ``test_mode`` at 1 and both clocks at 50 MHz or slower. Chains 0 to 19 run
-through the tiles, chains 20 to 30 hold the top's ``clk`` flops and chain 31
-its ``pclk`` flops. The chains are stitched by location after placement, so
-their order changes with the layout, and the netlist is the reference for an
-ATPG tool.
+* The insertion delay at the typical and fast corners is not judged by any
+  check. The flat timing check measures it at the slow corner only.
+* No timing, power or drop figure of S2 counts the fill's capacitance,
+  since the routed database and the parasitics hold no fill.
+* Density was checked on the block alone. The kit's 800 um windows that
+  straddle the block's outline are for your chip's density check.
+* Sign-off's drop analysis is static, with ideal supplies on every
+  TopMetal2 pin shape. A feed through fewer shapes, dynamic drop and
+  electromigration were not analysed.
+* The constraints have no capture mode (``test_mode`` at 1 with
+  ``scan_en`` at 0), so capture was not timed. No test patterns were
+  generated and no fault coverage was measured.
+* The SRAMs have no test access and were not tested as memories.
+* The constraints set no limit on clock-path slew, so the project measured
+  none. Sign-off's clock slew check found 54.3 ps at worst at the typical
+  corner, against its 150 ps.
+* Sign-off's DRC of the top treats the tiles and SRAMs as black boxes, and
+  each tile passes its own. One of the kit's extra rule decks at the top
+  lists 25 markers of M2.d and one of M3.d inside the tiles' outlines, which
+  sign-off does not count. *Sign-off of both levels* gives the details.
+* The kit's stricter antenna deck was run by hand on the top's GDS before
+  fill (run A1), not on S2's GDS.
+* Metastability is not modelled. The crossings were checked structurally
+  by sign-off and by the testbench's reset sweeps at zero delay.
