@@ -1,0 +1,630 @@
+Hand-off views
+==============
+
+The hand-off holds the views of ``lmm_tile`` and ``lmm_top`` that you need to
+place the block on the chip and time it there. ``make handoff`` collects them
+from the final layouts of a signed-off build into ``build/handoff/<level>/``
+and checks them. It takes sign-off's parasitics and compares its own timing
+with sign-off's figures, so run ``make signoff`` on the same build first.
+The target stops with a message when a sign-off file is missing, and the
+readback fails when a final DEF or GDS, or a tile view that the top's
+sign-off read, differs from the file that sign-off read.
+
+Every figure on this page is from the S2 build of the run table (*Layout
+runs*), ``make signoff`` at commit 0c549ad, whose files were read and not
+rebuilt. S2 made no timing models of the top, so those three files were
+written from S2's final database by make's block views rule of this
+checkout.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make handoff``
+     - Writes the files below and ``SHA256SUMS``, then runs the readback and
+       the model comparison. Both run when one fails, and the target fails
+       at the end if either did.
+   * - ``make handoff-readback``
+     - Times the hand-off files alone and compares the slack with sign-off's.
+       Writes ``readback.txt``.
+   * - ``make handoff-model``
+     - Compares each level's timing model with its layout at the ports.
+       Writes ``model_error.txt``.
+   * - ``make handoff-bad``
+     - Runs the readback and the constraints step on bad inputs, each of
+       which must fail.
+
+Every path comes from make variables. ``BUILD`` gives the layouts,
+``HANDOFF_SIGNOFF`` (``$(BUILD)/signoff``) sign-off's runs, ``HANDOFF``
+(``$(BUILD)/handoff``) the hand-off and ``HANDOFF_WORK``
+(``$(BUILD)/handoff_work``) the raw constraints and the figures of each
+session. The timer sessions write their logs beside the level's other logs.
+On the S2 build ``make -j3 handoff`` took 2 to 3 minutes in two runs, with
+the top's timing models already written.
+
+Files
+-----
+
+Each level's folder holds the files below. The layout and netlist are those
+of the final stage, the abstract and timing models those of the views stage,
+and the SPEF is sign-off's own extraction, which its timing read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Corner or mode
+     - Made from
+     - Run
+   * - ``lmm_tile.gds``
+     - ``lmm_tile``
+     - all
+     - final GDS with metal and Activ fill
+     - RUNID
+   * - ``lmm_tile.lef``
+     - ``lmm_tile``
+     - all
+     - abstract of the views stage
+     - RUNID
+   * - ``lmm_tile.v``
+     - ``lmm_tile``
+     - all
+     - netlist of the final stage, with scan chains
+     - RUNID
+   * - ``lmm_tile_slow.lib``
+     - ``lmm_tile``
+     - slow (1.08 V, 125 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_tile_typ.lib``
+     - ``lmm_tile``
+     - typical (1.2 V, 25 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_tile_fast.lib``
+     - ``lmm_tile``
+     - fast (1.32 V, -40 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_tile_slow.spef``
+     - ``lmm_tile``
+     - slow, maximum RC
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_tile_typ.spef``
+     - ``lmm_tile``
+     - typical
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_tile_fast.spef``
+     - ``lmm_tile``
+     - fast, minimum RC
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_tile_func.sdc``
+     - ``lmm_tile``
+     - functional
+     - committed constraints, written by the timer
+     - RUNID
+   * - ``lmm_tile_shift.sdc``
+     - ``lmm_tile``
+     - scan shift
+     - committed constraints, written by the timer
+     - RUNID
+   * - ``lmm_top.gds``
+     - ``lmm_top``
+     - all
+     - final GDS with metal and Activ fill, the tiles and SRAMs merged
+     - RUNID
+   * - ``lmm_top.lef``
+     - ``lmm_top``
+     - all
+     - abstract of the views stage
+     - RUNID
+   * - ``lmm_top.v``
+     - ``lmm_top``
+     - all
+     - netlist of the final stage, with scan chains, the tiles as cells
+     - RUNID
+   * - ``lmm_top_slow.lib``
+     - ``lmm_top``
+     - slow (1.08 V, 125 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_top_typ.lib``
+     - ``lmm_top``
+     - typical (1.2 V, 25 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_top_fast.lib``
+     - ``lmm_top``
+     - fast (1.32 V, -40 C)
+     - timing model of the views stage
+     - RUNID
+   * - ``lmm_top_slow.spef``
+     - ``lmm_top``
+     - slow, maximum RC
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_top_typ.spef``
+     - ``lmm_top``
+     - typical
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_top_fast.spef``
+     - ``lmm_top``
+     - fast, minimum RC
+     - sign-off's extraction
+     - RUNID
+   * - ``lmm_top_func.sdc``
+     - ``lmm_top``
+     - functional
+     - committed constraints, written by the timer
+     - RUNID
+   * - ``lmm_top_shift.sdc``
+     - ``lmm_top``
+     - scan shift
+     - committed constraints, written by the timer
+     - RUNID
+
+The SRAM's views are the kit's. To time the top you read the kit's cell and
+SRAM Liberty, the tile's timing model of the same corner, the top's netlist,
+its SPEF of that corner and one of its SDC files. The SPEF leaves the
+floating fill out, as sign-off's extraction does.
+
+Constraints
+-----------
+
+The committed constraints choose their mode from an environment variable and
+take their port budgets from sign-off's SDC library, a part of the sign-off
+installation that you do not have. Each hand-off SDC is therefore written by the timer. A
+session reads the kit's and the tile's views, the level's final DEF and
+sign-off's SPEF of all three corners, then the committed constraints in one
+mode, and writes them out as it holds them. Each port budget then stands as
+a plain delay against a reference pin, the clock pin of one register of the
+level, so that it counts from the clock arrival there. The library picks the
+register nearest the mean arrival of its clock. With all three corners
+loaded, it picks one for all of them, where sign-off picks one for each.
+
+.. list-table:: Reference registers of the hand-off SDC, figures from the S2 build
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Register
+     - Distance from the mean arrival
+   * - ``lmm_tile``
+     - ``clk``
+     - ``g_group[1].g_engine[1].u_engine.shadow_out[4]``
+     - 0.2 ps or less at every corner
+   * - ``lmm_top``
+     - ``clk``
+     - ``u_census_patch.chain[5][11]``
+     - -2.4 ps slow, +2.1 ps typical, +2.5 ps fast
+   * - ``lmm_top``
+     - ``pclk``
+     - ``u_job_fifo.entries[0][18]``
+     - under 0.1 ps at every corner
+
+Each exception of the written file (case analysis, maximum delays and false
+paths) carries the reason that the committed constraints give for it, as a
+comment right above it. The step fails when an exception has no written
+reason, and when any line names sign-off's SDC library, an environment variable
+or sign-off's mode variable, or any command sources a file or names a Tcl
+namespace. The file also keeps the drivers, loads, derates and propagated
+clocks of the committed constraints, and states its units (ns and pF, those
+of the kit's Liberty).
+
+Readback
+--------
+
+The readback times each level in every mode and corner in a session of its
+own in OpenSTA (``sta``), which reads only hand-off files and the kit's
+Liberty. It reports the worst setup and hold slack and compares each with
+sign-off's figure of that mode and corner in its report. They must agree
+within 2% of the mode's clock period, which is 150 ps in the functional mode
+(7.518 ns) and 400 ps while the chains shift (20 ns). The readback also
+fails when reading the constraints gives any warning, when a loaded net has
+no parasitics, when a figure is missing or cannot be read, and when a
+layout or tile view differs from the one that sign-off read.
+
+.. list-table:: Readback against sign-off, figures from the S2 build (ns, difference in ps)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - ``lmm_tile``
+     - func
+     - slow
+     - 0.692150
+     - 0.692139
+     - 0.0
+     - 0.232596
+     - 0.232587
+     - 0.0
+   * - ``lmm_tile``
+     - func
+     - typical
+     - 0.922030
+     - 0.922179
+     - +0.1
+     - 0.167038
+     - 0.167174
+     - +0.1
+   * - ``lmm_tile``
+     - func
+     - fast
+     - 1.045213
+     - 1.045425
+     - +0.2
+     - 0.118341
+     - 0.118341
+     - 0.0
+   * - ``lmm_tile``
+     - shift
+     - slow
+     - 8.591837
+     - 8.591847
+     - 0.0
+     - 0.232596
+     - 0.232587
+     - 0.0
+   * - ``lmm_tile``
+     - shift
+     - typical
+     - 9.829553
+     - 9.829404
+     - -0.1
+     - 0.167038
+     - 0.167174
+     - +0.1
+   * - ``lmm_tile``
+     - shift
+     - fast
+     - 10.532721
+     - 10.532510
+     - -0.2
+     - 0.118341
+     - 0.118341
+     - 0.0
+   * - ``lmm_top``
+     - func
+     - slow
+     - 0.570562
+     - 0.570562
+     - 0.0
+     - 0.070474
+     - 0.068172
+     - -2.3
+   * - ``lmm_top``
+     - func
+     - typical
+     - 2.013168
+     - 2.010947
+     - -2.2
+     - 0.082821
+     - 0.084831
+     - +2.0
+   * - ``lmm_top``
+     - func
+     - fast
+     - 2.519896
+     - 2.522501
+     - +2.6
+     - 0.066121
+     - 0.066121
+     - 0.0
+   * - ``lmm_top``
+     - shift
+     - slow
+     - 6.280653
+     - 6.280653
+     - 0.0
+     - 0.070474
+     - 0.068172
+     - -2.3
+   * - ``lmm_top``
+     - shift
+     - typical
+     - 6.763048
+     - 6.763048
+     - 0.0
+     - 0.082821
+     - 0.084831
+     - +2.0
+   * - ``lmm_top``
+     - shift
+     - fast
+     - 7.042450
+     - 7.042450
+     - 0.0
+     - 0.066133
+     - 0.066133
+     - 0.0
+
+All 24 slacks agree, the furthest by 2.6 ps. The top's differences come from
+the reference register, which lies up to 2.5 ps from the mean arrival that
+sign-off's own register of each corner stands nearer to.
+
+``make handoff-bad`` shows the checks failing on bad inputs. With the
+``cost_data[0]`` output budget of the tile's functional constraints raised
+from 4.5 ns to 9.5 ns, the readback fails at every corner:
+
+.. code-block:: none
+
+   handoff_readback: FAIL  lmm_tile func slow setup: hand-off -2.789 ns against sign-off 0.692 ns, 3481.5 ps apart, more than 150 ps
+   handoff_readback: FAIL  lmm_tile func typ setup: hand-off -2.563 ns against sign-off 0.922 ns, 3484.7 ps apart, more than 150 ps
+   handoff_readback: FAIL  lmm_tile func fast setup: hand-off -2.442 ns against sign-off 1.045 ns, 3487.4 ps apart, more than 150 ps
+
+The constraints step refuses the tile's written constraints with a line that
+sources that library (``line 5 names sign-off's SDC library``), and the committed
+constraints with the reason above the case analysis removed
+(``no written reason for: set_case_analysis 0 [get_ports {scan_en}]``).
+
+Timing models
+-------------
+
+The timing models are compared with the layout at every port in the
+functional mode, one corner at a time. Two OpenSTA sessions read the same
+constraints, the level's functional hand-off SDC with every port delay set
+to 0 against the port's own clock and without the clock uncertainty. One
+session times the netlist with sign-off's SPEF, the other one instance of
+the model in a wrapper with the level's ports. From the worst slack of each
+port, each session gives the port's setup and hold time at an input and its
+latest and earliest clock-to-output time at an output, all against the
+clock pin. The error is the model's time less the layout's. A negative error
+is optimistic for a setup time, a hold time and the latest clock-to-output
+time, and a positive one for the earliest clock-to-output time. The tables
+give the largest error in each group of ports that share the first word of
+their name, and ``model_error.txt`` gives the port and both times of each,
+and every port beyond the tolerance.
+
+The tolerance is 2% of the port clock's period (150 ps for ``clk``, 400 ps
+for ``pclk``) for setup times and latest clock-to-output times. This is the
+agreement that the readback asks of the hand-off, so a chip timed with the
+model stays as close to sign-off as the hand-off itself does. Hold times and
+earliest clock-to-output times have no period to scale with, and their
+tolerance is 50 ps, the specification's hold uncertainty (*Ashwell-LMM
+specification*, Clocking). An error beyond that margin could turn a met hold
+check at the chip into a miss.
+
+.. list-table:: Model error of ``lmm_top``, figures from the S2 build (ps; miss marks an error beyond the tolerance)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Slow
+     - Typical
+     - Fast
+   * - ``apb_*``
+     - input setup
+     - +11
+     - +14
+     - +17
+   * - ``apb_*``
+     - input hold
+     - -13
+     - -13
+     - -16
+   * - ``apb_*``
+     - clock to output, max
+     - -27
+     - -13
+     - -8
+   * - ``apb_*``
+     - clock to output, min
+     - -24
+     - -12
+     - -8
+   * - ``irq``
+     - clock to output, max
+     - -21
+     - -10
+     - -6
+   * - ``irq``
+     - clock to output, min
+     - -19
+     - -9
+     - -6
+   * - ``patch_*``
+     - input setup
+     - +98
+     - +49
+     - +35
+   * - ``patch_*``
+     - input hold
+     - -109 miss
+     - -53 miss
+     - -36
+   * - ``patch_*``
+     - clock to output, max
+     - -146
+     - -51
+     - -15
+   * - ``patch_*``
+     - clock to output, min
+     - -128 miss
+     - -48
+     - -16
+   * - ``result_*``
+     - input setup
+     - +54
+     - +47
+     - +41
+   * - ``result_*``
+     - input hold
+     - -79 miss
+     - -48
+     - -31
+   * - ``result_*``
+     - clock to output, max
+     - -190 miss
+     - -64
+     - -17
+   * - ``result_*``
+     - clock to output, min
+     - -164 miss
+     - -56 miss
+     - -16
+   * - ``scan_*``
+     - input setup
+     - -134
+     - +83
+     - +117
+   * - ``scan_*``
+     - input hold
+     - +86 miss
+     - -92 miss
+     - -110 miss
+   * - ``scan_*``
+     - clock to output, max
+     - -334 miss
+     - -120
+     - +30
+   * - ``scan_*``
+     - clock to output, min
+     - -285 miss
+     - -106 miss
+     - -33
+   * - ``strip_*``
+     - input setup
+     - +128
+     - +70
+     - +51
+   * - ``strip_*``
+     - input hold
+     - -141 miss
+     - -77 miss
+     - -54 miss
+   * - ``strip_*``
+     - clock to output, max
+     - -202 miss
+     - -47
+     - +12
+   * - ``strip_*``
+     - clock to output, min
+     - -173 miss
+     - -45
+     - +6
+
+.. list-table:: Model error of ``lmm_tile``, figures from the S2 build (ps; miss marks an error beyond the tolerance)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Slow
+     - Typical
+     - Fast
+   * - ``map_*``
+     - input setup
+     - +62
+     - +49
+     - +44
+   * - ``map_*``
+     - input hold
+     - -75 miss
+     - -56 miss
+     - -46
+   * - ``patch_*``
+     - input setup
+     - -52
+     - +36
+     - +43
+   * - ``patch_*``
+     - input hold
+     - -52 miss
+     - -60 miss
+     - -65 miss
+   * - ``stall``
+     - input setup
+     - -76
+     - +22
+     - +56
+   * - ``stall``
+     - input hold
+     - -68 miss
+     - -51 miss
+     - -43
+   * - ``rst_*``
+     - input setup
+     - +19
+     - +57
+     - +68
+   * - ``rst_*``
+     - input hold
+     - -54 miss
+     - -49
+     - -45
+   * - ``scan_*``
+     - input setup
+     - +51
+     - +39
+     - +37
+   * - ``scan_*``
+     - input hold
+     - -58 miss
+     - -43
+     - -38
+   * - ``scan_*``
+     - clock to output, max
+     - -104
+     - -67
+     - -49
+   * - ``scan_*``
+     - clock to output, min
+     - -97 miss
+     - -61 miss
+     - -45
+   * - ``cost_*``
+     - clock to output, max
+     - -160 miss
+     - -69
+     - -47
+   * - ``cost_*``
+     - clock to output, min
+     - -140 miss
+     - -63 miss
+     - -42
+
+The model check fails on S2. Of the 605 port checks beyond the tolerance,
+471 are the top's and 134 the tile's, most of them at the slow corner, and
+``model_error.txt`` lists each. At the slow corner the top's model gives the
+scan outputs 334 ps early and the result port 190 ps early, which is
+optimistic for setup at the chip. Its hold times at the stream inputs are up
+to 141 ps short, which is optimistic for hold.
+
+The errors come from the parasitics, not from the form of the model. The
+views stage writes each model from the layout tool's own extraction, with
+the same rule file at every corner. Sign-off extracts with OpenROAD's
+extractor and scales the capacitance by 1.12 at the slow corner and 0.88 at
+the fast one. Two probes by hand on S2 showed this. The top's model against
+the layout with the flow's own parasitics (``final.spef``) agreed within
+11 ps at the slow corner. Tile models written by the views stage's commands,
+but from sign-off's SPEF of each corner in place of the extraction, agreed
+with the layout within 31 ps at the slow corner, 20 ps at the typical and
+14 ps at the fast one, inside the tolerance at every port. The top's
+sign-off reads the tile's models, so the same errors stand at the tiles'
+pins in its timing. The flat timing check, which reads the tiles' netlists
+with sign-off's parasitics, passed in S2 (*Layout runs*).
+
+Limits
+------
+
+The readback reads the netlist, SPEF, constraints and Liberty. The GDS is
+the file that sign-off's DRC and LVS judged, which the readback confirms by
+its checksum in sign-off's report, and it is not read again. The abstract
+is not compared with the GDS. The timing models are compared in the
+functional mode only, and at the ports alone. The minimum pulse width and
+clock-tree arcs of the models are not compared.

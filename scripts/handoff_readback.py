@@ -1,0 +1,164 @@
+# Hand-off readback against sign-off
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import sys
+
+TAG = "handoff_readback"
+FIGURES = ("sdc_messages", "unannotated_loads", "setup_ns", "hold_ns")
+
+
+def say(text):
+    print(f"{TAG}: {text}", flush=True)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Figures of one readback session, or the reason why there are none
+def read_figures(path):
+    if not os.path.isfile(path):
+        return None, "the readback wrote no figures"
+    figures = {}
+    for line in open(path):
+        parts = line.split()
+        if len(parts) != 2:
+            return None, f"unparsed line in {path}: {line.strip()}"
+        figures[parts[0]] = parts[1]
+    missing = [name for name in FIGURES if name not in figures]
+    if missing:
+        return None, f"the readback gave no {', '.join(missing)}"
+    try:
+        return {name: float(figures[name]) for name in FIGURES}, ""
+    except ValueError:
+        return None, f"unparsed figure in {path}"
+
+
+# Period of the first clock that the hand-off constraints create
+def main_period(path):
+    if not os.path.isfile(path):
+        return None
+    match = re.search(r"^create_clock .*-period (\S+)", open(path).read(), re.M)
+    return float(match.group(1)) if match else None
+
+
+# Layouts and block views that sign-off read, against those of this build
+def stale_inputs(report, level, levels, build):
+    faults = []
+    own = 0
+    names = "|".join(re.escape(name) for name in levels)
+    for key, digest in report.get("inputs", {}).items():
+        match = re.search(rf"(?:^|/)(({names})/(?:final\.(?:def|gds)|views/[^/]+))$", key)
+        if not match:
+            continue
+        path = os.path.join(build, match.group(1))
+        own += match.group(2) == level and "/final." in match.group(1)
+        if not os.path.isfile(path):
+            faults.append(f"{path} is missing")
+        elif sha256(path) != digest:
+            faults.append(f"{path} differs from the file that sign-off read")
+    if own < 2:
+        faults.append(f"sign-off's report names no final.def and final.gds of {level}")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--figures", required=True, help="folder of the readback figures")
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--signoff", required=True, help="folder of sign-off's runs, one folder a level")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--levels", required=True)
+    parser.add_argument("--modes", required=True)
+    parser.add_argument("--corners", required=True, help="CORNER=SIGNOFF_NAME pairs")
+    parser.add_argument("--percent", type=float, default=2.0, help="tolerance in percent of the period")
+    parser.add_argument("--table", required=True)
+    args = parser.parse_args()
+
+    corners = dict(pair.split("=", 1) for pair in args.corners.split())
+    rows = []
+    faults = []
+
+    for level in args.levels.split():
+        # Sign-off's run of this level, and the layout it judged
+        report_path = os.path.join(args.signoff, level, "report.json")
+        try:
+            report = json.load(open(report_path))
+        except (OSError, ValueError):
+            faults.append(f"FAIL  {level}: sign-off's report {report_path} is missing or unreadable")
+            continue
+        for fault in stale_inputs(report, level, args.levels.split(), args.build):
+            faults.append(f"FAIL  {level}: {fault}")
+        say(f"{level}: sign-off's run gave {report.get('verdict', 'no verdict')}")
+        signoff = report.get("figures", {})
+
+        for mode in args.modes.split():
+            period = main_period(os.path.join(args.handoff, level, f"{level}_{mode}.sdc"))
+            if period is None:
+                faults.append(f"FAIL  {level} {mode}: the hand-off constraints give no clock period")
+                continue
+            tolerance = period * args.percent / 100
+            for corner, name in corners.items():
+                figures, problem = read_figures(os.path.join(args.figures, f"{level}_{mode}_{corner}.txt"))
+                if figures is None:
+                    faults.append(f"FAIL  {level} {mode} {corner}: {problem}")
+                    continue
+                if figures["sdc_messages"]:
+                    faults.append(f"FAIL  {level} {mode} {corner}: reading the hand-off constraints gave "
+                                  f"{int(figures['sdc_messages'])} warnings or errors")
+                if figures["unannotated_loads"]:
+                    faults.append(f"FAIL  {level} {mode} {corner}: {int(figures['unannotated_loads'])} loaded nets "
+                                  "have no parasitics in the hand-off SPEF")
+                for check in ("setup", "hold"):
+                    key = f"{check}_slack_{mode}_{name}_ns"
+                    readback = figures[f"{check}_ns"]
+                    if key not in signoff:
+                        rows.append((level, mode, corner, period, tolerance, check, None, readback, None, "FAIL"))
+                        faults.append(f"FAIL  {level} {mode} {corner} {check}: sign-off's report has no {key}")
+                        continue
+                    difference = readback - signoff[key]
+                    result = "pass" if abs(difference) <= tolerance else "FAIL"
+                    rows.append((level, mode, corner, period, tolerance, check, signoff[key], readback, difference,
+                                 result))
+                    if result == "FAIL":
+                        faults.append(f"FAIL  {level} {mode} {corner} {check}: hand-off {readback:.3f} ns against "
+                                      f"sign-off {signoff[key]:.3f} ns, {abs(difference) * 1000:.1f} ps apart, "
+                                      f"more than {tolerance * 1000:.0f} ps")
+
+    # Table of every comparison
+    header = ("level", "mode", "corner", "period_ns", "tolerance_ps", "check", "signoff_ns", "handoff_ns",
+              "difference_ps", "result")
+    lines = ["  ".join(f"{text:<13}" for text in header).rstrip()]
+    for level, mode, corner, period, tolerance, check, signed, readback, difference, result in rows:
+        cells = (level, mode, corner, f"{period:.3f}", f"{tolerance * 1000:.0f}", check,
+                 "missing" if signed is None else f"{signed:.6f}", f"{readback:.6f}",
+                 "-" if difference is None else f"{difference * 1000:+.1f}", result)
+        lines.append("  ".join(f"{text:<13}" for text in cells).rstrip())
+    table = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(os.path.abspath(args.table)), exist_ok=True)
+    with open(args.table, "w") as out:
+        out.write(table)
+        out.write("".join(fault + "\n" for fault in faults))
+    print(table, end="")
+
+    expected = len(args.levels.split()) * len(args.modes.split()) * len(corners) * 2
+    for fault in faults:
+        say(fault)
+    if faults or len(rows) != expected:
+        say(f"FAIL, {len(faults)} faults; {sum(row[-1] == 'pass' for row in rows)} of {expected} slacks agree "
+            f"with sign-off within {args.percent:g}% of the period")
+        return 1
+    say(f"PASS, all {expected} slacks agree with sign-off within {args.percent:g}% of the period")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

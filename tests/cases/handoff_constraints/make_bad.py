@@ -1,0 +1,39 @@
+# Hand-off constraints that the checks must refuse
+
+import re
+import sys
+
+kind, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
+text = open(source).read()
+
+# One port's latest arrival or required time moved by the given ns
+if kind == "budget":
+    port, added = sys.argv[4], float(sys.argv[5])
+    pattern = re.compile(r"^(set_(?:input|output)_delay )(\S+)( .*-max .*\[get_ports \{" + re.escape(port) + r"\}\]\s*)$",
+                         re.M)
+    matches = pattern.findall(text)
+    if len(matches) != 1:
+        sys.exit(f"make_bad: {len(matches)} -max budgets of {port} in {source}, expected one")
+    before = float(matches[0][1])
+    text = pattern.sub(lambda match: f"{match.group(1)}{before + added:.6f}{match.group(3)}", text)
+    print(f"make_bad: the budget of {port} is now {before + added:.3f} ns instead of {before:.3f} ns")
+
+# A line of the timer's output that sources sign-off's SDC library
+elif kind == "library":
+    text = re.sub(r"^(current_design \S+\n)", r"\1source /opt/signoff/sdc.tcl\n", text, count=1, flags=re.M)
+    print("make_bad: the written constraints now source sign-off's SDC library")
+
+# The committed constraints without the reason above the first case analysis
+elif kind == "reason":
+    lines = text.splitlines()
+    command = next(index for index, line in enumerate(lines) if line.startswith("set_case_analysis"))
+    start = command
+    while start > 0 and lines[start - 1].startswith("#"):
+        start -= 1
+    del lines[start:command]
+    text = "\n".join(lines) + "\n"
+    print(f"make_bad: the comment above line {command + 1} of the constraints is removed")
+
+else:
+    sys.exit(f"make_bad: unknown kind {kind}")
+open(target, "w").write(text)
