@@ -67,8 +67,8 @@ synth-%: $(BUILD)/%/synth/netlist.v ;
 flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
 
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3) FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3) $(call flow_files,$(1),$(2)))
+$(BUILD)/$(1)/$(2).stamp: $(addprefix $(BUILD)/$(1)/,$(3)) FORCE
+	$$(call stamp,$(addprefix $(BUILD)/$(1)/,$(3)) $(call flow_files,$(1),$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call logged,$(1),$(2),BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
@@ -84,27 +84,37 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),place,place_global
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),clock,place.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),route,clock.odb)))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
-$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb)))
 
-# Fill
-# Metal and Activ fill on the kit's filler layers, in the merged GDS of each
-# level; the tile's GDS view and so the top's merge hold the tile's fill.
+# Merge and fill
+# The routed database is merged with the cells' layouts into a GDS, which
+# the fill step fills with metal and Activ on the kit's filler layers. It
+# writes final.gds and the metal fill as boxes, which the final stage adds
+# to the database before it extracts parasitics. The tile's GDS view, and
+# so the top's merge, hold the tile's fill.
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 fill_level_lmm_tile := tile
 fill_level_lmm_top := top
 define fill_stage
-$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/final.def flow/fill.py)
+$(BUILD)/$(1)/merge.stamp: $(BUILD)/$(1)/eco.odb FORCE
+	$$(call stamp,$(BUILD)/$(1)/eco.odb $(call flow_files,$(1),merge))
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/fill.stamp
+$(BUILD)/$(1)/unfilled.gds: $(BUILD)/$(1)/merge.stamp
+	$$(call logged,$(1),merge,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) $(PNR) flow/stages/merge.tcl)
+
+$(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/unfilled.gds FORCE
+	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/eco.def flow/fill.py)
+
+$(BUILD)/$(1)/final.gds $(BUILD)/$(1)/fill.txt &: $(BUILD)/$(1)/fill.stamp
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --def $(BUILD)/$(1)/final.def \
-	    --in $(BUILD)/$(1)/unfilled.gds --out $$@ --report $(BUILD)/$(1)/reports/fill.rpt)
+	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --def $(BUILD)/$(1)/eco.def \
+	    --in $(BUILD)/$(1)/unfilled.gds --out $(BUILD)/$(1)/final.gds --report $(BUILD)/$(1)/reports/fill.rpt \
+	    --shapes $(BUILD)/$(1)/fill.txt)
 	@cat $(BUILD)/$(1)/reports/fill.rpt
 
 fill-$(1): $(BUILD)/$(1)/final.gds ;
 endef
 $(foreach block,$(BLOCKS),$(eval $(call fill_stage,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb fill.txt)))
 
 # Block views
 # One corner a session, from the routed block and from constraints without
@@ -112,7 +122,7 @@ $(foreach block,$(BLOCKS),$(eval $(call fill_stage,$(block))))
 # reads the tile's; both go into the hand-off.
 define block_views
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
-	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views))
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds flow/scale_spef.py $(call flow_files,$(1),views))
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
@@ -124,23 +134,12 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds $(foreach corner,slow typ fast,$(BUILD)/$(block)/views/$(block)_$(corner).lib))
-	@for block in $(BLOCKS); do \
-	    mkdir -p $(HANDOFF)/$$block; \
-	    cp $(BUILD)/$$block/final.gds $(HANDOFF)/$$block/$$block.gds; \
-	    cp $(BUILD)/$$block/final.v $(HANDOFF)/$$block/$$block.v; \
-	    cp $(BUILD)/$$block/final.spef $(HANDOFF)/$$block/$$block.spef; \
-	    cp $(BUILD)/$$block/views/$$block.lef $(BUILD)/$$block/views/$${block}_*.lib $(HANDOFF)/$$block/; \
-	    cp constraints/$$block.sdc $(HANDOFF)/$$block/; \
-	done
-	@ls -l $(HANDOFF)/*
+# Hand-off views of both levels, and their checks
+include scripts/handoff.mk
 
 .PHONY: lmm_tile lmm_top
-lmm_tile: final-lmm_tile fill-lmm_tile
-lmm_top: final-lmm_top fill-lmm_top
+lmm_tile: final-lmm_tile
+lmm_top: final-lmm_top
 
 # Layout pictures for runs/, 800 pixels across
 .PHONY: pictures
@@ -225,7 +224,7 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
-	    -x layout_targets_wide_line -x fill_clearance tests/cases $(BUILD)/cases
+	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
 # Lock, design, testbench, coverage and mutants of each level, each in its

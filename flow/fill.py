@@ -1,32 +1,4 @@
-"""Metal and Activ fill of a routed level's GDS.
-
-Reads the merged GDS that the final stage writes, adds fill shapes on the
-kit's filler datatype (22) of each layer, and writes the GDS that sign-off
-and the hand-off read. The shapes are floating squares in cells of their
-own, kept away from every drawn shape of their layer, from the layer's
-no-fill markers, and from the outlines of the blocks that a level holds,
-so that no net, pin or abstract changes.
-
-The tile fills Metal1 to Metal5, the layers that its abstract blocks. The
-top fills Metal1 to Metal5 outside the tiles and (to Metal4) the SRAMs,
-TopMetal1 and TopMetal2 over the whole die, since the tile holds neither,
-and Activ outside every cell, tile and SRAM, where only the die margin,
-the channels and the halos are free.
-
-Usage, with the klayout module on the Python path:
-
-    python3 flow/fill.py --level tile|top --def final.def \
-        --in unfilled.gds --out final.gds --report fill.rpt
-
-Before it writes, the script checks the fill as placed (see verify()) and
-fails on any shape that comes too close to a drawn shape or enters a block;
---verify-only runs that check alone on a filled GDS.
-
-The report gives, for each layer, the number of fill shapes and the share
-of the die that the layer covers before and after this fill (a top counts
-its tiles' fill as before), as this script measures it. The kit's density
-deck is the judge; these figures only show what the fill added.
-"""
+"""Metal and Activ fill of a routed level's GDS"""
 
 import argparse
 import re
@@ -62,14 +34,28 @@ LAYERS = {
 }
 
 # Layers that each level fills
+# The tile fills Metal1 alone. Its fill enters its abstract as
+# obstructions, and the top routes signals over the tiles on Metal2 to
+# Metal5, so the top fills those layers over the tiles, clear of the tiles'
+# drawn shapes and of its own wires. A tile's fill on them would either
+# block the top's routes or, left out of the abstract, collide with them.
+# The top fills Metal1 outside the tiles and SRAMs, Metal2 to Metal4
+# outside the SRAMs, Metal5, TopMetal1 and TopMetal2 over the whole die,
+# and Activ outside every cell, tile and SRAM. The metal fill also goes
+# into the routed database as a list of boxes, which the final stage adds
+# before it extracts parasitics; Activ is no layer of the database.
 LEVEL_LAYERS = {
-    "tile": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+    "tile": ["Metal1"],
     "top": ["Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
 }
 
 # Distance of fill from the level's outline (um): the top's wires reach a
 # tile's pins at its edge
 EDGE = {"tile": 1.5, "top": 2.0}
+
+# Layers that the top fills over the tiles, and over the SRAMs
+OVER_TILES = ("Metal2", "Metal3", "Metal4", "Metal5")
+OVER_SRAMS = ("Metal5", "TopMetal1", "TopMetal2")
 
 # Other layers that keep Activ fill away (GDS number, distance in um), after
 # the kit's Activ filler rules: gate poly and contacts 1.1, well edges 1.0,
@@ -167,8 +153,10 @@ def fill_cell(layout, name, number, width, height, gap):
 
 
 def fill(layout, top, free, name, number, gap, shapes):
-    """Each shape in turn, in what the shapes before it left free."""
+    """Each shape in turn, in what the shapes before it left free. Returns
+    the count and the fill cells that hold them."""
     placed = 0
+    cells = []
     remaining = free.dup()
     for width, height in shapes:
         cell, footprint = fill_cell(layout, "fill_%s_%gx%g" % (name, width, height), number, width, height, gap)
@@ -178,9 +166,27 @@ def fill(layout, top, free, name, number, gap, shapes):
         count = sum(inst.size() for inst in top.each_inst() if inst.cell_index == cell.cell_index())
         if count == 0:
             layout.delete_cell(cell.cell_index())
+        else:
+            cells.append(cell.cell_index())
         placed += count
         remaining = left
-    return placed
+    return placed, cells
+
+
+def fill_boxes(layout, top, cells):
+    """Each placed fill shape as a box, from the fill cells' instances."""
+    for inst in top.each_inst():
+        if inst.cell_index not in cells:
+            continue
+        box = inst.cell.bbox()
+        for trans in inst.cell_inst.each_cplx_trans():
+            yield box.transformed(trans)
+
+
+def layer_skip(level, name, skip):
+    """Blocks whose insides a layer leaves out: where the top fills over
+    the tiles, it reads their shapes."""
+    return (SRAM,) if level == "top" and name in OVER_TILES else skip
 
 
 def verify(layout, top, level, skip, tiles, srams, inner):
@@ -193,7 +199,8 @@ def verify(layout, top, level, skip, tiles, srams, inner):
     failures = 0
     for name in LEVEL_LAYERS[level]:
         number, keepout, gap, shapes = LAYERS[name]
-        filler = region_of(layout, top, number, FILLER, skip)
+        skip_here = layer_skip(level, name, skip)
+        filler = region_of(layout, top, number, FILLER, skip_here)
         if filler.is_empty():
             print("fill: FAIL %s: no fill shape" % name)
             failures += 1
@@ -202,7 +209,7 @@ def verify(layout, top, level, skip, tiles, srams, inner):
         if name == "Activ":
             near += [("GatPoly", 5, 1.1), ("Cont", 6, 1.1)]
         for other, other_number, distance in near:
-            drawn = region_of(layout, top, other_number, 0, skip) + region_of(layout, top, other_number, 2, skip)
+            drawn = region_of(layout, top, other_number, 0, skip_here) + region_of(layout, top, other_number, 2, skip_here)
             close = filler.interacting(sized(drawn, layout, distance - dbu))
             if not close.is_empty():
                 box = close.bbox().to_dtype(dbu)
@@ -220,9 +227,8 @@ def verify(layout, top, level, skip, tiles, srams, inner):
         if not outside.is_empty():
             print("fill: FAIL %s: fill outside the fill area, within %s" % (name, outside.bbox().to_dtype(dbu)))
             failures += 1
-        if level == "top" and name != "TopMetal1" and name != "TopMetal2":
-            blocks = tiles + srams if name != "Metal5" else tiles
-            inside = filler.interacting(blocks)
+        if level == "top" and name not in OVER_SRAMS:
+            inside = filler.interacting(srams if name in OVER_TILES else tiles + srams)
             if not inside.is_empty():
                 print("fill: FAIL %s: %d fill shapes on a tile or SRAM" % (name, inside.count()))
                 failures += 1
@@ -238,11 +244,12 @@ def main():
     parser.add_argument("--in", dest="source", required=True)
     parser.add_argument("--out")
     parser.add_argument("--report")
+    parser.add_argument("--shapes", help="also write the metal fill as boxes, for the routed database")
     parser.add_argument("--verify-only", action="store_true",
                         help="check the fill already in --in, and write nothing")
     args = parser.parse_args()
-    if not args.verify_only and not (args.out and args.report):
-        parser.error("--out and --report are needed unless --verify-only is given")
+    if not args.verify_only and not (args.out and args.report and args.shapes):
+        parser.error("--out, --report and --shapes are needed unless --verify-only is given")
 
     layout = db.Layout()
     layout.read(args.source)
@@ -270,6 +277,7 @@ def main():
 
     lines = ["# Fill of %s (%s level), by flow/fill.py" % (top.name, args.level),
              "# layer shapes before_pct after_pct"]
+    fill_cells = {}
     for name in LEVEL_LAYERS[args.level]:
         number, keepout, gap, shapes = LAYERS[name]
 
@@ -281,11 +289,12 @@ def main():
             fill that is aligned to it, stay on the grid."""
             return sized(region, layout, max(distance - gap / 2, GRID))
 
-        drawn_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
-        drawn = region_of(layout, top, number, 0, skip) + region_of(layout, top, number, 2, skip)
+        skip_here = layer_skip(args.level, name, skip)
+        drawn_pct = 100.0 * layer_area(layout, top, number, skip_here) / die_um2
+        drawn = region_of(layout, top, number, 0, skip_here) + region_of(layout, top, number, 2, skip_here)
         drawn.merge()
         blocked = clear_of(drawn, keepout)
-        blocked += region_of(layout, top, number, NOFILL, skip) + region_of(layout, top, number, SLIT, skip)
+        blocked += region_of(layout, top, number, NOFILL, skip_here) + region_of(layout, top, number, SLIT, skip_here)
         if name == "Activ":
             for other, distance in ACTIV_KEEPOUTS:
                 blocked += clear_of(region_of(layout, top, other, 0, skip), distance)
@@ -296,13 +305,13 @@ def main():
             blocked += clear_of(cell_outlines(layout, top), 1.1)
         else:
             blocked += no_metal_fill + trans
-            if args.level == "top" and name.startswith("Metal"):
+            if args.level == "top" and name not in OVER_TILES and name not in OVER_SRAMS:
                 blocked += clear_of(tiles, 1.0)
-                if name != "Metal5":
-                    blocked += clear_of(srams, 1.0)
+            if args.level == "top" and name not in OVER_SRAMS:
+                blocked += clear_of(srams, 1.0)
         free = inner - blocked
-        squares = fill(layout, top, free, name, number, gap, shapes)
-        filled_pct = 100.0 * layer_area(layout, top, number, skip) / die_um2
+        squares, fill_cells[name] = fill(layout, top, free, name, number, gap, shapes)
+        filled_pct = 100.0 * layer_area(layout, top, number, skip_here) / die_um2
         lines.append("%s %d %.2f %.2f" % (name, squares, drawn_pct, filled_pct))
         print(lines[-1], flush=True)
 
@@ -312,6 +321,21 @@ def main():
     layout.write(args.out)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    # Write the metal fill for the routed database, in database units of
+    # 1 nm; Activ is no layer of the database and stays in the GDS alone
+    if layout.dbu != 0.001:
+        raise SystemExit("fill: the GDS's unit is %g um, not 0.001" % layout.dbu)
+    boxes = 0
+    with open(args.shapes, "w") as handle:
+        handle.write("# Metal fill of %s, by flow/fill.py: layer x1 y1 x2 y2 in nm\n" % top.name)
+        for name in LEVEL_LAYERS[args.level]:
+            if name == "Activ":
+                continue
+            for box in fill_boxes(layout, top, fill_cells[name]):
+                handle.write("%s %d %d %d %d\n" % (name, box.left, box.bottom, box.right, box.top))
+                boxes += 1
+    print("fill: %d metal fill shapes written for the database" % boxes)
 
 
 if __name__ == "__main__":

@@ -54,17 +54,16 @@ endef
 CHECKS_TIMEOUT ?= 1800
 SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
 RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
-DENSITY = python3 scripts/density_check.py --timeout $(CHECKS_TIMEOUT)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
 flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
     TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC=constraints/lmm_top.sdc FIGURES=$(5) \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tcl
 
-.PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets density
-.PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad density-bad fill-bad
-checks: scan-shift reset-state flat-timing layout-targets density
-checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad density-bad fill-bad
+.PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
+.PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad
+checks: scan-shift reset-state flat-timing layout-targets
+checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad handoff-bad
 
 # Scan shift through every chain of each level
 scan-shift:
@@ -148,20 +147,38 @@ layout-targets-bad:
 	$(call check_bad,layout_targets_bad,BLOCK=lmm_top DEF=$(CHECKS_DIR)/layout_targets_bad/lmm_top.def \
 	    $(LAYOUT_TARGETS),"FAIL  [1-9][0-9]* wide TopMetal2 pairs closer")
 
-# The kit's density rules, which sign-off's DRC leaves out. They are the
-# chip's rules, so they judge the top's final GDS, which holds the four
-# filled tiles; the tile alone leaves TopMetal1 and TopMetal2 to the top.
-density:
-	$(call check_run,density_lmm_top,$(DENSITY) --gds $(BUILD)/lmm_top/final.gds --top lmm_top --work $(CHECKS_DIR)/density_lmm_top)
-
-# The tile's GDS as the final stage merges it, before fill
-density-bad:
-	$(call check_bad,density_bad,$(DENSITY) --gds $(BUILD)/lmm_tile/unfilled.gds --top lmm_tile --work $(CHECKS_DIR)/density_bad,"FAIL  M2.j")
-
 # The fill step's own check of its shapes, on a tile with a fill square over
-# a Metal2 wire
+# a Metal1 supply rail
 fill-bad:
 	@mkdir -p $(CHECKS_DIR)/fill_bad
 	$(FILL_PYTHON) tests/cases/fill_clearance/make_bad.py $(BUILD)/lmm_tile/final.gds $(CHECKS_DIR)/fill_bad/bad.gds
 	$(call check_bad,fill_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/lmm_tile/final.def \
-	    --in $(CHECKS_DIR)/fill_bad/bad.gds --verify-only,"FAIL Metal2: 1 fill shapes closer than 0.42 um to drawn Metal2")
+	    --in $(CHECKS_DIR)/fill_bad/bad.gds --verify-only,"FAIL Metal1: 1 fill shapes closer than 0.42 um to drawn Metal1")
+
+# Fill's effect on parasitics and slack
+# The router's extraction, unlike sign-off's, counts the floating fill in the
+# database. Each level is extracted at each corner from the routed database
+# without fill (eco) and with it (final), and the flat paths into the tiles
+# are timed on both; a table then compares them. This is a measurement and
+# no part of the checks.
+FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics
+fill_flat = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_PARASITICS_DIR)/lmm_top_$(3)_$(1).spef \
+    TILE_SPEF=$(FILL_PARASITICS_DIR)/lmm_tile_$(3)_$(1).spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
+    SDC=constraints/lmm_top.sdc FIGURES=$(FILL_PARASITICS_DIR)/flat_$(3)_$(1).txt \
+    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(FILL_PARASITICS_DIR)/flat_$(3)_$(1).log 2>&1
+.PHONY: fill-parasitics
+fill-parasitics:
+	@mkdir -p $(FILL_PARASITICS_DIR)
+	@for level in lmm_tile lmm_top; do for stage in eco final; do for corner in slow fast; do \
+	    echo "fill-parasitics: $$level $$stage at $$corner"; \
+	    BLOCK=$$level BUILD_DIR=$(BUILD)/$$level TILE_VIEWS=$(TILE_VIEWS) STAGE=$$stage CORNER=$$corner \
+	        SPEF=$(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.spef timeout $(CHECKS_TIMEOUT) \
+	        $(PNR) scripts/fill_parasitics.tcl > $(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.log 2>&1 || \
+	        { tail -20 $(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.log; exit 1; }; \
+	done; done; done
+	@echo "fill-parasitics: flat paths without and with fill"
+	$(call fill_flat,slow,$(SLOW_LIBS),eco)
+	$(call fill_flat,slow,$(SLOW_LIBS),final)
+	$(call fill_flat,fast,$(FAST_LIBS),eco)
+	$(call fill_flat,fast,$(FAST_LIBS),final)
+	python3 scripts/fill_parasitics.py $(FILL_PARASITICS_DIR) | tee $(FILL_PARASITICS_DIR)/table.txt

@@ -308,3 +308,30 @@ proc block_output_loads {master} {
     }
     return $loads
 }
+
+# Fill shapes from the fill step, as floating fill in the routed database
+proc add_fill {path} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        error "flow: the database has [$block getDbUnitsPerMicron] units a micron, and the fill list is in nm"
+    }
+    set handle [open $path]
+    set counts [dict create]
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || $layer eq ""} {
+            error "flow: fill on $name, which the technology does not hold"
+        }
+        odb::dbFill_create $block 0 0 $layer $x1 $y1 $x2 $y2
+        dict incr counts $name
+    }
+    close $handle
+    dict for {name count} $counts {
+        puts "flow: fill $name $count shapes"
+    }
+}

@@ -10,6 +10,19 @@ set sdc_file $::env(VIEW_SDC)
 read_timing
 hook_extract_parasitics [file join $platform_dir rcx_patterns.rules]
 
+# Corner RC as timing sign-off applies it: the extraction rules are
+# nominal, and sign-off times the slow corner with their capacitance times
+# 1.12 and the fast one times 0.88. Views made from nominal wires gave
+# port timing up to 0.19 ns away from the layout's own at the slow corner.
+set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+if {$factor != 1.0} {
+    set nominal [file join $build_dir views_nominal_$corner.spef]
+    set scaled [file join $build_dir views_$corner.spef]
+    write_spef $nominal
+    exec python3 flow/scale_spef.py $nominal $scaled $factor >@ stdout
+    read_spef $scaled
+}
+
 # Timing view and, once, the abstract, the layout and the netlist
 set views [file join $build_dir views]
 file mkdir $views

@@ -1,10 +1,4 @@
-"""Tile GDS with one Metal2 fill square laid over a drawn Metal2 wire.
-
-The fill step's own check must refuse it (make fill-bad). Run with the
-klayout module on the Python path:
-
-    python3 make_bad.py final.gds bad.gds
-"""
+"""Tile GDS with a Metal1 fill square over a drawn Metal1 shape"""
 
 import sys
 
@@ -16,24 +10,27 @@ def main():
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cells()[0]
-    wires = layout.find_layer(10, 0)
+    wires = layout.find_layer(8, 0)
     if wires is None:
-        raise SystemExit("make_bad: no Metal2 in " + source)
-    # The longest Metal2 shape of the block's own routing
+        raise SystemExit("make_bad: no Metal1 in " + source)
+
+    # Find the longest Metal1 shape of the block's own layout, a supply rail
     longest = None
     for shape in top.shapes(wires).each():
         box = shape.bbox()
-        if longest is None or box.height() > longest.height():
+        if longest is None or max(box.width(), box.height()) > max(longest.width(), longest.height()):
             longest = box
     if longest is None:
-        raise SystemExit("make_bad: no Metal2 wire in " + top.name)
+        raise SystemExit("make_bad: no Metal1 shape in " + top.name)
+
+    # Lay a 1 um fill square on its centre
     centre = longest.center()
     half = int(round(0.5 / layout.dbu))
-    cell = layout.create_cell("fill_bad_Metal2")
-    cell.shapes(layout.layer(10, 22)).insert(db.Box(-half, -half, half, half))
+    cell = layout.create_cell("fill_bad_Metal1")
+    cell.shapes(layout.layer(8, 22)).insert(db.Box(-half, -half, half, half))
     top.insert(db.CellInstArray(cell.cell_index(), db.Trans(centre.x, centre.y)))
     layout.write(target)
-    print("make_bad: a Metal2 fill square over the wire at %s" % longest.to_dtype(layout.dbu))
+    print("make_bad: a Metal1 fill square over the shape at %s" % longest.to_dtype(layout.dbu))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,21 @@
+# Parasitics with and without the fill
+
+# One level, corner and stage a session: eco holds no fill, final holds it
+source flow/lib/flow.tcl
+set ::clock_tree_built 1
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+load_stage $stage $corner
+set fills [llength [[ord::get_db_block] getFills]]
+puts "fill_parasitics: $block $stage at $corner, $fills fill shapes in the database"
+
+# Extract as the final stage does, and keep the parasitics
+hook_extract_parasitics [file join $platform_dir rcx_patterns.rules]
+write_spef $::env(SPEF)
+
+# Worst setup and hold, and the endpoints of the worst paths
+foreach delay {max min} kind {setup hold} {
+    set slack [sta::format_time [sta::worst_slack_cmd $delay] 3]
+    puts "fill_parasitics: figure $block $stage $corner $kind $slack"
+    report_checks -path_delay $delay -group_path_count 3 -format end -digits 3
+}
