@@ -47,6 +47,25 @@ report_worst_slack -min -digits 3
 
 # Detailed routing
 detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 0
+
+# Antenna repair on the detailed routes
+# The detailed router can move a net to other layers than its global route
+# had, which left 85 antenna nets at the top in a trial, so the repair
+# runs again on the routed wires, and the router then mends what the new
+# diodes touch.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    if {$violations == 0} {
+        break
+    }
+    puts "flow: $violations antenna nets after detailed routing, repair round $round"
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    global_connect
+    detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 0
+}
 check_antennas -report_file [file join $report_dir antenna.rpt]
 check_supplies
 

@@ -31,6 +31,7 @@ if {$corner eq "slow"} {
     # Grow the tile's wires into blockages by little, since shapes grown
     # by the default reached the edge pins and left the top's wires no room
     write_abstract_lef -bloat_factor 1 [file join $views $design.lef]
+    exec python3 flow/abstract_pins.py [file join $views $design.lef] >@ stdout
     file copy -force [file join $build_dir final.gds] [file join $views $design.gds]
     write_verilog [file join $views $design.v]
 }
