@@ -156,11 +156,14 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 # when one before it fails, and the target fails at the end.
 include scripts/checks.mk
 
+# SIGNOFF_FLAGS passes options to each level's run, such as --record, which
+# writes its figures to runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: lmm_tile lmm_top
 	@status=0; \
-	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) || status=1; \
-	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) || status=1; \
+	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: signoff failed"; fi; exit $$status
 
