@@ -17,8 +17,9 @@ SLIT = 24
 # fill at least 5.0 wide and 3.0 apart, Activ fill 1.0 to 5.0 wide and
 # 0.42 apart. Metal2 and Metal3, the busiest routing layers, need the
 # kit's least distance of 0.42 to reach 35% at the top; Metal4 and Metal5
-# keep 0.5, and Metal5, with most room, takes wider gaps so as to stay well
-# under its 60% maximum. The narrow shapes run along each layer's routing
+# keep 0.5. Metal5 takes wider gaps, 1.5 um, so as to stay well under its
+# 60% maximum; at 2 um, with the top's signal wires and the tiles' supply
+# straps to keep clear of, it reached only 34.6%. The narrow shapes run along each layer's routing
 # direction (Metal1, Metal3 and Metal5 across, Metal2 and Metal4 upright),
 # so that they fit between wires. TopMetal fill keeps 5 um from the
 # supply straps, the distance that wide TopMetal2 lines keep.
@@ -28,7 +29,7 @@ LAYERS = {
     "Metal2": (10, 0.42, 0.42, [(3.0, 3.0), (1.0, 4.0), (1.0, 1.0)]),
     "Metal3": (30, 0.42, 0.42, [(3.0, 3.0), (4.0, 1.0), (1.0, 1.0)]),
     "Metal4": (50, 0.5, 0.5, [(3.0, 3.0), (1.0, 4.0), (1.0, 1.0)]),
-    "Metal5": (67, 0.5, 2.0, [(3.0, 3.0), (4.0, 1.0)]),
+    "Metal5": (67, 0.5, 1.5, [(3.0, 3.0), (4.0, 1.0)]),
     "TopMetal1": (126, 5.0, 3.0, [(6.0, 6.0), (5.0, 5.0)]),
     "TopMetal2": (134, 5.0, 3.0, [(6.0, 6.0), (5.0, 5.0)]),
 }
