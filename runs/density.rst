@@ -126,3 +126,71 @@ already keeps the kit's least distance of 0.42 um from them.
 
 Fill is not in the routed database, so the parasitics that timing sign-off
 and the hand-off SPEF use leave out its capacitance.
+
+Density by sign-off (D5)
+------------------------
+
+The specification's limits now set ``density = true`` for the top, so
+sign-off's DRC runs the kit's density deck on the top's filled GDS. Before
+the project's own density check was removed, sign-off's DRC was run alone
+on the GDS of run S2 (``signoff run signoff/lmm_top.toml --only drc,goals``
+with the S2 build). Its density step read the top with its tiles: the
+deck's log counts 337,792 Metal2 fill shapes, which are the top's 147,108
+and four times the tile's 47,671. It takes the chip's area from the placement
+boundary:
+
+.. code-block:: none
+
+   Using prBoundary (189/0) for chip area: 4852456.319999999 um^2.
+   metal2_filler has 337792 polygons
+   Activ      Density % = 36.28%  [Min = 35.00%,  Max = 55.00%]
+   Metal2     Density % = 35.57%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal2  Density % = 37.37%  [Min = 25.00%,  Max = 70.00%]
+   KLayout DRC run for density table completed in 584.08 seconds
+
+Its report held no density marker, and every layer's figure equalled the
+project's check on the same GDS. Sign-off therefore judges the top as
+built, and the project's density check (``make density`` and its bad
+input) is removed from ``make signoff``. The fill step and its check of
+every shape that it writes stay.
+
+The same run failed the top's DRC on another count. Its note named only
+the SRAM as a black box, so it checked inside the tiles too, where run S2
+had taken each tile as a black box that had passed its own run. (The
+tile's sign-off report of S2 names GDS paths in S2's clone, which was
+deleted, and that may be why; the cause was not looked into.) It found
+the tile's fill too close to the top's wires:
+
+.. code-block:: none
+
+   fail rule/M2Fil.c: 1345 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um'
+   fail rule/M3Fil.c: 985 of '5.18. M3Fil.c : Min. Metal3:filler space to Metal3 is 0.42 um'
+   fail rule/M4Fil.c: 4107 of '5.18. M4Fil.c : Min. Metal4:filler space to Metal4 is 0.42 um'
+   fail rule/M5Fil.c: 1739 of '5.18. M5Fil.c : Min. Metal5:filler space to Metal5 is 0.42 um'
+   figures: drc_violations=8176
+
+Every one of these markers lies inside a tile's outline. The top routes
+signals over the tiles on Metal2 to Metal5, and the tile's fill, drawn
+into its GDS after its abstract was written, was invisible to the top's
+router. A check of S2's top GDS found 5,053 of the tile's Metal4 fill
+shapes, 3,316 of its Metal5 and 1,374 of its Metal3 within 0.42 um of the
+top's wires. The fill step now fills the tile on Metal1 alone, the layer
+that the top does not route over, and the top fills Metal2 to Metal5 over
+the tiles, clear of both the tiles' drawn shapes and its own wires; the
+fill step checks every such shape against both before it writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fill of the layers that the top routes over the tiles
+     - Filler spacing markers in the top's DRC
+   * - S2, under the new limits
+     - the tile's, in its GDS alone
+     - 8,176
+   * - S3
+     - the top's, in its database and GDS
+     - see the S3 record in ``runs/signoff.rst``
+
+Sign-off's density figures of later runs are in the run records of
+``runs/signoff.rst``.

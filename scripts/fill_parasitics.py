@@ -55,7 +55,7 @@ def main():
             for stage in ("eco", "final"):
                 nets, total, unit = spef_capacitance("%s/%s_%s_%s.spef" % (work, level, stage, corner))
                 row.append(total)
-            print("  %s %s: %d nets, %.3f and %.3f %s (%+.2f%%)"
+            print("  %s %s: %d nets, %.3f and %.3f, unit %s (%+.2f%%)"
                   % (level, corner, nets, row[0], row[1], unit, 100.0 * (row[1] - row[0]) / row[0]))
     print("fill_parasitics: worst slack (ns), without and with fill")
     for level in ("lmm_tile", "lmm_top"):
