@@ -122,7 +122,7 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb fill
 # reads the tile's; both go into the hand-off.
 define block_views
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
-	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds flow/scale_spef.py flow/abstract_pins.py $(call flow_files,$(1),views))
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views))
 
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
