@@ -246,3 +246,46 @@ Each of the density and fill checks also refused its bad input: the
 density check the tile's GDS before fill (M2.j), and the fill step's own
 check a tile with one Metal2 fill square over a wire (``make density-bad``
 and ``make fill-bad``).
+
+Fill in the database (S3)
+-------------------------
+
+S3 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+892382a with an empty build folder. That commit added the fill to each
+level's routed database (``fill_parasitics.rst``), left density to
+sign-off's DRC (``density.rst``, D5), made the block views at sign-off's
+corner RC, and gave each tile pin the obstructions of the abstract that
+overlapped it. The tile passed, with the outline goal, and its figures
+equal S2's:
+
+.. code-block:: none
+
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=5.8551e+05 ... setup_slack_ns=0.69215 hold_slack_ns=0.11834 ...
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+The top passed every check that ran, timing and LVS among them, and the
+density deck found no marker (Metal2 at 36.14%, the lowest against 35%),
+but its DRC failed at the tiles' west pins:
+
+.. code-block:: none
+
+   FAIL  drc          3 of 5 items passed, 1458 s
+           fail rule/M3.b: 8 of '5.17. M3.b: Min. Metal3 space or notch: 0.21 μm.' at (1184.93, 505.69) in lmm_top, ...
+           fail rule/M3.d: 8 of 'Min. Metal3 area (µm²) = 0.144' at (1185.12, 1438.92) in lmm_top, ...
+
+Each M3.b marker, and each M3.d marker that the report names, lies within
+2 um of a tile's west edge (x = 1184.16 um), where
+the top's Metal3 wires join the tile's input pins. The change to the pins
+had moved some large merged obstructions into the pins' ports (for
+``map_code[20]``, a 2.88 x 1.46 um blob beside a 0.72 x 0.2 um pin), so the
+top's router joined the pins across metal that is not there as drawn, and
+left notches and small pieces. The run was stopped after the top's DRC.
+
+Both changes to the views were taken back. Without the pin change, views
+at the corner RC had left the top's router 19 Metal3 spacing markers at
+the tiles' east pins, where each tile's own wire makes a jog inside the
+pin; with nominal views the top routes as in S2, with no marker. The block
+views therefore stay nominal, and the error of their port timing against
+the layout's stays open in the hand-off notes.
