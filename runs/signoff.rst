@@ -239,8 +239,32 @@ tiles' outlines, up to 77 um from their edges, on small pieces of the
 tiles' wiring that the top's check layout holds without the via pads
 beside them. Sign-off counts none of them, since the tiles are black boxes
 at the top and pass their own DRC, which finds no marker of either rule.
-S1's log held 7 and one such markers. Why the count rose with the fill was
-not found out.
+S1's log held 7 and one such markers.
+
+These markers are not in the layout. The same two rules, run flat on the
+top's merged GDS of S1 and of S2 and on the tile's GDS
+(``klayout -b -r scripts/min_area.drc -rd input=GDS -rd topcell=TOP -rd
+report=FILE``), find no marker, while on sign-off's check layouts of S1 and
+S2 they find the 7 and one and the 25 and one that its logs list,
+and each marked piece belongs there to a polygon of 0.145 um2 (a wire stub
+and the pad of a via cell). Sign-off's check layout holds a tile at the
+top only in part. As read from that layout, it keeps the tile's shapes
+that lie near the top's own shapes of the same layer (every kept one
+within about 3.5 um), one shape at a time, so that a stub can stay while
+the pad beside it, a little farther away, is left out. In S1 the top's own
+wires, which cross the tiles on Metal2 to Metal5, drew in the seven Metal2
+pieces, 11 to 78 um inside the tiles' west edges, and the Metal3 piece, 5
+um inside an east edge. In S2 the top's Metal2 and Metal3 fill, which runs
+1 um outside each tile's outline, drew in the tiles' shapes along their
+north and south edges as well (595 Metal2 polygons in a 2.5 um band,
+against 138 in S1), and with them the other 18 pieces, each 1.75 um inside
+an edge.
+
+Same-name cells of the two levels do not cause them. The merge gives each
+of the 41 kit and via cells that both GDS files hold the tile's shapes
+twice over, in S1 as in S2, and no such cell differs in content. The top's
+own fill cells take new names (``fill_Metal2_1x1$1``), since the tile's
+fill cells already hold the plain ones.
 
 Each of the density and fill checks also refused its bad input: the
 density check the tile's GDS before fill (M2.j), and the fill step's own
