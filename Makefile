@@ -156,6 +156,9 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 # when one before it fails, and the target fails at the end.
 include scripts/checks.mk
 
+# Mutant proofs, the tile's own bench, and the benches on planted mutants
+include tests/mutants.mk
+
 # SIGNOFF_FLAGS passes options to each level's run, such as --record, which
 # writes its figures to runs/signoff.csv, or --release.
 SIGNOFF_FLAGS ?=

@@ -17,6 +17,13 @@ GENERATOR = "model/make_cases.py"
 # moves that landing to other jobs.
 PHASES_EXTRA = 28
 
+# Stalls on the first beats of a search
+# The phases run's directed round sweeps the stall over the cycles around
+# the first patch beat of a search, then lands it on each of these cycles
+# once for every dx.
+FIRST_BEAT_SWEEP = 11
+FIRST_BEAT_LANDINGS = (1, 2)
+
 
 def require(condition, message):
     if not condition:
@@ -626,6 +633,9 @@ DESCRIPTIONS = {
     "registers": "a full job FIFO and both interrupt sources",
     "phases": f"one strip and {24 + PHASES_EXTRA} searches whose winners lie in the rows of the "
               f"first pass, the last {PHASES_EXTRA} at dx 0 to 7 and dy 0 to 3",
+    "first_beats": f"one strip, three searches that fill the result queue, {FIRST_BEAT_SWEEP} with their "
+                   f"winners anywhere, then winners at every dx of the first pass's rows, "
+                   f"{len(FIRST_BEAT_LANDINGS)} rounds",
     "count_crossing": "a lost job and a check job for each step of the rst_n sweep over the result count",
     "job_crossing": "one unsearched job for each step of the presetn sweep over a job's crossing",
 }
@@ -659,6 +669,37 @@ def make_phases(rng, extra_rng, engines):
     require(all(fields is not None for fields in segment.details), "phases has an unsearched job")
     winners = [(fields["dx"], fields["dy"]) for fields in segment.details[24:]]
     require(all(dx < 8 and dy < 4 for dx, dy in winners), f"phases winners {winners}")
+    return segment
+
+
+def make_first_beats(rng, engines):
+    """Searches for the stalls that the phases run places on the first beats of a search."""
+    segment = Segment("first_beats", rng, engines)
+    strip = terrain(rng)
+    segment.add_strip(strip)
+
+    # Three searches that fill the result queue, then one for each landing
+    # of the sweep, with their winners anywhere
+    for index in range(3 + FIRST_BEAT_SWEEP):
+        x0, y0 = random_origin(rng, engines)
+        dx, dy = random_offset(rng, engines)
+        segment.search_job(strip, 0x40 + len(segment.jobs), x0, y0, dx, dy, random_fraction(rng),
+                           new_strip=index == 0)
+
+    # Then winners at every dx of the rows of the first pass, once for each
+    # landing that follows the sweep, so that every group of every tile has a
+    # winner or its neighbour in a pass whose first beats meet a stall
+    intended = []
+    for landing in range(len(FIRST_BEAT_LANDINGS)):
+        for dx in range(engines):
+            dy = (dx + 2 * landing) % 4
+            x0, y0 = random_origin(rng, engines)
+            intended.append((dx, dy))
+            segment.search_job(strip, 0x40 + len(segment.jobs), x0, y0, dx, dy, random_fraction(rng))
+    segment.evaluate(lmm.Matcher(engines))
+    require(all(fields is not None for fields in segment.details), "first_beats has an unsearched job")
+    winners = [(fields["dx"], fields["dy"]) for fields in segment.details[3 + FIRST_BEAT_SWEEP:]]
+    require(winners == intended, f"first_beats winners {winners}")
     return segment
 
 
@@ -729,6 +770,7 @@ def main():
     segments.append(make_registers(rng, engines))
     segments.append(make_phases(rng, np.random.default_rng([arguments.seed, 1]), engines))
     segments += make_crossings(rng, engines)
+    segments.append(make_first_beats(np.random.default_rng([arguments.seed, 2]), engines))
 
     os.makedirs(arguments.out, exist_ok=True)
     rows = [segment.write(arguments.out, DESCRIPTIONS[segment.name]) for segment in segments]

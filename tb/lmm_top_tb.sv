@@ -20,6 +20,21 @@ module lmm_top_tb;
   localparam int STALL_LATENCY = 58;
   localparam int RESULT_LATENCY = 57;
 
+  // Schedule of the first-beat stalls, in clk cycles, as measured on the RTL.
+  // For a search that starts on an idle core, the first patch beat reaches
+  // the tile input register PATCH_TO_FIRST_BEAT cycles after the patch's
+  // last beat is taken, and the result stalls a full queue PATCH_TO_STALL
+  // cycles after it, FIT_SKIP_CYCLES fewer for each axis that the fit unit
+  // skips. A last beat is taken LAST_BEAT_LATENCY cycles after it is sent,
+  // and a stall ends RELEASE_LATENCY cycles after a pulse of result_ready is
+  // asked for.
+  localparam int FIRST_BEAT_TARGET = 3;
+  localparam int PATCH_TO_FIRST_BEAT = 24;
+  localparam int PATCH_TO_STALL = 1128;
+  localparam int FIT_SKIP_CYCLES = 7;
+  localparam int LAST_BEAT_LATENCY = 2;
+  localparam int RELEASE_LATENCY = 4;
+
   // Register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -222,6 +237,12 @@ module lmm_top_tb;
   int ready_burst_per_10000 = 3;
   int ready_pulses = 0;
 
+  // Result ready statistics over the whole run
+  longint ready_low_cycles = 0;
+  longint ready_low_run = 0;
+  longint ready_low_longest = 0;
+  int results_checked = 0;
+
   // APB state
   bit apb_lock = 1'b0;
   real apb_last_edge = -1.0;
@@ -233,15 +254,29 @@ module lmm_top_tb;
   int jobs_accepted = 0;
   int jobs_refused = 0;
 
-  // Random numbers from one generator, seeded by +seed, so that every
-  // simulator draws the same sequence in each process
+  // Random numbers, seeded by +seed. Each process that draws at a clock edge
+  // has a generator of its own, so that the order in which a simulator runs
+  // the processes of one edge does not change the draws.
   int unsigned random_state = 32'h2545_F491;
+  int unsigned patch_random_state = 32'h2545_F491;
+  int unsigned strip_random_state = 32'h2545_F491;
+  int unsigned ready_random_state = 32'h2545_F491;
+  int unsigned writer_random_state = 32'h2545_F491;
+
+  function automatic int unsigned random_draw(ref int unsigned state, input int unsigned high,
+                                              input int unsigned low = 0);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return low + state % (high - low + 1);
+  endfunction
 
   function automatic int unsigned random_range(int unsigned high, int unsigned low = 0);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return low + random_state % (high - low + 1);
+    return random_draw(random_state, high, low);
+  endfunction
+
+  function automatic int unsigned random_seed(int unsigned stream);
+    return ((seed + stream) * 32'h9E37_79B9) ^ 32'h2545_F491 | 32'd1;
   endfunction
 
   // Report progress
@@ -267,6 +302,11 @@ module lmm_top_tb;
              $realtime, test_name, results_received, clk_cycles, held_cycles);
     $display("[%0.1f ns] %s: %0d jobs accepted, %0d refused", $realtime, test_name, jobs_accepted,
              jobs_refused);
+    $display("[%0.1f ns] %s: seed %0d, %0d results checked against the model", $realtime, test_name,
+             seed, results_checked);
+    $display("[%0.1f ns] %s: result_ready low in %0d of %0d cycles (%0.1f%%), longest low run %0d cycles",
+             $realtime, test_name, ready_low_cycles, clk_cycles,
+             clk_cycles > 0 ? 100.0 * ready_low_cycles / clk_cycles : 0.0, ready_low_longest);
     $display("FIGURE cycles %0d", clk_cycles);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -353,7 +393,7 @@ module lmm_top_tb;
       patch_source.withdraw = 1'b0;
     end
     if (!patch_source.presenting && patch_source.beats.size() > 0
-        && random_range(99) >= patch_source.gap_percent) begin
+        && random_draw(patch_random_state, 99) >= patch_source.gap_percent) begin
       patch_source.current = patch_source.beats.pop_front();
       patch_source.presenting = 1'b1;
     end
@@ -375,7 +415,7 @@ module lmm_top_tb;
       strip_source.withdraw = 1'b0;
     end
     if (!strip_source.presenting && strip_source.beats.size() > 0
-        && random_range(99) >= strip_source.gap_percent) begin
+        && random_draw(strip_random_state, 99) >= strip_source.gap_percent) begin
       strip_source.current = strip_source.beats.pop_front();
       strip_source.presenting = 1'b1;
     end
@@ -399,14 +439,22 @@ module lmm_top_tb;
         if (ready_burst > 0) begin
           ready_burst--;
           ready = 1'b0;
-        end else if (random_range(9999) < ready_burst_per_10000) begin
-          ready_burst = random_range(4000, 200);
+        end else if (random_draw(ready_random_state, 9999) < ready_burst_per_10000) begin
+          ready_burst = random_draw(ready_random_state, 4000, 200);
           ready = 1'b0;
         end else begin
-          ready = random_range(99) < ready_percent;
+          ready = random_draw(ready_random_state, 99) < ready_percent;
         end
       end
     endcase
+    if (ready) begin
+      ready_low_run = 0;
+    end else begin
+      ready_low_cycles++;
+      ready_low_run++;
+      if (ready_low_run > ready_low_longest)
+        ready_low_longest = ready_low_run;
+    end
     #(DRIVE_DELAY_NS);
     result_ready = ready;
   end
@@ -461,6 +509,7 @@ module lmm_top_tb;
     end
     expected = expected_word.pop_front();
     mask = expected_mask.pop_front();
+    results_checked++;
     if (((word ^ expected) & mask) !== 64'd0)
       fail($sformatf("result %h, expected %h under mask %h (tag %h)", word, expected, mask, expected[63:56]));
     else
@@ -737,10 +786,10 @@ module lmm_top_tb;
           break;
         end
         jobs_refused++;
-        repeat (random_range(60, 20))
+        repeat (random_draw(writer_random_state, 60, 20))
           @(posedge pclk);
       end
-      repeat (random_range(apb_gap_max))
+      repeat (random_draw(writer_random_state, apb_gap_max))
         @(posedge pclk);
     end
     job_writers_active--;
@@ -1066,6 +1115,146 @@ module lmm_top_tb;
       wait_idle(2000, "after a phases round");
       ready_mode = READY_LOW;
     end
+    test_first_beat_stalls();
+  endtask
+
+  // Wait for a clk edge and let every process of that edge run first
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY_NS * 2);
+  endtask
+
+  task automatic wait_cycle(input longint cycle);
+    while (clk_cycles < cycle)
+      next_cycle();
+  endtask
+
+  // Present the next patch but its last beat, and wait until they are taken
+  task automatic send_patch_head();
+    int beats;
+    longint start;
+    beats = 0;
+    while (patch_next < patch_beat_count && !patch_memory[patch_next][64]) begin
+      patch_source.beats.push_back(patch_memory[patch_next]);
+      patch_next++;
+      beats++;
+    end
+    start = clk_cycles;
+    while (patch_source.frame_taken < beats && clk_cycles - start < 5000)
+      next_cycle();
+    if (patch_source.frame_taken < beats)
+      fail("patch beats never taken");
+  endtask
+
+  // Present the last beat of the patch and return the cycle in which it is taken
+  task automatic send_patch_last(output longint last_beat);
+    int frames;
+    longint start;
+    frames = patch_source.frames_taken + 1;
+    start = clk_cycles;
+    push_patch_frames(1);
+    while (patch_source.frames_taken < frames && clk_cycles - start < 5000)
+      next_cycle();
+    if (patch_source.frames_taken < frames)
+      fail("last patch beat never taken");
+    last_beat = clk_cycles;
+  endtask
+
+  // Stalls that begin on chosen cycles of the first row slot of a search.
+  // With the result queue full, each search's result stalls the core a fixed
+  // time after the last beat of its patch, later by the stalls that the
+  // search met. The next patch's last beat is sent so that the stall begins
+  // LANDING cycles after the next search's first patch beat reaches the tile
+  // input register. The first eleven searches with a stall sweep landings
+  // -1 to 10 but 1. The others take landing 1 (the first beat in stage 4 and
+  // the second in stage 3) and then landing 2, with their winners at each dx
+  // in turn, so that a register of the first beats that ignores the stall
+  // changes a result in every group.
+  task automatic test_first_beat_stalls();
+    longint last_beat;
+    longint stall_start;
+    longint previous_stall_start;
+    longint start;
+    int landing;
+    int next_landing;
+    int target;
+    int hold;
+    int skipped;
+    int fit_cycles;
+    logic [63:0] expected;
+    int sweep[$];
+    sweep = '{-1, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10};
+    load_segment("first_beats");
+    ready_mode = READY_LOW;
+    push_strip_frames(1);
+    push_expected(1000);
+    start_job_writer(0, job_count);
+    landing = 0;
+    stall_start = 0;
+    send_patch_head();
+    for (int index = 0; index < job_count; index++) begin
+      if (index >= FIRST_BEAT_TARGET)
+        wait_cycle(stall_start - landing - PATCH_TO_FIRST_BEAT - LAST_BEAT_LATENCY);
+      send_patch_last(last_beat);
+      if (index >= FIRST_BEAT_TARGET && last_beat != stall_start - landing - PATCH_TO_FIRST_BEAT)
+        fail($sformatf("last beat of patch %0d taken in cycle %0d, not %0d", index, last_beat,
+                       stall_start - landing - PATCH_TO_FIRST_BEAT));
+
+      // The fit unit skips the division of an axis on an edge or plateau
+      expected = result_memory[index];
+      skipped = int'(expected[0] | expected[2]) + int'(expected[1] | expected[3]);
+      fit_cycles = PATCH_TO_STALL - FIT_SKIP_CYCLES * skipped;
+
+      // Start the sweep on the landing that the last unstalled search allows
+      if (index == FIRST_BEAT_TARGET - 1 && (fit_cycles - sweep[0]) % 2 != 0) begin
+        sweep[0] = sweep[1];
+        sweep[1] = -1;
+      end
+      target = index + 1 - FIRST_BEAT_TARGET;
+      if (target < sweep.size())
+        next_landing = sweep[target];
+      else
+        next_landing = 1 + (target - sweep.size()) / engines;
+
+      // The first two results fill the queue, and the third's stalls the core
+      previous_stall_start = stall_start;
+      if (index < FIRST_BEAT_TARGET) begin
+        stall_start = last_beat + fit_cycles;
+      end else begin
+        // Release the stall that this search meets. Its length sets the
+        // parity of the next stall, since the patch port takes a beat only
+        // every other cycle.
+        hold = 1 + index % 3;
+        if ((fit_cycles + hold - next_landing) % 2 != 0)
+          hold++;
+        fork
+          begin
+            automatic longint release_cycle = previous_stall_start + hold - RELEASE_LATENCY;
+            wait_cycle(release_cycle);
+            ready_pulses = 1;
+          end
+        join_none
+        note($sformatf("search %0d: stall of %0d cycles on landing %0d", index, hold, landing));
+        stall_start = last_beat + fit_cycles + hold;
+      end
+      landing = next_landing;
+      if (index < job_count - 1)
+        send_patch_head();
+
+      // Let the first search load the strip, and start the next two on an
+      // idle core
+      if (index == 0) begin
+        start = clk_cycles;
+        while (sampled_result_valid !== 1'b1 && clk_cycles - start < 20000)
+          next_cycle();
+      end else if (index < FIRST_BEAT_TARGET - 1) begin
+        wait_cycle(stall_start + 20);
+      end
+    end
+    wait_cycle(stall_start + 20);
+    ready_mode = READY_HIGH;
+    wait_results(20000, "first-beat stalls");
+    wait_idle(2000, "after the first-beat stalls");
   endtask
 
   // Clear and check the interrupt state
@@ -1674,8 +1863,12 @@ module lmm_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_root));
-    if ($value$plusargs("seed=%d", seed))
-      random_state = (seed * 32'h9E37_79B9) ^ 32'h2545_F491 | 32'd1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_seed(0);
+    patch_random_state = random_seed(1);
+    strip_random_state = random_seed(2);
+    ready_random_state = random_seed(3);
+    writer_random_state = random_seed(4);
     $display("lmm_top_tb: test %s, seed %0d", test_name, seed);
     case (test_name)
       "workload": test_workload();

@@ -1,0 +1,53 @@
+# Mutant proofs, the tile's own testbench, and the benches on planted mutants
+
+MUTANT_BUILD ?= $(BUILD)/mutants
+MUTANT_TABLE := tests/mutants/proofs.tsv
+
+# Proofs that must hold, and proofs of differing mutants that must fail
+MUTANT_PROOFS := fit_divisor min_in_first feeder_map_read tile_drain
+MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall
+
+# Mutants that each bench must catch at every seed given
+TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
+    tile_start_s5_group1_in_stall tile_end_s5_in_stall tile_shadow_gate_in_stall tile_cost_valid_in_stall
+TOP_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
+    tile_start_s5_group1_in_stall
+MUTANT_SEEDS := 1 2 3
+
+.PHONY: mutant-proofs mutant-proofs-bad tile-bench mutant-benches
+
+# Run each proof with the script that its row names
+mutant-proofs:
+	@for name in $(MUTANT_PROOFS); do \
+	    script=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(MUTANT_TABLE)); \
+	    $$script $$name $(MUTANT_BUILD) || { echo "mutant-proofs: FAIL, $$name"; exit 1; }; \
+	done
+	@echo "mutant-proofs: every proof holds"
+
+mutant-proofs-bad:
+	@for name in $(MUTANT_PROOFS_BAD); do \
+	    script=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(MUTANT_TABLE)); \
+	    if $$script $$name $(MUTANT_BUILD); then \
+	        echo "mutant-proofs-bad: FAIL, $$name was proven equal"; exit 1; \
+	    fi; \
+	done
+	@echo "mutant-proofs-bad: every differing mutant was refused"
+
+tile-bench:
+	@for seed in $(MUTANT_SEEDS); do \
+	    tools/mutants/run_bench.sh tile - $(MUTANT_BUILD) +test=stalls +seed=$$seed || exit 1; \
+	done
+	@echo "tile-bench: every seed passes"
+
+mutant-benches:
+	@for mutant in $(TILE_BENCH_MUTANTS); do for seed in $(MUTANT_SEEDS); do \
+	    if tools/mutants/run_bench.sh tile $$mutant $(MUTANT_BUILD) +test=stalls +seed=$$seed; then \
+	        echo "mutant-benches: FAIL, the tile bench passed $$mutant at seed $$seed"; exit 1; \
+	    fi; \
+	done; done
+	@for mutant in $(TOP_BENCH_MUTANTS); do for seed in $(MUTANT_SEEDS); do \
+	    if tools/mutants/run_bench.sh top $$mutant $(MUTANT_BUILD) +test=phases +seed=$$seed; then \
+	        echo "mutant-benches: FAIL, the phases run passed $$mutant at seed $$seed"; exit 1; \
+	    fi; \
+	done; done
+	@echo "mutant-benches: every planted mutant was caught"
