@@ -146,6 +146,8 @@ test or run that covers it. The runs are the testbench's runs (named by their
      - serious
      - A fill step adds floating fill to each level's GDS after the merge
        and checks every fill shape against the drawn shapes and the grid
-       before it writes.
-     - The density check (the kit's density deck on the top's GDS) in
-       ``make signoff``, run S2; the fill step's own check.
+       before it writes. The same metal fill enters each level's routed
+       database. The tile fills Metal1 alone, and the top fills the layers
+       that it routes over the tiles.
+     - Sign-off's DRC, which runs the kit's density deck on the top's GDS,
+       run R1; the fill step's own check (``make fill-bad``).

@@ -78,7 +78,7 @@ detailed routing left 20 Metal3 spacing markers at the tiles' east pins and
 134 antenna nets. That is why the tile now fills Metal1 alone and the top
 fills Metal2 to TopMetal2 over the tiles (``runs/density.rst``, D5).
 
-What the extraction sees (run F1)
+What the extraction sees (run E1)
 ---------------------------------
 
 Sign-off extracts each level with OpenROAD's extractor from the DEF. It
