@@ -23,3 +23,7 @@ set scan_strip 20.0
 # Antenna diodes beside the gates behind the input ports, which the top's
 # wires reach
 set edge_loads input_port_loads
+
+# Fill
+# The fill step's metal fill also goes into the routed database.
+set fill_in_database 1

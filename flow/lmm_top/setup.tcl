@@ -40,3 +40,10 @@ set scan_strip 40.0
 
 # Antenna diodes beside the gates that the tiles' outputs drive
 set edge_loads {block_output_loads lmm_tile}
+
+# Fill
+# The top's 1.18 million fill shapes stay in its GDS alone. In the routed
+# database they changed no figure of sign-off, whose extraction leaves
+# floating fill out, and its routing check of run S4, which read them from
+# the DEF, had not ended after an hour, against ten minutes in run S2.
+set fill_in_database 0

@@ -3,8 +3,11 @@ source flow/lib/flow.tcl
 set ::clock_tree_built 1
 load_stage eco {slow fast}
 
-# Metal fill of the GDS, as the same boxes in the database
-add_fill [file join $build_dir fill.txt]
+# Metal fill of the GDS, as the same boxes in the database, where the
+# level's settings ask for it
+if {$fill_in_database} {
+    add_fill [file join $build_dir fill.txt]
+}
 
 # Parasitics of the routed wires
 hook_extract_parasitics [file join $platform_dir rcx_patterns.rules]
