@@ -92,6 +92,17 @@ module lmm_tile_tb;
   // Expected cost stream, {first, last, cost}
   typedef logic [14:0] cost_t;
 
+  // Loop bounds as variables, so that Verilator does not unroll the loops
+  // that build a search into one very large function
+  int pass_count = PASSES;
+  int slot_count = SLOTS;
+  int row_code_count = ROW_CODES;
+  int patch_code_count = PATCH_CODES;
+  int engine_count = ENGINES;
+  int slot_cycles = SLOT;
+  int directed_searches = DIRECTED_SEARCHES;
+  int random_searches = RANDOM_SEARCHES;
+
   // Codes of the search being built
   logic [23:0] patch [SLOTS][PATCH_CODES];
   logic [23:0] rows [PASSES][SLOTS][ROW_CODES];
@@ -163,15 +174,15 @@ module lmm_tile_tb;
   // it loads in the last slot
   function automatic void draw_search(output bit odd);
     odd = next_odd;
-    for (int s = 0; s < SLOTS; s++)
-      for (int c = 0; c < PATCH_CODES; c++)
+    for (int s = 0; s < slot_count; s++)
+      for (int c = 0; c < patch_code_count; c++)
         patch[s][c] = random_code();
-    for (int p = 0; p < PASSES; p++)
-      for (int s = 0; s < SLOTS; s++)
-        for (int c = 0; c < ROW_CODES; c++)
+    for (int p = 0; p < pass_count; p++)
+      for (int s = 0; s < slot_count; s++)
+        for (int c = 0; c < row_code_count; c++)
           rows[p][s][c] = (p == 0 && s == 0) ? next_row[c] : random_code();
     next_odd = random_range(1);
-    for (int c = 0; c < ROW_CODES; c++)
+    for (int c = 0; c < row_code_count; c++)
       next_row[c] = random_code();
   endfunction
 
@@ -183,7 +194,7 @@ module lmm_tile_tb;
 
   function automatic logic [95:0] map_beat_of(int pass, int slot, int beat);
     logic [23:0] row [ROW_CODES];
-    for (int c = 0; c < ROW_CODES; c++)
+    for (int c = 0; c < row_code_count; c++)
       row[c] = rows[pass][slot][c];
     return map_beat(row, beat);
   endfunction
@@ -194,7 +205,7 @@ module lmm_tile_tb;
   function automatic void schedule_search(bit odd, bit preload, bit next_follows);
     beat_t beat;
     if (preload) begin
-      for (int b = 0; b < SLOT; b++) begin
+      for (int b = 0; b < slot_cycles; b++) begin
         beat = '0;
         beat.map_valid = 1'b1;
         beat.map_odd = odd;
@@ -202,9 +213,9 @@ module lmm_tile_tb;
         schedule.push_back(beat);
       end
     end
-    for (int p = 0; p < PASSES; p++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        for (int b = 0; b < SLOT; b++) begin
+    for (int p = 0; p < pass_count; p++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        for (int b = 0; b < slot_cycles; b++) begin
           beat = '0;
           if (s < SLOTS - 1) begin
             beat.map_valid = 1'b1;
@@ -242,11 +253,11 @@ module lmm_tile_tb;
   // compares patch code (s, c) with row code e + c, one further for odd x0.
   function automatic void expect_search(bit odd);
     int cost;
-    for (int p = 0; p < PASSES; p++) begin
-      for (int e = 0; e < ENGINES; e++) begin
+    for (int p = 0; p < pass_count; p++) begin
+      for (int e = 0; e < engine_count; e++) begin
         cost = 0;
-        for (int s = 0; s < SLOTS; s++)
-          for (int c = 0; c < PATCH_CODES; c++)
+        for (int s = 0; s < slot_count; s++)
+          for (int c = 0; c < patch_code_count; c++)
             cost += distance(patch[s][c], rows[p][s][e + int'(odd) + c]);
         expected.push_back({p == 0 && e == 0, p == PASSES - 1 && e == ENGINES - 1, 13'(cost)});
       end
@@ -386,12 +397,12 @@ module lmm_tile_tb;
     int landing;
     int length;
     next_odd = random_range(1);
-    for (int c = 0; c < ROW_CODES; c++)
+    for (int c = 0; c < row_code_count; c++)
       next_row[c] = random_code();
 
     // Directed stalls on the first and last beats of every pass
     follows = 1'b0;
-    for (int n = 0; n < DIRECTED_SEARCHES; n++) begin
+    for (int n = 0; n < directed_searches; n++) begin
       landing = FIRST_LANDING + n;
       length = 1 + n % 3;
       next_follows = n % 2 == 0 && n < DIRECTED_SEARCHES - 1;
@@ -414,7 +425,7 @@ module lmm_tile_tb;
 
     // Random stalls in every phase
     follows = 1'b0;
-    for (int n = 0; n < RANDOM_SEARCHES; n++) begin
+    for (int n = 0; n < random_searches; n++) begin
       next_follows = random_range(1) && n < RANDOM_SEARCHES - 1;
       draw_search(odd);
       schedule_search(odd, !follows, next_follows);
