@@ -159,14 +159,16 @@ include scripts/checks.mk
 # Mutant proofs, the tile's own bench, and the benches on planted mutants
 include tests/mutants.mk
 
-# SIGNOFF_FLAGS passes options to each level's run, such as --record, which
-# writes its figures to runs/signoff.csv, or --release.
+# SIGNOFF_FLAGS passes options to each level's run, and SIGNOFF_FLAGS_NAME
+# to one level's: --record, which writes the figures to runs/signoff.csv, or
+# --release, which compares them with the committed record. A release
+# needs a record made by an earlier run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: lmm_tile lmm_top
 	@status=0; \
-	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_tile) || status=1; \
+	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_top) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: signoff failed"; fi; exit $$status
 
