@@ -16,9 +16,19 @@ boxes. The final stage adds the list to the database as floating fill
 (``odb::dbFill_create``) before it extracts parasitics and writes the DEF.
 The DEF's ``FILLS`` section and the GDS then hold the same metal fill, box
 for box; only the Activ fill, which is no layer of the database, is in the
-GDS alone. In run S3 the tile's database holds 18,183 Metal1 fill shapes,
-and the top's 1,184,930 on Metal1 to TopMetal2 (the fill step's report,
-``reports/fill.rpt`` of each level, gives them by layer).
+GDS alone. In runs S3 and S4 the tile's database held 18,183 Metal1 fill
+shapes, and the top's 1,184,930 on Metal1 to TopMetal2 (the fill step's
+report, ``reports/fill.rpt`` of each level, gives them by layer).
+
+The top's fill went back to its GDS alone after run S4. With it in the
+top's DEF, sign-off's routing check of the top had not ended after 77
+minutes, when the run was stopped, against 10.5 minutes in S2, and the
+extraction that sign-off runs leaves floating fill out (below), so it
+changed no sign-off figure. The tile keeps its fill in its database: its
+routing check took 148 s in S4, and 108 s in a trial with 144,391 fill
+shapes, against 154 s in S2. The router's extraction of the top, and the
+flow's SPEF that the final stage writes, therefore no longer see the top's
+fill; the table below measures what they would.
 
 The supply check of trial D2 (PSM-0069)
 ---------------------------------------
@@ -95,7 +105,8 @@ capacitance out, whatever the database holds. This stays open.
 
 The router's own extraction does count the fill. ``make fill-parasitics``
 extracts each level with it at each corner, from the routed database
-without fill (the ECO stage's) and with it (the final stage's), and times
+without fill (the ECO stage's) and with the fill step's metal fill added as
+the final stage adds it, and times
 the flat paths into each tile on both. The rules are nominal, so both
 corners give the same capacitance. On the S3 build (commit 892382a):
 

@@ -158,7 +158,8 @@ fill-bad:
 # Fill's effect on parasitics and slack
 # The router's extraction, unlike sign-off's, counts the floating fill in the
 # database. Each level is extracted at each corner from the routed database
-# without fill (eco) and with it (final), and the flat paths into the tiles
+# without fill (eco) and with the fill step's metal fill (final), and the
+# flat paths into the tiles
 # are timed on both; a table then compares them. This is a measurement and
 # no part of the checks.
 FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics

@@ -1,11 +1,16 @@
 # Parasitics with and without the fill
 
-# One level, corner and stage a session: eco holds no fill, final holds it
+# One level, corner and stage a session: the routed database as the ECO
+# stage leaves it (eco), and with the fill step's metal fill added as the
+# final stage adds it (final), whether or not the level keeps it there
 source flow/lib/flow.tcl
 set ::clock_tree_built 1
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-load_stage $stage $corner
+load_stage eco $corner
+if {$stage eq "final"} {
+    add_fill [file join $build_dir fill.txt]
+}
 set fills [llength [[ord::get_db_block] getFills]]
 puts "fill_parasitics: $block $stage at $corner, $fills fill shapes in the database"
 
