@@ -159,8 +159,8 @@ fill-bad:
 # The router's extraction, unlike sign-off's, counts the floating fill in the
 # database. Each level is extracted at each corner from the routed database
 # without fill (eco) and with the fill step's metal fill (final), and the
-# flat paths into the tiles are timed on both; a table then compares them. This is a measurement and
-# no part of the checks.
+# flat paths into the tiles are timed on both; a table then compares them.
+# This is a measurement and no part of the checks.
 FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics
 fill_flat = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_PARASITICS_DIR)/lmm_top_$(3)_$(1).spef \
     TILE_SPEF=$(FILL_PARASITICS_DIR)/lmm_tile_$(3)_$(1).spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
