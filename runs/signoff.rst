@@ -313,3 +313,30 @@ the tiles' east pins, where each tile's own wire makes a jog inside the
 pin; with nominal views the top routes as in S2, with no marker. The block
 views therefore stay nominal, and the error of their port timing against
 the layout's stays open in the hand-off notes.
+
+Nominal views and a fanout miss (S4)
+------------------------------------
+
+S4 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+d7211ea, with the views nominal again and no change to the tile's pins.
+The tile passed with S2's figures, and its record equalled the committed
+one. At the top, every check that ended passed but one, DRC with the
+density deck among them:
+
+.. code-block:: none
+
+   FAIL  electrical   16 of 19 items passed, 114 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst rebuffer13943/X 9 (at most 8)
+   PASS  slack        48 of 48 items passed, 117 s
+   PASS  lvs          11 of 11 items passed, 728 s
+   PASS  drc          3 of 3 items passed, 1625 s
+
+The buffer, inserted by timing repair at routing, drove nine reset pins
+(six flops, two wire-length buffers and another repair buffer). The ECO
+stage of the top now splits each net over the library's fanout limit, and
+on S4's routed top it split this one net and routed with no marker.
+
+The routing check of the top, which read the top's 1,184,930 fill shapes
+from its DEF, had not ended 77 minutes after the run began, against 10.5
+minutes in S2, and the run was stopped there. The top's fill has stayed in
+its GDS alone since then (``fill_parasitics.rst``).
