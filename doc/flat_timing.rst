@@ -80,8 +80,8 @@ Run ``make flat-timing``. ``BUILD`` names the build folder that holds the
 final layouts and the sign-off parasitics, and ``CHECKS_DIR`` the folder for
 the results. Each session logs to ``flat_timing_slow/check.log`` and
 ``flat_timing_fast/check.log`` and writes ``figures.txt`` beside its log.
-The final step writes ``flat_timing_table/table.rst``. On the S2 build both
-sessions and the final step took 6 s in all.
+The final step writes ``flat_timing_table/table.rst``. On the S4 build both
+sessions and the final step took 5 s in all.
 
 ``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
 must fail for the reason given.
@@ -111,30 +111,34 @@ Results
 -------
 
 The table was written by the final step of the check from the layouts and
-parasitics of the S2 build, commit 0c549ad, which the run record Sign-off of
-both levels describes (section Sign-off with fill). The S2 run itself ran an
-earlier form of this check, which reported only the worst stall and
-broadcast slack over the four tiles. Slack is in ns, in the functional mode.
+parasitics of run S4, ``make signoff`` in a fresh clone of commit d7211ea,
+which the run record Sign-off of both levels describes (section Nominal
+views and a fanout miss (S4)). S4 was stopped before it reached the
+project's own checks, so ``make flat-timing`` was run afterwards on S4's
+final netlists and sign-off parasitics, with the check scripts of that
+commit. The top of S4 did not sign off, since one buffer of its reset tree
+drove more pins than the library allows. Slack is in ns, in the functional
+mode.
 
 +---------+-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
 | Tile    | Stall setup     | Stall hold      | Broadcast setup | Broadcast hold  | Map setup       | Map hold        |
 |         +--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
 |         | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   |
 +=========+========+========+========+========+========+========+========+========+========+========+========+========+
-| u_tile0 | 3.020  | 5.647  | 1.444  | 0.502  | 2.955  | 5.814  | 1.746  | 0.509  | 4.796  | 6.333  | 0.777  | 0.188  |
+| u_tile0 | 3.183  | 5.747  | 1.330  | 0.427  | 2.999  | 5.824  | 1.517  | 0.451  | 4.852  | 6.395  | 0.746  | 0.221  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile1 | 3.534  | 5.824  | 0.989  | 0.347  | 3.234  | 5.828  | 1.400  | 0.388  | 5.420  | 6.540  | 0.519  | 0.100  |
+| u_tile1 | 3.529  | 5.862  | 1.017  | 0.324  | 3.313  | 5.882  | 1.095  | 0.300  | 5.403  | 6.574  | 0.551  | 0.151  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile2 | 3.691  | 5.912  | 0.884  | 0.287  | 3.996  | 6.100  | 1.136  | 0.328  | 5.530  | 6.608  | 0.464  | 0.103  |
+| u_tile2 | 3.543  | 5.885  | 1.019  | 0.311  | 3.911  | 6.106  | 1.246  | 0.380  | 5.255  | 6.495  | 0.666  | 0.182  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile3 | 3.450  | 5.829  | 1.101  | 0.362  | 3.868  | 6.083  | 1.608  | 0.486  | 5.167  | 6.494  | 0.571  | 0.148  |
+| u_tile3 | 3.149  | 5.752  | 1.374  | 0.430  | 3.376  | 5.880  | 1.695  | 0.529  | 4.880  | 6.420  | 0.749  | 0.208  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
 
 Every slack is positive. The smallest is the map hold slack at the fast
-corner, 0.100 ns into ``u_tile1``, on the path from the rotator register
-``u_feeder.g_rotator[1].code[8]`` to the tile's input register
-``map_code_s3[8]``. The insertion delay to every flop and SRAM in the same
-run is 1.646 to 2.173 ns at the slow corner.
+corner, 0.151 ns into ``u_tile1``, on the path from the rotator register
+``u_feeder.g_rotator[1].code[52]`` to the tile's input register
+``map_code_s3[52]``. The insertion delay to every flop and SRAM in the same
+session is 1.674 to 2.229 ns at the slow corner.
 
 What the check leaves out
 -------------------------

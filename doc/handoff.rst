@@ -619,6 +619,14 @@ sign-off reads the tile's models, so the same errors stand at the tiles'
 pins in its timing. The flat timing check, which reads the tiles' netlists
 with sign-off's parasitics, passed in S2 (*Layout runs*).
 
+The models stay on the router's nominal extraction, and their error stays
+listed here as a miss. Models written at sign-off's corner RC were tried,
+and they changed the top's routing. In one trial the top's router left 19
+Metal3 spacing markers at the tiles' east pins, and run S3, which also
+changed the tile's pins so as to avoid them, failed the top's DRC with 8
+M3.b and 8 M3.d markers at the tiles' west pins (*Sign-off of both levels*,
+section Fill in the database (S3)).
+
 Limits
 ------
 

@@ -10,12 +10,23 @@ timing to its neighbors. The ports and registers are defined in the
 *Ashwell-LMM specification*, and the files that you receive in
 *Hand-off views*.
 
-Every figure on this page comes from run S2 of the run table (*Layout runs*),
-``make signoff`` at commit 0c549ad, unless its table or sentence names
-another source. A figure of the outline, pins or supply comes from S2's final
-DEF of ``lmm_top`` and LEF of ``lmm_tile``, a timing, power or drop figure
-from S2's sign-off reports, and a scan, density or insertion figure from
-S2's own checks.
+Every figure on this page comes from run S4, ``make signoff`` in a fresh
+clone of commit d7211ea, unless its table or sentence names another source.
+The run record Sign-off of both levels describes it (section Nominal views
+and a fanout miss (S4)). A figure of the outline, pins, fill or supply comes
+from S4's final DEF of ``lmm_top`` and LEF of ``lmm_tile``, a timing,
+power, drop or density figure from S4's sign-off reports, and a scan,
+insertion or layout figure from the project's own checks.
+
+S4 did not sign off the top. Sign-off's fanout check failed on one buffer of
+the top's reset tree, which drove nine pins against the library's limit of
+eight, and the run was stopped while sign-off's routing check of the top was
+still running, so the top's sign-off report was never written and the
+project's own checks did not run. The ECO stage now splits such a net. The
+own checks (scan shift, reset state, flat timing and layout targets) were
+run afterwards on S4's final netlists, DEF and sign-off parasitics, with the
+check scripts of commit d7211ea, and all of them passed. The tile signed off
+in S4, with the figures of the earlier run S2.
 
 Clocks
 ------
@@ -29,9 +40,9 @@ check.
 The block's own tree carries ``clk`` from the pin to every flop and SRAM,
 the tiles' included. The specification caps the core insertion delay at
 5.1 ns to every flop and SRAM at the slow corner, to match the warp engine
-and the navigation core. The latest arrival inside the block is 2.173 ns
-after the ``clk`` pin in S2, so your tree up to the pin may take up to
-2.93 ns at the slow corner.
+and the navigation core. The latest arrival inside the block is 2.229 ns
+after the ``clk`` pin in S4, so your tree up to the pin may take up to
+2.87 ns at the slow corner.
 
 .. list-table:: Insertion delay of ``clk`` inside the block (ns)
    :header-rows: 1
@@ -42,20 +53,20 @@ after the ``clk`` pin in S2, so your tree up to the pin may take up to
      - Reference arrival of the port budgets, ``clk``
      - Reference arrival, ``pclk``
    * - slow, 1.08 V, 125 C
-     - 1.646 to 2.173
-     - flat timing check of S2
-     - 1.869
-     - 0.397
+     - 1.674 to 2.229
+     - flat timing check on S4's files
+     - 1.968
+     - 0.426
    * - typical, 1.20 V, 25 C
-     - 1.025 to 1.398
-     - read on S2's netlists and parasitics, outside the check
-     - 1.193
-     - 0.256
+     - 1.053 to 1.434
+     - read on S4's netlists and parasitics, outside the check
+     - 1.255
+     - 0.270
    * - fast, 1.32 V, -40 C
-     - 0.678 to 0.969
-     - read on S2's netlists and parasitics, outside the check
-     - 0.811
-     - 0.178
+     - 0.705 to 0.981
+     - read on S4's netlists and parasitics, outside the check
+     - 0.848
+     - 0.185
 
 The flat ranges come from the top's netlist linked with the tile's in all
 four instances, with the parasitics that sign-off extracted for each level,
@@ -66,11 +77,11 @@ the check's own commands at those corners, outside make, and no check judges
 them. The slack of the stall and broadcast paths into each tile is given in
 *Flat timing into each tile*.
 
-The reference arrivals are those of sign-off's S2 reports, from the pin to
-the register nearest the mean arrival of all the top's registers of that
-clock. The port registers of ``clk`` lie within 0.108 ns of that reference at
-the slow corner (0.061 ns typical, 0.041 ns fast), and those of ``pclk``
-within 0.004 ns. To a neighbor, the block looks like a set of registers
+The reference arrivals are those of sign-off's S4 timing reports, from the
+pin to the register nearest the mean arrival of all the top's registers of
+that clock. The port registers of ``clk`` lie within 0.145 ns of that
+reference at the slow corner (0.088 ns typical, 0.048 ns fast), and those of
+``pclk`` within 0.006 ns. To a neighbor, the block looks like a set of registers
 clocked at the reference arrival after its clock pin.
 
 Port budgets
@@ -100,41 +111,41 @@ tiles' chains stands inside a tile.
        ``patch_tready`` out
      - ``clk``
      - 3.0
-     - +3.098
-     - +0.134
+     - +3.156
+     - +0.081
    * - strip stream, west
      - ``strip_tdata[63:0]``, ``strip_tvalid``, ``strip_tlast`` in,
        ``strip_tready`` out
      - ``clk``
      - 4.1
-     - +1.288
-     - +0.079
+     - +1.345
+     - +0.108
    * - result port, east
      - ``result_data[63:0]``, ``result_valid`` out, ``result_ready`` in
      - ``clk``
      - 3.8
-     - +1.098
-     - +0.332
+     - +0.884
+     - +0.216
    * - APB and interrupt, north
      - ``apb_*``, ``irq``
      - ``pclk``
      - 8.0
-     - +11.042
-     - +0.151
+     - +11.060
+     - +0.158
    * - scan ports, north
      - ``scan_en``, ``scan_in[30:0]``, ``scan_out[30:0]``
      - ``clk``
      - 3.0
-     - +1.293
-     - +0.243
+     - +1.138
+     - +0.310
    * - scan chain 31, north
      - ``scan_in[31]``, ``scan_out[31]``
      - ``pclk``
      - 3.0
-     - +15.305
-     - +0.290
+     - +14.827
+     - +0.318
 
-The slack columns come from sign-off's timing reports of S2 in the
+The slack columns come from sign-off's timing reports of S4 in the
 functional mode, which list the worst path of each endpoint. The hold slack
 of the result port is that of its outputs. The hold paths through
 ``result_ready`` end on registers whose worst hold path starts elsewhere, so
@@ -156,8 +167,8 @@ a register close to the east edge. It has the least setup slack of any port.
 
 ``rst_n`` and ``presetn`` are asynchronous. The constraints bound them from
 the pin to their synchronizers by one core period and check no hold on them.
-At the slow corner in S2, ``rst_n`` has +6.516 ns of recovery slack and
-``presetn`` +7.006 ns of setup slack against that bound.
+At the slow corner in S4, ``rst_n`` has +6.576 ns of recovery slack and
+``presetn`` +7.017 ns of setup slack against that bound.
 
 Resets
 ------
@@ -217,7 +228,7 @@ Software sequence
 Nothing in the block waits for software between jobs, so a sustained stream
 needs only jobs ahead of the patches. The block is built with E = 27 and
 takes 1,056 core cycles a patch with searches back to back (the testbench's
-``workload`` run in S2's sign-off).
+``workload`` run in S4's sign-off of the top).
 
 Outline and pins
 ----------------
@@ -424,7 +435,7 @@ supplies on every TopMetal2 pin shape, so feed every TopMetal2 strap to keep
 the drop that it measured.
 
 No TopMetal2 line of the block is wider than 5 um (the widest is the ring at
-4.50 um, by S2's layout targets check), so the kit's rule on wide TopMetal2
+4.50 um, by the layout targets check on S4's DEF), so the kit's rule on wide TopMetal2
 lines side by side is not reached inside it. A TopMetal2 line of yours that
 is wider than 5 um and runs beside the block's ring or straps for more than
 50 um must keep 5 um from them.
@@ -434,77 +445,130 @@ is wider than 5 um and runs beside the block's ring or straps for more than
 
    * - Figure
      - Limit
-     - Measured in S2
+     - Measured in S4
    * - power of ``lmm_top``, the four tiles included, typical corner,
        ``workload`` run at 133 MHz
      - none
-     - 209.2 mW, of which 139.8 mW in the tiles and 37.3 mW in the SRAMs
+     - 209.0 mW, of which 139.8 mW in the tiles and 37.3 mW in the SRAMs
    * - static drop in the top, ``VDD`` and ``VSS``
      - 1.5% of 1.2 V
-     - 0.205% (2.46 mV) and 0.205% (2.45 mV), both in ``u_tile1``'s area
+     - 0.205% (2.46 mV) and 0.204% (2.45 mV), both in ``u_tile1``'s area
    * - static drop in each tile
      - 1.5%
      - 0.049% (0.59 mV)
 
 The power takes its activity from a simulation without cell delays, so
-glitch power is left out. The specification shares the 3% drop of each rail
+glitch power is left out. Since S4 wrote no report of the top, its total is
+the sum of sign-off's power of each of the top's instances and four times
+the 34.96 mW of the tile's own run, which is how sign-off counts a tile. The specification shares the 3% drop of each rail
 as 1.5% in the top and 1.5% in each tile, counted from the block's own
 pins, so the drop of your grid up to those pins comes on top of it.
 
 Fill and density
 ----------------
 
-The block's GDS is filled. The fill is floating squares and bars on the
-kit's filler datatype (22) of each layer, in cells of their own, and changes
-no net, pin or abstract. In ``lmm_top`` it covers Activ outside every cell,
-tile and SRAM, Metal1 to Metal5 outside the tiles and Metal1 to Metal4 over
-the SRAMs, and TopMetal1 and TopMetal2 over the whole die. Each tile carries
-its own Metal1 to Metal5 fill. The fill keeps 2 um from the block's outline,
-at least 0.42 um from every drawn shape of its layer, pins included, and
-5 um on TopMetal1 and TopMetal2 from the supply straps.
+Both levels are filled. The fill is floating squares and bars on the kit's
+filler datatype (22) of each layer, in cells of their own, and changes no
+net, pin or abstract. The tile fills Metal1 alone and keeps 1.5 um inside
+its outline. The top fills the rest. It covers Activ outside every cell,
+tile and SRAM, Metal1 outside the tiles and SRAMs, Metal2 to Metal4 outside
+the SRAMs, and Metal5, TopMetal1 and TopMetal2 over the whole die, and keeps
+2 um inside its outline. Over the tiles it keeps clear of the tiles' drawn
+shapes as well as its own. Every fill shape keeps at least 0.42 um from the
+drawn shapes of its layer (0.5 um on Metal4 and Metal5, 1.1 um on Activ),
+pins included, and 5 um on TopMetal1 and TopMetal2.
 
-.. list-table:: Density of the filled ``lmm_top``, whole die, by the kit's density deck
+Each level's GDS holds its fill. The tile's Metal1 fill is also in the
+tile's routed database, so the tile's DEF lists it (``FILLS``). In S4 the
+top's metal fill was in its database and DEF too. The flow now keeps the
+top's fill in its GDS alone, because in the database it changed no
+sign-off figure and kept sign-off's routing check of the top running for
+over an hour.
+
+Sign-off's DRC runs the kit's density deck on the filled top, with the
+tiles in it. In S4 the deck found no marker, and the DRC passed.
+
+.. list-table:: Fill and density of ``lmm_top``, whole die, by the kit's density deck in S4's sign-off
    :header-rows: 1
 
    * - Layer
      - Rule
-     - Measured in S2
+     - Fill shapes
+     - Density
    * - Activ
      - 35% to 55%
+     - 27,109
      - 36.28%
    * - GatPoly
      - at least 15%
+     - none
      - 21.85%
    * - Metal1
      - 35% to 60%
-     - 42.82%
+     - 110,877 of the top and 18,183 in each tile
+     - 42.86%
    * - Metal2
      - 35% to 60%
-     - 35.57%
+     - 334,122
+     - 36.00%
    * - Metal3
      - 35% to 60%
-     - 36.31%
+     - 236,606
+     - 36.91%
    * - Metal4
      - 35% to 60%
-     - 47.02%
+     - 268,210
+     - 46.34%
    * - Metal5
      - 35% to 60%
-     - 37.66%
+     - 158,183
+     - 41.49%
    * - TopMetal1
      - 25% to 70%
+     - 41,883
      - 37.43%
    * - TopMetal2
      - 25% to 70%
+     - 41,407
      - 37.37%
 
 The deck also found no 800 um window under its limit on the block. Metal2
-has the least margin. A tile's GDS alone stays under the global minimum on
-Metal2 and Metal3 (31.6% and 29.6% by the fill step's count in S2), so the
-figures hold for the tiles only inside ``lmm_top``.
+has the least margin, one point above its minimum. A tile is not judged for
+density on its own, since its GDS holds fill on Metal1 alone, so the figures
+hold for the tiles only inside ``lmm_top``. Add no fill of your own inside
+the block's outline.
 
-In S2 the fill is in the GDS only. The DEF, the netlists, the parasitics
-and the timing views leave it out, so no timing or power figure on this page
-counts its capacitance. Add no fill of your own inside the block's outline.
+Sign-off's extraction leaves floating fill out, so no timing, power or drop
+figure on this page, no figure of *Flat timing into each tile* and none of
+the SPEF in *Hand-off views* counts the fill's capacitance. The router's
+extraction counts it. Run E1 measured it with the router's nominal
+extraction on a build with the fill of both levels in their databases (*The
+fill in the parasitics*, section What the extraction sees (run E1)):
+
+.. list-table:: Effect of the fill by the router's extraction, run E1
+   :header-rows: 1
+
+   * - Figure
+     - Change with fill
+   * - capacitance of all nets, ``lmm_top``
+     - +6.84%
+   * - capacitance of all nets, ``lmm_tile``
+     - +0.13%
+   * - worst setup slack of the top, slow
+     - -0.021 ns, to +0.489 ns
+   * - worst hold slack of the top, fast
+     - +0.008 ns, to +0.075 ns
+   * - stall, broadcast and map paths into each tile, setup, slow
+     - -0.035 to -0.113 ns, the most on the broadcast paths, which keep at
+       least +2.77 ns
+   * - the same paths, hold, fast
+     - +0.007 to +0.023 ns
+
+The tile's own nets under the top's fill over the tiles are in no
+extraction, since the tile's database holds only its Metal1 fill and the
+top sees the tile as an abstract. In a trial with Metal1 to Metal5 fill in
+the tile's own database, the tile's worst setup slack at its final stage
+moved from +0.625 to +0.609 ns, which gives the size of that effect.
 
 Scan and test
 -------------
@@ -527,7 +591,7 @@ to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
      - chain 5t + j is chain j of ``u_tile<t>``
    * - 20 to 30
      - ``clk``
-     - 545 to 552
+     - 544 to 551
      - the top's own ``clk`` flops
    * - 31
      - ``pclk``
@@ -535,7 +599,7 @@ to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
      - the top's ``pclk`` flops
 
 The chains hold 6,228 flops of the top and 3,325 in each tile, 19,528 in
-all, and S2's scan shift check shifted every chain through the routed
+all, and the scan shift check shifted every chain through S4's routed
 netlists. The chains are stitched by location after placement, so their
 order changes with the layout, and the routed netlist in *Hand-off views*
 is the reference for your test pattern generation.
@@ -566,11 +630,21 @@ searches that read it.
 What was not checked
 --------------------
 
+* The top did not sign off in S4. Its fanout check failed on one net of
+  the reset tree, which the ECO stage now splits, and its routing check
+  and report did not finish. The top's figures on this page are those of a
+  layout that the current flow changes by that one buffer.
 * The insertion delay at the typical and fast corners is not judged by any
   check. The flat timing check measures it at the slow corner only.
-* No timing, power or drop figure of S2 counts the fill's capacitance,
-  since the routed database and the parasitics hold no fill.
-* Density was checked on the block alone. The kit's 800 um windows that
+* Sign-off's extraction leaves the floating fill out, so no timing, power
+  or drop figure counts the fill's capacitance. The router's extraction
+  counts it, and run E1 gives its size. The tile's own nets under the
+  top's fill over the tiles are in no extraction.
+* The timing models of both levels are written from the router's nominal
+  extraction, while sign-off times with the capacitance scaled by 1.12 at
+  the slow corner and 0.88 at the fast one. Their error at the ports is
+  listed in *Hand-off views* and was not corrected.
+* Density was judged on the block alone. The kit's 800 um windows that
   straddle the block's outline are for your chip's density check.
 * Sign-off's drop analysis is static, with ideal supplies on every
   TopMetal2 pin shape. A feed through fewer shapes, dynamic drop and
@@ -580,13 +654,17 @@ What was not checked
   generated and no fault coverage was measured.
 * The SRAMs have no test access and were not tested as memories.
 * The constraints set no limit on clock-path slew, so the project measured
-  none. Sign-off's clock slew check found 54.3 ps at worst at the typical
-  corner, against its 150 ps.
+  none. The worst clock slew in sign-off's timing reports of the top is
+  54.2 ps at the typical corner, against the 150 ps of its clock slew
+  check, which passed.
 * Sign-off's DRC of the top treats the tiles and SRAMs as black boxes, and
   each tile passes its own. One of the kit's extra rule decks at the top
-  lists 25 markers of M2.d and one of M3.d inside the tiles' outlines, which
-  sign-off does not count. *Sign-off of both levels* gives the details.
+  lists 360 markers of M2.d and 90 of M3.d inside the tiles' outlines in
+  S4 (25 and one in S2), which sign-off does not count. The same two rules
+  run flat on S4's merged GDS find none, and on sign-off's check layout
+  they find all 450. *Sign-off of both levels* explains how that layout
+  holds a tile only in part.
 * The kit's stricter antenna deck was run by hand on the top's GDS before
-  fill (run A1), not on S2's GDS.
+  fill (run A1), not on S4's GDS.
 * Metastability is not modelled. The crossings were checked structurally
   by sign-off and by the testbench's reset sweeps at zero delay.

@@ -17,7 +17,7 @@ boxes. The final stage adds the list to the database as floating fill
 The DEF's ``FILLS`` section and the GDS then hold the same metal fill, box
 for box; only the Activ fill, which is no layer of the database, is in the
 GDS alone. In runs S3 and S4 the tile's database held 18,183 Metal1 fill
-shapes, and the top's 1,184,930 on Metal1 to TopMetal2 (the fill step's
+shapes, and the top's 1,184,930 and 1,191,288 on Metal1 to TopMetal2 (the fill step's
 report, ``reports/fill.rpt`` of each level, gives them by layer).
 
 The top's fill went back to its GDS alone after run S4. With it in the

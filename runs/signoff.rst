@@ -336,7 +336,7 @@ The buffer, inserted by timing repair at routing, drove nine reset pins
 stage of the top now splits each net over the library's fanout limit, and
 on S4's routed top it split this one net and routed with no marker.
 
-The routing check of the top, which read the top's 1,184,930 fill shapes
+The routing check of the top, which read the top's 1,191,288 fill shapes
 from its DEF, had not ended 77 minutes after the run began, against 10.5
 minutes in S2, and the run was stopped there. The top's fill has stayed in
 its GDS alone since then (``fill_parasitics.rst``).
