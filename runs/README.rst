@@ -271,6 +271,65 @@ figure that the run did not reach or did not record.
      - 0 (antenna)
      - --
      - antenna
+   * - D5
+     - top
+     - sign-off's DRC alone on S2's GDS under the limits with the density
+       rules: density passes; 8,176 filler spacing markers inside the
+       tiles, the tile's fill against the top's wires over them
+     - --
+     - --
+     - --
+     - --
+     - 8,176
+     - --
+     - density
+   * - S3
+     - both
+     - ``make signoff`` in a fresh clone of commit 892382a: fill in both
+       databases, views at sign-off's corner RC, pins grown by their
+       obstructions; tile PASS, top failed DRC at the tiles' west pins
+     - tile +0.692
+     - 0
+     - tile +0.118 fast
+     - 0
+     - 16 (M3.b, M3.d)
+     - --
+     - sign-off
+   * - E1
+     - both
+     - the router's extraction with and without fill, on S3's build: top
+       capacitance +6.84%, setup -0.021 ns, hold +0.008 ns
+     - top +0.510 and +0.489
+     - --
+     - top +0.067 and +0.075 fast
+     - --
+     - --
+     - --
+     - fill in the parasitics
+   * - S4
+     - both
+     - ``make signoff`` in a fresh clone of commit d7211ea: nominal views;
+       tile PASS, top failed electrical (one fanout of 9), its routing
+       check stopped after 77 minutes with the fill in its DEF
+     - tile +0.692
+     - 0
+     - tile +0.118 fast
+     - 0
+     - 0
+     - --
+     - sign-off
+   * - S5
+     - both
+     - ``make signoff`` in a fresh clone of commit 78ce778 (release 1.0),
+       tile with ``--release``, top with ``--record``: SIGNOFF PASS at both,
+       own checks passed, then ``make handoff``
+     - tile +0.692, top +0.572
+     - 0
+     - tile +0.118, top +0.081 fast
+     - 0
+     - 0
+     - 364,923 and 606,320
+     - sign-off
 
 The records:
 
@@ -284,7 +343,10 @@ The records:
   edges.
 * signoff.rst: the sign-off runs of both levels, and what each failing item
   led to.
-* density.rst: the kit's density deck, the fill trials and the fill step.
+* density.rst: the kit's density deck, the fill trials, the fill step, and
+  density by sign-off (D5).
+* fill_parasitics.rst: the fill in the routed databases, the supply check
+  of trial D2, and what each extraction makes of the fill (E1).
 * antenna.rst: the stricter antenna deck on the top's GDS.
 * sizing.rst: the syntheses that set the engine count.
 

@@ -340,3 +340,38 @@ The routing check of the top, which read the top's 1,191,288 fill shapes
 from its DEF, had not ended 77 minutes after the run began, against 10.5
 minutes in S2, and the run was stopped there. The top's fill has stayed in
 its GDS alone since then (``fill_parasitics.rst``).
+
+Release 1.0 (S5)
+----------------
+
+S5 ran ``make signoff SIGNOFF_FLAGS_lmm_tile=--release
+SIGNOFF_FLAGS_lmm_top=--record`` and then ``make handoff`` in a fresh clone
+of commit 78ce778 with an empty build folder. The top's ECO stage split the
+one net over the fanout limit, and the top's fill stayed in its GDS alone.
+``make signoff`` took 66 minutes, 26 of them the top's fill step:
+
+.. code-block:: none
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  electrical   19 of 19 items passed, 141 s
+   PASS  slack        48 of 48 items passed, 145 s
+   PASS  routing      6 of 6 items passed, 671 s
+   PASS  lvs          11 of 11 items passed, 736 s
+   PASS  drc          3 of 3 items passed, 1747 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=4.8513e+06 ... setup_slack_ns=0.57222 hold_slack_ns=0.080811 ...
+   SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks: flat_timing_table passed in 1 s
+   checks: layout_targets_lmm_top passed in 13 s
+   make signoff exit 0
+
+The tile passed with the release bars, and its figures equalled the
+committed record. The top wrote its figures to ``runs/signoff.csv``, which
+this record's commit holds; a release run compares with that record, and
+the top's run with ``--release`` was not made in this session. The top's
+hold slack at the fast corner is +0.081 ns, against +0.066 ns in S2, and
+its setup slack at the slow corner +0.572 ns, against +0.571 ns. The
+density deck ran in the top's DRC with no marker; Metal2, at 36.00%, has
+the least margin.
