@@ -80,8 +80,8 @@ Run ``make flat-timing``. ``BUILD`` names the build folder that holds the
 final layouts and the sign-off parasitics, and ``CHECKS_DIR`` the folder for
 the results. Each session logs to ``flat_timing_slow/check.log`` and
 ``flat_timing_fast/check.log`` and writes ``figures.txt`` beside its log.
-The final step writes ``flat_timing_table/table.rst``. On the S4 build both
-sessions and the final step took 5 s in all.
+The final step writes ``flat_timing_table/table.rst``. In S5 both sessions
+and the final step took 6 s in all.
 
 ``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
 must fail for the reason given.
@@ -110,28 +110,24 @@ runs both sessions first.
 Results
 -------
 
-The table was written by the final step of the check from the layouts and
-parasitics of run S4, ``make signoff`` in a fresh clone of commit d7211ea,
-which the run record Sign-off of both levels describes (section Nominal
-views and a fanout miss (S4)). S4 was stopped before it reached the
-project's own checks, so ``make flat-timing`` was run afterwards on S4's
-final netlists and sign-off parasitics, with the check scripts of that
-commit. The top of S4 did not sign off, since one buffer of its reset tree
-drove more pins than the library allows. Slack is in ns, in the functional
-mode.
+The table was written by the final step of the check in run S5, ``make
+signoff`` in a fresh clone of commit 78ce778 (release 1.0), from that run's
+final netlists and sign-off parasitics, which the run record Sign-off of
+both levels describes (section Release 1.0 (S5)). Slack is in ns, in the
+functional mode.
 
 +---------+-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
 | Tile    | Stall setup     | Stall hold      | Broadcast setup | Broadcast hold  | Map setup       | Map hold        |
 |         +--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
 |         | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   |
 +=========+========+========+========+========+========+========+========+========+========+========+========+========+
-| u_tile0 | 3.183  | 5.747  | 1.330  | 0.427  | 2.999  | 5.824  | 1.517  | 0.451  | 4.852  | 6.395  | 0.746  | 0.221  |
+| u_tile0 | 3.183  | 5.747  | 1.330  | 0.427  | 2.998  | 5.824  | 1.517  | 0.451  | 4.852  | 6.395  | 0.746  | 0.221  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile1 | 3.529  | 5.862  | 1.017  | 0.324  | 3.313  | 5.882  | 1.095  | 0.300  | 5.403  | 6.574  | 0.551  | 0.151  |
+| u_tile1 | 3.529  | 5.862  | 1.017  | 0.324  | 3.311  | 5.882  | 1.095  | 0.300  | 5.403  | 6.574  | 0.551  | 0.151  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile2 | 3.543  | 5.885  | 1.019  | 0.311  | 3.911  | 6.106  | 1.246  | 0.380  | 5.255  | 6.495  | 0.666  | 0.182  |
+| u_tile2 | 3.542  | 5.884  | 1.020  | 0.312  | 3.910  | 6.106  | 1.246  | 0.381  | 5.255  | 6.495  | 0.666  | 0.182  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile3 | 3.149  | 5.752  | 1.374  | 0.430  | 3.376  | 5.880  | 1.695  | 0.529  | 4.880  | 6.420  | 0.749  | 0.208  |
+| u_tile3 | 3.149  | 5.752  | 1.374  | 0.430  | 3.375  | 5.880  | 1.695  | 0.529  | 4.880  | 6.420  | 0.749  | 0.208  |
 +---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
 
 Every slack is positive. The smallest is the map hold slack at the fast

@@ -188,9 +188,9 @@ fill step checks every such shape against both before it writes.
    * - S2, under the new limits
      - the tile's, in its GDS alone
      - 8,176
-   * - S3
-     - the top's, in its database and GDS
-     - see the S3 record in ``runs/signoff.rst``
+   * - S5
+     - the top's, in its GDS
+     - 0
 
 Sign-off's density figures of later runs are in the run records of
 ``runs/signoff.rst``.

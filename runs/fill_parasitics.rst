@@ -168,7 +168,7 @@ Fill slows each path a little and so helps hold everywhere. Its largest
 cost is 0.113 ns on the broadcast paths, whose long wires run under the
 top's fill, against at least 2.77 ns of setup slack. These are the
 router's nominal figures: sign-off's corner figures, which leave fill
-out, are in the S3 record of ``runs/signoff.rst``.
+out, are in the S5 record of ``runs/signoff.rst``.
 
 The tile's own nets under the top's fill are in no extraction: the tile's
 database holds only its Metal1 fill, and the top sees the tile as an
