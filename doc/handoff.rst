@@ -10,11 +10,12 @@ The target stops with a message when a sign-off file is missing, and the
 readback fails when a final DEF or GDS, or a tile view that the top's
 sign-off read, differs from the file that sign-off read.
 
-Every figure on this page is from the S2 build of the run table (*Layout
-runs*), ``make signoff`` at commit 0c549ad, whose files were read and not
-rebuilt. S2 made no timing models of the top, so those three files were
-written from S2's final database by make's block views rule of this
-checkout.
+Every figure on this page is from run S5, ``make signoff`` and then ``make
+handoff`` in a fresh clone of commit 78ce778 (release 1.0), unless its
+sentence names another run. The run record Sign-off of both levels describes
+it (section Release 1.0 (S5)). Both levels signed off in S5. The hand-off
+run wrote the top's timing models in its views stage, passed the readback
+and failed the model comparison, as *Timing models* describes.
 
 Running it
 ----------
@@ -43,8 +44,8 @@ Every path comes from make variables. ``BUILD`` gives the layouts,
 (``$(BUILD)/handoff``) the hand-off and ``HANDOFF_WORK``
 (``$(BUILD)/handoff_work``) the raw constraints and the figures of each
 session. The timer sessions write their logs beside the level's other logs.
-On the S2 build ``make -j3 handoff`` took 2 to 3 minutes in two runs, with
-the top's timing models already written.
+In S5, ``make handoff`` took about 7 minutes after sign-off, by the times of
+its files, the top's timing models included.
 
 Files
 -----
@@ -65,112 +66,112 @@ and the SPEF is sign-off's own extraction, which its timing read.
      - ``lmm_tile``
      - all
      - final GDS with metal and Activ fill
-     - RUNID
+     - S5
    * - ``lmm_tile.lef``
      - ``lmm_tile``
      - all
      - abstract of the views stage
-     - RUNID
+     - S5
    * - ``lmm_tile.v``
      - ``lmm_tile``
      - all
      - netlist of the final stage, with scan chains
-     - RUNID
+     - S5
    * - ``lmm_tile_slow.lib``
      - ``lmm_tile``
      - slow (1.08 V, 125 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_tile_typ.lib``
      - ``lmm_tile``
      - typical (1.2 V, 25 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_tile_fast.lib``
      - ``lmm_tile``
      - fast (1.32 V, -40 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_tile_slow.spef``
      - ``lmm_tile``
      - slow, maximum RC
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_tile_typ.spef``
      - ``lmm_tile``
      - typical
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_tile_fast.spef``
      - ``lmm_tile``
      - fast, minimum RC
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_tile_func.sdc``
      - ``lmm_tile``
      - functional
      - committed constraints, written by the timer
-     - RUNID
+     - S5
    * - ``lmm_tile_shift.sdc``
      - ``lmm_tile``
      - scan shift
      - committed constraints, written by the timer
-     - RUNID
+     - S5
    * - ``lmm_top.gds``
      - ``lmm_top``
      - all
      - final GDS with metal and Activ fill, the tiles and SRAMs merged
-     - RUNID
+     - S5
    * - ``lmm_top.lef``
      - ``lmm_top``
      - all
      - abstract of the views stage
-     - RUNID
+     - S5
    * - ``lmm_top.v``
      - ``lmm_top``
      - all
      - netlist of the final stage, with scan chains, the tiles as cells
-     - RUNID
+     - S5
    * - ``lmm_top_slow.lib``
      - ``lmm_top``
      - slow (1.08 V, 125 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_top_typ.lib``
      - ``lmm_top``
      - typical (1.2 V, 25 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_top_fast.lib``
      - ``lmm_top``
      - fast (1.32 V, -40 C)
      - timing model of the views stage
-     - RUNID
+     - S5
    * - ``lmm_top_slow.spef``
      - ``lmm_top``
      - slow, maximum RC
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_top_typ.spef``
      - ``lmm_top``
      - typical
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_top_fast.spef``
      - ``lmm_top``
      - fast, minimum RC
      - sign-off's extraction
-     - RUNID
+     - S5
    * - ``lmm_top_func.sdc``
      - ``lmm_top``
      - functional
      - committed constraints, written by the timer
-     - RUNID
+     - S5
    * - ``lmm_top_shift.sdc``
      - ``lmm_top``
      - scan shift
      - committed constraints, written by the timer
-     - RUNID
+     - S5
 
 The SRAM's views are the kit's. To time the top you read the kit's cell and
 SRAM Liberty, the tile's timing model of the same corner, the top's netlist,
@@ -191,7 +192,7 @@ level, so that it counts from the clock arrival there. The library picks the
 register nearest the mean arrival of its clock. With all three corners
 loaded, it picks one for all of them, where sign-off picks one for each.
 
-.. list-table:: Reference registers of the hand-off SDC, figures from the S2 build
+.. list-table:: Reference registers of the hand-off SDC, figures from S5
    :header-rows: 1
 
    * - Level
@@ -204,12 +205,12 @@ loaded, it picks one for all of them, where sign-off picks one for each.
      - 0.2 ps or less at every corner
    * - ``lmm_top``
      - ``clk``
-     - ``u_census_patch.chain[5][11]``
-     - -2.4 ps slow, +2.1 ps typical, +2.5 ps fast
+     - ``u_census_strip.chain[16][46]``
+     - -0.8 ps slow, +0.9 ps typical, -1.3 ps fast
    * - ``lmm_top``
      - ``pclk``
-     - ``u_job_fifo.entries[0][18]``
-     - under 0.1 ps at every corner
+     - ``u_apb_regs.pwrite_q``
+     - +0.2 ps slow, under 0.1 ps typical and fast
 
 Each exception of the written file (case analysis, maximum delays and false
 paths) carries the reason that the committed constraints give for it, as a
@@ -233,7 +234,7 @@ fails when reading the constraints gives any warning, when a loaded net has
 no parasitics, when a figure is missing or cannot be read, and when a
 layout or tile view differs from the one that sign-off read.
 
-.. list-table:: Readback against sign-off, figures from the S2 build (ns, difference in ps)
+.. list-table:: Readback against sign-off, figures from S5 (ns, difference in ps)
    :header-rows: 1
 
    * - Level
@@ -302,63 +303,65 @@ layout or tile view differs from the one that sign-off read.
    * - ``lmm_top``
      - func
      - slow
-     - 0.570562
-     - 0.570562
+     - 0.572225
+     - 0.572225
      - 0.0
-     - 0.070474
-     - 0.068172
-     - -2.3
+     - 0.123737
+     - 0.123005
+     - -0.7
    * - ``lmm_top``
      - func
      - typical
-     - 2.013168
-     - 2.010947
-     - -2.2
-     - 0.082821
-     - 0.084831
-     - +2.0
+     - 1.876474
+     - 1.875490
+     - -1.0
+     - 0.103928
+     - 0.104819
+     - +0.9
    * - ``lmm_top``
      - func
      - fast
-     - 2.519896
-     - 2.522501
-     - +2.6
-     - 0.066121
-     - 0.066121
-     - 0.0
+     - 2.448125
+     - 2.449501
+     - +1.4
+     - 0.080811
+     - 0.079567
+     - -1.2
    * - ``lmm_top``
      - shift
      - slow
-     - 6.280653
-     - 6.280653
+     - 6.266677
+     - 6.266677
      - 0.0
-     - 0.070474
-     - 0.068172
-     - -2.3
+     - 0.123737
+     - 0.123005
+     - -0.7
    * - ``lmm_top``
      - shift
      - typical
-     - 6.763048
-     - 6.763048
+     - 6.755250
+     - 6.755250
      - 0.0
-     - 0.082821
-     - 0.084831
-     - +2.0
+     - 0.103928
+     - 0.104819
+     - +0.9
    * - ``lmm_top``
      - shift
      - fast
-     - 7.042450
-     - 7.042450
+     - 7.004376
+     - 7.004376
      - 0.0
-     - 0.066133
-     - 0.066133
-     - 0.0
+     - 0.080811
+     - 0.079567
+     - -1.2
 
-All 24 slacks agree, the furthest by 2.6 ps. The top's differences come from
-the reference register, which lies up to 2.5 ps from the mean arrival that
+All 24 slacks agree, the furthest by 1.4 ps. The top's differences come from
+the reference register, which lies up to 1.3 ps from the mean arrival that
 sign-off's own register of each corner stands nearer to.
 
-``make handoff-bad`` shows the checks failing on bad inputs. With the
+``make handoff-bad`` shows the checks failing on bad inputs. It did not run
+in S5, and the figures below are those of the earlier build S2, whose tile
+had the same sign-off slacks. With the
 ``cost_data[0]`` output budget of the tile's functional constraints raised
 from 4.5 ns to 9.5 ns, the readback fails at every corner:
 
@@ -400,7 +403,7 @@ tolerance is 50 ps, the specification's hold uncertainty (*Ashwell-LMM
 specification*, Clocking). An error beyond that margin could turn a met hold
 check at the chip into a miss.
 
-.. list-table:: Model error of ``lmm_top``, figures from the S2 build (ps; miss marks an error beyond the tolerance)
+.. list-table:: Model error of ``lmm_top``, figures from S5 (ps; miss marks an error beyond the tolerance)
    :header-rows: 1
 
    * - Ports
@@ -410,116 +413,116 @@ check at the chip into a miss.
      - Fast
    * - ``apb_*``
      - input setup
-     - +11
-     - +14
-     - +17
+     - +6
+     - +9
+     - +10
    * - ``apb_*``
      - input hold
-     - -13
-     - -13
-     - -16
-   * - ``apb_*``
-     - clock to output, max
-     - -27
-     - -13
+     - -7
      - -8
-   * - ``apb_*``
-     - clock to output, min
-     - -24
-     - -12
-     - -8
-   * - ``irq``
-     - clock to output, max
-     - -21
-     - -10
-     - -6
-   * - ``irq``
-     - clock to output, min
-     - -19
      - -9
-     - -6
-   * - ``patch_*``
-     - input setup
-     - +98
-     - +49
-     - +35
-   * - ``patch_*``
-     - input hold
-     - -109 miss
-     - -53 miss
-     - -36
-   * - ``patch_*``
+   * - ``apb_*``
      - clock to output, max
-     - -146
-     - -51
+     - -22
+     - -4
+     - +4
+   * - ``apb_*``
+     - clock to output, min
+     - -20
+     - -4
+     - +3
+   * - ``irq``
+     - clock to output, max
      - -15
+     - -4
+     - 0
+   * - ``irq``
+     - clock to output, min
+     - -14
+     - -4
+     - -1
+   * - ``patch_*``
+     - input setup
+     - +147
+     - +75
+     - +45
+   * - ``patch_*``
+     - input hold
+     - -163 miss
+     - -83 miss
+     - -49
+   * - ``patch_*``
+     - clock to output, max
+     - -170 miss
+     - -57
+     - -11
    * - ``patch_*``
      - clock to output, min
-     - -128 miss
-     - -48
-     - -16
+     - -153 miss
+     - -53 miss
+     - -13
    * - ``result_*``
      - input setup
-     - +54
-     - +47
-     - +41
+     - +73
+     - +45
+     - +25
    * - ``result_*``
      - input hold
-     - -79 miss
-     - -48
-     - -31
+     - -75 miss
+     - -32
+     - -9
    * - ``result_*``
      - clock to output, max
-     - -190 miss
-     - -64
-     - -17
+     - -187 miss
+     - -54
+     - +18
    * - ``result_*``
      - clock to output, min
-     - -164 miss
-     - -56 miss
-     - -16
+     - -159 miss
+     - -46
+     - +13
    * - ``scan_*``
      - input setup
-     - -134
-     - +83
-     - +117
+     - -136
+     - +59
+     - +96
    * - ``scan_*``
      - input hold
      - +86 miss
-     - -92 miss
-     - -110 miss
+     - -65 miss
+     - -82 miss
    * - ``scan_*``
      - clock to output, max
-     - -334 miss
-     - -120
-     - +30
+     - -323 miss
+     - -94
+     - +89
    * - ``scan_*``
      - clock to output, min
-     - -285 miss
-     - -106 miss
-     - -33
+     - -282 miss
+     - -83 miss
+     - +83 miss
    * - ``strip_*``
      - input setup
-     - +128
-     - +70
-     - +51
+     - +140
+     - +69
+     - +40
    * - ``strip_*``
      - input hold
-     - -141 miss
-     - -77 miss
-     - -54 miss
+     - -154 miss
+     - -75 miss
+     - -42
    * - ``strip_*``
      - clock to output, max
-     - -202 miss
-     - -47
-     - +12
+     - -229 miss
+     - -58
+     - +7
    * - ``strip_*``
      - clock to output, min
-     - -173 miss
-     - -45
-     - +6
+     - -200 miss
+     - -54 miss
+     - +2
 
-.. list-table:: Model error of ``lmm_tile``, figures from the S2 build (ps; miss marks an error beyond the tolerance)
+.. list-table:: Model error of ``lmm_tile``, figures from S5 (ps; miss marks an error beyond the tolerance)
    :header-rows: 1
 
    * - Ports
@@ -541,7 +544,7 @@ check at the chip into a miss.
      - input setup
      - -52
      - +36
-     - +43
+     - +44
    * - ``patch_*``
      - input hold
      - -52 miss
@@ -549,8 +552,8 @@ check at the chip into a miss.
      - -65 miss
    * - ``stall``
      - input setup
-     - -76
-     - +22
+     - -75
+     - +23
      - +56
    * - ``stall``
      - input hold
@@ -571,7 +574,7 @@ check at the chip into a miss.
      - input setup
      - +51
      - +39
-     - +37
+     - +36
    * - ``scan_*``
      - input hold
      - -58 miss
@@ -598,12 +601,14 @@ check at the chip into a miss.
      - -63 miss
      - -42
 
-The model check fails on S2. Of the 605 port checks beyond the tolerance,
-471 are the top's and 134 the tile's, most of them at the slow corner, and
-``model_error.txt`` lists each. At the slow corner the top's model gives the
-scan outputs 334 ps early and the result port 190 ps early, which is
+The model check fails in S5, so ``make handoff`` fails too. Of the 539 port
+checks beyond the tolerance, 406 are the top's and 133 the tile's, 385 of
+them at the slow corner, and ``model_error.txt`` lists each. At the slow
+corner the top's model gives the scan outputs 323 ps early,
+``strip_tready`` 229 ps early and the result port 187 ps early, which is
 optimistic for setup at the chip. Its hold times at the stream inputs are up
-to 141 ps short, which is optimistic for hold.
+to 163 ps short, which is optimistic for hold. The earlier build S2 failed
+the same check with 605 port checks beyond the tolerance.
 
 The errors come from the parasitics, not from the form of the model. The
 views stage writes each model from the layout tool's own extraction, with
@@ -617,7 +622,7 @@ with the layout within 31 ps at the slow corner, 20 ps at the typical and
 14 ps at the fast one, inside the tolerance at every port. The top's
 sign-off reads the tile's models, so the same errors stand at the tiles'
 pins in its timing. The flat timing check, which reads the tiles' netlists
-with sign-off's parasitics, passed in S2 (*Layout runs*).
+with sign-off's parasitics, passed in S5.
 
 The models stay on the router's nominal extraction, and their error stays
 listed here as a miss. Models written at sign-off's corner RC were tried,
@@ -636,3 +641,11 @@ its checksum in sign-off's report, and it is not read again. The abstract
 is not compared with the GDS. The timing models are compared in the
 functional mode only, and at the ports alone. The minimum pulse width and
 clock-tree arcs of the models are not compared.
+
+For the top's functional mode in S5, the constraints step read nine
+exceptions with their reasons from the committed SDC and wrote eight into
+the hand-off SDC, without an error. Why one is missing was not looked into.
+The readback's worst slacks still equal sign-off's within 1.4 ps, but a
+path under the missing exception may be timed differently; check the
+hand-off SDC's exceptions against the committed SDC before you rely on
+them.

@@ -10,23 +10,22 @@ timing to its neighbors. The ports and registers are defined in the
 *Ashwell-LMM specification*, and the files that you receive in
 *Hand-off views*.
 
-Every figure on this page comes from run S4, ``make signoff`` in a fresh
-clone of commit d7211ea, unless its table or sentence names another source.
-The run record Sign-off of both levels describes it (section Nominal views
-and a fanout miss (S4)). A figure of the outline, pins, fill or supply comes
-from S4's final DEF of ``lmm_top`` and LEF of ``lmm_tile``, a timing,
-power, drop or density figure from S4's sign-off reports, and a scan,
-insertion or layout figure from the project's own checks.
+Every figure on this page comes from run S5, ``make signoff`` with the
+tile signed off for release in a fresh clone of commit 78ce778 (release
+1.0), unless its table or sentence names another source. The run record
+Sign-off of both levels describes it (section Release 1.0 (S5)). A figure
+of the outline, pins, fill or supply comes from S5's final DEF of
+``lmm_top`` and LEF of ``lmm_tile``, a timing, power, drop or density
+figure from S5's sign-off reports, and a scan, insertion or layout figure
+from the project's own checks, which S5 ran after sign-off.
 
-S4 did not sign off the top. Sign-off's fanout check failed on one buffer of
-the top's reset tree, which drove nine pins against the library's limit of
-eight, and the run was stopped while sign-off's routing check of the top was
-still running, so the top's sign-off report was never written and the
-project's own checks did not run. The ECO stage now splits such a net. The
-own checks (scan shift, reset state, flat timing and layout targets) were
-run afterwards on S4's final netlists, DEF and sign-off parasitics, with the
-check scripts of commit d7211ea, and all of them passed. The tile signed off
-in S4, with the figures of the earlier run S2.
+Both levels signed off in S5 with SIGNOFF PASS, and all the project's own
+checks (scan shift, reset state, flat timing and layout targets) passed.
+The ECO stage of the top split the one net of the reset tree that the
+earlier run S4 had left over the library's fanout limit of eight, so the
+top's worst fanout in S5 is eight. The pins, supply grid, die and tile
+positions in S5's DEF of the top, and the tile's LEF, are the same as in
+S4.
 
 Clocks
 ------
@@ -41,7 +40,7 @@ The block's own tree carries ``clk`` from the pin to every flop and SRAM,
 the tiles' included. The specification caps the core insertion delay at
 5.1 ns to every flop and SRAM at the slow corner, to match the warp engine
 and the navigation core. The latest arrival inside the block is 2.229 ns
-after the ``clk`` pin in S4, so your tree up to the pin may take up to
+after the ``clk`` pin in S5, so your tree up to the pin may take up to
 2.87 ns at the slow corner.
 
 .. list-table:: Insertion delay of ``clk`` inside the block (ns)
@@ -54,17 +53,17 @@ after the ``clk`` pin in S4, so your tree up to the pin may take up to
      - Reference arrival, ``pclk``
    * - slow, 1.08 V, 125 C
      - 1.674 to 2.229
-     - flat timing check on S4's files
+     - flat timing check on S5's files
      - 1.968
      - 0.426
    * - typical, 1.20 V, 25 C
      - 1.053 to 1.434
-     - read on S4's netlists and parasitics, outside the check
+     - read on S5's netlists and parasitics, outside the check
      - 1.255
      - 0.270
    * - fast, 1.32 V, -40 C
      - 0.705 to 0.981
-     - read on S4's netlists and parasitics, outside the check
+     - read on S5's netlists and parasitics, outside the check
      - 0.848
      - 0.185
 
@@ -77,7 +76,7 @@ the check's own commands at those corners, outside make, and no check judges
 them. The slack of the stall and broadcast paths into each tile is given in
 *Flat timing into each tile*.
 
-The reference arrivals are those of sign-off's S4 timing reports, from the
+The reference arrivals are those of sign-off's S5 timing reports, from the
 pin to the register nearest the mean arrival of all the top's registers of
 that clock. The port registers of ``clk`` lie within 0.145 ns of that
 reference at the slow corner (0.088 ns typical, 0.048 ns fast), and those of
@@ -145,7 +144,7 @@ tiles' chains stands inside a tile.
      - +14.827
      - +0.318
 
-The slack columns come from sign-off's timing reports of S4 in the
+The slack columns come from sign-off's timing reports of S5 in the
 functional mode, which list the worst path of each endpoint. The hold slack
 of the result port is that of its outputs. The hold paths through
 ``result_ready`` end on registers whose worst hold path starts elsewhere, so
@@ -167,7 +166,7 @@ a register close to the east edge. It has the least setup slack of any port.
 
 ``rst_n`` and ``presetn`` are asynchronous. The constraints bound them from
 the pin to their synchronizers by one core period and check no hold on them.
-At the slow corner in S4, ``rst_n`` has +6.576 ns of recovery slack and
+At the slow corner in S5, ``rst_n`` has +6.576 ns of recovery slack and
 ``presetn`` +7.017 ns of setup slack against that bound.
 
 Resets
@@ -228,7 +227,7 @@ Software sequence
 Nothing in the block waits for software between jobs, so a sustained stream
 needs only jobs ahead of the patches. The block is built with E = 27 and
 takes 1,056 core cycles a patch with searches back to back (the testbench's
-``workload`` run in S4's sign-off of the top).
+``workload`` run in S5's sign-off of the top).
 
 Outline and pins
 ----------------
@@ -435,7 +434,7 @@ supplies on every TopMetal2 pin shape, so feed every TopMetal2 strap to keep
 the drop that it measured.
 
 No TopMetal2 line of the block is wider than 5 um (the widest is the ring at
-4.50 um, by the layout targets check on S4's DEF), so the kit's rule on wide TopMetal2
+4.50 um, by the layout targets check on S5's DEF), so the kit's rule on wide TopMetal2
 lines side by side is not reached inside it. A TopMetal2 line of yours that
 is wider than 5 um and runs beside the block's ring or straps for more than
 50 um must keep 5 um from them.
@@ -445,7 +444,7 @@ is wider than 5 um and runs beside the block's ring or straps for more than
 
    * - Figure
      - Limit
-     - Measured in S4
+     - Measured in S5
    * - power of ``lmm_top``, the four tiles included, typical corner,
        ``workload`` run at 133 MHz
      - none
@@ -458,9 +457,8 @@ is wider than 5 um and runs beside the block's ring or straps for more than
      - 0.049% (0.59 mV)
 
 The power takes its activity from a simulation without cell delays, so
-glitch power is left out. Since S4 wrote no report of the top, its total is
-the sum of sign-off's power of each of the top's instances and four times
-the 34.96 mW of the tile's own run, which is how sign-off counts a tile. The specification shares the 3% drop of each rail
+glitch power is left out. Sign-off counts each tile with the 34.96 mW of
+the tile's own run. The specification shares the 3% drop of each rail
 as 1.5% in the top and 1.5% in each tile, counted from the block's own
 pins, so the drop of your grid up to those pins comes on top of it.
 
@@ -479,16 +477,16 @@ drawn shapes of its layer (0.5 um on Metal4 and Metal5, 1.1 um on Activ),
 pins included, and 5 um on TopMetal1 and TopMetal2.
 
 Each level's GDS holds its fill. The tile's Metal1 fill is also in the
-tile's routed database, so the tile's DEF lists it (``FILLS``). In S4 the
-top's metal fill was in its database and DEF too. The flow now keeps the
-top's fill in its GDS alone, because in the database it changed no
-sign-off figure and kept sign-off's routing check of the top running for
-over an hour.
+tile's routed database, so the tile's DEF lists it (``FILLS``). The top's
+fill is in its GDS alone, and the top's DEF lists no fill. In S4 the top's
+metal fill was in its database and DEF too. It changed no sign-off figure
+there and kept sign-off's routing check of the top running for over an
+hour, so the flow of S5 keeps it out of the database.
 
 Sign-off's DRC runs the kit's density deck on the filled top, with the
-tiles in it. In S4 the deck found no marker, and the DRC passed.
+tiles in it. In S5 the deck found no marker, and the DRC passed.
 
-.. list-table:: Fill and density of ``lmm_top``, whole die, by the kit's density deck in S4's sign-off
+.. list-table:: Fill and density of ``lmm_top``, whole die, by the kit's density deck in S5's sign-off
    :header-rows: 1
 
    * - Layer
@@ -509,19 +507,19 @@ tiles in it. In S4 the deck found no marker, and the DRC passed.
      - 42.86%
    * - Metal2
      - 35% to 60%
-     - 334,122
+     - 334,102
      - 36.00%
    * - Metal3
      - 35% to 60%
-     - 236,606
+     - 236,603
      - 36.91%
    * - Metal4
      - 35% to 60%
-     - 268,210
+     - 268,209
      - 46.34%
    * - Metal5
      - 35% to 60%
-     - 158,183
+     - 158,179
      - 41.49%
    * - TopMetal1
      - 25% to 70%
@@ -599,7 +597,7 @@ to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
      - the top's ``pclk`` flops
 
 The chains hold 6,228 flops of the top and 3,325 in each tile, 19,528 in
-all, and the scan shift check shifted every chain through S4's routed
+all, and the scan shift check shifted every chain through S5's routed
 netlists. The chains are stitched by location after placement, so their
 order changes with the layout, and the routed netlist in *Hand-off views*
 is the reference for your test pattern generation.
@@ -630,10 +628,6 @@ searches that read it.
 What was not checked
 --------------------
 
-* The top did not sign off in S4. Its fanout check failed on one net of
-  the reset tree, which the ECO stage now splits, and its routing check
-  and report did not finish. The top's figures on this page are those of a
-  layout that the current flow changes by that one buffer.
 * The insertion delay at the typical and fast corners is not judged by any
   check. The flat timing check measures it at the slow corner only.
 * Sign-off's extraction leaves the floating fill out, so no timing, power
@@ -660,11 +654,11 @@ What was not checked
 * Sign-off's DRC of the top treats the tiles and SRAMs as black boxes, and
   each tile passes its own. One of the kit's extra rule decks at the top
   lists 360 markers of M2.d and 90 of M3.d inside the tiles' outlines in
-  S4 (25 and one in S2), which sign-off does not count. The same two rules
-  run flat on S4's merged GDS find none, and on sign-off's check layout
-  they find all 450. *Sign-off of both levels* explains how that layout
+  S5, as in S4 (25 and one in S2), which sign-off does not count. The same
+  two rules run flat on S4's merged GDS find none, and on sign-off's check
+  layout they find all 450. They were not run flat on S5's GDS. *Sign-off of both levels* explains how that layout
   holds a tile only in part.
 * The kit's stricter antenna deck was run by hand on the top's GDS before
-  fill (run A1), not on S4's GDS.
+  fill (run A1), not on S5's GDS.
 * Metastability is not modelled. The crossings were checked structurally
   by sign-off and by the testbench's reset sweeps at zero delay.
