@@ -34,10 +34,11 @@ view_libs_lmm_top := $(TILE_VIEWS)/lmm_tile_slow.lib
 # Content stamps
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds the inputs' hashes and is rewritten only when they differ, so
-# make's dates follow content.
+# make's dates follow content. Paths in the build folder are written from
+# the folder's root, so that a copied build folder keeps its stages.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
 endef
 
