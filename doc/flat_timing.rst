@@ -2,30 +2,41 @@ Flat timing into each tile
 ==========================
 
 Sign-off times each level on its own, and the top sees each tile only
-through the tile's timing views. A path from a feeder-column register to a
-register inside a tile is therefore checked in two halves, each against the
-tile port budgets of the specification. The flat timing check times such
-paths whole: it links the top's netlist with the tile's netlist in each of
-``u_tile0`` to ``u_tile3`` and reports, for every tile, the worst setup and
-hold slack of the stall, broadcast and map paths at the slow and the fast
-corner.
+through the tile's timing views. A path that crosses a tile's edge is
+therefore checked in two halves, each against the tile port budgets of the
+specification. The flat timing check times such paths whole. It links the
+top's netlist with the tile's netlist in each of ``u_tile0`` to ``u_tile3``
+and reports, for every tile and every group of tile ports, the worst setup
+and hold slack at the slow and the fast corner, in the functional mode and
+while the chains shift. The groups cover every tile port but the clock,
+inputs and outputs alike.
 
 How the check runs
 ------------------
 
-Each corner runs in a session of its own. A session reads the kit's Liberty
-files of its corner, the final netlists of both levels, the top's
-constraints in the functional mode with propagated clocks, and the
-parasitics that sign-off extracted for each level at that corner. The
-tile's parasitics are read once for each instance. The constraints carry the
-clock uncertainty and the 5% on-chip variation derate, so the slack below
-includes both.
+Each corner and mode runs in a session of its own, four sessions in all. A
+session reads the kit's Liberty files of its corner, the final netlists of
+both levels, the top's constraints and the parasitics that sign-off
+extracted for each level at that corner. The tile's parasitics are read once
+for each instance. The constraints select their mode from the variable
+``SIGNOFF_MODE``, which the session sets as sign-off's timing sessions do,
+both as a Tcl and as an environment variable. As there, the clocks are
+propagated, the analysis is on-chip variation and the recovery, removal and
+clock-gating checks are on. The constraints carry the clock uncertainty and
+the 5% on-chip variation derate, so the slack below includes both.
+
+For the reset group, the setup row is the recovery check and the hold row
+the removal check at the tile's flops.
 
 A session fails when any of the following holds:
 
 * more than 1% of the drivers have no parasitics, which points to the wrong
   SPEF;
-* a tile lacks one of the ports of a group, or a group has no path;
+* a tile port other than ``clk`` is in no group, or a tile lacks one of the
+  ports of a group;
+* a group has no path, unless it is listed below as held constant in that
+  mode, or a listed group is not constant at every cell pin on the tile's
+  side of its ports;
 * a worst setup or hold slack of a group is not positive;
 * at the slow corner, a flop or SRAM clock pin has no clock arrival, or the
   insertion delay to any of them exceeds the specification's cap of
@@ -38,50 +49,105 @@ arrival at the first cells inside each tile's clock pin and the skew at the
 port registers, without judging them. It writes its figures, one line each,
 into a figures file, and ends the file with its verdict.
 
-A final step joins the figures files of both corners into the table below.
-It fails when a tile, group, kind or corner has no figure (no path found, a
-missing figures file, or a session that stopped early), when a line of a
-figures file cannot be read, when a session did not pass, or when any slack
-is not positive.
+A final step joins the figures files of the four sessions into the table
+below. It fails when a tile, group, mode, check or corner has no figure (no
+path found, a missing figures file, or a session that stopped early), when
+a group without paths is not on its own list of constant groups, when a
+line of a figures file cannot be read, when a session did not pass, or when
+any slack is not positive.
 
 Port groups
 -----------
 
 The groups are defined by the tile's port names, as the interface
 description lists them (section lmm_tile ports). The stages are those of
-the specification (section Pipeline).
+the specification (section Pipeline), and the scan chains those of the
+interface description (section Scan and test).
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Tile ports
-     - Driven from
+     - Paths
    * - stall
      - ``stall``
-     - The tile's copy of the stall register in the sequencer. The tile does
-       not register it again, so its paths end at the tile's clock gates and
-       register enables.
+     - From the tile's copy of the stall register in the sequencer. The tile
+       does not register it again, so its paths end at the tile's clock
+       gates and register enables.
    * - broadcast
      - ``patch_valid``, ``patch_code[47:0]``, ``patch_swap``,
        ``patch_pass_start``, ``patch_pass_end``, ``patch_search_start``,
        ``patch_search_end``
-     - The broadcast registers in the feeder column (stage 2 of the patch
-       path), which feed all four tiles.
+     - From the broadcast registers in the feeder column (stage 2 of the
+       patch path), which feed all four tiles.
    * - map
      - ``map_valid``, ``map_odd``, ``map_code[95:0]``
-     - The tile's rotator registers in the feeder column (stage 2 of the map
-       path).
+     - From the tile's rotator registers in the feeder column (stage 2 of the
+       map path).
+   * - rst_n
+     - ``rst_n``
+     - From the last stage of the core reset synchronizer to the reset pins
+       of the tile's flops.
+   * - scan_en
+     - ``scan_en``
+     - From the top's ``scan_en`` port to the tile's scan flops and clock
+       gates.
+   * - scan_in
+     - ``scan_in[4:0]``
+     - From the top's ``scan_in`` ports of the tile's five chains to the
+       first flop of each chain.
+   * - cost
+     - ``cost_valid``, ``cost_first``, ``cost_last``, ``cost_data[12:0]``
+     - From the tile's cost registers to the input registers of the minimum
+       unit.
+   * - scan_out
+     - ``scan_out[4:0]``
+     - From the last flop of each of the tile's chains to the top's
+       ``scan_out`` ports.
+
+Groups held constant
+--------------------
+
+Case analysis in the constraints holds some groups constant, so the timer
+finds no path through them. The session lists these groups with their
+reason, checks that every cell pin on the tile's side of their ports is
+constant, and writes ``constant`` for them. The table does the same. Any
+other group without a path fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode
+     - Reason
+   * - scan_en
+     - func
+     - Case analysis holds ``scan_en`` at 0.
+   * - scan_en
+     - shift
+     - Case analysis holds ``scan_en`` at 1.
+   * - rst_n
+     - shift
+     - Case analysis holds ``rst_n`` at 1, and ``test_mode`` passes it
+       around the reset synchronizers.
 
 Running the check
 -----------------
 
 Run ``make flat-timing``. ``BUILD`` names the build folder that holds the
 final layouts and the sign-off parasitics, and ``CHECKS_DIR`` the folder for
-the results. Each session logs to ``flat_timing_slow/check.log`` and
-``flat_timing_fast/check.log`` and writes ``figures.txt`` beside its log.
-The final step writes ``flat_timing_table/table.rst``. In S5 both sessions
-and the final step took 6 s in all.
+the results. ``make flat-timing-slow`` and ``make flat-timing-fast`` run the
+two sessions of one corner, and ``make flat-timing-slow-shift`` and the
+like run one session. Each session logs to
+``flat_timing_CORNER_MODE/check.log``, for example
+``flat_timing_fast_shift/check.log``, and writes ``figures.txt`` beside its
+log. The final step writes ``flat_timing_table/table.rst``.
+
+The script takes its inputs from environment variables, so that another
+check can run it on other parasitics. ``MODE`` selects ``func`` or
+``shift`` and is ``func`` when it is not set. On build hB, each session took
+3 to 5 s, and ``make flat-timing flat-timing-bad`` took 22 s in all.
 
 ``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
 must fail for the reason given.
@@ -92,59 +158,196 @@ must fail for the reason given.
    * - Bad input
      - Expected failure
    * - A top whose stall into ``u_tile0`` passes 24 delay cells
-     - ``u_tile0`` stall setup slack, in the slow session
-   * - The fast figures without ``u_tile2``
+     - ``u_tile0`` stall setup slack, in the slow session of the functional
+       mode
+   * - A top whose ``scan_en`` into ``u_tile0`` follows the stall
+     - ``u_tile0`` scan_en is not constant, in the fast session of the shift
+       mode
+   * - The fast figures of the functional mode without ``u_tile2``
      - No figure for ``u_tile2`` at the fast corner
-   * - No fast figures file
-     - No figures of the fast corner
-   * - The slow figures cut off before ``u_tile2``
-     - The slow session did not finish
+   * - No figures file of the fast corner in the shift mode
+     - No figures of that session
+   * - The slow figures of the functional mode cut off before ``u_tile2``
+     - The session did not finish
    * - A slow figure that is not a number
      - A line that is not understood
-   * - A slow map hold slack of -0.012 ns
+   * - A slow map hold slack of -0.012 ns in the functional mode
      - A slack that is not positive
+   * - A fast ``scan_out`` hold slack of -0.005 ns in the shift mode
+     - A slack that is not positive
+   * - A fast ``scan_in`` hold figure marked constant in the shift mode
+     - A group without paths that is not listed as constant
 
 The bad figures are made from the figures of the good run, so the target
-runs both sessions first.
+runs the four sessions first.
 
 Results
 -------
 
-The table was written by the final step of the check in run S5, ``make
-signoff`` in a fresh clone of commit 78ce778 (release 1.0), from that run's
-final netlists and sign-off parasitics, which the run record Sign-off of
-both levels describes (section Release 1.0 (S5)). Slack is in ns, in the
-functional mode.
+The table below holds run S5's figures from build hB. Build hB is a copy of
+the build of run S5 (``make signoff`` in a fresh clone of commit 78ce778,
+release 1.0), with that run's final netlists and sign-off parasitics, which
+the run record Sign-off of both levels describes (section Release 1.0
+(S5)). The final step of the check wrote the table on build hB, with the
+scripts that this page describes. Slack is in ns.
 
-+---------+-----------------+-----------------+-----------------+-----------------+-----------------+-----------------+
-| Tile    | Stall setup     | Stall hold      | Broadcast setup | Broadcast hold  | Map setup       | Map hold        |
-|         +--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-|         | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   | Slow   | Fast   |
-+=========+========+========+========+========+========+========+========+========+========+========+========+========+
-| u_tile0 | 3.183  | 5.747  | 1.330  | 0.427  | 2.998  | 5.824  | 1.517  | 0.451  | 4.852  | 6.395  | 0.746  | 0.221  |
-+---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile1 | 3.529  | 5.862  | 1.017  | 0.324  | 3.311  | 5.882  | 1.095  | 0.300  | 5.403  | 6.574  | 0.551  | 0.151  |
-+---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile2 | 3.542  | 5.884  | 1.020  | 0.312  | 3.910  | 6.106  | 1.246  | 0.381  | 5.255  | 6.495  | 0.666  | 0.182  |
-+---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
-| u_tile3 | 3.149  | 5.752  | 1.374  | 0.430  | 3.375  | 5.880  | 1.695  | 0.529  | 4.880  | 6.420  | 0.749  | 0.208  |
-+---------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+--------+
+=======  =========  =====  =====  ========  ========
+Tile     Group      Mode   Check  Slow      Fast
+=======  =========  =====  =====  ========  ========
+u_tile0  stall      func   setup  3.183     5.747
+u_tile0  stall      func   hold   1.330     0.427
+u_tile0  stall      shift  setup  15.665    18.229
+u_tile0  stall      shift  hold   1.330     0.427
+u_tile0  broadcast  func   setup  2.998     5.824
+u_tile0  broadcast  func   hold   1.517     0.451
+u_tile0  broadcast  shift  setup  15.480    18.306
+u_tile0  broadcast  shift  hold   1.517     0.451
+u_tile0  map        func   setup  4.852     6.395
+u_tile0  map        func   hold   0.746     0.221
+u_tile0  map        shift  setup  17.334    18.877
+u_tile0  map        shift  hold   0.746     0.221
+u_tile0  rst_n      func   setup  3.190     5.610
+u_tile0  rst_n      func   hold   1.660     0.650
+u_tile0  rst_n      shift  setup  constant  constant
+u_tile0  rst_n      shift  hold   constant  constant
+u_tile0  scan_en    func   setup  constant  constant
+u_tile0  scan_en    func   hold   constant  constant
+u_tile0  scan_en    shift  setup  constant  constant
+u_tile0  scan_en    shift  hold   constant  constant
+u_tile0  scan_in    func   setup  1.315     3.209
+u_tile0  scan_in    func   hold   1.463     0.498
+u_tile0  scan_in    shift  setup  8.797     10.691
+u_tile0  scan_in    shift  hold   1.463     0.498
+u_tile0  cost       func   setup  2.489     5.402
+u_tile0  cost       func   hold   0.986     0.371
+u_tile0  cost       shift  setup  14.971    17.884
+u_tile0  cost       shift  hold   0.986     0.371
+u_tile0  scan_out   func   setup  1.037     3.102
+u_tile0  scan_out   func   hold   1.787     0.637
+u_tile0  scan_out   shift  setup  8.519     10.584
+u_tile0  scan_out   shift  hold   1.787     0.637
+u_tile1  stall      func   setup  3.529     5.862
+u_tile1  stall      func   hold   1.017     0.324
+u_tile1  stall      shift  setup  16.011    18.344
+u_tile1  stall      shift  hold   1.017     0.324
+u_tile1  broadcast  func   setup  3.311     5.882
+u_tile1  broadcast  func   hold   1.095     0.300
+u_tile1  broadcast  shift  setup  15.793    18.364
+u_tile1  broadcast  shift  hold   1.095     0.300
+u_tile1  map        func   setup  5.403     6.574
+u_tile1  map        func   hold   0.551     0.151
+u_tile1  map        shift  setup  17.885    19.056
+u_tile1  map        shift  hold   0.551     0.151
+u_tile1  rst_n      func   setup  3.270     5.666
+u_tile1  rst_n      func   hold   1.590     0.601
+u_tile1  rst_n      shift  setup  constant  constant
+u_tile1  rst_n      shift  hold   constant  constant
+u_tile1  scan_en    func   setup  constant  constant
+u_tile1  scan_en    func   hold   constant  constant
+u_tile1  scan_en    shift  setup  constant  constant
+u_tile1  scan_en    shift  hold   constant  constant
+u_tile1  scan_in    func   setup  1.582     3.310
+u_tile1  scan_in    func   hold   1.366     0.464
+u_tile1  scan_in    shift  setup  9.064     10.792
+u_tile1  scan_in    shift  hold   1.366     0.464
+u_tile1  cost       func   setup  5.191     6.488
+u_tile1  cost       func   hold   0.984     0.390
+u_tile1  cost       shift  setup  17.673    18.970
+u_tile1  cost       shift  hold   0.984     0.390
+u_tile1  scan_out   func   setup  1.592     3.291
+u_tile1  scan_out   func   hold   1.209     0.439
+u_tile1  scan_out   shift  setup  9.074     10.773
+u_tile1  scan_out   shift  hold   1.209     0.439
+u_tile2  stall      func   setup  3.542     5.884
+u_tile2  stall      func   hold   1.020     0.312
+u_tile2  stall      shift  setup  16.023    18.366
+u_tile2  stall      shift  hold   1.020     0.312
+u_tile2  broadcast  func   setup  3.910     6.106
+u_tile2  broadcast  func   hold   1.246     0.381
+u_tile2  broadcast  shift  setup  16.392    18.588
+u_tile2  broadcast  shift  hold   1.246     0.381
+u_tile2  map        func   setup  5.255     6.495
+u_tile2  map        func   hold   0.666     0.182
+u_tile2  map        shift  setup  17.737    18.977
+u_tile2  map        shift  hold   0.666     0.182
+u_tile2  rst_n      func   setup  3.200     5.638
+u_tile2  rst_n      func   hold   1.637     0.622
+u_tile2  rst_n      shift  setup  constant  constant
+u_tile2  rst_n      shift  hold   constant  constant
+u_tile2  scan_en    func   setup  constant  constant
+u_tile2  scan_en    func   hold   constant  constant
+u_tile2  scan_en    shift  setup  constant  constant
+u_tile2  scan_en    shift  hold   constant  constant
+u_tile2  scan_in    func   setup  2.373     3.552
+u_tile2  scan_in    func   hold   0.909     0.332
+u_tile2  scan_in    shift  setup  9.855     11.034
+u_tile2  scan_in    shift  hold   0.909     0.332
+u_tile2  cost       func   setup  5.100     6.484
+u_tile2  cost       func   hold   0.885     0.323
+u_tile2  cost       shift  setup  17.582    18.966
+u_tile2  cost       shift  hold   0.885     0.323
+u_tile2  scan_out   func   setup  2.329     3.570
+u_tile2  scan_out   func   hold   1.105     0.406
+u_tile2  scan_out   shift  setup  9.812     11.052
+u_tile2  scan_out   shift  hold   1.105     0.406
+u_tile3  stall      func   setup  3.149     5.752
+u_tile3  stall      func   hold   1.374     0.430
+u_tile3  stall      shift  setup  15.631    18.234
+u_tile3  stall      shift  hold   1.374     0.430
+u_tile3  broadcast  func   setup  3.375     5.880
+u_tile3  broadcast  func   hold   1.695     0.529
+u_tile3  broadcast  shift  setup  15.857    18.361
+u_tile3  broadcast  shift  hold   1.695     0.529
+u_tile3  map        func   setup  4.880     6.420
+u_tile3  map        func   hold   0.749     0.208
+u_tile3  map        shift  setup  17.362    18.902
+u_tile3  map        shift  hold   0.749     0.208
+u_tile3  rst_n      func   setup  3.137     5.596
+u_tile3  rst_n      func   hold   1.690     0.657
+u_tile3  rst_n      shift  setup  constant  constant
+u_tile3  rst_n      shift  hold   constant  constant
+u_tile3  scan_en    func   setup  constant  constant
+u_tile3  scan_en    func   hold   constant  constant
+u_tile3  scan_en    shift  setup  constant  constant
+u_tile3  scan_en    shift  hold   constant  constant
+u_tile3  scan_in    func   setup  2.959     3.748
+u_tile3  scan_in    func   hold   0.581     0.225
+u_tile3  scan_in    shift  setup  10.441    11.230
+u_tile3  scan_in    shift  hold   0.581     0.225
+u_tile3  cost       func   setup  4.589     6.320
+u_tile3  cost       func   hold   1.189     0.418
+u_tile3  cost       shift  setup  17.071    18.802
+u_tile3  cost       shift  hold   1.189     0.418
+u_tile3  scan_out   func   setup  2.525     3.573
+u_tile3  scan_out   func   hold   1.155     0.446
+u_tile3  scan_out   shift  setup  10.007    11.055
+u_tile3  scan_out   shift  hold   1.155     0.446
+=======  =========  =====  =====  ========  ========
 
 Every slack is positive. The smallest is the map hold slack at the fast
 corner, 0.151 ns into ``u_tile1``, on the path from the rotator register
 ``u_feeder.g_rotator[1].code[52]`` to the tile's input register
-``map_code_s3[52]``. The insertion delay to every flop and SRAM in the same
-session is 1.674 to 2.229 ns at the slow corner.
+``map_code_s3[52]``, in both modes. Of the scan paths, the smallest hold
+slack is 0.225 ns at the fast corner, from ``scan_in[16]`` to the first flop
+of a chain of ``u_tile3``, and 0.406 ns out of ``u_tile2`` to
+``scan_out[11]``. The smallest setup slack is 1.037 ns at the slow corner in
+the functional mode, from the last flop of a chain of ``u_tile0`` to
+``scan_out[3]``, against the top's 3.0 ns output budget. Each group that is
+timed in both modes has the same hold slack in both, since the constraints
+give both modes the same early arrivals and hold uncertainty. The insertion delay to every
+flop and SRAM is 1.674 to 2.229 ns at the slow corner in both modes.
 
 What the check leaves out
 -------------------------
 
-* The shift mode is not timed flat. Sign-off times it at each level.
+* No mode times ``scan_en`` across the tile's edge. Case analysis holds it
+  at 0 in the functional mode and at 1 while the chains shift, so neither
+  this check nor sign-off times its change between shift and capture.
+* ``rst_n`` is not timed while the chains shift, where it is held at 1.
+* In the shift mode, the paths into the tiles' functional data pins are
+  timed as well, although the scan flops then take their scan input. These
+  extra paths can only lower the figures of the shift mode.
 * The typical corner is not run.
-* Paths into the tiles through ``rst_n``, ``scan_en`` and ``scan_in``, and
-  out of the tiles through ``cost_*`` and ``scan_out``, are not judged, and
-  only the worst of them are printed. Sign-off judges them in two halves at
-  each level.
 * The insertion delay is measured at the slow corner only.
 * No constraint limits the clock-path slew, so the check does not measure
   it. It fails when a constraint adds such a limit.

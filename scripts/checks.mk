@@ -97,42 +97,60 @@ reset-state-bad:
 	$(call check_bad,reset_state_bad,SIM_NETLIST="$(SIM_NETLIST)" $(RESET_STATE) --level lmm_tile \
 	    --netlist $(CHECKS_DIR)/reset_state_bad/lmm_tile.v --work $(CHECKS_DIR)/reset_state_bad,"cost_valid: FAIL")
 
-# Flat timing, one corner a session, then both corners in one table
-FLAT_FIGURES_SLOW = $(CHECKS_DIR)/flat_timing_slow/figures.txt
-FLAT_FIGURES_FAST = $(CHECKS_DIR)/flat_timing_fast/figures.txt
+# Flat timing, one corner and mode a session, then all sessions in one table
+FLAT_MODES = func shift
+flat_figures = $(CHECKS_DIR)/flat_timing_$(1)_$(2)/figures.txt
+FLAT_SLOW_FUNC = $(call flat_figures,slow,func)
+FLAT_SLOW_SHIFT = $(call flat_figures,slow,shift)
+FLAT_FAST_FUNC = $(call flat_figures,fast,func)
+FLAT_FAST_SHIFT = $(call flat_figures,fast,shift)
+.PHONY: $(FLAT_MODES:%=flat-timing-slow-%) $(FLAT_MODES:%=flat-timing-fast-%)
 flat-timing: flat-timing-slow flat-timing-fast
-	$(call check_run,flat_timing_table,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_FIGURES_FAST) \
-	    $(CHECKS_DIR)/flat_timing_table/table.rst)
-flat-timing-slow:
-	@rm -f $(FLAT_FIGURES_SLOW)
-	$(call check_run,flat_timing_slow,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST),$(FLAT_FIGURES_SLOW)))
-flat-timing-fast:
-	@rm -f $(FLAT_FIGURES_FAST)
-	$(call check_run,flat_timing_fast,$(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(TOP_NETLIST),$(FLAT_FIGURES_FAST)))
+	$(call check_run,flat_timing_table,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_FAST_SHIFT) $(CHECKS_DIR)/flat_timing_table/table.rst)
+flat-timing-slow: $(FLAT_MODES:%=flat-timing-slow-%)
+flat-timing-fast: $(FLAT_MODES:%=flat-timing-fast-%)
+$(FLAT_MODES:%=flat-timing-slow-%): flat-timing-slow-%:
+	@rm -f $(call flat_figures,slow,$*)
+	$(call check_run,flat_timing_slow_$*,MODE=$* $(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST),$(call flat_figures,slow,$*)))
+$(FLAT_MODES:%=flat-timing-fast-%): flat-timing-fast-%:
+	@rm -f $(call flat_figures,fast,$*)
+	$(call check_run,flat_timing_fast_$*,MODE=$* $(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(TOP_NETLIST),$(call flat_figures,fast,$*)))
 
-# A top whose stall into u_tile0 passes a chain of delay cells, and tables
-# from the good figures with a tile dropped, a corner missing, a session cut
-# short, a line that cannot be read and a negative slack
+# A top whose stall into u_tile0 passes a chain of delay cells, a top whose
+# u_tile0 scan_en follows the stall while the chains shift, and tables from
+# the good figures with a tile dropped, a session missing, a session cut
+# short, a line that cannot be read, a negative map hold slack, a negative
+# scan_out hold slack in the shift mode and a group without paths that is
+# not listed as constant
 FLAT_BAD = $(CHECKS_DIR)/flat_timing_bad
 flat-timing-bad: flat-timing-slow flat-timing-fast
 	@mkdir -p $(FLAT_BAD)
 	python3 tests/cases/flat_timing_stall/make_bad.py $(TOP_NETLIST) $(FLAT_BAD)/lmm_top.v
-	$(call check_bad,flat_timing_bad,$(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(FLAT_BAD)/lmm_top.v,$(FLAT_BAD)/figures.txt),"FAIL  u_tile0 stall setup")
-	python3 tests/cases/flat_timing_stall/make_bad_figures.py drop-tile $(FLAT_FIGURES_FAST) $(FLAT_BAD)/fast_without_tile.txt
-	$(call check_bad,flat_timing_bad_tile,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/fast_without_tile.txt \
-	    $(FLAT_BAD)/table_without_tile.rst,"FAIL  u_tile2 map hold at fast: no figure")
+	$(call check_bad,flat_timing_bad,MODE=func $(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(FLAT_BAD)/lmm_top.v,$(FLAT_BAD)/figures.txt),"FAIL  u_tile0 stall setup")
+	python3 tests/cases/flat_timing_stall/make_bad_scan_enable.py $(TOP_NETLIST) $(FLAT_BAD)/lmm_top_scan_enable.v
+	$(call check_bad,flat_timing_bad_constant,MODE=shift $(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(FLAT_BAD)/lmm_top_scan_enable.v,$(FLAT_BAD)/figures_scan_enable.txt),"FAIL  u_tile0 scan_en in shift is not constant")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py drop-tile $(FLAT_FAST_FUNC) $(FLAT_BAD)/fast_without_tile.txt
+	$(call check_bad,flat_timing_bad_tile,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_BAD)/fast_without_tile.txt \
+	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_without_tile.rst,"FAIL  u_tile2 map hold at fast in func: no figure")
 	@rm -f $(FLAT_BAD)/no_fast_figures.txt
-	$(call check_bad,flat_timing_bad_corner,$(FLAT_TIMING_TABLE) $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/no_fast_figures.txt \
-	    $(FLAT_BAD)/table_without_corner.rst,"FAIL  no figures of the fast corner")
-	python3 tests/cases/flat_timing_stall/make_bad_figures.py cut $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_cut.txt
-	$(call check_bad,flat_timing_bad_cut,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_cut.txt $(FLAT_FIGURES_FAST) \
-	    $(FLAT_BAD)/table_cut.rst,"FAIL  the slow session did not finish")
-	python3 tests/cases/flat_timing_stall/make_bad_figures.py garble $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_garbled.txt
-	$(call check_bad,flat_timing_bad_line,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_garbled.txt $(FLAT_FIGURES_FAST) \
-	    $(FLAT_BAD)/table_garbled.rst,"FAIL  .* line [0-9]* not understood")
-	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative $(FLAT_FIGURES_SLOW) $(FLAT_BAD)/slow_negative.txt
-	$(call check_bad,flat_timing_bad_slack,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_negative.txt $(FLAT_FIGURES_FAST) \
-	    $(FLAT_BAD)/table_negative.rst,"FAIL  u_tile1 map hold at slow: slack -0.012 ns is not positive")
+	$(call check_bad,flat_timing_bad_corner,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_BAD)/no_fast_figures.txt $(FLAT_BAD)/table_without_corner.rst,"FAIL  no figures of the fast corner in shift")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py cut $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_cut.txt
+	$(call check_bad,flat_timing_bad_cut,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_cut.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_cut.rst,"FAIL  the slow session in func did not finish")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py garble $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_garbled.txt
+	$(call check_bad,flat_timing_bad_line,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_garbled.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_garbled.rst,"FAIL  .* line [0-9]* not understood")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_negative.txt
+	$(call check_bad,flat_timing_bad_slack,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_negative.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_negative.rst,"FAIL  u_tile1 map hold at slow in func: slack -0.012 ns is not positive")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative-scan-out $(FLAT_FAST_SHIFT) $(FLAT_BAD)/fast_shift_negative.txt
+	$(call check_bad,flat_timing_bad_scan_out,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_BAD)/fast_shift_negative.txt $(FLAT_BAD)/table_scan_out.rst,"FAIL  u_tile3 scan_out hold at fast in shift: slack -0.005 ns is not positive")
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py unlisted-constant $(FLAT_FAST_SHIFT) $(FLAT_BAD)/fast_shift_unlisted.txt
+	$(call check_bad,flat_timing_bad_unlisted,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_BAD)/fast_shift_unlisted.txt $(FLAT_BAD)/table_unlisted.rst,"FAIL  u_tile2 scan_in hold at fast in shift: no path found and scan_in is not listed")
 
 # Utilization, outline, channels and wide TopMetal2 lines
 layout-targets:

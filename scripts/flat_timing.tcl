@@ -1,7 +1,11 @@
 # Flat timing across the hierarchy
 
-# Inputs from make: one corner a session
+# Inputs from make: one corner and mode a session
 set corner $::env(CORNER)
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
 set liberty_files $::env(LIBERTY)
 set top_netlist $::env(TOP_NETLIST)
 set tile_netlist $::env(TILE_NETLIST)
@@ -48,7 +52,11 @@ proc figure {line} {
 # leaves it incomplete
 set figures [open $figures_file w]
 figure "corner $corner"
+figure "mode $mode"
 say "figures go to $figures_file"
+if {$mode ni {func shift}} {
+    give_up "unknown mode '$mode', give func or shift"
+}
 
 # Inputs that must exist
 foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc_file]] {
@@ -56,7 +64,7 @@ foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $
         give_up "missing file $path"
     }
 }
-say "corner $corner, top $top_netlist, tile $tile_netlist"
+say "corner $corner, mode $mode, top $top_netlist, tile $tile_netlist"
 say "parasitics $top_spef, and $tile_spef for each tile"
 
 # Design
@@ -72,11 +80,23 @@ foreach tile $tiles {
     }
 }
 
-# Constraints of the functional mode, with the tree built
+# Constraints of the mode, with the tree built
+# Set the mode and role as sign-off does, both as a Tcl and as an
+# environment variable, and enable the same checks.
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_ROLE $corner] {
+    set ::$name $value
+    set ::env($name) $value
+}
 read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
 
 # Parasitics
 read_spef $top_spef
@@ -106,17 +126,71 @@ proc worst {pins delay} {
     return $worst_path
 }
 
-# Port groups into each tile, by the tile's port names
+# Port groups across each tile's edge, by the tile's port names
 set groups {
     stall {stall}
     broadcast {patch_valid patch_code[*] patch_swap patch_pass_start patch_pass_end patch_search_start patch_search_end}
     map {map_valid map_odd map_code[*]}
+    rst_n {rst_n}
+    scan_en {scan_en}
+    scan_in {scan_in[*]}
+    cost {cost_valid cost_first cost_last cost_data[*]}
+    scan_out {scan_out[*]}
 }
 
-# Stall, broadcast and map paths into each tile
-# Each must show positive setup and hold slack at each corner. Every figure
-# also goes into the corner's figures file, from which the final step joins
-# both corners into one table.
+# Groups without paths in a mode
+# Case analysis holds these ports constant, so the timer finds no path
+# through them. The session still checks that every cell pin on the tile's
+# side of each port is constant, and fails where one is not.
+set constant_groups {
+    {scan_en func} "case analysis holds scan_en at 0 in the functional mode"
+    {scan_en shift} "case analysis holds scan_en at 1 while the chains shift"
+    {rst_n shift} "case analysis holds rst_n at 1 while the chains shift, and test_mode passes it around the reset synchronizers"
+}
+
+# Check that every port of the tile, the clock aside, is in a group
+set tile_ports {}
+foreach pin [get_pins [lindex $tiles 0]/*] {
+    lappend tile_ports [regsub {\[[0-9]+\]$} [get_property $pin name] {}]
+}
+foreach port [lsort -unique $tile_ports] {
+    if {$port eq "clk"} continue
+    set grouped 0
+    foreach {group ports} $groups {
+        foreach pattern $ports {
+            if {[string match [regsub {\[\*\]$} $pattern {}] $port]} {
+                set grouped 1
+            }
+        }
+    }
+    check $grouped "tile port $port is in a port group"
+}
+
+# Constant value of every cell pin on the tile's side of some tile pins,
+# or empty if one of them is not constant
+proc inner_constant {tile pins} {
+    set values {}
+    foreach pin $pins {
+        set net [get_nets -quiet $tile/[get_property $pin name]]
+        if {![llength $net]} {
+            return {}
+        }
+        foreach inner [get_pins -quiet -of_objects $net] {
+            set value [sta::pin_sim_logic_value $inner]
+            if {$value ni {0 1}} {
+                return {}
+            }
+            lappend values $value
+        }
+    }
+    return [lsort -unique $values]
+}
+
+# Worst setup and hold path of each group of each tile
+# Each must show positive setup and hold slack at each corner and in each
+# mode, or be a listed constant group. Every figure also goes into the
+# session's figures file, from which the final step joins the sessions into
+# one table.
 foreach tile $tiles {
     foreach {group ports} $groups {
         set pins {}
@@ -127,18 +201,36 @@ foreach tile $tiles {
             }
             lappend pins {*}$found
         }
+
+        # Check a listed constant group
+        set listed [dict exists $constant_groups [list $group $mode]]
+        if {$listed} {
+            set reason [dict get $constant_groups [list $group $mode]]
+            set values [inner_constant $tile $pins]
+            if {[llength $values]} {
+                say "pass  $tile $group in $mode is [join $values { and }] inside the tile, since $reason"
+            } else {
+                check 0 "$tile $group in $mode is not constant inside the tile, although $reason"
+            }
+        }
+
         foreach {delay kind} {max setup min hold} {
             set path [worst $pins $delay]
+            if {$path eq "" && $listed} {
+                say "skip  $tile $group $kind in $mode: no path, constant by case analysis"
+                figure "$tile $group $kind none constant"
+                continue
+            }
             if {$path eq ""} {
-                check 0 "$tile $group $kind: no path found"
+                check 0 "$tile $group $kind in $mode: no path found"
                 figure "$tile $group $kind none"
                 continue
             }
             set slack [get_property $path slack]
             set from [get_full_name [get_property $path startpoint]]
             set to [get_full_name [get_property $path endpoint]]
-            check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s, %s to %s" \
-                $tile $group $kind $slack $corner $from $to]
+            check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s in %s, %s to %s" \
+                $tile $group $kind $slack $corner $mode $from $to]
             figure [format "%s %s %s %.4f" $tile $group $kind $slack]
         }
     }
@@ -150,7 +242,7 @@ set tile_outputs [get_pins -filter "direction == output" [lmap tile $tiles {stri
 set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs {get_full_name $pin}] */clk]
 foreach {name pins} [list "into the tiles" $tile_inputs "out of the tiles" [lmap pin $tile_outputs {get_full_name $pin}]] {
     foreach {delay kind} {max setup min hold} {
-        say "worst $kind paths $name at $corner:"
+        say "worst $kind paths $name at $corner in $mode:"
         report_checks -through [get_pins $pins] -path_delay $delay -group_path_count 3 -format end
     }
 }
@@ -274,10 +366,10 @@ if {[llength $limited]} {
 set elapsed [expr {[clock seconds] - $start}]
 if {$failures} {
     figure "verdict FAIL"
-    say "FAIL, $failures checks failed at $corner, in $elapsed s"
+    say "FAIL, $failures checks failed at $corner in $mode, in $elapsed s"
     exit 1
 }
 figure "verdict PASS"
 close $figures
-say "PASS at $corner, in $elapsed s"
+say "PASS at $corner in $mode, in $elapsed s"
 exit 0

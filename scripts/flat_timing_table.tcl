@@ -1,11 +1,17 @@
-# Flat timing table of both corners
+# Flat timing table of both corners and modes
 
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
-set groups {stall broadcast map}
+set groups {stall broadcast map rst_n scan_en scan_in cost scan_out}
+set modes {func shift}
 set kinds {setup hold}
 set corners {slow fast}
 set problems 0
 set slack [dict create]
+
+# Groups that case analysis holds constant in a mode
+# The session checks that the pins are constant; this list keeps any other
+# group from passing without a path.
+set constant_groups {{scan_en func} {scan_en shift} {rst_n shift}}
 
 proc say {text} {
     puts "flat_timing_table: $text"
@@ -18,127 +24,128 @@ proc problem {text} {
     incr problems
 }
 
-if {[llength $argv] != 3} {
-    say "FAIL, give the slow figures, the fast figures and the table to write"
+if {[llength $argv] != 5} {
+    say "FAIL, give the figures of slow func, slow shift, fast func and fast shift, and the table to write"
     exit 1
 }
-lassign $argv slow_file fast_file table_file
+set table_file [lindex $argv end]
+set sessions {}
+foreach corner $corners {
+    foreach mode $modes {
+        lappend sessions $corner $mode
+    }
+}
 
-# Figures of each corner
-# A line is the corner, a figure (tile, group, kind, slack in ns or none) or
-# the session's verdict. Anything else is a failure.
-foreach corner $corners path [list $slow_file $fast_file] {
-    say "reading the $corner corner from $path"
+# Figures of each session
+# A line is the corner, the mode, a figure (tile, group, kind, slack in ns,
+# or none with an optional reason) or the session's verdict. Anything else
+# is a failure.
+foreach {corner mode} $sessions path [lrange $argv 0 end-1] {
+    say "reading the $corner corner in $mode from $path"
     if {![file isfile $path]} {
-        problem "no figures of the $corner corner, missing file $path"
+        problem "no figures of the $corner corner in $mode, missing file $path"
         continue
     }
     set handle [open $path]
     set text [read $handle]
     close $handle
-    set named {}
+    set named_corner {}
+    set named_mode {}
     set verdicts {}
     set number 0
     foreach line [split [string trimright $text \n] \n] {
         incr number
         set fields [regexp -all -inline {\S+} $line]
-        lassign $fields first second third fourth
+        lassign $fields first second third fourth fifth
+        set figure_line [expr {[llength $fields] in {4 5} && $first in $tiles && $second in $groups && $third in $kinds}]
         if {[llength $fields] == 2 && $first eq "corner"} {
-            lappend named $second
+            lappend named_corner $second
+        } elseif {[llength $fields] == 2 && $first eq "mode"} {
+            lappend named_mode $second
         } elseif {[llength $fields] == 2 && $first eq "verdict" && $second in {PASS FAIL}} {
             lappend verdicts $second
-        } elseif {[llength $fields] == 4 && $first in $tiles && $second in $groups && $third in $kinds
-                  && ($fourth eq "none" || [regexp {^-?[0-9]+(\.[0-9]+)?$} $fourth])} {
-            set key [list $corner $first $second $third]
+        } elseif {$figure_line && (([llength $fields] == 4 && ($fourth eq "none" || [regexp {^-?[0-9]+(\.[0-9]+)?$} $fourth]))
+                                  || ([llength $fields] == 5 && $fourth eq "none" && $fifth eq "constant"))} {
+            set key [list $corner $mode $first $second $third]
             if {[dict exists $slack $key]} {
                 problem "$path line $number repeats $first $second $third"
                 continue
             }
-            dict set slack $key $fourth
+            dict set slack $key [lrange $fields 3 end]
         } else {
             problem "$path line $number not understood: $line"
         }
     }
 
-    # Check that the file is the corner's, and that its session passed
-    if {$named ne [list $corner]} {
-        problem "$path names corner '$named', not $corner"
+    # Check that the file is the session's, and that the session passed
+    if {$named_corner ne [list $corner]} {
+        problem "$path names corner '$named_corner', not $corner"
+    }
+    if {$named_mode ne [list $mode]} {
+        problem "$path names mode '$named_mode', not $mode"
     }
     if {![llength $verdicts]} {
-        problem "the $corner session did not finish"
+        problem "the $corner session in $mode did not finish"
     } elseif {$verdicts ne "PASS"} {
-        problem "the $corner session did not pass (verdict $verdicts)"
+        problem "the $corner session in $mode did not pass (verdict $verdicts)"
     }
 }
 
-# Every figure present and positive
-set cells {}
+# Every figure present and positive, or a listed constant group
+set rows {}
+set constants 0
 foreach tile $tiles {
-    set row [list $tile]
     foreach group $groups {
-        foreach kind $kinds {
-            foreach corner $corners {
-                set key [list $corner $tile $group $kind]
-                if {![dict exists $slack $key]} {
-                    problem "$tile $group $kind at $corner: no figure"
-                    lappend row missing
-                    continue
+        foreach mode $modes {
+            foreach kind $kinds {
+                set row [list $tile $group $mode $kind]
+                foreach corner $corners {
+                    set name "$tile $group $kind at $corner in $mode"
+                    set key [list $corner $mode $tile $group $kind]
+                    if {![dict exists $slack $key]} {
+                        problem "$name: no figure"
+                        lappend row missing
+                        continue
+                    }
+                    set value [dict get $slack $key]
+                    if {$value eq "none constant"} {
+                        if {[list $group $mode] ni $constant_groups} {
+                            problem "$name: no path found and $group is not listed as constant in $mode"
+                        } else {
+                            incr constants
+                        }
+                        lappend row constant
+                        continue
+                    }
+                    if {$value eq "none"} {
+                        problem "$name: no path found"
+                        lappend row none
+                        continue
+                    }
+                    if {$value <= 0} {
+                        problem [format "%s: slack %.3f ns is not positive" $name $value]
+                    }
+                    lappend row [format "%.3f" $value]
                 }
-                set value [dict get $slack $key]
-                if {$value eq "none"} {
-                    problem "$tile $group $kind at $corner: no path found"
-                    lappend row none
-                    continue
-                }
-                if {$value <= 0} {
-                    problem [format "%s %s %s at %s: slack %.3f ns is not positive" $tile $group $kind $corner $value]
-                }
-                lappend row [format "%.3f" $value]
+                lappend rows $row
             }
         }
     }
-    lappend cells $row
 }
 
-# Draw a grid table, for the log and for the documents
-# Each group and kind spans its two corners, and the tile column spans both
-# header rows.
-set width 8
-foreach row $cells {
-    foreach cell [lrange $row 1 end] {
-        set width [expr {max($width, [string length $cell] + 2)}]
-    }
+# Draw a simple table, for the log and for the documents
+set header [list Tile Group Mode Check {*}[lmap corner $corners {string totitle $corner}]]
+set widths [lmap title $header {string length $title}]
+foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
 }
-set tile_width 9
-set span [expr {2 * $width + 1}]
-set rule "+[string repeat - $tile_width]"
-set middle_rule "|[string repeat { } $tile_width]"
-set header_rule "+[string repeat = $tile_width]"
-set first_header "|[format { %-*s} [expr {$tile_width - 1}] Tile]"
-set second_header "|[string repeat { } $tile_width]"
-foreach group $groups {
-    foreach kind $kinds {
-        set title "[string totitle $group] $kind"
-        append rule "+[string repeat - $span]"
-        append first_header "|[format { %-*s} [expr {$span - 1}] $title]"
-        foreach corner $corners {
-            append middle_rule "+[string repeat - $width]"
-            append header_rule "+[string repeat = $width]"
-            append second_header "|[format { %-*s} [expr {$width - 1}] [string totitle $corner]]"
-        }
-    }
+set rule [join [lmap width $widths {string repeat = $width}] "  "]
+set lines [list $rule [string trimright [join [lmap width $widths title $header {format %-*s $width $title}] "  "]] $rule]
+foreach row $rows {
+    lappend lines [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
 }
-set lines [list "$rule+" "$first_header|" "$middle_rule+" "$second_header|" "$header_rule+"]
-set columns [expr {[llength $groups] * [llength $kinds] * [llength $corners]}]
-set row_rule "+[string repeat - $tile_width][string repeat "+[string repeat - $width]" $columns]+"
-foreach row $cells {
-    set line "|[format { %-*s} [expr {$tile_width - 1}] [lindex $row 0]]"
-    foreach cell [lrange $row 1 end] {
-        append line "|[format { %-*s} [expr {$width - 1}] $cell]"
-    }
-    lappend lines "$line|" $row_rule
-}
-say "worst slack in ns of the paths into each tile:"
+lappend lines $rule
+say "worst slack in ns of the paths across each tile's edge:"
 puts [join $lines \n]
 set handle [open $table_file w]
 puts $handle [join $lines \n]
@@ -150,5 +157,5 @@ if {$problems} {
     say "FAIL, $problems problems"
     exit 1
 }
-say "PASS, [dict size $slack] figures, every slack positive"
+say "PASS, [dict size $slack] figures, every slack positive, $constants constant by case analysis"
 exit 0

@@ -14,6 +14,10 @@ if not match:
     sys.exit("make_bad: u_tile0 has no stall connection")
 net = match.group(1).strip()
 
+# Keep the space that ends an escaped name
+if net.startswith("\\"):
+    net += " "
+
 # Pass it through a chain of delay cells
 stages = 24
 cells = []
@@ -25,4 +29,4 @@ for stage in range(stages):
 instance = text[start:end].replace(match.group(0), f".stall({previous})", 1)
 text = text[:start] + "".join(cells) + instance + text[end:]
 open(target, "w").write(text)
-print(f"make_bad: stall of u_tile0 ({net}) now passes {stages} delay cells")
+print(f"make_bad: stall of u_tile0 ({net.strip()}) now passes {stages} delay cells")

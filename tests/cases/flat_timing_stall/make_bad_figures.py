@@ -3,7 +3,7 @@
 import sys
 
 mode, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
-if mode not in ("drop-tile", "cut", "garble", "negative"):
+if mode not in ("drop-tile", "cut", "garble", "negative", "negative-scan-out", "unlisted-constant"):
     sys.exit(f"make_bad_figures: unknown mode {mode}")
 lines = open(source).read().splitlines()
 kept = []
@@ -23,6 +23,12 @@ for number, line in enumerate(lines):
         changed += 1
     if mode == "negative" and fields[:3] == ["u_tile1", "map", "hold"]:
         line = "u_tile1 map hold -0.0120"
+        changed += 1
+    if mode == "negative-scan-out" and fields[:3] == ["u_tile3", "scan_out", "hold"]:
+        line = "u_tile3 scan_out hold -0.0050"
+        changed += 1
+    if mode == "unlisted-constant" and fields[:3] == ["u_tile2", "scan_in", "hold"]:
+        line = "u_tile2 scan_in hold none constant"
         changed += 1
     kept.append(line)
 
