@@ -157,6 +157,9 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 # when one before it fails, and the target fails at the end.
 include scripts/checks.mk
 
+# The stricter antenna deck on both final layouts
+include scripts/antenna.mk
+
 # Mutant proofs, the tile's own bench, and the benches on planted mutants
 include tests/mutants.mk
 

@@ -1,0 +1,24 @@
+# Stricter antenna check of the final layouts
+
+# The kit's antenna deck, edited at run time in the build folder so that a
+# diode gets no credit for layers below the one that reaches it. Each
+# level's final GDS is read whole; at the top that is the tiles and SRAMs
+# merged, so the nets across a tile's edge are judged too.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 8
+ANTENNA_STRICT = $(FILL_PYTHON) scripts/antenna_strict.py --kit-decks $(ANTENNA_DECKS) --threads $(ANTENNA_THREADS) \
+    --timeout 3600
+
+.PHONY: antenna-strict antenna-strict-bad
+antenna-strict:
+	$(call check_run,antenna_strict_lmm_tile,$(ANTENNA_STRICT) --gds $(BUILD)/lmm_tile/final.gds --top lmm_tile \
+	    --work $(CHECKS_DIR)/antenna_strict_lmm_tile)
+	$(call check_run,antenna_strict_lmm_top,$(ANTENNA_STRICT) --gds $(BUILD)/lmm_top/final.gds --top lmm_top \
+	    --work $(CHECKS_DIR)/antenna_strict_lmm_top)
+
+# One gate on a 200 um Metal1 wire with no diode
+antenna-strict-bad:
+	@mkdir -p $(CHECKS_DIR)/antenna_strict_bad
+	$(FILL_PYTHON) tests/cases/antenna_strict/make_bad.py $(CHECKS_DIR)/antenna_strict_bad/bad.gds
+	$(call check_bad,antenna_strict_bad,$(ANTENNA_STRICT) --gds $(CHECKS_DIR)/antenna_strict_bad/bad.gds \
+	    --top antenna_bad --work $(CHECKS_DIR)/antenna_strict_bad,"FAIL  antenna_bad Ant.b_Metal1")
