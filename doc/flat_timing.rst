@@ -146,7 +146,7 @@ log. The final step writes ``flat_timing_table/table.rst``.
 
 The script takes its inputs from environment variables, so that another
 check can run it on other parasitics. ``MODE`` selects ``func`` or
-``shift`` and is ``func`` when it is not set. On build hB, each session took
+``shift`` and is ``func`` when it is not set. On a copy of S5's build folder, each session took
 3 to 5 s, and ``make flat-timing flat-timing-bad`` took 22 s in all.
 
 ``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
@@ -184,11 +184,11 @@ runs the four sessions first.
 Results
 -------
 
-The table below holds run S5's figures from build hB. Build hB is a copy of
-the build of run S5 (``make signoff`` in a fresh clone of commit 78ce778,
+The table below holds run S5's figures, timed on a copy of the build
+folder of run S5 (``make signoff`` in a fresh clone of commit 78ce778,
 release 1.0), with that run's final netlists and sign-off parasitics, which
 the run record Sign-off of both levels describes (section Release 1.0
-(S5)). The final step of the check wrote the table on build hB, with the
+(S5)). The final step of the check wrote the table on that copy, with the
 scripts that this page describes. Slack is in ns.
 
 =======  =========  =====  =====  ========  ========
