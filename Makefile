@@ -157,6 +157,9 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 # when one before it fails, and the target fails at the end.
 include scripts/checks.mk
 
+# Equivalence of the final netlists with the RTL
+include scripts/equiv.mk
+
 # The stricter antenna deck on both final layouts
 include scripts/antenna.mk
 
@@ -236,7 +239,8 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
-	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints tests/cases $(BUILD)/cases
+	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final \
+	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
 # Lock, design, testbench, coverage and mutants of each level, each in its
