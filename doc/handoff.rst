@@ -221,6 +221,131 @@ namespace. The file also keeps the drivers, loads, derates and propagated
 clocks of the committed constraints, and states its units (ns and pF, those
 of the kit's Liberty).
 
+The step also checks that the written file holds every exception that its
+mode applies, and no other. While the timer reads the committed constraints
+in a mode, it records each exception command that runs, with its objects by
+name and the line of the constraints that gave it, in
+``<level>_<mode>.applied.sdc`` in the work folder. The mode's branches in
+the constraints decide which commands run, so the record holds what that
+mode applies and nothing from the other mode. The step splits each recorded
+and each written exception into single checks, one for each object of its
+object list, ``-from`` and ``-to``, with its command, flags, value and
+``-through`` objects. It fails when a recorded check is not in the written
+file (``not written``), when a written check is not in the record (``not
+applied``), when the record lacks its closing count and when it holds a
+line that the step cannot read. For each level and mode it prints one count
+line, such as this one for the top's functional mode:
+
+.. code-block:: none
+
+   handoff_sdc: constraints/lmm_top.sdc holds 9 exception commands over all modes, and 8 apply in the func mode
+   handoff_sdc: lmm_top func: 8 exceptions applied in this mode (10 single checks), 8 written (10 single checks), 0 missing, 0 not applied
+
+The table gives the counts of the constraints step with this check, run
+again on a copy of the S5 build folder. The hand-off SDC files that it wrote
+are identical to those of S5, byte for byte.
+
+.. list-table:: Exceptions of the hand-off SDC, counts from the S5 build
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - In the committed constraints, both modes
+     - Applied in the mode
+     - Written
+     - Missing
+   * - ``lmm_tile``
+     - func
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``lmm_tile``
+     - shift
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``lmm_top``
+     - func
+     - 9
+     - 8
+     - 8
+     - 0
+   * - ``lmm_top``
+     - shift
+     - 9
+     - 7
+     - 7
+     - 0
+
+The tile's one exception is the case analysis on ``scan_en``, 0 in the
+functional mode and 1 while the chains shift. The top's exceptions are
+these.
+
+.. list-table:: Exceptions of ``lmm_top`` in each mode
+   :header-rows: 1
+
+   * - Exception
+     - Functional mode
+     - Scan shift mode
+   * - case analysis on ``scan_en``
+     - 0
+     - 1
+   * - case analysis on ``test_mode``
+     - 0
+     - 1
+   * - case analysis on ``rst_n``
+     - not applied
+     - 1
+   * - maximum delay of 7.518 ns from ``clk`` to ``pclk``
+     - applied
+     - applied
+   * - maximum delay of 7.518 ns from ``pclk`` to ``clk``
+     - applied
+     - applied
+   * - hold false path from ``clk`` to ``pclk``
+     - applied
+     - applied
+   * - hold false path from ``pclk`` to ``clk``
+     - applied
+     - applied
+   * - maximum delay of 7.518 ns from ``rst_n`` and ``presetn``
+     - applied
+     - not applied
+   * - hold false path from ``rst_n`` and ``presetn``
+     - applied
+     - not applied
+
+Release 1.0 listed one exception of the top's functional mode as missing,
+and none was. Its constraints step printed ``9 exceptions with reasons in
+constraints/lmm_top.sdc``, a count of the whole committed file over both
+modes, beside the 8 exceptions that it wrote for the functional mode, and
+the 7 of the shift mode. The functional mode applies eight of the nine,
+since the case analysis on ``rst_n`` stands in the shift mode's branch, and
+all eight were written. The shift mode applies seven, since the two
+exceptions on the reset ports stand in the functional mode's branch, and
+all seven were written.
+
+``make handoff-bad`` runs the constraints step on four bad inputs, each of
+which must fail. It refuses the tile's written constraints with a line that
+sources sign-off's SDC library (``line 5 names sign-off's SDC library``),
+and the committed constraints with the reason above the case analysis
+removed (``no written reason for: set_case_analysis 0 [get_ports
+{scan_en}]``). It refuses the top's written constraints of the functional
+mode without the hold false path from the reset ports, and the record of
+that mode without its closing count. On the S5 build the last two failed
+as follows:
+
+.. code-block:: none
+
+   handoff_sdc: lmm_top func: missing from the written constraints: set_false_path -hold -from [get_ports {rst_n presetn}], from constraints/lmm_top.sdc line 122
+   handoff_sdc:   not written: set_false_path -hold -from port presetn
+   handoff_sdc:   not written: set_false_path -hold -from port rst_n
+   handoff_sdc: lmm_top func: 8 exceptions applied in this mode (10 single checks), 7 written (8 single checks), 1 missing, 0 not applied
+   handoff_sdc: FAIL, 1 exception that the func mode applies is missing from the written constraints of lmm_top
+   handoff_sdc: FAIL, .../bad/cut.applied.sdc has no closing count, so the constraints step did not finish it
+
 Readback
 --------
 
@@ -371,10 +496,7 @@ from 4.5 ns to 9.5 ns, the readback fails at every corner:
    handoff_readback: FAIL  lmm_tile func typ setup: hand-off -2.563 ns against sign-off 0.922 ns, 3484.7 ps apart, more than 150 ps
    handoff_readback: FAIL  lmm_tile func fast setup: hand-off -2.442 ns against sign-off 1.045 ns, 3487.4 ps apart, more than 150 ps
 
-The constraints step refuses the tile's written constraints with a line that
-sources that library (``line 5 names sign-off's SDC library``), and the committed
-constraints with the reason above the case analysis removed
-(``no written reason for: set_case_analysis 0 [get_ports {scan_en}]``).
+The constraints step's bad inputs are described under *Constraints*.
 
 Timing models
 -------------
@@ -642,10 +764,10 @@ is not compared with the GDS. The timing models are compared in the
 functional mode only, and at the ports alone. The minimum pulse width and
 clock-tree arcs of the models are not compared.
 
-For the top's functional mode in S5, the constraints step read nine
-exceptions with their reasons from the committed SDC and wrote eight into
-the hand-off SDC, without an error. Why one is missing was not looked into.
-The readback's worst slacks still equal sign-off's within 1.4 ps, but a
-path under the missing exception may be timed differently; check the
-hand-off SDC's exceptions against the committed SDC before you rely on
-them.
+The exception check compares the hand-off SDC with what the committed
+constraints apply in the same mode, by command, flags, value and objects.
+It does not time the paths under each exception, and it does not judge
+whether an exception is right. The record holds the exception commands that
+the constraints call by their usual names. A constraint that reached the
+timer by another command, such as one of the timer's own namespace, would be
+in neither the record nor the check.

@@ -62,10 +62,10 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1).sdc scripts
 	    LEFS="$(handoff_lefs_$(1))" DEF=$(BUILD)/$(1)/final.def \
 	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	    OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.pins.tsv \
-	    timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
+	    APPLIED=$(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
 	@grep "^handoff_sdc:" $(BUILD)/$(1)/logs/handoff_sdc_$$*.log
-	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc --committed constraints/$(1).sdc \
-	    --level $(1) --mode $$* --out $$@
+	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc \
+	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed constraints/$(1).sdc --level $(1) --mode $$* --out $$@
 endef
 $(foreach block,$(BLOCKS),$(eval $(call handoff_level,$(block))))
 
@@ -139,10 +139,13 @@ handoff-model: $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS), \
 # Bad inputs
 # The readback must fail on the tile's functional constraints with one
 # output budget 5 ns larger. The constraints step must refuse written
-# constraints that source sign-off's SDC library, and an exception without
-# a reason.
+# constraints that source sign-off's SDC library, an exception without a
+# reason, the top's functional constraints without the hold false path from
+# the reset ports, and a record of the applied exceptions that ends early.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKE_BAD := $(HANDOFF_PYTHON) tests/cases/handoff_constraints/make_bad.py
+handoff_tile_applied := $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.applied.sdc
+handoff_top_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_func.applied.sdc
 $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc tests/cases/handoff_constraints/make_bad.py
 	@mkdir -p $(@D)
 	$(HANDOFF_MAKE_BAD) budget $< $@ "cost_data[0]" 5.0
@@ -150,13 +153,24 @@ $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,lmm_tile,func,$(corner), \
     $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc,$(HANDOFF_BAD)/readback,readback_bad)))
 
-handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
+handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_func.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
 	$(call check_bad,handoff_bad,$(HANDOFF_PYTHON) scripts/handoff_readback.py --figures $(HANDOFF_BAD)/readback \
 	    --handoff $(HANDOFF_BAD) --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels lmm_tile --modes func \
 	    --corners "$(handoff_corner_pairs)" --table $(HANDOFF_BAD)/readback.txt,"FAIL  lmm_tile func slow setup")
 	$(HANDOFF_MAKE_BAD) library $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.raw.sdc $(HANDOFF_BAD)/library.raw.sdc
 	$(call check_bad,handoff_sdc_library,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_BAD)/library.raw.sdc \
-	    --committed constraints/lmm_tile.sdc --level lmm_tile --mode func --out $(HANDOFF_BAD)/library.sdc,"names sign-off's SDC library")
+	    --applied $(handoff_tile_applied) --committed constraints/lmm_tile.sdc --level lmm_tile --mode func \
+	    --out $(HANDOFF_BAD)/library.sdc,"names sign-off's SDC library")
 	$(HANDOFF_MAKE_BAD) reason constraints/lmm_tile.sdc $(HANDOFF_BAD)/reason.sdc
 	$(call check_bad,handoff_sdc_reason,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.raw.sdc \
-	    --committed $(HANDOFF_BAD)/reason.sdc --level lmm_tile --mode func --out $(HANDOFF_BAD)/reason_out.sdc,"no written reason")
+	    --applied $(handoff_tile_applied) --committed $(HANDOFF_BAD)/reason.sdc --level lmm_tile --mode func \
+	    --out $(HANDOFF_BAD)/reason_out.sdc,"no written reason")
+	$(HANDOFF_MAKE_BAD) drop $(HANDOFF_WORK)/lmm_top/lmm_top_func.raw.sdc $(HANDOFF_BAD)/missing.raw.sdc set_false_path rst_n
+	$(call check_bad,handoff_sdc_missing,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_BAD)/missing.raw.sdc \
+	    --applied $(handoff_top_applied) --committed constraints/lmm_top.sdc --level lmm_top --mode func \
+	    --out $(HANDOFF_BAD)/missing.sdc,"not written: set_false_path -hold -from port rst_n")
+	head -n -1 $(handoff_top_applied) > $(HANDOFF_BAD)/cut.applied.sdc
+	$(call check_bad,handoff_sdc_cut,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_func.raw.sdc \
+	    --applied $(HANDOFF_BAD)/cut.applied.sdc --committed constraints/lmm_top.sdc --level lmm_top --mode func \
+	    --out $(HANDOFF_BAD)/cut.sdc,"has no closing count")

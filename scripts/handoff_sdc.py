@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import itertools
 import re
 import sys
 import textwrap
@@ -20,6 +21,10 @@ FORBIDDEN_IN_COMMANDS = ((r"\bat_mean_arrival\b", "calls sign-off's SDC library"
                          (r"^\s*source\s", "sources another file"),
                          (r"\$::|\s::", "names a Tcl namespace or global"))
 MODES = {"func": "functional mode", "shift": "scan shift mode"}
+
+
+def count(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
 
 
 def say(text):
@@ -133,6 +138,133 @@ def committed_exceptions(path):
     return found
 
 
+# Objects of a word by kind and name, as the timer writes them
+def targets(word):
+    found = []
+    for kind, argument in re.findall(r"(get_\w+|all_\w+)\s*(\{[^}]*\}|[^\s\]]*)", word):
+        if kind.startswith("all_"):
+            found.append((kind, ""))
+            continue
+        found.extend((kind, name.replace("\\", "")) for name in argument.strip("{}").split())
+    return found
+
+
+# A value as a number where it is one
+def value(word):
+    try:
+        return float(word)
+    except ValueError:
+        return word.strip("{}")
+
+
+# One exception as the set of its single checks: each object of its
+# objects, -from and -to options on its own, with its command, flags,
+# values, -through lists and clock groups. The timer names an unnamed
+# clock group when it writes it, so the name is left out.
+def single_checks(command):
+    parts = words(command)
+    flags = set()
+    values = []
+    throughs = []
+    spread = {}
+    option = None
+    for word in parts[1:]:
+        if word in FLAGS or word in ("-reset_path", "-data_path_only"):
+            flags.add(word)
+            continue
+        if re.fullmatch(r"-[a-z_]+", word):
+            option = word
+            continue
+        found = targets(word)
+        if option == "-name":
+            pass
+        elif found and option is not None and ("through" in option or option == "-group"):
+            throughs.append((option, tuple(sorted(found))))
+        elif found:
+            spread.setdefault(option or "objects", set()).update(found)
+        else:
+            values.append((option, value(word)))
+        option = None
+    if parts[0] == "set_clock_groups":
+        throughs.sort()
+    head = (parts[0], frozenset(flags), tuple(sorted(values, key=str)), tuple(throughs))
+    groups = [[(name, target) for target in sorted(found)] for name, found in sorted(spread.items())]
+    return {head + tuple(single) for single in itertools.product(*groups)}
+
+
+# A single check in words
+def describe(check):
+    command, flags, values, throughs = check[:4]
+    text = [command] + sorted(flags)
+    for option, number in values:
+        if option:
+            text.append(option)
+        text.append(f"{number:g}" if isinstance(number, float) else number)
+    for option, group in throughs:
+        text.append(f"{option} " + " ".join(f"{kind} {name}".strip() for kind, name in group))
+    for option, (kind, name) in check[4:]:
+        prefix = "" if option == "objects" else option + " "
+        text.append(f"{prefix}{kind.replace('get_', '').rstrip('s')} {name}".strip())
+    return " ".join(text)
+
+
+# Exceptions that the constraints applied in this mode, as the timer
+# recorded them while it read the constraints
+def applied_exceptions(path, mode):
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].endswith(f"in the {mode} mode"):
+        fail(f"{path} is not a record of the {mode} mode")
+    last = re.fullmatch(rf"# exceptions applied in the {mode} mode: (\d+)", lines[-1])
+    if not last:
+        fail(f"{path} has no closing count, so the constraints step did not finish it")
+    found = []
+    origin = None
+    for first, end, text in commands(lines[1:-1]):
+        if text.startswith("# "):
+            origin = text[2:]
+            continue
+        if text.split(" ", 1)[0] not in EXCEPTIONS or origin is None:
+            fail(f"cannot read line {first + 2} of {path}: {text}")
+        found.append((origin, text, single_checks(text)))
+        origin = None
+    if len(found) != int(last.group(1)):
+        fail(f"{path} lists {len(found)} exceptions and counts {last.group(1)}")
+    return found
+
+
+# Every exception that the mode applies must be written, and nothing else
+def compare(applied, written, level, mode):
+    written_checks = set().union(*(entry[1] for entry in written)) if written else set()
+    applied_checks = set().union(*(entry[2] for entry in applied)) if applied else set()
+    missing = 0
+    for origin, text, single in applied:
+        lost = sorted(single - written_checks, key=describe)
+        if lost:
+            missing += 1
+            say(f"{level} {mode}: missing from the written constraints: {origin.split(': ', 1)[1]}, "
+                f"from {origin.split(': ', 1)[0]}")
+            for check in lost:
+                say(f"  not written: {describe(check)}")
+    extra = 0
+    for text, single in written:
+        added = sorted(single - applied_checks, key=describe)
+        if added:
+            extra += 1
+            say(f"{level} {mode}: written but not applied in this mode: {text}")
+            for check in added:
+                say(f"  not applied: {describe(check)}")
+    say(f"{level} {mode}: {count(len(applied), 'exception')} applied in this mode "
+        f"({count(len(applied_checks), 'single check')}), {len(written)} written "
+        f"({count(len(written_checks), 'single check')}), {missing} missing, {extra} not applied")
+    if missing:
+        verb = "is" if missing == 1 else "are"
+        fail(f"{count(missing, 'exception')} that the {mode} mode applies {verb} missing from the written "
+             f"constraints of {level}")
+    if extra:
+        verb = "is" if extra == 1 else "are"
+        fail(f"{count(extra, 'written exception')} of {level} {verb} not applied in the {mode} mode")
+
+
 def pattern_match(name, pattern):
     return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
 
@@ -156,6 +288,7 @@ def matches(written, committed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="constraints as the timer wrote them")
+    parser.add_argument("--applied", required=True, help="exceptions that the timer saw the constraints apply")
     parser.add_argument("--committed", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
@@ -166,9 +299,16 @@ def main():
     try:
         raw = open(args.raw).read().splitlines()
         committed = committed_exceptions(args.committed)
+        applied = applied_exceptions(args.applied, args.mode)
     except OSError as error:
         fail(f"cannot read {error.filename}")
-    say(f"{len(committed)} exceptions with reasons in {args.committed}")
+    say(f"{args.committed} holds {count(len(committed), 'exception command')} over all modes, "
+        f"and {len(applied)} {'applies' if len(applied) == 1 else 'apply'} in the {args.mode} mode")
+
+    # Compare the written exceptions with those that the mode applies
+    written = [(text.strip(), single_checks(text.strip())) for first, last, text in commands(raw)
+               if text.strip().split(" ", 1)[0] in EXCEPTIONS]
+    compare(applied, written, args.level, args.mode)
 
     # Put each written exception's reason above it
     body = []
@@ -219,8 +359,8 @@ def main():
     ]
     with open(args.out, "w") as out:
         out.write("\n".join(title + body) + "\n")
-    say(f"wrote {args.out} with {annotated} exceptions and their reasons; no line names sign-off's SDC library "
-        "or an environment variable")
+    say(f"wrote {args.out} with {count(annotated, 'exception')}, each under its reason; no line names sign-off's "
+        "SDC library or an environment variable")
     return 0
 
 

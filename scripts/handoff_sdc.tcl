@@ -36,6 +36,66 @@ foreach corner $corners {
 }
 say "$level read with the parasitics of [join $corners {, }]"
 
+# Exceptions as the constraints apply them
+# Each exception command that runs while the constraints are read is kept
+# with its objects by name, so that the written file can be checked against
+# what this mode applies.
+set exception_commands {set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay
+    set_disable_timing set_clock_groups set_logic_zero set_logic_one set_logic_dc set_sense set_clock_sense}
+set object_commands {Port get_ports Pin get_pins Clock get_clocks Instance get_cells Net get_nets
+    LibertyCell get_lib_cells LibertyPort get_lib_pins}
+set applied {}
+
+# Write one word of a command, its objects as get commands
+# The trace sees each object as the timer's handle, not as the name in the
+# constraints, so the handle is named here.
+proc object_word {word} {
+    if {[catch {llength $word} count] || $count == 0} {
+        return [list $word]
+    }
+    set found {}
+    foreach item $word {
+        if {![regexp {^_[0-9a-f]+_p_\w+$} $item]} {
+            return [list $word]
+        }
+        set kind [sta::object_type $item]
+        if {![dict exists $::object_commands $kind]} {
+            error "handoff_sdc: an exception names an object of type $kind"
+        }
+        lappend found "\[[dict get $::object_commands $kind] [list [get_full_name $item]]\]"
+    }
+    return "\[list [join $found { }]\]"
+}
+
+# Keep one exception with the file and line that applied it
+proc keep_exception {command operation} {
+    set origin "unknown line"
+    set text ""
+    for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict get $frame type] eq "source" && [dict exists $frame file]} {
+            set file [dict get $frame file]
+            if {$file eq [file normalize $::sdc_file]} {
+                set file $::sdc_file
+            }
+            set origin "$file line [dict get $frame line]"
+            set text [lindex [split [dict get $frame cmd] "\n"] 0]
+            break
+        }
+    }
+    set written [lindex $command 0]
+    foreach word [lrange $command 1 end] {
+        append written " " [object_word $word]
+    }
+    lappend ::applied [list $origin $text $written]
+}
+
+foreach command $exception_commands {
+    if {[info commands $command] ne ""} {
+        trace add execution $command enter keep_exception
+    }
+}
+
 # Committed constraints in this mode
 # Sign-off's SDC library counts port budgets from the built tree, and the mode comes
 # from the variable that sign-off sets.
@@ -43,6 +103,24 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $sdc_file
 say "$sdc_file read in the $mode mode"
+
+# Record of the applied exceptions
+foreach command $exception_commands {
+    if {[info commands $command] ne ""} {
+        trace remove execution $command enter keep_exception
+    }
+}
+set record [open $::env(APPLIED) w]
+puts $record "# Exceptions that $sdc_file applies in the $mode mode"
+foreach entry $applied {
+    lassign $entry origin text written
+    puts $record "# $origin: $text"
+    puts $record $written
+}
+puts $record "# exceptions applied in the $mode mode: [llength $applied]"
+close $record
+set noun [expr {[llength $applied] == 1 ? "exception command" : "exception commands"}]
+say "$sdc_file applies [llength $applied] $noun in the $mode mode, listed in $::env(APPLIED)"
 
 # Reference registers and their distance from the mean
 set report [open $pin_report w]

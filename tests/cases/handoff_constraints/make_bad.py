@@ -34,6 +34,28 @@ elif kind == "reason":
     text = "\n".join(lines) + "\n"
     print(f"make_bad: the comment above line {command + 1} of the constraints is removed")
 
+# The timer's output without the one exception of a command that names
+# the given object, continuation lines and all
+elif kind == "drop":
+    command, name = sys.argv[4], sys.argv[5]
+    lines = text.splitlines()
+    found = []
+    index = 0
+    while index < len(lines):
+        end = index
+        while lines[end].endswith("\\") and end + 1 < len(lines):
+            end += 1
+        joined = " ".join(lines[index:end + 1])
+        if joined.startswith(command + " ") and re.search(r"[{\s]" + re.escape(name) + r"[}\s]", joined):
+            found.append((index, end))
+        index = end + 1
+    if len(found) != 1:
+        sys.exit(f"make_bad: {len(found)} {command} commands name {name} in {source}, expected one")
+    first, last = found[0]
+    print(f"make_bad: removed {command} on {name}, lines {first + 1} to {last + 1} of {source}")
+    del lines[first:last + 1]
+    text = "\n".join(lines) + "\n"
+
 else:
     sys.exit(f"make_bad: unknown kind {kind}")
 open(target, "w").write(text)
