@@ -22,3 +22,33 @@ It ran for 27 minutes on one core and wrote a report of its 31 rule
 categories (Ant.a to Ant.i on every metal and via) with no marker. The deck
 was not seen to fail on a bad input here, so this result is a reading, not a
 check of the project's.
+
+After fill (release 1.0)
+------------------------
+
+``make antenna-strict`` now writes the same edited deck at run time in the
+build folder (``scripts/antenna_strict.py``), runs it on each level's final
+GDS, fill included, and judges every marker by its cumulative ratio: a
+metal ratio up to 220 against the limit of 200 is listed with its count
+and stands, and any other marker fails the check. So does a missing
+report, an edit that finds no place in the kit's deck or a value that the
+script cannot read. ``make antenna-strict-bad`` shows it failing on a
+gate that a 200 um Metal1 wire joins with no diode (ratio 461.5):
+
+.. code-block:: none
+
+   antenna_strict: FAIL  antenna_bad Ant.b_Metal1: 1 gates, worst ratio 461.5 against 200, 1 above 220
+   checks: antenna_strict_bad passed, the check refused the bad input
+
+On the final GDS of run S5 (release 1.0, commit 78ce778), with four
+threads, the deck found no marker in either level:
+
+.. code-block:: none
+
+   antenna_strict: lmm_tile: deck done in 255 s
+   antenna_strict: lmm_tile: no marker in any category
+   antenna_strict: lmm_top: deck done in 1757 s
+   antenna_strict: lmm_top: no marker in any category
+
+The top's run took 29 minutes, as it did on one core before fill, so the
+check is not part of ``make signoff``; it runs on its own after it.
