@@ -1,0 +1,31 @@
+Continuous integration from an empty build folder
+=================================================
+
+Until commit 16062d2, the CI entry linked ``build/`` to one fixed folder
+outside the checkout. A later run on the same machine found that folder as
+an earlier run had left it, and since a stage runs only when the content
+of its inputs changes, it could take a stage's result from the earlier
+run instead of building it.
+
+The entry now makes a new empty folder for each run
+(``/var/cache/ashwell-lmm-ci/build.XXXXXX``), links ``build/`` to it, and
+removes it when the run passes, so that a failed run's folder is left for
+reading. It stops if ``build/`` is a real folder inside the checkout.
+
+The entry was run on a fresh clone of commit 3f43a0c with an empty
+``HOME`` while other jobs loaded the machine (load average 10 to 21 of 15
+cores). Each stage ran from synthesis on, and the run passed:
+
+.. code-block:: none
+
+   ci: build folder /var/cache/ashwell-lmm-ci/build.33sDi8
+   make: synth of lmm_tile done in 2 s
+   make: floorplan of lmm_tile done in 0 s
+   make: place_global of lmm_tile done in 2 s
+   make: place of lmm_tile done in 1 s
+   make: synth of lmm_top done in 3 s
+   equiv: PASS, lmm_tile netlist equals the RTL
+   ci-floorplan-bad: PASS, the check refused the bad tile
+   ci: passed, build folder removed
+
+   real    13m51.365s
