@@ -93,6 +93,8 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),eco,route.odb)))
 # to the database before it extracts parasitics. The tile's GDS view, and
 # so the top's merge, hold the tile's fill.
 FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# Layers filled side by side; the count changes the time, never the fill
+FILL_WORKERS ?= 8
 fill_level_lmm_tile := tile
 fill_level_lmm_top := top
 define fill_stage
@@ -107,7 +109,7 @@ $(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/unfilled.gds FORCE
 
 $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/fill.txt &: $(BUILD)/$(1)/fill.stamp
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --def $(BUILD)/$(1)/eco.def \
+	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --workers $(FILL_WORKERS) --def $(BUILD)/$(1)/eco.def \
 	    --in $(BUILD)/$(1)/unfilled.gds --out $(BUILD)/$(1)/final.gds --report $(BUILD)/$(1)/reports/fill.rpt \
 	    --shapes $(BUILD)/$(1)/fill.txt)
 	@cat $(BUILD)/$(1)/reports/fill.rpt
@@ -239,7 +241,7 @@ cases-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
-	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final \
+	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 

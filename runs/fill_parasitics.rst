@@ -4,8 +4,9 @@ The fill in the parasitics
 Until run S3 the fill existed only in the GDS, so every timing figure, the
 flat timing check and the hand-off SPEF left its capacitance out. This
 record says how the fill entered the routed databases, why the earlier
-attempt at that failed the top's supply check, and what the extraction
-makes of the fill now.
+attempt at that failed the top's supply check, what the extraction makes
+of the fill now, how the project's own check times the levels with their
+fill (E2), and what the fill step spends its time on (F1).
 
 The fill in the database
 ------------------------
@@ -175,3 +176,276 @@ database holds only its Metal1 fill, and the top sees the tile as an
 abstract. A trial with Metal1 to Metal5 fill in the tile's own database
 moved the tile's worst setup at its final stage from +0.625 to +0.609 ns,
 which gives the size of that effect. It stays open with the rest.
+
+Timing with fill (run E2)
+-------------------------
+
+Sign-off's extraction leaves floating fill out, so no sign-off figure
+holds the fill's capacitance. That stays a limit of sign-off.
+``make fill-timing`` stands in for it with the router's extraction, which
+counts the fill. For each level and corner it loads the ECO stage's
+database, adds the fill step's whole list of metal fill as floating fill,
+as the final stage does, extracts and writes a SPEF
+(``scripts/fill_parasitics.tcl``). It then times the flat paths across
+the tiles' edges on these SPEFs with the flat timing check's own script,
+and joins both corners with that check's table script. It fails on any of
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails when
+   * - Fill in each level's database
+     - the database holds another number of fill shapes than the fill
+       step's list, or the session gives no count
+   * - Each level's worst setup at the slow corner and worst hold at the
+       fast corner
+     - the figure is missing, repeated or not a number, no path is
+       constrained, or the slack is not positive
+   * - Flat paths across the tiles' edges, at both corners
+     - the flat timing session fails, or its table lacks a figure, holds a
+       line that it cannot read, or holds a slack that is not positive
+
+The flat part judges the groups that the flat timing check judges, in the
+functional and the shift mode: every group across each tile's edge, into
+the tile and out of it (*Flat timing into each tile*). Run E2 below was
+made while that check still judged only the stall, broadcast and map paths
+into each tile in the functional mode, on commit 9712841; on commit
+366e4a9's flat timing scripts the same fill SPEFs of S5's layouts give:
+
+.. code-block:: none
+
+   flat_timing_table: PASS, 256 figures, every slack positive, 48 constant by case analysis
+
+``make fill-timing-bad`` runs the check's judgement on three bad inputs,
+and each is refused for its own reason:
+
+.. code-block:: none
+
+   fill_timing: FAIL  lmm_tile at slow: 9092 fill shapes in the database, and 18183 in the fill list
+   fill_timing: FAIL  lmm_top hold at fast: no figure
+   fill_timing: FAIL  lmm_top setup at slow: slack -0.012 ns is not positive
+
+The first is a real session on a database that took every other box of
+the tile's fill list. The other two are the top's good session logs with
+the hold figure dropped and with the setup figure made negative. The flat
+part runs the same two scripts as the flat timing check, whose bad inputs
+are in ``make flat-timing-bad``. They are not repeated here.
+
+Run E2 ran ``make fill-timing``, ``make fill-timing-bad`` and
+``make fill-parasitics`` with ``PNR_THREADS=3`` on a copy of the build
+folder of run S5 (the layouts of commit 78ce778), with the scripts of this
+record on commit 9712841. Every item passed:
+
+.. code-block:: none
+
+   fill_timing: pass  lmm_tile at slow: the database holds the 18183 fill shapes
+   fill_timing: pass  lmm_tile setup at slow: slack 0.631 ns with fill
+   fill_timing: pass  lmm_tile hold at fast: slack 0.099 ns with fill
+   fill_timing: pass  lmm_top at slow: the database holds the 1191260 fill shapes
+   fill_timing: pass  lmm_top setup at slow: slack 0.652 ns with fill
+   fill_timing: pass  lmm_top hold at fast: slack 0.098 ns with fill
+   flat_timing_table: PASS, 48 figures, every slack positive
+
+The router extracted the top with its 1,191,260 fill shapes in 10.2 s at
+the slow corner and 9.7 s at the fast one (its own wall-clock line, peak
+892 MB), and the tile with its 18,183 in 0.8 and 0.7 s. The whole
+``make fill-timing`` took 34 s. The check therefore runs on the whole
+fill, and needs no reduced form of it.
+
+``make fill-parasitics`` on the same build compares the same sessions
+with the database without fill. The fill adds 6.95% to the top's
+capacitance (370.628 to 396.375 pF over 29,386 nets) and 0.13% to the
+tile's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Slack without fill (ns)
+     - Slack with fill (ns)
+     - Change (ns)
+   * - tile, worst setup, slow
+     - +0.631
+     - +0.631
+     - 0
+   * - tile, worst hold, fast
+     - +0.099
+     - +0.099
+     - 0
+   * - top, worst setup, slow
+     - +0.713
+     - +0.652
+     - -0.061
+   * - top, worst hold, fast
+     - +0.088
+     - +0.098
+     - +0.010
+   * - stall into each tile, setup, slow
+     - +3.299 to +3.696
+     - +3.242 to +3.651
+     - -0.045 to -0.057
+   * - broadcast into each tile, setup, slow
+     - +3.255 to +4.085
+     - +3.199 to +4.025
+     - -0.055 to -0.093
+   * - map into each tile, setup, slow
+     - +4.938 to +5.448
+     - +4.885 to +5.405
+     - -0.043 to -0.054
+   * - stall into each tile, hold, fast
+     - +0.378 to +0.508
+     - +0.395 to +0.527
+     - +0.017 to +0.021
+   * - broadcast into each tile, hold, fast
+     - +0.386 to +0.607
+     - +0.392 to +0.621
+     - +0.006 to +0.013
+   * - map into each tile, hold, fast
+     - +0.205 to +0.277
+     - +0.215 to +0.300
+     - +0.010 to +0.023
+
+These are the router's figures, not sign-off's, which put the top at
++0.572 ns of setup and +0.081 ns of hold without fill in S5
+(``runs/signoff.rst``). The check leaves these out:
+
+* The corners' wire values. The router's rules are nominal, so both
+  corners see the same capacitance, and only the cells differ.
+* The tiles' own nets under the top's fill, which no extraction holds.
+  The section above gives the size of that effect on the tile.
+* A proof that the extraction counts the fill. The count of fill shapes
+  shows that the database holds it, and only ``make fill-parasitics``
+  shows the capacitance that it adds.
+
+The check's target is ``fill-timing``, in ``scripts/fill_check.mk`` with
+the measurement. It is one of the checks that ``make signoff`` runs, and
+``fill-timing-bad`` is one of ``make checks-bad``.
+
+The fill step's time (run F1)
+-----------------------------
+
+The top's fill step took 1,536 s in S5, the longest step of
+``make signoff``. Run F1 ran the step of commit 9712841 under Python's
+profiler on S5's ``lmm_top/unfilled.gds``, with the arguments that the
+Makefile gives it, while other jobs shared the machine. It took 2,199 s,
+in one process, at a peak of 3.8 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Time (s)
+   * - KLayout's fill of Metal2
+     - 650
+   * - KLayout's fill of Metal3
+     - 659
+   * - KLayout's fill of the other six layers
+     - 98
+   * - Density before and after, each layer
+     - 317
+   * - The step's own check, all layers
+     - 216
+   * - Reading, the free areas and writing
+     - 258
+
+Each layer's shapes were read and merged four times, for the density
+before, the free area, the density after and the check. Merging took
+535 s of the whole. The report equalled S5's.
+
+On Metal2 the fill spends its time in one free polygon. Metal2's free
+area is 24,995 polygons, one of which spans the die with 120,024 holes
+and 2.4 million points. After the 3 um squares it is still one polygon,
+with 107,582 holes. KLayout fills each polygon on one core, and without an
+origin it aligns the pattern inside each polygon on its own. The Metal2
+squares of S5 lie on 7,161 different offsets of the pitch. Cutting that
+polygon into windows would therefore move fill shapes. Metal3's free area
+was not looked into.
+
+The step now fills and checks each layer in a process of its own, forked
+from the level as read, at most ``FILL_WORKERS`` (``--workers``, 8 unless
+set) at a time. A layer's fill depends only on its own shapes and on the
+level as read, so the worker count changes the time and never the fill.
+Each layer's shapes are read once, for the free area, the density before
+and after, and the check, and the last fill shape of a layer no longer
+works out what it leaves free. After the workers end, the step places
+their fill cells in the level, and fails unless the level then holds
+each worker's boxes exactly. It writes the fill list from the level.
+
+Run F1 then ran this version on the same input while other jobs shared
+the machine, with eight workers and with four. The run with eight came
+before the last edits, which added a progress line for each layer, the
+check of the worker count and the wording of the comparison's message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's fill step
+     - Workers
+     - Time (s)
+   * - S5, as released
+     - 1
+     - 1,536
+   * - F1, as released, under the profiler
+     - 1
+     - 2,199
+   * - F1, this version
+     - 8
+     - 800
+   * - F1, this version
+     - 4
+     - 881
+
+With eight workers the layers took 782 s (Metal2), 763 s (Metal3) and
+less for the others, and placing, comparing and writing about 15 s. With
+four they took 862 s (Metal2), 767 s (Metal3), 219 s (Activ), 104 s
+(Metal1), 96 s (Metal4) and 13 s or less each. No process of the step grew beyond
+3.8 GB, the peak of the single process before, and the eight workers'
+resident sizes, shared pages counted in each, summed to at most 4.7 GB.
+The tile, which fills Metal1 alone, took 59 s before and 41 s after, in
+one run each. A trial that moved one of the tile's fill instances by
+5 nm while placing it was refused:
+
+.. code-block:: none
+
+   fill: FAIL Metal1: the placed fill (18183 shapes) differs from the worker's (18183 shapes)
+
+The fill is the same. On both levels, and with four and with eight
+workers at the top, the new fill list and the old one hold the same
+boxes, the GDS's filler layers (datatype 22) hold the same shapes, as
+sets of boxes, and the reports are equal. Only the order of
+the lines and of the GDS records differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared with S5's output
+     - Tile
+     - Top
+   * - Fill list, boxes
+     - 18,183, the same set
+     - 1,191,260, the same set
+   * - Filler shapes in the GDS, flat
+     - 18,183 on Metal1, the same set
+     - the same set on each of the eight layers
+   * - Report
+     - equal
+     - equal
+
+No fill shape moved, so sign-off's density figures of S5 hold for this
+fill. ``make fill-bad`` still fails for its reason:
+
+.. code-block:: none
+
+   fill: FAIL Metal1: 1 fill shapes closer than 0.42 um to drawn Metal1, within (716.62,403.96;717.62,404.96)
+
+The step now takes as long as its slowest layer, Metal2 or Metal3, whose
+fill KLayout makes on one core. On Metal2 that is the fill of its one
+large free polygon. A shorter step needs a fill pattern with a fixed
+origin, or that polygon cut into windows. Either moves fill shapes, and the top's DRC by sign-off,
+with the density deck, would then have to judge the new fill.
+
+The fill stage's command in the Makefile names no worker count, so the
+step takes ``FILL_WORKERS`` from its environment (``make FILL_WORKERS=4``
+passes it), else 8. The fill does not depend on it.

@@ -62,8 +62,8 @@ FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tc
 
 .PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
 .PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad
-checks: scan-shift reset-state flat-timing layout-targets
-checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad handoff-bad
+checks: scan-shift reset-state flat-timing layout-targets fill-timing
+checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad fill-timing-bad handoff-bad
 
 # Scan shift through every chain of each level
 scan-shift:
@@ -173,30 +173,4 @@ fill-bad:
 	$(call check_bad,fill_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/lmm_tile/final.def \
 	    --in $(CHECKS_DIR)/fill_bad/bad.gds --verify-only,"FAIL Metal1: 1 fill shapes closer than 0.42 um to drawn Metal1")
 
-# Fill's effect on parasitics and slack
-# The router's extraction, unlike sign-off's, counts the floating fill in the
-# database. Each level is extracted at each corner from the routed database
-# without fill (eco) and with the fill step's metal fill (final), and the
-# flat paths into the tiles are timed on both; a table then compares them.
-# This is a measurement and no part of the checks.
-FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics
-fill_flat = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_PARASITICS_DIR)/lmm_top_$(3)_$(1).spef \
-    TILE_SPEF=$(FILL_PARASITICS_DIR)/lmm_tile_$(3)_$(1).spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-    SDC=constraints/lmm_top.sdc FIGURES=$(FILL_PARASITICS_DIR)/flat_$(3)_$(1).txt \
-    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(FILL_PARASITICS_DIR)/flat_$(3)_$(1).log 2>&1
-.PHONY: fill-parasitics
-fill-parasitics:
-	@mkdir -p $(FILL_PARASITICS_DIR)
-	@for level in lmm_tile lmm_top; do for stage in eco final; do for corner in slow fast; do \
-	    echo "fill-parasitics: $$level $$stage at $$corner"; \
-	    BLOCK=$$level BUILD_DIR=$(BUILD)/$$level TILE_VIEWS=$(TILE_VIEWS) STAGE=$$stage CORNER=$$corner \
-	        SPEF=$(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.spef timeout $(CHECKS_TIMEOUT) \
-	        $(PNR) scripts/fill_parasitics.tcl > $(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.log 2>&1 || \
-	        { tail -20 $(FILL_PARASITICS_DIR)/$${level}_$${stage}_$${corner}.log; exit 1; }; \
-	done; done; done
-	@echo "fill-parasitics: flat paths without and with fill"
-	$(call fill_flat,slow,$(SLOW_LIBS),eco)
-	$(call fill_flat,slow,$(SLOW_LIBS),final)
-	$(call fill_flat,fast,$(FAST_LIBS),eco)
-	$(call fill_flat,fast,$(FAST_LIBS),final)
-	python3 scripts/fill_parasitics.py $(FILL_PARASITICS_DIR) | tee $(FILL_PARASITICS_DIR)/table.txt
+include scripts/fill_check.mk
