@@ -14,8 +14,9 @@ Runs
 ----
 
 The sign-off command runs every entry of ``designs/lmm_top.json`` in
-Verilator, and the same runs serve the tile. Together they simulate about
-541,000 core cycles, in 11 to 16 s in the runs named under Results.
+Verilator, and the same runs serve the tile, beside the tile's own bench
+(see Tile testbench). Together the top's runs simulate about 541,000 core
+cycles, in 11 to 16 s in the runs named under Results.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +92,17 @@ last beats of each pass thus meet a stall in every pipeline stage of every
 pass, and each cycle of a drain meets one. Ten more searches follow with
 stalls of 1 to 6 cycles beginning on 6% of the cycles, gaps, and searches
 back to back. At seeds 1, 2 and 3 the run checks 7,128 costs in about
-50,000 cycles. Sign-off's configuration of the tile does not list this bench
-yet, so its bench, coverage and mutant checks do not run it. ``make
-tile-bench`` runs it in the simulator at seeds 1 to 3. A Verilator build of
-it, made by hand as sign-off would make one, gave the same figures at
-seed 1.
+50,000 cycles.
+
+Sign-off's configuration of the tile lists this bench as an extra bench
+with the run ``+test=stalls +seed=1``, so the tile's coverage and mutant
+checks run it beside the top's bench. The bench check lists the top's runs
+alone. Sign-off counts an extra bench in these checks but not at a release,
+where the top's bench through ``u_tile0`` alone binds (see Sign-off
+figures). The bench instantiates the
+tile at its default size, E = 27, and overrides no parameter, since the
+mutant check builds it around a netlist that has none. ``make tile-bench``
+runs it in the simulator at seeds 1 to 3.
 
 Results
 -------
@@ -151,37 +158,70 @@ Sign-off figures
 ----------------
 
 Coverage was last measured by ``signoff run --only bench,coverage,mutants``
-at both levels on the commit that gave the ``phases`` run its 52 searches:
-99.6% of lines and 99.4% of branches in ``lmm_top``, 100% of both in
-``lmm_tile``. It was not run again for the directed round. The mutant
-figures below come from ``signoff run --only bench,mutants`` at both levels,
-with the default draw and with ``--seed 2`` and ``--seed 3``, on the commit
-that adds the Results section.
+at both levels on the change that adds the tile bench to sign-off's
+configuration of the tile: 100% of lines and branches in ``lmm_tile``, by
+the top's bench alone as well, and 99.6% of lines (1,052 of 1,056) and
+99.4% of branches (356 of 358) in ``lmm_top``. The lines and branches that
+no run reaches are the fit unit's write of a fourth queued order and its
+default state.
+
+The mutant figures below come from ``signoff run`` with ``--only
+bench,coverage,mutants`` for the default draws and ``--only mutants`` with
+``--seed 2`` and ``--seed 3``, at both levels on the same change. The
+columns "before" repeat the figures of the commit that adds the Results
+section, when the tile's checks ran the top's bench alone. At a release,
+sign-off counts only the design's own bench, and for the tile that is the
+top's bench through ``u_tile0``. The last column gives that count from the
+same runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and draw
-     - Mutants, all
-     - Mutants, control
+     - All, before
+     - Control, before
+     - All
+     - Control
+     - At a release, all and control
    * - ``lmm_top``, default
      - 27 of 30
      - 18 of 20
+     - 27 of 30
+     - 18 of 20
+     - the same
    * - ``lmm_tile``, default
      - 28 of 30
      - 17 of 20
+     - 28 of 30
+     - 19 of 20
+     - 28 of 30, 17 of 20
    * - ``lmm_top``, seed 2
      - 27 of 30
      - 18 of 20
+     - 27 of 30
+     - 18 of 20
+     - the same
    * - ``lmm_tile``, seed 2
      - 27 of 30
      - 19 of 20
+     - 27 of 30
+     - 20 of 20
+     - 27 of 30, 19 of 20
    * - ``lmm_top``, seed 3
      - 26 of 30
      - 14 of 20
+     - 26 of 30
+     - 14 of 20
+     - the same
    * - ``lmm_tile``, seed 3
      - 27 of 30
      - 16 of 20
+     - 29 of 30
+     - 18 of 20
+     - 27 of 30, 16 of 20
+
+The top's configuration and bench did not change, so its draws are the
+same mutants as before.
 
 Surviving mutants
 -----------------
@@ -193,14 +233,53 @@ default draw of the tile counts both caught by ``phases`` (the draws of
 seeds 2 and 3 do not contain them). Planted by hand in a copy of the RTL, in
 every tile and in ``u_tile0`` or ``u_tile3`` alone, each failed ``phases``
 at seeds 1 to 5 in the simulator, and the directed round alone, with the
-random rounds cut from a copy of the bench, failed at the same seeds. ``lmm_tile_tb`` fails on both too. ``make mutant-benches``
+random rounds cut from a copy of the bench, failed at the same seeds.
+``lmm_tile_tb`` fails on both too. The earlier draws of seed 3, before the
+directed round covered every dx, also left ``start_s4`` of group 3 and
+``start_s5`` of group 1 loading during a stall. Planted by hand, both fail
+``phases`` and ``lmm_tile_tb`` at seeds 1 to 3. ``make mutant-benches``
 repeats these runs for the whole-module mutants at seeds 1 to 3.
 
-The other survivors of the default draws are listed below. A proof here is
-sequential equivalence with the RTL from reset, with every input free in
-every cycle, ``rst_n`` included, unless the evidence names an environment; the scripts and mutant patches are in ``tests/mutants/`` and
-``tools/mutants/``, and ``make mutant-proofs`` repeats them. Each environment
-reproduces only what the top does around the unit.
+The survivors of the draws are listed below with what catches or proves
+each. A proof here is sequential equivalence with the RTL from reset, with
+every input free in every cycle, ``rst_n`` included, unless the evidence
+names an environment. The scripts, the environments and the mutant patches
+are in ``tests/mutants/`` and ``tools/mutants/``, and ``make mutant-proofs``
+repeats every proof. Each environment reproduces only what the top does
+around the unit. ``make mutant-proofs-bad`` runs each proof script on a
+mutant that differs, or without the environment that a proof needs, and
+fails unless every one of those is refused. Sign-off's mutant check still
+counts a proven mutant as a survivor, since its own proof gives up after
+about a minute.
+
+Proofs by induction
+~~~~~~~~~~~~~~~~~~~
+
+``prove_induct.sh`` places the RTL and the mutant side by side in their
+environment and proves by induction over one cycle that every signal of the
+same name agrees, and with it every output. The signals that the mutant may
+change are left out of that set and listed, with the engines that stay, in
+the proof's ``.induct`` file, together with the helpers of other proofs that
+read them or the engines that the proof cuts. Helper signals in the environment state when
+the left-out signals must still agree, and invariants of the RTL that the
+step needs are proven along with them. Register pairs that must agree are
+merged into one register before the solver runs, with an assertion that
+their next values agree. Engines that the mutant does not touch are cut at
+their pins: the proof compares their inputs in every cycle and gives both
+designs the same free value for their cost outputs, which is sound because
+an engine is the same module in both designs. The base case is the state in
+which the core reset synchronizer holds the tile in reset. A merged pair
+starts from one value. This is sound because every merged register has a
+reset, or a fixed start in the synchronizer, that the first cycle applies,
+and the register that a mutant leaves without a reset is never merged.
+
+The environment ``lmm_tile_beat_env`` places the tile behind the core reset
+synchronizer and shapes its patch beats as the schedule does: a beat that
+follows a cycle without one carries a swap, since the eight beats of a row
+slot follow one another, and the first beat after a reset starts a pass.
+Every other input is free in every cycle, stalls included. That the
+feeders give the tile this shape was read from the specification's Search
+schedule section and from the RTL, and was not proven.
 
 .. list-table::
    :header-rows: 1
@@ -235,73 +314,149 @@ reproduces only what the top does around the unit.
        and the second's cost wherever the first's ``cost_valid`` is 1, which
        is all that the minimum unit reads of tiles 1 to 3. The equivalence
        checker gave no answer in 837 s.
-   * - an engine's cost never reset
-     - argued only
-     - The cost reaches an output only through the shadow load at a pass
-       end, and every pass starts with a beat that loads the cost. This
-       holds only for the schedule, so a proof needs the sequencer and
-       feeders around the tile; none was run for this mutant.
-       ``lmm_tile_tb`` passes it, since it never resets the tile mid-run.
-   * - the tile's ``load_odd`` never reset
-     - argued only
-     - It is loaded with every beat of a row and rewritten by the preload
-       slot before any swap reads it. No proof was run, and
-       ``lmm_tile_tb`` passes it for the same reason as the cost.
-   * - window A's gate 5 clocked on every beat
-     - argued only
-     - The extra shifts come after the last patch beat of a slot, and the
-       next swap reloads the window first. ``tile_work_gate5`` tries the
-       proof with the tile behind the sequencer and the feeders
-       (``lmm_tile_schedule_env``). ABC's ``dprove`` gave no answer in 32
-       minutes, nor in 25 on a copy of the miter whose registers start in
-       the state after four reset cycles, and PDR after signal
-       correspondence on that copy was undecided at frame 150 after 900 s.
-       ``lmm_tile_tb`` passes it, as the schedule never gives the gate a
-       beat between two swaps.
-   * - ``end_s5`` or the group 3 shadow gate ignoring the stall
-     - caught by ``lmm_tile_tb``, not by the top's bench
-     - ``+test=stalls`` fails on each at seeds 1 to 3, in its directed part.
-       No stall of the top begins at a pass end or a drain: a backpressure
-       stall begins a few cycles after the fit unit finishes a result,
-       about 58 cycles after a search ends, a pass ends no sooner than 176
-       cycles into a search, and a strip load waits for every earlier
-       result. This was read from the RTL and not proven. Sign-off counts
-       them caught only once the tile bench is in the tile's
-       configuration.
-
-The draws of ``--seed 2`` and ``--seed 3`` meet the bars at both levels,
-the top's control draw of seed 3 exactly at its bar of 14 of 20. They leave
-the survivors below, which no run catches and which have no proof. They
-were found by these runs and not analysed further.
-
-* Top, seed 2: ``u_tile2``'s load-window gate 1 clocked without
-  ``map_valid_s3``; the job FIFO's read synchronizer stage 1 never reset;
-  ``u_min.in_first`` loading during a stall; the sequencer's ``rd_map_odd``
-  loading during a stall; ``u_feeder.patch_read_s0`` never reset.
-* Tile, seed 2: work-window code ``g_work[5].g_code[3]`` and load-window
-  ``g_load[7]`` never reset; ``drain_first`` loading during a stall; the
-  enable of ``drain_last`` inverted.
-* Top, seed 3: ``east_idle`` ignoring ``min_busy``; a bit of ``u_min.row``
-  stuck at 1; ``u_feeder.patch_read_sram[0]`` stuck at 1; the capture
-  register of patch bank 1 never reset; the feeders' ``map_odd_s0`` and
-  ``map_phase_sram`` loading during a stall; ``beat_s4`` of group 1 in
-  ``u_tile0`` loading during a stall; the sequencer's ``follow_point``
-  ignoring ``running`` and ``preload``; the fit unit's ``negative`` with
-  its state match inverted; the minimum unit's ``best_up`` written on every
-  advance.
-* Tile, seed 3: an engine's ``shadow_load`` input stuck at 0 or inverted;
-  ``beat_s4`` of groups 1 and 2 and ``map_valid_s3`` never reset; group
-  2's shadow gate always open; ``cost_valid`` loading during a stall.
-
-Of these, ``cost_valid`` loading during a stall, planted by hand, fails
-``lmm_tile_tb`` at seeds 1 to 3 and passes ``phases``. ``beat_s4`` loading
-during a stall changes a cost only where the stall begins with the first
-beat in stage 3 and nothing in stage 4, or the last beat in stage 4 and
-nothing in stage 3, so the directed round would need landings 0 and 8 for
-every dx as well to reach it. The previous draws of seed 3, before the
-directed round covered every dx, also left ``start_s4`` of group 3 and
-``start_s5`` of group 1 loading during a stall. Planted by hand, both now
-fail ``phases`` and ``lmm_tile_tb`` at seeds 1 to 3.
+   * - an engine's cost never reset (default draw of the tile: engine 4 of
+       group 2)
+     - proven
+     - ``tile_engine_cost_group2`` for engine 4 of group 2 and
+       ``tile_engine_cost`` for engine 0 of group 3, by induction in
+       ``lmm_tile_beat_env``, 5 s to 7 s each. The helper compares the cost
+       once the group has loaded a cost since the reset. The invariants
+       state that until then the first beat of the pass leads the group's
+       pipeline and no shadow load is pending. The mutant is planted in
+       place, through a cost reset of its own on the engine, so that both
+       designs keep the same names. Without the beat shape the induction
+       does not close (``tile_engine_cost_any_beats``): at the tile's ports
+       a first beat after a reset without a pass start shows the stale cost.
+   * - the tile's ``load_odd`` never reset (default draw of the tile)
+     - proven
+     - ``tile_load_odd``: induction, the tile behind the reset synchronizer
+       with every input free (no beat shape), 29 s to 39 s. The helper compares
+       ``load_odd`` wherever the load window holds a nonzero code. Before
+       the first map beat the window is all zeros, so either parity loads
+       the same codes. ``load_odd`` stuck at 0 is refused
+       (``tile_load_odd_stuck0``).
+   * - window A's gate 5 clocked on every beat (default draw of the tile)
+     - proven
+     - ``tile_work_gate5``: induction in ``lmm_tile_beat_env``, 13 s to
+       19 s. The helper compares positions 20 to 23 of window A in a cycle
+       with a beat in stage 4 of group 2 or a shift without a swap, the only
+       cycles that read them. Without the beat shape the induction does not
+       close (``tile_work_gate5_any_beats``). The earlier attempt with the
+       tile behind the sequencer and the feeders, by ABC's ``dprove``, gave
+       no answer in 32 minutes, and its environment was removed.
+   * - ``end_s5`` or the group 3 shadow gate ignoring the stall (default
+       draw of the tile)
+     - caught by ``lmm_tile_tb``
+     - Sign-off's tile check now counts both caught by ``+test=stalls``.
+       No stall of the top begins at a pass end or a drain, so the top's
+       bench passes them (read from the RTL, not proven), and at a release
+       they count as survivors.
+   * - the fit unit's ``negative`` with its state match inverted (top,
+       seed 3)
+     - proven
+     - ``fit_negative``: equivalence checker, mode reset, ``lmm_fit``
+       alone, 3 s. The mutant loads the sign in every state but the
+       magnitude step, and the divider's last step has loaded the same
+       sign before the sign step reads it.
+   * - an engine's ``shadow_load`` input stuck at 0 or inverted (tile,
+       seed 3)
+     - caught by ``lmm_tile_tb``
+     - Sign-off's tile check counts both caught by ``+test=stalls
+       +seed=1``. Planted in engine 0 of group 2
+       (``tile_engine_shadow_load_stuck0`` and
+       ``tile_engine_shadow_load_inverted``), each fails the bench at seeds
+       1 to 3 in ``make mutant-benches``.
+   * - group 2's shadow gate always open; ``cost_valid`` loading during a
+       stall (tile, seed 3)
+     - caught by ``lmm_tile_tb``
+     - Sign-off's tile check counts both caught by ``+test=stalls
+       +seed=1``. ``tile_cost_valid_in_stall`` is planted in ``make
+       mutant-benches``.
+   * - ``beat_s4`` of groups 1 and 2 and ``map_valid_s3`` never reset
+       (tile, seed 3)
+     - proven
+     - ``tile_beat_s4_group1``, ``tile_beat_s4_group2`` and
+       ``tile_map_valid``: induction, the tile behind the reset synchronizer
+       with every input free, 8 s to 13 s each. A stale ``beat_s4`` after a
+       reset clocks a popcount of the cleared operand and window, which is
+       0, into costs of 0, and a stale ``map_valid_s3`` shifts the cleared
+       ``map_code_s3`` into a load window of zeros. The helpers compare the
+       register wherever those values are not all zero. Each register stuck
+       at 1 instead is refused (``tile_beat_s4_stuck1``,
+       ``tile_map_valid_stuck1``).
+   * - ``u_min.row`` element 4, bit 1 stuck at 1 (top, seed 3)
+     - open
+     - Only the cost above a winner in tile 0 of passes 1 to 5 reads the
+       row, and setting bit 1 of it changes the fit only where the
+       quotient crosses an integer. Every searched job of all the generated
+       segments was checked against the model's fit with that bit set, and
+       none changes its result, so no run of the existing cases can catch
+       it. A catching test needs a new generated case with such a winner,
+       from the case generator, which this change does not touch.
+   * - ``east_idle`` ignoring ``min_busy`` (top, seed 3)
+     - open
+     - Read from the RTL, not proven: the sequencer pushes a job's order
+       when it takes the job, and the fit unit pops it when the result is
+       written, after the minimum unit has handed over its record, so
+       ``min_busy`` is 1 only while an order is queued. A proof needs the
+       sequencer, the tiles and both east units, and none was run.
+   * - ``u_feeder.patch_read_sram[0]`` stuck at 1; the capture register of
+       patch bank 1 never reset (top, seed 3)
+     - open
+     - Read from the RTL, not proven: the broadcast register reads a
+       bank's capture register only in the cycle after a read of that bank
+       has loaded it, unless a census write to the bank cancels a read in
+       flight, which the sequencer's bank hold rules out. A proof needs the
+       census, the sequencer and the feeders with the bank models, and none
+       was run.
+   * - the feeders' ``map_odd_s0`` and ``map_phase_sram`` loading during a
+       stall; ``beat_s4`` of group 1 in ``u_tile0`` loading during a stall;
+       the sequencer's ``follow_point`` ignoring ``running`` and
+       ``preload``; the minimum unit's ``best_up`` written on every advance
+       (top, seed 3)
+     - open
+     - Sign-off's seed 3 draw of the top leaves them, and they were not
+       analysed. ``beat_s4`` loading during a stall fails ``lmm_tile_tb``
+       in the tile's own draws, but at the top it needs stalls that begin
+       with the first beat in stage 3 and nothing in stage 4, or the last
+       beat in stage 4 and nothing in stage 3 (landings 0 and 8 of the
+       directed round) for every dx, which ``phases`` does not give.
+   * - window A's position 23 (``g_work[5].g_code[3]``) never reset
+       (tile, seed 2)
+     - proven
+     - ``tile_work_code23``: induction in ``lmm_tile_beat_env``, 15 s to
+       18 s, with
+       the helper of ``tile_work_gate5``. The first beat after a reset is a
+       swap, which reloads the position before any engine reads it. Without
+       the beat shape the induction does not close
+       (``tile_work_code23_any_beats``).
+   * - load window ``g_load[7]`` never reset (tile, seed 2)
+     - open
+     - Read from the RTL, not proven: after a reset the preload slot shifts
+       11 map beats through the whole load window before the first swap
+       reads it. A proof needs an environment that holds the patch beats
+       back until a row has loaded, and none was run.
+   * - ``drain_first`` loading during a stall (tile, seed 2)
+     - open
+     - Sign-off's seed 2 draw of the tile leaves it, with the tile bench as
+       well. Read from the RTL, not proven: the mutant loads the pass's
+       search flag while the pass's last beat waits in stage 3, a few cycles
+       early, and the flag is read only in the first cycle of that pass's
+       drain. A pass lasts at least 176 cycles and a drain 27, so the
+       previous drain has ended by then. A proof needs an environment that
+       spaces the pass ends, and none was run.
+   * - the enable of ``drain_last`` inverted (tile, seed 2)
+     - caught by ``lmm_tile_tb``
+     - Sign-off's seed 2 draw of the tile counts it caught by
+       ``+test=stalls +seed=1``.
+   * - ``u_tile2``'s load-window gate 1 clocked without ``map_valid_s3``;
+       the job FIFO's read synchronizer stage 1 never reset;
+       ``u_min.in_first`` loading during a stall; the sequencer's
+       ``rd_map_odd`` loading during a stall; ``u_feeder.patch_read_s0``
+       never reset (top, seed 2)
+     - open
+     - Sign-off's seed 2 draw of the top leaves them, and they were not
+       analysed.
 
 Known gaps
 ----------
@@ -327,7 +482,7 @@ Known gaps
   about the first 58 cycles of a search, and no port of the top can reach
   the other phases of the schedule. This was read from the RTL and not
   proven. ``lmm_tile_tb`` stalls the tile in every phase of its schedule,
-  but it is not yet in sign-off's configuration of the tile, and no bench
+  and sign-off's tile configuration runs it, but no bench
   stalls the other units outside the early phases.
 * The directed round of ``phases`` times its stalls with latencies that
   were measured on the RTL with a probe, not taken from the specification

@@ -25,6 +25,14 @@ sdc = ["constraints/lmm_tile.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The tile's own testbench, which stalls the tile in every phase of the
+# schedule, beside the top's bench
+[[extra_bench]]
+top = "lmm_tile_tb"
+files = ["tb/lmm_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stalls +seed=1"]
+
 # Scan flops replace every flop after the floorplan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,9 +50,8 @@ module lmm_tile_tb;
   wire cost_last;
   wire [12:0] cost_data;
 
-  lmm_tile #(
-    .ENGINES(ENGINES)
-  ) dut (
+  // Tile at its default size, E = 27, as the bench overrides no parameter
+  lmm_tile dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),

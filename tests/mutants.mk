@@ -4,12 +4,17 @@ MUTANT_BUILD ?= $(BUILD)/mutants
 MUTANT_TABLE := tests/mutants/proofs.tsv
 
 # Proofs that must hold, and proofs of differing mutants that must fail
-MUTANT_PROOFS := fit_divisor min_in_first feeder_map_read tile_drain
-MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall
+MUTANT_PROOFS := fit_divisor min_in_first feeder_map_read tile_drain fit_negative tile_load_odd \
+    tile_engine_cost tile_engine_cost_group2 tile_work_gate5 tile_beat_s4_group1 tile_beat_s4_group2 \
+    tile_map_valid tile_work_code23
+MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall tile_load_odd_stuck0 \
+    tile_engine_cost_any_beats tile_work_gate5_any_beats tile_beat_s4_stuck1 tile_map_valid_stuck1 \
+    tile_work_code23_any_beats
 
 # Mutants that each bench must catch at every seed given
 TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
-    tile_start_s5_group1_in_stall tile_end_s5_in_stall tile_shadow_gate_in_stall tile_cost_valid_in_stall
+    tile_start_s5_group1_in_stall tile_end_s5_in_stall tile_shadow_gate_in_stall tile_cost_valid_in_stall \
+    tile_engine_shadow_load_stuck0 tile_engine_shadow_load_inverted
 TOP_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
     tile_start_s5_group1_in_stall
 MUTANT_SEEDS := 1 2 3
