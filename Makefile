@@ -130,7 +130,12 @@ $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/views/views_$$*.sdc
-	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* \
+	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* VIEW_MODE=func \
+	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
+
+# The shift mode's view of a corner reads the functional view's parasitics
+$(BUILD)/$(1)/views/$(1)_%_shift.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	$$(call logged,$(1),views_$$*_shift,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* VIEW_MODE=shift \
 	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1)_slow.lib ;

@@ -26,8 +26,14 @@ handoff_lefs_lmm_top := $(handoff_kit_lefs) $(HANDOFF)/lmm_tile/lmm_tile.lef
 handoff_libs_lmm_tile = $(call handoff_kit_libs,$(1))
 handoff_libs_lmm_top = $(call handoff_kit_libs,$(1)) $(HANDOFF)/lmm_tile/lmm_tile_$(1).lib
 
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+# Timing models: the functional mode's at each corner, and the shift mode's,
+# which ends in _shift
+HANDOFF_MODEL_VIEWS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=%_shift)
+view_corner = $(firstword $(subst _, ,$(1)))
+view_mode = $(if $(findstring _shift,$(1)),shift,func)
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach view,$(HANDOFF_MODEL_VIEWS),_$(view).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # Files of a level
 # The netlist and the layout are the final stage's. The SPEF of each corner
@@ -83,24 +89,28 @@ endef
 $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_readback,$(block),$(mode),$(corner),$(HANDOFF)/$(block)/$(block)_$(mode).sdc,$(HANDOFF_WORK)/readback,readback)))))
 
-# Port timing of one level and corner, from its layout and from its model,
-# in the functional mode
+# Port timing of one level and model view (a corner, and the mode that the
+# view's name gives), from its layout and from its model, under the
+# hand-off constraints of that mode
 define handoff_port_timing
-$(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv: $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_$(2).spef $(HANDOFF)/$(1)/$(1).v \
-    $(call handoff_libs_$(1),$(2)) scripts/handoff_model.tcl
+$(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc \
+    $(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef $(HANDOFF)/$(1)/$(1).v \
+    $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(1),model_layout_$(2),FORM=layout LEVEL=$(1) CORNER=$(2) LIBS="$(call handoff_libs_$(1),$(2))" \
-	    NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_func.sdc SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef OUT=$$@ \
+	$$(call logged,$(1),model_layout_$(2),FORM=layout LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
+	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	    SDC=$(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc SPEF=$(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 
-$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1).v \
-    $(call handoff_libs_$(1),$(2)) scripts/handoff_model.tcl
+$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc $(HANDOFF)/$(1)/$(1)_$(2).lib \
+    $(HANDOFF)/$(1)/$(1).v $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(1),model_model_$(2),FORM=model LEVEL=$(1) CORNER=$(2) LIBS="$(call handoff_libs_$(1),$(2))" \
-	    MODEL=$(HANDOFF)/$(1)/$(1)_$(2).lib NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_func.sdc OUT=$$@ \
+	$$(call logged,$(1),model_model_$(2),FORM=model LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
+	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" MODEL=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	    NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 endef
-$(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_port_timing,$(block),$(corner)))))
+$(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS),$(eval $(call handoff_port_timing,$(block),$(view)))))
 
 # Sign-off's files come from its own run
 $(HANDOFF_SIGNOFF)/%.spef:
@@ -131,10 +141,10 @@ handoff-readback: $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(fo
 	    --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels "$(BLOCKS)" --modes "$(HANDOFF_MODES)" \
 	    --corners "$(handoff_corner_pairs)" --table $(HANDOFF)/readback.txt
 
-handoff-model: $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_WORK)/model/$(block)_layout_$(corner).tsv $(HANDOFF_WORK)/model/$(block)_model_$(corner).tsv))
+handoff-model: $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS), \
+    $(HANDOFF_WORK)/model/$(block)_layout_$(view).tsv $(HANDOFF_WORK)/model/$(block)_model_$(view).tsv))
 	$(HANDOFF_PYTHON) scripts/handoff_model.py --work $(HANDOFF_WORK)/model --levels "$(BLOCKS)" \
-	    --corners "$(HANDOFF_CORNERS)" --table $(HANDOFF)/model_error.txt
+	    --corners "$(HANDOFF_MODEL_VIEWS)" --table $(HANDOFF)/model_error.txt
 
 # Bad inputs
 # The readback must fail on the tile's functional constraints with one

@@ -62,7 +62,7 @@ foreach line [split $text \n] {
         lappend kept $line
     }
 }
-set constraints [file join [file dirname $out_file] ${level}_${form}_$corner.sdc]
+set constraints [file rootname $out_file].sdc
 set channel [open $constraints w]
 puts $channel [join $kept \n]
 dict for {side ports} $clock_of {

@@ -11,6 +11,15 @@ set block_views {}
 set signal_layers Metal2-Metal4
 set pin_layer Metal3
 
+# Edge pins
+# Each pin that place_pins put on the west or east edge reaches 1.92 um
+# into the tile, and the tile's router keeps off its outer 0.96 um, which
+# the top's wires land on. With 0.72 um pins the tile's own wire ended or
+# turned inside the pin, and the top's router left Metal3 spacing markers
+# against it. The clock pin, which straddles the edge, keeps its shape.
+set edge_pin_length 1.92
+set edge_pin_keepout 0.96
+
 # Placement
 set place_density 0.66
 

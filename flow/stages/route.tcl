@@ -1,7 +1,14 @@
 # Routing stage
 source flow/lib/flow.tcl
+source flow/lib/pins.tcl
 set ::clock_tree_built 1
 load_stage clock {slow fast}
+
+# Edge pins lengthened, with their outer ends kept for the level above,
+# where the level's settings ask for it
+if {[info exists edge_pin_keepout]} {
+    keep_off_pin_ends $edge_pin_length $edge_pin_keepout
+}
 
 # Antenna diodes at the edge
 protect_pins [{*}$edge_loads]
@@ -67,6 +74,9 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 0
 }
 check_antennas -report_file [file join $report_dir antenna.rpt]
+if {[info exists edge_pin_keepout]} {
+    release_pin_ends
+}
 check_supplies
 
 report_stage route
