@@ -259,8 +259,8 @@ Proofs by induction
 environment and proves by induction over one cycle that every signal of the
 same name agrees, and with it every output. The signals that the mutant may
 change are left out of that set and listed, with the engines that stay, in
-the proof's ``.induct`` file, together with the helpers of other proofs that
-read them or the engines that the proof cuts. Helper signals in the environment state when
+the proof's ``.induct`` file, together with the lemmas of other proofs that
+read them or the engines that the proof cuts. Lemma signals in the environment state when
 the left-out signals must still agree, and invariants of the RTL that the
 step needs are proven along with them. Register pairs that must agree are
 merged into one register before the solver runs, with an assertion that
@@ -319,7 +319,7 @@ schedule section and from the RTL, and was not proven.
      - proven
      - ``tile_engine_cost_group2`` for engine 4 of group 2 and
        ``tile_engine_cost`` for engine 0 of group 3, by induction in
-       ``lmm_tile_beat_env``, 5 s to 7 s each. The helper compares the cost
+       ``lmm_tile_beat_env``, 5 s to 7 s each. The lemma compares the cost
        once the group has loaded a cost since the reset. The invariants
        state that until then the first beat of the pass leads the group's
        pipeline and no shadow load is pending. The mutant is planted in
@@ -330,7 +330,7 @@ schedule section and from the RTL, and was not proven.
    * - the tile's ``load_odd`` never reset (default draw of the tile)
      - proven
      - ``tile_load_odd``: induction, the tile behind the reset synchronizer
-       with every input free (no beat shape), 29 s to 39 s. The helper compares
+       with every input free (no beat shape), 29 s to 39 s. The lemma compares
        ``load_odd`` wherever the load window holds a nonzero code. Before
        the first map beat the window is all zeros, so either parity loads
        the same codes. ``load_odd`` stuck at 0 is refused
@@ -338,7 +338,7 @@ schedule section and from the RTL, and was not proven.
    * - window A's gate 5 clocked on every beat (default draw of the tile)
      - proven
      - ``tile_work_gate5``: induction in ``lmm_tile_beat_env``, 13 s to
-       19 s. The helper compares positions 20 to 23 of window A in a cycle
+       19 s. The lemma compares positions 20 to 23 of window A in a cycle
        with a beat in stage 4 of group 2 or a shift without a swap, the only
        cycles that read them. Without the beat shape the induction does not
        close (``tile_work_gate5_any_beats``). The earlier attempt with the
@@ -380,7 +380,7 @@ schedule section and from the RTL, and was not proven.
        with every input free, 8 s to 13 s each. A stale ``beat_s4`` after a
        reset clocks a popcount of the cleared operand and window, which is
        0, into costs of 0, and a stale ``map_valid_s3`` shifts the cleared
-       ``map_code_s3`` into a load window of zeros. The helpers compare the
+       ``map_code_s3`` into a load window of zeros. The lemmas compare the
        register wherever those values are not all zero. Each register stuck
        at 1 instead is refused (``tile_beat_s4_stuck1``,
        ``tile_map_valid_stuck1``).
@@ -426,7 +426,7 @@ schedule section and from the RTL, and was not proven.
      - proven
      - ``tile_work_code23``: induction in ``lmm_tile_beat_env``, 15 s to
        18 s, with
-       the helper of ``tile_work_gate5``. The first beat after a reset is a
+       the lemma of ``tile_work_gate5``. The first beat after a reset is a
        swap, which reloads the position before any engine reads it. Without
        the beat shape the induction does not close
        (``tile_work_code23_any_beats``).

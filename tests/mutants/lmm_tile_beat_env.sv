@@ -90,10 +90,10 @@ module lmm_tile_beat_env #(
     .cost_data         (cost_data)
   );
 
-  // Induction helpers
+  // Induction lemmas
   // The induction of prove_induct.sh takes every signal of the same name in
   // both designs as equal in one cycle and proves it in the next. A signal
-  // that a mutant may change stays out of that set, and the helpers below
+  // that a mutant may change stays out of that set, and the lemmas below
   // state when it must still agree. The invariants hold in the reference
   // alone, and the mutant's copy reads 1, so that the induction proves them.
 
@@ -124,20 +124,20 @@ module lmm_tile_beat_env #(
   assign group_quiet = &engine_quiet && u_tile.g_group[BEAT_GROUP].operand == '0
                        && u_tile.work_code[8 * BEAT_GROUP + 8:8 * BEAT_GROUP] == '0;
 
-  (* keep *) logic            helper_map_valid;
-  (* keep *) logic            helper_beat_s4;
-  (* keep *) logic            helper_beat_s5;
-  (* keep *) logic            helper_load_odd;
-  (* keep *) logic [12:0]     helper_cost;
-  (* keep *) logic [3:0][23:0] helper_window;
+  (* keep *) logic            lemma_map_valid;
+  (* keep *) logic            lemma_beat_s4;
+  (* keep *) logic            lemma_beat_s5;
+  (* keep *) logic            lemma_load_odd;
+  (* keep *) logic [12:0]     lemma_cost;
+  (* keep *) logic [3:0][23:0] lemma_window;
   (* keep *) logic            invariant_holds;
 
-  assign helper_map_valid = load_quiet ? 1'b0 : u_tile.map_valid_s3;
-  assign helper_beat_s4   = group_quiet ? 1'b0 : u_tile.g_group[BEAT_GROUP].beat_s4;
-  assign helper_beat_s5   = &engine_quiet ? 1'b0 : u_tile.g_group[BEAT_GROUP].beat_s5;
-  assign helper_load_odd = (u_tile.load_code == '0) ? 1'b0 : u_tile.load_odd;
-  assign helper_cost     = primed ? u_tile.g_group[COST_GROUP].g_engine[COST_ENGINE].u_engine.cost : '0;
-  assign helper_window   = window_read ? u_tile.work_code[23:20] : '0;
+  assign lemma_map_valid = load_quiet ? 1'b0 : u_tile.map_valid_s3;
+  assign lemma_beat_s4   = group_quiet ? 1'b0 : u_tile.g_group[BEAT_GROUP].beat_s4;
+  assign lemma_beat_s5   = &engine_quiet ? 1'b0 : u_tile.g_group[BEAT_GROUP].beat_s5;
+  assign lemma_load_odd = (u_tile.load_code == '0) ? 1'b0 : u_tile.load_odd;
+  assign lemma_cost     = primed ? u_tile.g_group[COST_GROUP].g_engine[COST_ENGINE].u_engine.cost : '0;
+  assign lemma_window   = window_read ? u_tile.work_code[23:20] : '0;
 
   // Until the group first loads a cost, the first beat of the pass leads
   // its pipeline, and no shadow load can read the cost
