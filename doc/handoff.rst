@@ -10,12 +10,26 @@ The target stops with a message when a sign-off file is missing, and the
 readback fails when a final DEF or GDS, or a tile view that the top's
 sign-off read, differs from the file that sign-off read.
 
-Every figure on this page is from run S5, ``make signoff`` and then ``make
-handoff`` in a fresh clone of commit 78ce778 (release 1.0), unless its
-sentence names another run. The run record Sign-off of both levels describes
-it (section Release 1.0 (S5)). Both levels signed off in S5. The hand-off
-run wrote the top's timing models in its views stage, passed the readback
-and failed the model comparison, as *Timing models* describes.
+Every figure on this page is from run R11, ``make signoff
+SIGNOFF_FLAGS=--record`` and then ``make handoff`` in a build folder of
+commit b1e6267, unless its sentence names another run. The later commits
+change the mutants' proofs, the run records and documents alone, so R11's
+layouts and flow are those of b1e6267. R11 ran in an existing build folder,
+not a fresh clone. The release run R12, ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff`` in a fresh clone of the
+release commit, is to confirm these figures.
+
+.. R12: Replace this comment with one sentence that gives R12's outcome,
+   at both levels and in the hand-off's checks, and names any figure of
+   this page that R12 does not confirm.
+
+Release 1.0 (run S5, commit 78ce778) signed off both levels, but its
+hand-off failed the model comparison on 539 port checks. Release 1.1 writes
+each level's timing models from parasitics extracted as sign-off extracts
+them, adds a model for the scan shift mode at each corner, and checks the
+exceptions of each hand-off SDC against those that its mode applies.
+In R11 both levels signed off with SIGNOFF PASS, and ``make handoff``
+passed the readback and the model comparison.
 
 Running it
 ----------
@@ -33,8 +47,8 @@ Running it
      - Times the hand-off files alone and compares the slack with sign-off's.
        Writes ``readback.txt``.
    * - ``make handoff-model``
-     - Compares each level's timing model with its layout at the ports.
-       Writes ``model_error.txt``.
+     - Compares each level's timing models with its layout at the ports, in
+       both modes and at every corner. Writes ``model_error.txt``.
    * - ``make handoff-bad``
      - Runs the readback and the constraints step on bad inputs, each of
        which must fail.
@@ -44,15 +58,20 @@ Every path comes from make variables. ``BUILD`` gives the layouts,
 (``$(BUILD)/handoff``) the hand-off and ``HANDOFF_WORK``
 (``$(BUILD)/handoff_work``) the raw constraints and the figures of each
 session. The timer sessions write their logs beside the level's other logs.
-In S5, ``make handoff`` took about 7 minutes after sign-off, by the times of
-its files, the top's timing models included.
+In R11, ``make handoff`` took 6 minutes 40 seconds after sign-off. The views
+stage had written the timing models in the same build folder before
+sign-off began, and the hand-off folder already held equal copies of them,
+so that time went to the constraints step, the readback and the model
+comparison.
 
 Files
 -----
 
-Each level's folder holds the files below. The layout and netlist are those
-of the final stage, the abstract and timing models those of the views stage,
-and the SPEF is sign-off's own extraction, which its timing read.
+Each level's folder holds the 14 files below. The layout and netlist are
+those of the final stage, the abstract and timing models those of the views
+stage, and the SPEF is sign-off's own extraction, which its timing read.
+``SHA256SUMS`` in the hand-off folder gives the checksum of each of the 28
+files.
 
 .. list-table::
    :header-rows: 1
@@ -66,133 +85,186 @@ and the SPEF is sign-off's own extraction, which its timing read.
      - ``lmm_tile``
      - all
      - final GDS with metal and Activ fill
-     - S5
+     - R11
    * - ``lmm_tile.lef``
      - ``lmm_tile``
      - all
      - abstract of the views stage
-     - S5
+     - R11
    * - ``lmm_tile.v``
      - ``lmm_tile``
      - all
      - netlist of the final stage, with scan chains
-     - S5
+     - R11
    * - ``lmm_tile_slow.lib``
      - ``lmm_tile``
-     - slow (1.08 V, 125 C)
+     - slow (1.08 V, 125 C), functional
      - timing model of the views stage
-     - S5
+     - R11
    * - ``lmm_tile_typ.lib``
      - ``lmm_tile``
-     - typical (1.2 V, 25 C)
+     - typical (1.2 V, 25 C), functional
      - timing model of the views stage
-     - S5
+     - R11
    * - ``lmm_tile_fast.lib``
      - ``lmm_tile``
-     - fast (1.32 V, -40 C)
+     - fast (1.32 V, -40 C), functional
      - timing model of the views stage
-     - S5
+     - R11
+   * - ``lmm_tile_slow_shift.lib``
+     - ``lmm_tile``
+     - slow (1.08 V, 125 C), scan shift
+     - timing model of the views stage
+     - R11
+   * - ``lmm_tile_typ_shift.lib``
+     - ``lmm_tile``
+     - typical (1.2 V, 25 C), scan shift
+     - timing model of the views stage
+     - R11
+   * - ``lmm_tile_fast_shift.lib``
+     - ``lmm_tile``
+     - fast (1.32 V, -40 C), scan shift
+     - timing model of the views stage
+     - R11
    * - ``lmm_tile_slow.spef``
      - ``lmm_tile``
      - slow, maximum RC
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_tile_typ.spef``
      - ``lmm_tile``
      - typical
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_tile_fast.spef``
      - ``lmm_tile``
      - fast, minimum RC
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_tile_func.sdc``
      - ``lmm_tile``
      - functional
      - committed constraints, written by the timer
-     - S5
+     - R11
    * - ``lmm_tile_shift.sdc``
      - ``lmm_tile``
      - scan shift
      - committed constraints, written by the timer
-     - S5
+     - R11
    * - ``lmm_top.gds``
      - ``lmm_top``
      - all
      - final GDS with metal and Activ fill, the tiles and SRAMs merged
-     - S5
+     - R11
    * - ``lmm_top.lef``
      - ``lmm_top``
      - all
      - abstract of the views stage
-     - S5
+     - R11
    * - ``lmm_top.v``
      - ``lmm_top``
      - all
      - netlist of the final stage, with scan chains, the tiles as cells
-     - S5
+     - R11
    * - ``lmm_top_slow.lib``
      - ``lmm_top``
-     - slow (1.08 V, 125 C)
+     - slow (1.08 V, 125 C), functional
      - timing model of the views stage
-     - S5
+     - R11
    * - ``lmm_top_typ.lib``
      - ``lmm_top``
-     - typical (1.2 V, 25 C)
+     - typical (1.2 V, 25 C), functional
      - timing model of the views stage
-     - S5
+     - R11
    * - ``lmm_top_fast.lib``
      - ``lmm_top``
-     - fast (1.32 V, -40 C)
+     - fast (1.32 V, -40 C), functional
      - timing model of the views stage
-     - S5
+     - R11
+   * - ``lmm_top_slow_shift.lib``
+     - ``lmm_top``
+     - slow (1.08 V, 125 C), scan shift
+     - timing model of the views stage
+     - R11
+   * - ``lmm_top_typ_shift.lib``
+     - ``lmm_top``
+     - typical (1.2 V, 25 C), scan shift
+     - timing model of the views stage
+     - R11
+   * - ``lmm_top_fast_shift.lib``
+     - ``lmm_top``
+     - fast (1.32 V, -40 C), scan shift
+     - timing model of the views stage
+     - R11
    * - ``lmm_top_slow.spef``
      - ``lmm_top``
      - slow, maximum RC
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_top_typ.spef``
      - ``lmm_top``
      - typical
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_top_fast.spef``
      - ``lmm_top``
      - fast, minimum RC
      - sign-off's extraction
-     - S5
+     - R11
    * - ``lmm_top_func.sdc``
      - ``lmm_top``
      - functional
      - committed constraints, written by the timer
-     - S5
+     - R11
    * - ``lmm_top_shift.sdc``
      - ``lmm_top``
      - scan shift
      - committed constraints, written by the timer
-     - S5
+     - R11
 
-The SRAM's views are the kit's. To time the top you read the kit's cell and
-SRAM Liberty, the tile's timing model of the same corner, the top's netlist,
-its SPEF of that corner and one of its SDC files. The SPEF leaves the
-floating fill out, as sign-off's extraction does.
+The views stage writes each corner's timing models in a session of its own.
+It first extracts the level's final layout as sign-off does, with OpenROAD's
+extraction, the kit's rules and the cut resistances of the kit's technology
+LEF, and scales the capacitance by 1.12 at the slow corner, 1 at the typical
+corner and 0.88 at the fast one (*Block timing models*, section The
+extraction). In R11 each of the six SPEF files of the views stage equals
+sign-off's SPEF of the same level and corner but for its date line. The functional model of the corner (``<level>_<corner>.lib``)
+is written under the functional mode's constraints, and the shift model
+(``<level>_<corner>_shift.lib``) under those of the scan shift mode, from
+the same SPEF. The two differ at ``presetn``. The functional mode bounds it
+by a maximum delay and checks no hold on it, while the shift mode times it
+as an input of ``pclk``, so one model cannot stand for both modes.
+
+The SRAM's views are the kit's. To time the top's netlist you read the kit's
+cell and SRAM Liberty, the tile's functional model of the same corner, the
+top's netlist, its SPEF of that corner and the SDC file of the mode. The
+tile's functional model serves in both modes, as it does in the top's flow
+and sign-off, which take one view of a macro at each corner. To time the
+block as one cell on your chip, read the top's model of the mode and
+corner, such as ``lmm_top_slow.lib`` in the functional mode and
+``lmm_top_slow_shift.lib`` while the chains shift.
+
+The SPEF leaves the floating fill out, as sign-off's extraction does. That
+is a limit of sign-off. ``make fill-timing``, which ``make signoff`` runs,
+stands in for it with the router's extraction, which counts the fill
+(*Integration notes*, section Fill and density).
 
 Constraints
 -----------
 
 The committed constraints choose their mode from an environment variable and
 take their port budgets from sign-off's SDC library, a part of the sign-off
-installation that you do not have. Each hand-off SDC is therefore written by the timer. A
-session reads the kit's and the tile's views, the level's final DEF and
-sign-off's SPEF of all three corners, then the committed constraints in one
-mode, and writes them out as it holds them. Each port budget then stands as
-a plain delay against a reference pin, the clock pin of one register of the
-level, so that it counts from the clock arrival there. The library picks the
-register nearest the mean arrival of its clock. With all three corners
-loaded, it picks one for all of them, where sign-off picks one for each.
+installation that you do not have. Each hand-off SDC is therefore written by
+the timer. A session reads the kit's and the tile's views, the level's final
+DEF and sign-off's SPEF of all three corners, then the committed constraints
+in one mode, and writes them out as it holds them. Each port budget then
+stands as a plain delay against a reference pin, the clock pin of one
+register of the level, so that it counts from the clock arrival there. The
+library picks the register nearest the mean arrival of its clock. With all
+three corners loaded, it picks one for all of them, where sign-off picks one
+for each.
 
-.. list-table:: Reference registers of the hand-off SDC, figures from S5
+.. list-table:: Reference registers of the hand-off SDC, figures from R11
    :header-rows: 1
 
    * - Level
@@ -201,16 +273,16 @@ loaded, it picks one for all of them, where sign-off picks one for each.
      - Distance from the mean arrival
    * - ``lmm_tile``
      - ``clk``
-     - ``g_group[1].g_engine[1].u_engine.shadow_out[4]``
-     - 0.2 ps or less at every corner
+     - ``g_group[1].g_engine[7].u_engine.shadow_out[7]``
+     - 0.5 ps or less at every corner
    * - ``lmm_top``
      - ``clk``
-     - ``u_census_strip.chain[16][46]``
-     - -0.8 ps slow, +0.9 ps typical, -1.3 ps fast
+     - ``u_census_strip.chain_tail[12]``
+     - -1.0 ps slow, +1.6 ps typical, -1.6 ps fast
    * - ``lmm_top``
      - ``pclk``
-     - ``u_apb_regs.pwrite_q``
-     - +0.2 ps slow, under 0.1 ps typical and fast
+     - ``u_apb_regs.result_gray_last[6]``
+     - under 0.1 ps slow and typical, +0.1 ps fast
 
 Each exception of the written file (case analysis, maximum delays and false
 paths) carries the reason that the committed constraints give for it, as a
@@ -241,11 +313,9 @@ line, such as this one for the top's functional mode:
    handoff_sdc: constraints/lmm_top.sdc holds 9 exception commands over all modes, and 8 apply in the func mode
    handoff_sdc: lmm_top func: 8 exceptions applied in this mode (10 single checks), 8 written (10 single checks), 0 missing, 0 not applied
 
-The table gives the counts of the constraints step with this check, run
-again on a copy of the S5 build folder. The hand-off SDC files that it wrote
-are identical to those of S5, byte for byte.
+The table gives the counts that the constraints step printed in R11.
 
-.. list-table:: Exceptions of the hand-off SDC, counts from the S5 build
+.. list-table:: Exceptions of the hand-off SDC, counts from R11
    :header-rows: 1
 
    * - Level
@@ -318,14 +388,12 @@ these.
      - not applied
 
 Release 1.0 listed one exception of the top's functional mode as missing,
-and none was. Its constraints step printed ``9 exceptions with reasons in
-constraints/lmm_top.sdc``, a count of the whole committed file over both
-modes, beside the 8 exceptions that it wrote for the functional mode, and
-the 7 of the shift mode. The functional mode applies eight of the nine,
-since the case analysis on ``rst_n`` stands in the shift mode's branch, and
-all eight were written. The shift mode applies seven, since the two
-exceptions on the reset ports stand in the functional mode's branch, and
-all seven were written.
+and none was. Its constraints step printed a count of the whole committed
+file over both modes, 9, beside the 8 exceptions that it wrote for the
+functional mode. The functional mode applies eight of the nine, since the
+case analysis on ``rst_n`` stands in the shift mode's branch, and all eight
+were written. The run record *Exceptions of the hand-off constraints*
+(section Cause) gives the details.
 
 ``make handoff-bad`` runs the constraints step on four bad inputs, each of
 which must fail. It refuses the tile's written constraints with a line that
@@ -334,8 +402,8 @@ and the committed constraints with the reason above the case analysis
 removed (``no written reason for: set_case_analysis 0 [get_ports
 {scan_en}]``). It refuses the top's written constraints of the functional
 mode without the hold false path from the reset ports, and the record of
-that mode without its closing count. On the S5 build the last two failed
-as follows:
+that mode without its closing count. ``make handoff-bad`` did not run in
+R11. On a copy of S5's build folder the last two failed as follows:
 
 .. code-block:: none
 
@@ -359,7 +427,7 @@ fails when reading the constraints gives any warning, when a loaded net has
 no parasitics, when a figure is missing or cannot be read, and when a
 layout or tile view differs from the one that sign-off read.
 
-.. list-table:: Readback against sign-off, figures from S5 (ns, difference in ps)
+.. list-table:: Readback against sign-off, figures from R11 (ns, difference in ps)
    :header-rows: 1
 
    * - Level
@@ -374,119 +442,120 @@ layout or tile view differs from the one that sign-off read.
    * - ``lmm_tile``
      - func
      - slow
-     - 0.692150
-     - 0.692139
+     - 0.689189
+     - 0.689197
      - 0.0
-     - 0.232596
-     - 0.232587
+     - 0.230924
+     - 0.230931
      - 0.0
    * - ``lmm_tile``
      - func
      - typical
-     - 0.922030
-     - 0.922179
-     - +0.1
-     - 0.167038
-     - 0.167174
-     - +0.1
+     - 0.913244
+     - 0.912751
+     - -0.5
+     - 0.165252
+     - 0.164806
+     - -0.4
    * - ``lmm_tile``
      - func
      - fast
-     - 1.045213
-     - 1.045425
-     - +0.2
-     - 0.118341
-     - 0.118341
+     - 1.040190
+     - 1.039667
+     - -0.5
+     - 0.119871
+     - 0.119871
      - 0.0
    * - ``lmm_tile``
      - shift
      - slow
-     - 8.591837
-     - 8.591847
+     - 8.350282
+     - 8.350274
      - 0.0
-     - 0.232596
-     - 0.232587
+     - 0.230924
+     - 0.230931
      - 0.0
    * - ``lmm_tile``
      - shift
      - typical
-     - 9.829553
-     - 9.829404
-     - -0.1
-     - 0.167038
-     - 0.167174
-     - +0.1
+     - 9.683703
+     - 9.684196
+     - +0.5
+     - 0.165252
+     - 0.164806
+     - -0.4
    * - ``lmm_tile``
      - shift
      - fast
-     - 10.532721
-     - 10.532510
-     - -0.2
-     - 0.118341
-     - 0.118341
+     - 10.441293
+     - 10.441816
+     - +0.5
+     - 0.119879
+     - 0.119879
      - 0.0
    * - ``lmm_top``
      - func
      - slow
-     - 0.572225
-     - 0.572225
+     - 0.493816
+     - 0.493816
      - 0.0
-     - 0.123737
-     - 0.123005
-     - -0.7
-   * - ``lmm_top``
-     - func
-     - typical
-     - 1.876474
-     - 1.875490
+     - 0.110059
+     - 0.109087
      - -1.0
-     - 0.103928
-     - 0.104819
-     - +0.9
+   * - ``lmm_top``
+     - func
+     - typical
+     - 2.011095
+     - 2.009382
+     - -1.7
+     - 0.109304
+     - 0.110854
+     - +1.5
    * - ``lmm_top``
      - func
      - fast
-     - 2.448125
-     - 2.449501
-     - +1.4
-     - 0.080811
-     - 0.079567
-     - -1.2
+     - 2.525395
+     - 2.527027
+     - +1.6
+     - 0.078100
+     - 0.076624
+     - -1.5
    * - ``lmm_top``
      - shift
      - slow
-     - 6.266677
-     - 6.266677
+     - 6.267945
+     - 6.267945
      - 0.0
-     - 0.123737
-     - 0.123005
-     - -0.7
+     - 0.110059
+     - 0.109087
+     - -1.0
    * - ``lmm_top``
      - shift
      - typical
-     - 6.755250
-     - 6.755250
+     - 6.755422
+     - 6.755422
      - 0.0
-     - 0.103928
-     - 0.104819
-     - +0.9
+     - 0.109304
+     - 0.110854
+     - +1.5
    * - ``lmm_top``
      - shift
      - fast
-     - 7.004376
-     - 7.004376
+     - 7.038254
+     - 7.038255
      - 0.0
-     - 0.080811
-     - 0.079567
-     - -1.2
+     - 0.078100
+     - 0.076624
+     - -1.5
 
-All 24 slacks agree, the furthest by 1.4 ps. The top's differences come from
-the reference register, which lies up to 1.3 ps from the mean arrival that
-sign-off's own register of each corner stands nearer to.
+All 24 slacks agree, the furthest by 1.7 ps. The top's differences come
+from the reference register, which lies up to 1.6 ps from the mean arrival
+that sign-off's own register of each corner stands nearer to. The tile's
+differ by 0.5 ps or less.
 
 ``make handoff-bad`` shows the checks failing on bad inputs. It did not run
-in S5, and the figures below are those of the earlier build S2, whose tile
-had the same sign-off slacks. With the
+in S5 or in R11, and the figures below are those of the earlier build S2,
+whose tile had S5's sign-off slacks. With the
 ``cost_data[0]`` output budget of the tile's functional constraints raised
 from 4.5 ns to 9.5 ns, the readback fails at every corner:
 
@@ -501,31 +570,35 @@ The constraints step's bad inputs are described under *Constraints*.
 Timing models
 -------------
 
-The timing models are compared with the layout at every port in the
-functional mode, one corner at a time. Two OpenSTA sessions read the same
-constraints, the level's functional hand-off SDC with every port delay set
-to 0 against the port's own clock and without the clock uncertainty. One
-session times the netlist with sign-off's SPEF, the other one instance of
-the model in a wrapper with the level's ports. From the worst slack of each
-port, each session gives the port's setup and hold time at an input and its
-latest and earliest clock-to-output time at an output, all against the
-clock pin. The error is the model's time less the layout's. A negative error
-is optimistic for a setup time, a hold time and the latest clock-to-output
-time, and a positive one for the earliest clock-to-output time. The tables
-give the largest error in each group of ports that share the first word of
-their name, and ``model_error.txt`` gives the port and both times of each,
-and every port beyond the tolerance.
+Each timing model is compared with the layout at every port, under the
+hand-off SDC of the model's mode, one corner at a time. That is six
+comparisons a level, the functional model and the shift model at each of
+the three corners. Two OpenSTA sessions read the same constraints, the
+mode's hand-off SDC with every port delay set to 0 against the port's own
+clock and without the clock uncertainty. One session times the netlist with
+sign-off's SPEF, the other one instance of the model in a wrapper with the
+level's ports. At the top, both read the tile's functional model. From the
+worst slack of each port, each session gives the port's setup and hold time
+at an input and its latest and earliest clock-to-output time at an output,
+all against the clock pin. The error is the model's time less the layout's.
+A negative error is optimistic for a setup time, a hold time and the latest
+clock-to-output time, and a positive one for the earliest clock-to-output
+time. The tables give the largest error in each group of ports that share
+the first word of their name, and ``model_error.txt`` gives the port and
+both times of each, and every port beyond the tolerance. A port check with
+a path in one session and none in the other fails too.
 
-The tolerance is 2% of the port clock's period (150 ps for ``clk``, 400 ps
-for ``pclk``) for setup times and latest clock-to-output times. This is the
-agreement that the readback asks of the hand-off, so a chip timed with the
-model stays as close to sign-off as the hand-off itself does. Hold times and
-earliest clock-to-output times have no period to scale with, and their
-tolerance is 50 ps, the specification's hold uncertainty (*Ashwell-LMM
-specification*, Clocking). An error beyond that margin could turn a met hold
-check at the chip into a miss.
+The tolerance is 2% of the port clock's period in the mode for setup times
+and latest clock-to-output times, which is 150 ps for ``clk`` in the
+functional mode and 400 ps for ``pclk``, and for either clock while the
+chains shift. This is the agreement that the readback asks of the hand-off,
+so a chip timed with the model stays as close to sign-off as the hand-off
+itself does. Hold times and earliest clock-to-output times have no period
+to scale with, and their tolerance is 50 ps, the specification's hold
+uncertainty (*Ashwell-LMM specification*, Clocking). An error beyond that
+margin could turn a met hold check at the chip into a miss.
 
-.. list-table:: Model error of ``lmm_top``, figures from S5 (ps; miss marks an error beyond the tolerance)
+.. list-table:: Model error of ``lmm_top``, figures from R11 (ps, model less layout)
    :header-rows: 1
 
    * - Ports
@@ -533,118 +606,203 @@ check at the chip into a miss.
      - Slow
      - Typical
      - Fast
+     - Slow, shift
+     - Typical, shift
+     - Fast, shift
    * - ``apb_*``
      - input setup
+     - -2
+     - -1
+     - -1
+     - -2
+     - -1
+     - -1
+   * - ``apb_*``
+     - input hold
+     - +2
+     - +2
+     - +1
+     - +2
+     - +2
+     - +1
+   * - ``apb_*``
+     - clock to output, max
+     - +3
+     - +2
+     - +2
+     - +3
+     - +2
+     - +2
+   * - ``apb_*``
+     - clock to output, min
+     - +2
+     - +2
+     - +1
+     - +2
+     - +2
+     - +1
+   * - ``irq``
+     - clock to output, max
+     - +3
+     - +2
+     - +2
+     - +3
+     - +2
+     - +2
+   * - ``irq``
+     - clock to output, min
+     - +2
+     - +1
+     - +1
+     - +2
+     - +1
+     - +1
+   * - ``patch_*``
+     - input setup
+     - -9
+     - -8
+     - -6
+     - -9
+     - -8
+     - -6
+   * - ``patch_*``
+     - input hold
+     - +10
+     - +9
+     - +6
+     - +10
+     - +9
+     - +6
+   * - ``patch_*``
+     - clock to output, max
+     - +11
+     - +9
+     - +7
+     - +11
+     - +9
+     - +7
+   * - ``patch_*``
+     - clock to output, min
+     - +9
+     - +7
+     - +5
+     - +9
+     - +7
+     - +5
+   * - ``presetn``
+     - input setup
+     - none
+     - none
+     - none
+     - -2
+     - -1
+     - -1
+   * - ``presetn``
+     - input hold
+     - none
+     - none
+     - none
+     - +2
+     - +2
+     - +1
+   * - ``result_*``
+     - input setup
+     - -8
+     - -7
+     - -5
+     - -8
+     - -7
+     - -5
+   * - ``result_*``
+     - input hold
+     - +9
+     - +8
      - +6
      - +9
-     - +10
-   * - ``apb_*``
-     - input hold
-     - -7
-     - -8
-     - -9
-   * - ``apb_*``
-     - clock to output, max
-     - -22
-     - -4
-     - +4
-   * - ``apb_*``
-     - clock to output, min
-     - -20
-     - -4
-     - +3
-   * - ``irq``
-     - clock to output, max
-     - -15
-     - -4
-     - 0
-   * - ``irq``
-     - clock to output, min
-     - -14
-     - -4
-     - -1
-   * - ``patch_*``
-     - input setup
-     - +147
-     - +75
-     - +45
-   * - ``patch_*``
-     - input hold
-     - -163 miss
-     - -83 miss
-     - -49
-   * - ``patch_*``
-     - clock to output, max
-     - -170 miss
-     - -57
-     - -11
-   * - ``patch_*``
-     - clock to output, min
-     - -153 miss
-     - -53 miss
-     - -13
-   * - ``result_*``
-     - input setup
-     - +73
-     - +45
-     - +25
-   * - ``result_*``
-     - input hold
-     - -75 miss
-     - -32
-     - -9
+     - +8
+     - +6
    * - ``result_*``
      - clock to output, max
-     - -187 miss
-     - -54
-     - +18
+     - +15
+     - +11
+     - +8
+     - +15
+     - +11
+     - +8
    * - ``result_*``
      - clock to output, min
-     - -159 miss
-     - -46
-     - +13
-   * - ``scan_*``
-     - input setup
-     - -136
-     - +59
-     - +96
-   * - ``scan_*``
-     - input hold
-     - +86 miss
-     - -65 miss
-     - -82 miss
-   * - ``scan_*``
-     - clock to output, max
-     - -323 miss
-     - -94
-     - +89
-   * - ``scan_*``
-     - clock to output, min
-     - -282 miss
-     - -83 miss
-     - +83 miss
-   * - ``strip_*``
-     - input setup
-     - +140
-     - +69
-     - +40
-   * - ``strip_*``
-     - input hold
-     - -154 miss
-     - -75 miss
-     - -42
-   * - ``strip_*``
-     - clock to output, max
-     - -229 miss
-     - -58
+     - +9
      - +7
+     - +5
+     - +9
+     - +7
+     - +5
+   * - ``scan_*``
+     - input setup
+     - -10
+     - -8
+     - -6
+     - -10
+     - -8
+     - -6
+   * - ``scan_*``
+     - input hold
+     - +11
+     - +9
+     - +7
+     - +11
+     - +9
+     - +7
+   * - ``scan_*``
+     - clock to output, max
+     - +17
+     - +11
+     - +8
+     - +17
+     - +11
+     - +8
+   * - ``scan_*``
+     - clock to output, min
+     - +10
+     - +7
+     - +5
+     - +10
+     - +7
+     - +5
+   * - ``strip_*``
+     - input setup
+     - -9
+     - -8
+     - -6
+     - -9
+     - -8
+     - -6
+   * - ``strip_*``
+     - input hold
+     - +10
+     - +9
+     - +6
+     - +10
+     - +9
+     - +6
+   * - ``strip_*``
+     - clock to output, max
+     - +12
+     - +9
+     - +6
+     - +12
+     - +9
+     - +6
    * - ``strip_*``
      - clock to output, min
-     - -200 miss
-     - -54 miss
-     - +2
+     - +10
+     - +7
+     - +5
+     - +10
+     - +7
+     - +5
 
-.. list-table:: Model error of ``lmm_tile``, figures from S5 (ps; miss marks an error beyond the tolerance)
+.. list-table:: Model error of ``lmm_tile``, figures from R11 (ps, model less layout)
    :header-rows: 1
 
    * - Ports
@@ -652,107 +810,154 @@ check at the chip into a miss.
      - Slow
      - Typical
      - Fast
+     - Slow, shift
+     - Typical, shift
+     - Fast, shift
+   * - ``cost_*``
+     - clock to output, max
+     - +32
+     - +20
+     - +14
+     - +32
+     - +20
+     - +14
+   * - ``cost_*``
+     - clock to output, min
+     - +26
+     - +17
+     - +12
+     - +26
+     - +17
+     - +12
    * - ``map_*``
      - input setup
-     - +62
-     - +49
-     - +44
+     - -27
+     - -17
+     - -12
+     - -27
+     - -17
+     - -12
    * - ``map_*``
      - input hold
-     - -75 miss
-     - -56 miss
-     - -46
-   * - ``patch_*``
-     - input setup
-     - -52
-     - +36
-     - +44
-   * - ``patch_*``
-     - input hold
-     - -52 miss
-     - -60 miss
-     - -65 miss
-   * - ``stall``
-     - input setup
-     - -75
-     - +23
-     - +56
-   * - ``stall``
-     - input hold
-     - -68 miss
-     - -51 miss
-     - -43
-   * - ``rst_*``
-     - input setup
+     - +30
      - +19
-     - +57
-     - +68
+     - +13
+     - +30
+     - +19
+     - +13
+   * - ``patch_*``
+     - input setup
+     - -27
+     - -18
+     - -12
+     - -27
+     - -18
+     - -12
+   * - ``patch_*``
+     - input hold
+     - +29
+     - +20
+     - +14
+     - +29
+     - +20
+     - +14
+   * - ``rst_*``
+     - input setup
+     - -22
+     - -14
+     - -9
+     - -22
+     - -14
+     - -9
    * - ``rst_*``
      - input hold
-     - -54 miss
-     - -49
-     - -45
+     - +27
+     - +17
+     - +11
+     - +27
+     - +17
+     - +11
    * - ``scan_*``
      - input setup
-     - +51
-     - +39
-     - +36
+     - -27
+     - -17
+     - -12
+     - -27
+     - -17
+     - -12
    * - ``scan_*``
      - input hold
-     - -58 miss
-     - -43
-     - -38
+     - +29
+     - +19
+     - +13
+     - +29
+     - +19
+     - +13
    * - ``scan_*``
      - clock to output, max
-     - -104
-     - -67
-     - -49
+     - +31
+     - +21
+     - +14
+     - +31
+     - +21
+     - +14
    * - ``scan_*``
      - clock to output, min
-     - -97 miss
-     - -61 miss
-     - -45
-   * - ``cost_*``
-     - clock to output, max
-     - -160 miss
-     - -69
-     - -47
-   * - ``cost_*``
-     - clock to output, min
-     - -140 miss
-     - -63 miss
-     - -42
+     - +26
+     - +17
+     - +12
+     - +26
+     - +17
+     - +12
+   * - ``stall``
+     - input setup
+     - -26
+     - -17
+     - -12
+     - -26
+     - -17
+     - -12
+   * - ``stall``
+     - input hold
+     - +29
+     - +19
+     - +13
+     - +29
+     - +19
+     - +13
 
-The model check fails in S5, so ``make handoff`` fails too. Of the 539 port
-checks beyond the tolerance, 406 are the top's and 133 the tile's, 385 of
-them at the slow corner, and ``model_error.txt`` lists each. At the slow
-corner the top's model gives the scan outputs 323 ps early,
-``strip_tready`` 229 ps early and the result port 187 ps early, which is
-optimistic for setup at the chip. Its hold times at the stream inputs are up
-to 163 ps short, which is optimistic for hold. The earlier build S2 failed
-the same check with 605 port checks beyond the tolerance.
+In R11 the model check compared 360 port checks of the tile in each mode,
+and 666 of the top in the functional mode and 668 in the shift mode, at
+each corner. Every port check was within the tolerance, and ``make
+handoff-model`` ended with this line:
 
-The errors come from the parasitics, not from the form of the model. The
-views stage writes each model from the layout tool's own extraction, with
-the same rule file at every corner. Sign-off extracts with OpenROAD's
-extractor and scales the capacitance by 1.12 at the slow corner and 0.88 at
-the fast one. Two probes by hand on S2 showed this. The top's model against
-the layout with the flow's own parasitics (``final.spef``) agreed within
-11 ps at the slow corner. Tile models written by the views stage's commands,
-but from sign-off's SPEF of each corner in place of the extraction, agreed
-with the layout within 31 ps at the slow corner, 20 ps at the typical and
-14 ps at the fast one, inside the tolerance at every port. The top's
-sign-off reads the tile's models, so the same errors stand at the tiles'
-pins in its timing. The flat timing check, which reads the tiles' netlists
-with sign-off's parasitics, passed in S5.
+.. code-block:: none
 
-The models stay on the router's nominal extraction, and their error stays
-listed here as a miss. Models written at sign-off's corner RC were tried,
-and they changed the top's routing. In one trial the top's router left 19
-Metal3 spacing markers at the tiles' east pins, and run S3, which also
-changed the tile's pins so as to avoid them, failed the top's DRC with 8
-M3.b and 8 M3.d markers at the tiles' west pins (*Sign-off of both levels*,
-section Fill in the database (S3)).
+   handoff_model: PASS, every port check of the models is within the tolerance
+
+In the functional mode ``presetn`` has no port check (none in the table),
+since the constraints bound it by a maximum delay without a clock. In the
+shift model it is an input of ``pclk``, and its error is 2 ps or less.
+
+The largest error is 32 ps, at the tile's outputs at the slow corner. At
+the tile every port check reads the model later on the clock's side, by 22
+to 32 ps at the slow corner, 14 to 21 ps at the typical corner and 9 to
+14 ps at the fast one. Its clock-to-output and hold times are larger in the
+model and its setup times smaller. The model is therefore optimistic by up
+to 27 ps for the setup time of an input and by up to 26 ps for the earliest
+clock-to-output time, and pessimistic for the rest. The run record *Block
+timing models* (section What is left of the error) finds the likely cause
+in the tile's clock port net, whose wire delay the model's arcs count while
+the model's clock pin presents the net's whole capacitance to its driver.
+That cause was not traced further. At the top every error is 17 ps or
+less.
+
+Release 1.0's models were written from the router's extraction with the
+flow platform's nominal values at every corner, and its model check failed
+on 539 port checks, the top's scan outputs up to 323 ps early at the slow
+corner. The run record *Block timing models* gives those errors beside the
+new ones, and the top's timing against the new tile models and against
+release 1.0's (section The top's slack).
 
 Limits
 ------
@@ -760,9 +965,11 @@ Limits
 The readback reads the netlist, SPEF, constraints and Liberty. The GDS is
 the file that sign-off's DRC and LVS judged, which the readback confirms by
 its checksum in sign-off's report, and it is not read again. The abstract
-is not compared with the GDS. The timing models are compared in the
-functional mode only, and at the ports alone. The minimum pulse width and
-clock-tree arcs of the models are not compared.
+is not compared with the GDS. The timing models are compared in both modes
+at every corner, and at the ports alone. The minimum pulse width and
+clock-tree arcs of the models are not compared. The top's readback and
+model check read the tile's functional model in the shift mode too, as the
+top's sign-off does, so no check of the top reads the tile's shift model.
 
 The exception check compares the hand-off SDC with what the committed
 constraints apply in the same mode, by command, flags, value and objects.

@@ -10,22 +10,37 @@ timing to its neighbors. The ports and registers are defined in the
 *Ashwell-LMM specification*, and the files that you receive in
 *Hand-off views*.
 
-Every figure on this page comes from run S5, ``make signoff`` with the
-tile signed off for release in a fresh clone of commit 78ce778 (release
-1.0), unless its table or sentence names another source. The run record
-Sign-off of both levels describes it (section Release 1.0 (S5)). A figure
-of the outline, pins, fill or supply comes from S5's final DEF of
-``lmm_top`` and LEF of ``lmm_tile``, a timing, power, drop or density
-figure from S5's sign-off reports, and a scan, insertion or layout figure
-from the project's own checks, which S5 ran after sign-off.
+Every figure on this page comes from run R11, ``make signoff
+SIGNOFF_FLAGS=--record`` and then ``make handoff`` in a build folder of
+commit b1e6267, unless its table or sentence names another source. The later
+commits change the mutants' proofs, the run records and documents alone, so
+R11's layouts and flow are those of b1e6267. R11 ran in an existing build
+folder, not a fresh clone. The release run R12, ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff`` in a fresh clone of the
+release commit, is to confirm these figures. A figure of the outline, pins,
+fill or supply comes from R11's final DEF of ``lmm_top`` and LEF of
+``lmm_tile``, a timing, power, drop or density figure from R11's sign-off
+reports, and a scan, insertion or layout figure from the project's own
+checks, which ``make signoff`` ran after sign-off in R11.
 
-Both levels signed off in S5 with SIGNOFF PASS, and all the project's own
-checks (scan shift, reset state, flat timing and layout targets) passed.
-The ECO stage of the top split the one net of the reset tree that the
-earlier run S4 had left over the library's fanout limit of eight, so the
-top's worst fanout in S5 is eight. The pins, supply grid, die and tile
-positions in S5's DEF of the top, and the tile's LEF, are the same as in
-S4.
+.. R12: Replace this comment with one sentence that gives R12's outcome,
+   at both levels, in the project's own checks and in the hand-off, and
+   names any figure of this page that R12 does not confirm.
+
+Both levels signed off in R11 with SIGNOFF PASS. All the project's own
+checks that ``make signoff`` runs passed, which are scan shift, reset
+state, flat timing, layout targets, the timing with fill and the
+equivalence of the final netlists with the RTL. ``make handoff`` then
+passed its readback and its model comparison (*Hand-off views*).
+
+Release 1.1 changes the block's views and the tile's pins. The timing models
+of both levels are now written from parasitics extracted as sign-off
+extracts them, with a second model at each corner for the scan shift mode
+(*Hand-off views*, section Files). The tile's west and east signal pins are
+now 1.92 um long, and the top was placed and routed again against the new
+tile models. Its pins on the north and east edges and its patch stream pins
+moved along their edges. The die, the tile positions and the supply grid are
+those of release 1.0.
 
 Clocks
 ------
@@ -39,9 +54,9 @@ check.
 The block's own tree carries ``clk`` from the pin to every flop and SRAM,
 the tiles' included. The specification caps the core insertion delay at
 5.1 ns to every flop and SRAM at the slow corner, to match the warp engine
-and the navigation core. The latest arrival inside the block is 2.229 ns
-after the ``clk`` pin in S5, so your tree up to the pin may take up to
-2.87 ns at the slow corner.
+and the navigation core. The latest arrival inside the block is 2.338 ns
+after the ``clk`` pin in R11, so your tree up to the pin may take up to
+2.76 ns at the slow corner.
 
 .. list-table:: Insertion delay of ``clk`` inside the block (ns)
    :header-rows: 1
@@ -52,20 +67,20 @@ after the ``clk`` pin in S5, so your tree up to the pin may take up to
      - Reference arrival of the port budgets, ``clk``
      - Reference arrival, ``pclk``
    * - slow, 1.08 V, 125 C
-     - 1.674 to 2.229
-     - flat timing check on S5's files
-     - 1.968
-     - 0.426
+     - 1.834 to 2.338
+     - flat timing check in R11
+     - 2.068
+     - 0.403
    * - typical, 1.20 V, 25 C
-     - 1.053 to 1.434
-     - read on S5's netlists and parasitics, outside the check
-     - 1.255
-     - 0.270
+     - 1.163 to 1.528
+     - read on R11's netlists and parasitics, outside the check
+     - 1.320
+     - 0.259
    * - fast, 1.32 V, -40 C
-     - 0.705 to 0.981
-     - read on S5's netlists and parasitics, outside the check
-     - 0.848
-     - 0.185
+     - 0.783 to 1.059
+     - read on R11's netlists and parasitics, outside the check
+     - 0.896
+     - 0.180
 
 The flat ranges come from the top's netlist linked with the tile's in all
 four instances, with the parasitics that sign-off extracted for each level,
@@ -73,15 +88,17 @@ and include the constraints' 5% derate, early for the lower bound and late
 for the upper. The flat timing check judges the cap at the slow corner only,
 where the specification sets it. The typical and fast ranges were read with
 the check's own commands at those corners, outside make, and no check judges
-them. The slack of the stall and broadcast paths into each tile is given in
-*Flat timing into each tile*.
+them. The slack of every path across a tile's edge is given in *Flat timing
+into each tile*.
 
-The reference arrivals are those of sign-off's S5 timing reports, from the
-pin to the register nearest the mean arrival of all the top's registers of
-that clock. The port registers of ``clk`` lie within 0.145 ns of that
-reference at the slow corner (0.088 ns typical, 0.048 ns fast), and those of
-``pclk`` within 0.006 ns. To a neighbor, the block looks like a set of registers
-clocked at the reference arrival after its clock pin.
+The reference arrivals are those of sign-off's timing reports in R11, from
+the pin to the register nearest the mean arrival of all the top's registers
+of that clock. The port registers of ``clk`` lie within 0.096 ns of that
+reference at the slow corner (0.074 ns typical, 0.055 ns fast), and those
+of ``pclk`` within 0.004 ns. The flat timing check prints the port
+registers' arrivals at the slow and fast corners, and the typical ones were
+read with its commands outside make. To a neighbor, the block looks like a
+set of registers clocked at the reference arrival after its clock pin.
 
 Port budgets
 ------------
@@ -110,45 +127,47 @@ tiles' chains stands inside a tile.
        ``patch_tready`` out
      - ``clk``
      - 3.0
-     - +3.156
-     - +0.081
+     - +3.191
+     - +0.078
    * - strip stream, west
      - ``strip_tdata[63:0]``, ``strip_tvalid``, ``strip_tlast`` in,
        ``strip_tready`` out
      - ``clk``
      - 4.1
-     - +1.345
-     - +0.108
+     - +1.609
+     - +0.094
    * - result port, east
      - ``result_data[63:0]``, ``result_valid`` out, ``result_ready`` in
      - ``clk``
      - 3.8
-     - +0.884
-     - +0.216
+     - +1.112
+     - +0.249
    * - APB and interrupt, north
      - ``apb_*``, ``irq``
      - ``pclk``
      - 8.0
-     - +11.060
-     - +0.158
+     - +11.009
+     - +0.151
    * - scan ports, north
      - ``scan_en``, ``scan_in[30:0]``, ``scan_out[30:0]``
      - ``clk``
      - 3.0
-     - +1.138
-     - +0.310
+     - +1.066
+     - +0.236
    * - scan chain 31, north
      - ``scan_in[31]``, ``scan_out[31]``
      - ``pclk``
      - 3.0
-     - +14.827
-     - +0.318
+     - +14.968
+     - +0.283
 
-The slack columns come from sign-off's timing reports of S5 in the
-functional mode, which list the worst path of each endpoint. The hold slack
-of the result port is that of its outputs. The hold paths through
-``result_ready`` end on registers whose worst hold path starts elsewhere, so
-the reports do not give them separately.
+The slack columns come from sign-off's timing reports of R11 in the
+functional mode, which list the worst path of each endpoint. Each figure is
+the least slack that the reports give for a path from or to one of the
+interface's ports. The result port's hold slack is that of
+``result_ready`` to ``u_result_queue.hold_valid``. Other hold paths through
+``result_ready`` end on registers whose worst hold path starts elsewhere,
+so the reports do not give them separately.
 
 While the chains shift at 20 ns, every port has a budget of 8.0 ns from the
 reference arrival of its clock. In both modes the constraints also assume
@@ -162,12 +181,13 @@ your load is larger.
 ``result_ready`` is the one stream, result or APB input that is not
 registered at the boundary. It drives the load enable of the result output
 register and the pop of the result queue through one gate, so drive it from
-a register close to the east edge. It has the least setup slack of any port.
+a register close to the east edge. It has the least setup slack of the
+stream, result and APB ports.
 
 ``rst_n`` and ``presetn`` are asynchronous. The constraints bound them from
 the pin to their synchronizers by one core period and check no hold on them.
-At the slow corner in S5, ``rst_n`` has +6.576 ns of recovery slack and
-``presetn`` +7.017 ns of setup slack against that bound.
+At the slow corner in R11, ``rst_n`` has +6.305 ns of recovery slack and
+``presetn`` +7.000 ns of setup slack against that bound.
 
 Resets
 ------
@@ -227,7 +247,7 @@ Software sequence
 Nothing in the block waits for software between jobs, so a sustained stream
 needs only jobs ahead of the patches. The block is built with E = 27 and
 takes 1,056 core cycles a patch with searches back to back (the testbench's
-``workload`` run in S5's sign-off of the top).
+``workload`` run in R11's sign-off of the top).
 
 Outline and pins
 ----------------
@@ -259,12 +279,12 @@ edge. On the west and east edges each pin is a Metal3 rectangle of
      - patch stream: ``patch_tdata[63:0]``, ``patch_tvalid``,
        ``patch_tlast`` in, ``patch_tready`` out
      - 67
-     - y 1065.12 to 1416.66
+     - y 1052.52 to 1397.76
    * - east
      - result port: ``result_data[63:0]``, ``result_valid`` out,
        ``result_ready`` in
      - 66
-     - y 1106.70 to 1218.84
+     - y 1104.18 to 1218.84
    * - north
      - ``scan_in[31:20]``, the top's own chains
      - 12
@@ -276,7 +296,7 @@ edge. On the west and east edges each pin is a Metal3 rectangle of
    * - north
      - ``scan_out[31:20]``
      - 12
-     - x 878.88 to 894.72
+     - x 864.48 to 880.32
    * - north
      - ``test_mode``
      - 1
@@ -286,15 +306,15 @@ edge. On the west and east edges each pin is a Metal3 rectangle of
        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``,
        ``apb_pready``, ``apb_pslverr``, ``irq`` out
      - 82
-     - x 960.96 to 1169.76
+     - x 960.96 to 1168.32
    * - north
      - ``presetn``, ``clk``, ``pclk``, ``rst_n``, among the APB pins
      - 4
-     - x 1009.92, 1071.84, 1087.68 and 1092.00
+     - x 1015.68, 1071.84, 1081.92 and 1089.12
    * - north
      - ``scan_in[19:0]``, the tiles' chains
      - 20
-     - x 1120.80 to 1184.16
+     - x 1136.64 to 1184.16
    * - north
      - ``scan_out[19:0]``, the tiles' chains
      - 20
@@ -316,9 +336,16 @@ You place only ``lmm_top``. The tile's views are handed over with it, and
 its outline and pins are given here for a reader of those views. The tile is
 1434.24 x 408.24 um, placed four times in R0 at x 1184.16 um and y 26.46,
 453.60, 880.74 and 1307.88 um in ``lmm_top``, with 18.90 um channels between
-the instances. Its signal pins are Metal3 rectangles of 0.72 x 0.20 um
+the instances. Its signal pins are Metal3 rectangles of 1.92 x 0.20 um
 (``clk`` 0.80 x 0.20 um), 161 on the west edge, 21 on the east edge and none
-on the others.
+on the others. Each signal pin starts at the edge and reaches 1.92 um into
+the tile. The tile's own router keeps off the outer 0.96 um of each west and
+east signal pin, where the top's wires land. In R11's abstract the tile's
+metal keeps at least 0.815 um from the edge in every one of the 181 edge
+pins. Release 1.0's pins were 0.72 um long, and the tile's metal came to
+within 0.335 um of the edge in them, which left the top's router too little
+room on some (*Block timing models*, section The Metal3 markers at the
+tiles' east pins).
 
 .. list-table:: Pins of ``lmm_tile`` by edge
    :header-rows: 1
@@ -434,24 +461,24 @@ supplies on every TopMetal2 pin shape, so feed every TopMetal2 strap to keep
 the drop that it measured.
 
 No TopMetal2 line of the block is wider than 5 um (the widest is the ring at
-4.50 um, by the layout targets check on S5's DEF), so the kit's rule on wide TopMetal2
-lines side by side is not reached inside it. A TopMetal2 line of yours that
-is wider than 5 um and runs beside the block's ring or straps for more than
-50 um must keep 5 um from them.
+4.50 um, by the layout targets check on R11's DEF), so the kit's rule on
+wide TopMetal2 lines side by side is not reached inside it. A TopMetal2 line
+of yours that is wider than 5 um and runs beside the block's ring or straps
+for more than 50 um must keep 5 um from them.
 
 .. list-table:: Power and static drop
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured in S5
+     - Measured in R11
    * - power of ``lmm_top``, the four tiles included, typical corner,
        ``workload`` run at 133 MHz
      - none
-     - 209.0 mW, of which 139.8 mW in the tiles and 37.3 mW in the SRAMs
+     - 209.5 mW, of which 139.8 mW in the tiles and 37.3 mW in the SRAMs
    * - static drop in the top, ``VDD`` and ``VSS``
      - 1.5% of 1.2 V
-     - 0.205% (2.46 mV) and 0.204% (2.45 mV), both in ``u_tile1``'s area
+     - 0.205% (2.46 mV) and 0.2045% (2.45 mV), both in ``u_tile1``'s area
    * - static drop in each tile
      - 1.5%
      - 0.049% (0.59 mV)
@@ -481,12 +508,12 @@ tile's routed database, so the tile's DEF lists it (``FILLS``). The top's
 fill is in its GDS alone, and the top's DEF lists no fill. In S4 the top's
 metal fill was in its database and DEF too. It changed no sign-off figure
 there and kept sign-off's routing check of the top running for over an
-hour, so the flow of S5 keeps it out of the database.
+hour, so the flow has kept it out of the database since S5.
 
 Sign-off's DRC runs the kit's density deck on the filled top, with the
-tiles in it. In S5 the deck found no marker, and the DRC passed.
+tiles in it. In R11 the deck found no marker, and the DRC passed.
 
-.. list-table:: Fill and density of ``lmm_top``, whole die, by the kit's density deck in S5's sign-off
+.. list-table:: Fill and density of ``lmm_top``, whole die, fill shapes by the fill step's report and density by the kit's density deck in R11's sign-off
    :header-rows: 1
 
    * - Layer
@@ -495,32 +522,32 @@ tiles in it. In S5 the deck found no marker, and the DRC passed.
      - Density
    * - Activ
      - 35% to 55%
-     - 27,109
-     - 36.28%
+     - 27,166
+     - 36.31%
    * - GatPoly
      - at least 15%
      - none
-     - 21.85%
+     - 21.83%
    * - Metal1
      - 35% to 60%
-     - 110,877 of the top and 18,183 in each tile
-     - 42.86%
+     - 109,711 of the top and 18,080 in each tile
+     - 42.78%
    * - Metal2
      - 35% to 60%
-     - 334,102
-     - 36.00%
+     - 341,255
+     - 36.50%
    * - Metal3
      - 35% to 60%
-     - 236,603
-     - 36.91%
+     - 234,256
+     - 36.85%
    * - Metal4
      - 35% to 60%
-     - 268,209
-     - 46.34%
+     - 263,334
+     - 46.55%
    * - Metal5
      - 35% to 60%
-     - 158,179
-     - 41.49%
+     - 157,826
+     - 41.67%
    * - TopMetal1
      - 25% to 70%
      - 41,883
@@ -530,43 +557,77 @@ tiles in it. In S5 the deck found no marker, and the DRC passed.
      - 41,407
      - 37.37%
 
-The deck also found no 800 um window under its limit on the block. Metal2
-has the least margin, one point above its minimum. A tile is not judged for
-density on its own, since its GDS holds fill on Metal1 alone, so the figures
-hold for the tiles only inside ``lmm_top``. Add no fill of your own inside
-the block's outline.
+The deck also found no 800 um window under its limit on the block. Activ has
+the least margin, 1.3 points above its minimum, and Metal2 the next, 1.5
+points. A tile is not judged for density on its own, since its GDS holds
+fill on Metal1 alone, so the figures hold for the tiles only inside
+``lmm_top``. Add no fill of your own inside the block's outline.
 
 Sign-off's extraction leaves floating fill out, so no timing, power or drop
 figure on this page, no figure of *Flat timing into each tile* and none of
-the SPEF in *Hand-off views* counts the fill's capacitance. The router's
-extraction counts it. Run E1 measured it with the router's nominal
-extraction on a build with the fill of both levels in their databases (*The
-fill in the parasitics*, section What the extraction sees (run E1)):
+the SPEF in *Hand-off views* counts the fill's capacitance. That is a limit
+of sign-off. ``make fill-timing``, one of the checks that ``make signoff``
+runs, stands in for it with the router's extraction, which counts the fill.
+For each level it adds the fill step's whole metal fill to the routed
+database as the final stage does, extracts at the slow and the fast corner,
+and requires the database to hold every fill shape, each level's worst
+setup and hold slack to be positive, and every flat path across the tiles'
+edges, in both modes, to have positive slack (*The fill in the parasitics*,
+section Timing with fill (run E2)). In R11 it passed with these figures:
 
-.. list-table:: Effect of the fill by the router's extraction, run E1
+.. list-table:: Slack with fill by the router's extraction, ``make fill-timing`` in R11 (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slack with fill
+   * - ``lmm_tile``, worst setup, slow, 18,080 fill shapes in the database
+     - +0.615
+   * - ``lmm_tile``, worst hold, fast
+     - +0.100
+   * - ``lmm_top``, worst setup, slow, 1,189,672 fill shapes in the database
+     - +0.538
+   * - ``lmm_top``, worst hold, fast
+     - +0.101
+   * - every group across each tile's edge, both modes, worst setup, slow
+     - +1.226
+   * - the same groups, worst hold, fast
+     - +0.183
+
+Its flat part judged 256 figures, 48 of them held constant by case
+analysis, and every slack was positive. These are the router's figures.
+Its extraction differs from sign-off's net by net, so they do not compare
+one for one with sign-off's figures, which put the top at +0.494 ns of
+setup slack and +0.078 ns of hold slack without fill.
+
+The router's rules are nominal, so both of its corners see the same wire
+capacitance, and only the cells differ. Run E2 measured what the fill adds
+with ``make fill-parasitics`` on S5's layouts, the router's extraction with
+and without the fill:
+
+.. list-table:: Effect of the fill by the router's extraction, run E2 on S5's layouts
    :header-rows: 1
 
    * - Figure
      - Change with fill
    * - capacitance of all nets, ``lmm_top``
-     - +6.84%
+     - +6.95%
    * - capacitance of all nets, ``lmm_tile``
      - +0.13%
    * - worst setup slack of the top, slow
-     - -0.021 ns, to +0.489 ns
+     - -0.061 ns
    * - worst hold slack of the top, fast
-     - +0.008 ns, to +0.075 ns
+     - +0.010 ns
    * - stall, broadcast and map paths into each tile, setup, slow
-     - -0.035 to -0.113 ns, the most on the broadcast paths, which keep at
-       least +2.77 ns
+     - -0.043 to -0.093 ns, the most on the broadcast paths
    * - the same paths, hold, fast
-     - +0.007 to +0.023 ns
+     - +0.006 to +0.023 ns
 
 The tile's own nets under the top's fill over the tiles are in no
 extraction, since the tile's database holds only its Metal1 fill and the
 top sees the tile as an abstract. In a trial with Metal1 to Metal5 fill in
 the tile's own database, the tile's worst setup slack at its final stage
-moved from +0.625 to +0.609 ns, which gives the size of that effect.
+moved from +0.625 to +0.609 ns, which gives the size of that effect (*The
+fill in the parasitics*, section What the extraction sees (run E1)).
 
 Scan and test
 -------------
@@ -589,7 +650,7 @@ to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
      - chain 5t + j is chain j of ``u_tile<t>``
    * - 20 to 30
      - ``clk``
-     - 544 to 551
+     - 543 to 553
      - the top's own ``clk`` flops
    * - 31
      - ``pclk``
@@ -597,7 +658,7 @@ to 1, run both clocks at 20 ns (50 MHz) or slower, and hold ``rst_n`` and
      - the top's ``pclk`` flops
 
 The chains hold 6,228 flops of the top and 3,325 in each tile, 19,528 in
-all, and the scan shift check shifted every chain through S5's routed
+all, and the scan shift check shifted every chain through R11's routed
 netlists. The chains are stitched by location after placement, so their
 order changes with the layout, and the routed netlist in *Hand-off views*
 is the reference for your test pattern generation.
@@ -630,14 +691,15 @@ What was not checked
 
 * The insertion delay at the typical and fast corners is not judged by any
   check. The flat timing check measures it at the slow corner only.
-* Sign-off's extraction leaves the floating fill out, so no timing, power
-  or drop figure counts the fill's capacitance. The router's extraction
-  counts it, and run E1 gives its size. The tile's own nets under the
-  top's fill over the tiles are in no extraction.
-* The timing models of both levels are written from the router's nominal
-  extraction, while sign-off times with the capacitance scaled by 1.12 at
-  the slow corner and 0.88 at the fast one. Their error at the ports is
-  listed in *Hand-off views* and was not corrected.
+* Sign-off's extraction leaves the floating fill out, so no sign-off timing,
+  power or drop figure counts the fill's capacitance. That is a limit of
+  sign-off. ``make fill-timing`` stands in for it inside ``make signoff``
+  with the router's extraction, whose rules are nominal, so it gives no
+  corner's wire values. The power and drop with fill were not measured. The
+  tile's own nets under the top's fill over the tiles are in no extraction.
+* The timing models are compared with the layout at the ports alone. Their
+  minimum pulse width and clock-tree arcs are not compared (*Hand-off
+  views*, section Limits).
 * Density was judged on the block alone. The kit's 800 um windows that
   straddle the block's outline are for your chip's density check.
 * Sign-off's drop analysis is static, with ideal supplies on every
@@ -649,16 +711,24 @@ What was not checked
 * The SRAMs have no test access and were not tested as memories.
 * The constraints set no limit on clock-path slew, so the project measured
   none. The worst clock slew in sign-off's timing reports of the top is
-  54.2 ps at the typical corner, against the 150 ps of its clock slew
+  59.9 ps at the typical corner, against the 150 ps of its clock slew
   check, which passed.
 * Sign-off's DRC of the top treats the tiles and SRAMs as black boxes, and
   each tile passes its own. One of the kit's extra rule decks at the top
-  lists 360 markers of M2.d and 90 of M3.d inside the tiles' outlines in
-  S5, as in S4 (25 and one in S2), which sign-off does not count. The same
-  two rules run flat on S4's merged GDS find none, and on sign-off's check
-  layout they find all 450. They were not run flat on S5's GDS. *Sign-off of both levels* explains how that layout
-  holds a tile only in part.
-* The kit's stricter antenna deck was run by hand on the top's GDS before
-  fill (run A1), not on S5's GDS.
+  lists 397 markers of M2.d and 98 of M3.d in R11, all inside the tiles'
+  outlines (360 and 90 in S5), which sign-off does not count. The same two
+  rules run flat on S4's merged GDS found none, and on sign-off's check
+  layout of S4 they found all its markers. They were not run flat on R11's
+  GDS. *Sign-off of both levels* explains how that layout holds a tile only
+  in part.
+* The final netlists are proven equal to the RTL by ``make equiv-final``,
+  which ``make signoff`` runs, with ``scan_en`` and ``test_mode`` at 0. The
+  scan mode, the top register by register and the tile inside the top are
+  not proven (*Equivalence of the final netlists*, section What is not
+  proven).
+* The kit's stricter antenna deck runs as ``make antenna-strict`` on both
+  levels' final GDS, after ``make signoff`` and outside it. It found no
+  marker on S5's GDS (*Antennas with the stricter deck*, section After fill
+  (release 1.0)). It did not run in R11.
 * Metastability is not modelled. The crossings were checked structurally
   by sign-off and by the testbench's reset sweeps at zero delay.
