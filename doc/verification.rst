@@ -281,6 +281,31 @@ Every other input is free in every cycle, stalls included. That the
 feeders give the tile this shape was read from the specification's Search
 schedule section and from the RTL, and was not proven.
 
+Four more environments reproduce other parts of the schedule in the same
+way, each read from the specification's Search schedule section and from
+the RTL and not proven. ``lmm_tile_row_env`` admits a patch beat with a
+swap only after 11 map beats in a row, as the preload slot or the slot
+before loads the row that the swap reads. ``lmm_tile_pass_env`` admits a
+pass end only 7 or more cycles after the one before, since a pass lasts 16
+row slots. ``lmm_min_record_env`` gives the minimum unit the first and last
+flags only with a cost, as the tile drives them, lets the costs of the next
+search in only after the fit unit has taken the record of the search
+before, and compares the record only in the cycle that takes it, the only
+cycle in which the fit unit reads it. ``lmm_feeder_bank_env`` holds the
+stall, the read commands and the census writes at 0 during a reset, as the
+registers of the sequencer and the census that the same reset clears do,
+and holds a census write to a patch bank that a read is on its way through,
+as the sequencer's bank hold does in the top.
+
+``prove_banks.sh`` runs ``prove_induct.sh`` with the banks modelled instead
+of cut. The environment's bank model holds its output from one read to the
+next and loads a free word on each read, and the proof gives both designs
+the same free word. This is sound because the proof compares the banks'
+write pins and read addresses in every cycle and the read pins after the
+reset, and an invariant states that the RTL reads no bank during the reset,
+so that the designs share a word only where both read the same address of
+the same contents.
+
 .. list-table::
    :header-rows: 1
 
@@ -398,29 +423,91 @@ schedule section and from the RTL, and was not proven.
      - Read from the RTL, not proven: the sequencer pushes a job's order
        when it takes the job, and the fit unit pops it when the result is
        written, after the minimum unit has handed over its record, so
-       ``min_busy`` is 1 only while an order is queued. A proof needs the
-       sequencer, the tiles and both east units, and none was run.
-   * - ``u_feeder.patch_read_sram[0]`` stuck at 1; the capture register of
-       patch bank 1 never reset (top, seed 3)
+       ``min_busy`` is 1 only while an order is queued. The minimum unit
+       is busy without an order only if costs reach it from a search that
+       the sequencer did not start, so a proof needs the sequencer, the
+       tiles and both east units. None was run, and no environment of
+       those proven here covers them.
+   * - ``u_feeder.patch_read_sram[0]`` stuck at 1 (top, seed 3)
+     - proven
+     - ``feeder_patch_read_sram``: ``prove_banks.sh`` in
+       ``lmm_feeder_bank_env``, 2 s to 3 s. With the register stuck, the
+       capture register of bank 0 loads the bank's output in every cycle
+       without a stall. The output changes only on a read, so the register
+       holds the word of the last read, as the RTL's does from its first
+       capture on. The invariant states that a read in flight always
+       reaches the capture register, which holds because no census write
+       cancels it. Without the write hold the induction does not close
+       (``feeder_patch_read_sram_any_writes``).
+   * - the capture register of patch bank 1 never reset (top, seed 3)
+     - proven
+     - ``feeder_patch_capture1``: ``prove_banks.sh`` in
+       ``lmm_feeder_bank_env``, 2 s to 3 s. The broadcast register reads a
+       bank's capture register only with a beat of that bank in stage 1,
+       and the read of that beat has loaded it. The lemma compares the
+       register from its first capture after the reset. Without the write
+       hold, a census write that cancels a read in flight leaves the beat
+       to broadcast the stale register, and the induction does not close
+       (``feeder_patch_capture1_any_writes``).
+   * - the sequencer's ``follow_point`` ignoring ``running`` and
+       ``preload`` (top, seed 3)
+     - proven
+     - ``sequencer_follow_point``: equivalence checker, mode reset,
+       ``lmm_sequencer`` alone, 1 s. While the sequencer is not
+       running it stands in pass 0 or in slot 15 of pass 5, and the preload
+       slot lies in pass 0, so the terms ``running`` and ``!preload`` never
+       decide the follow point. ``follow_point`` ignoring ``last_pass``
+       instead is refused (``sequencer_follow_point_any_pass``).
+   * - the minimum unit's ``best_up`` written whenever the cost in stage 1
+       would be taken, in a stall or without a valid cost too (top, seed 3)
+     - proven
+     - ``min_best_up``: induction in ``lmm_min_record_env``, 1 s to 2 s. In a
+       stall the mutant writes the neighbor above that the RTL writes when
+       the stall ends, and stage 1 without a valid cost holds one that has
+       been compared, which takes nothing. The lemma compares ``best_up``
+       except while a valid cost in stage 1 is to be taken, and the
+       invariants state that no record waits then. ``best_up`` written on
+       every advance instead is refused (``min_best_up_every_advance``).
+       The equivalence checker, on an earlier form of the environment
+       without the reset synchronizer and the lemmas, gave no answer in
+       225 s of a 300 s budget.
+   * - the feeders' ``map_odd_s0`` loading during a stall (top, seed 3);
+       the sequencer's ``rd_map_odd`` loading during a stall (top, seed 2)
      - open
-     - Read from the RTL, not proven: the broadcast register reads a
-       bank's capture register only in the cycle after a read of that bank
-       has loaded it, unless a census write to the bank cancels a read in
-       flight, which the sequencer's bank hold rules out. A proof needs the
-       census, the sequencer and the feeders with the bank models, and none
-       was run.
-   * - the feeders' ``map_odd_s0`` and ``map_phase_sram`` loading during a
-       stall; ``beat_s4`` of group 1 in ``u_tile0`` loading during a stall;
-       the sequencer's ``follow_point`` ignoring ``running`` and
-       ``preload``; the minimum unit's ``best_up`` written on every advance
-       (top, seed 3)
+     - Read from the RTL, not proven. Both registers take the next map
+       command's x0 bit during a stall instead of holding the current one.
+       The difference reaches the tiles only where a stall begins just
+       after the sequencer has stepped to a command of another x0 parity
+       with the map read on, which is only at the step into slot 15 of
+       pass 5, where the map reads change to the following search. In the
+       top a stall begins only about 58 cycles after a search ends, when
+       the fit unit writes a result into a full queue, or with no search in
+       flight (Known gaps), so neither can show there, and no test of the
+       top can catch them. A proof needs the sequencer, the feeders, the
+       fit unit and the result queue over a whole search, and none was run.
+   * - the feeders' ``map_phase_sram`` loading during a stall (top, seed 3)
      - open
-     - Sign-off's seed 3 draw of the top leaves them, and they were not
-       analysed. ``beat_s4`` loading during a stall fails ``lmm_tile_tb``
-       in the tile's own draws, but at the top it needs stalls that begin
-       with the first beat in stage 3 and nothing in stage 4, or the last
-       beat in stage 4 and nothing in stage 3 (landings 0 and 8 of the
-       directed round) for every dx, which ``phases`` does not give.
+     - Read from the RTL, not run. During a stall the register takes the
+       row phase of the map command in stage 0, so a stall that begins with
+       the last map beat of a row slot in the banks' stage and the first
+       beat of the next slot in stage 0 sends each tile that last beat,
+       codes 40 to 43, from another tile's row. Such stalls can begin in
+       the top in the preload slot and the first slots of a search, so by
+       this reading the mutant is not equivalent. The test that catches it
+       is a directed stall of ``phases`` that begins at that landing, in a
+       search whose winner lies at dx 24 to 26 in the row of that slot
+       with a cost that the wrong codes change. No test can be added in
+       this release.
+   * - ``beat_s4`` of group 1 in ``u_tile0`` loading during a stall (top,
+       seed 3)
+     - open
+     - Not equivalent. Loading during a stall fails ``lmm_tile_tb`` in the
+       tile's own draws, but the top's sign-off does not run that bench.
+       At the top it needs stalls that begin with the first beat in stage 3
+       and nothing in stage 4, or the last beat in stage 4 and nothing in
+       stage 3 (landings 0 and 8 of the directed round) for every dx, which
+       ``phases`` does not give. Those landings are the test that catches
+       it at the top, and none can be added in this release.
    * - window A's position 23 (``g_work[5].g_code[3]``) never reset
        (tile, seed 2)
      - proven
@@ -431,32 +518,76 @@ schedule section and from the RTL, and was not proven.
        the beat shape the induction does not close
        (``tile_work_code23_any_beats``).
    * - load window ``g_load[7]`` never reset (tile, seed 2)
-     - open
-     - Read from the RTL, not proven: after a reset the preload slot shifts
-       11 map beats through the whole load window before the first swap
-       reads it. A proof needs an environment that holds the patch beats
-       back until a row has loaded, and none was run.
+     - proven
+     - ``tile_load7``: induction in ``lmm_tile_row_env``, 33 s to 41 s.
+       The stale block moves one block east with each map beat and leaves
+       the window after 8, and the first swap after a reset follows the 11
+       map beats of the preload slot. The lemmas compare every block but
+       the one that the stale codes have reached. Without the row shape the
+       induction does not close (``tile_load7_any_rows``).
    * - ``drain_first`` loading during a stall (tile, seed 2)
-     - open
-     - Sign-off's seed 2 draw of the tile leaves it, with the tile bench as
-       well. Read from the RTL, not proven: the mutant loads the pass's
-       search flag while the pass's last beat waits in stage 3, a few cycles
-       early, and the flag is read only in the first cycle of that pass's
-       drain. A pass lasts at least 176 cycles and a drain 27, so the
-       previous drain has ended by then. A proof needs an environment that
-       spaces the pass ends, and none was run.
+     - proven
+     - ``tile_drain_first``: induction in ``lmm_tile_pass_env``, 5 s to
+       6 s. The mutant loads the pass's search flag while the pass's last
+       beat waits in stage 3 in a stall, and the RTL loads the same flag
+       when the stall ends. The flag is read only in the first cycle of a
+       drain, which begins 4 cycles after a pass end enters stage 3, so no
+       drain begins while a pass end waits there. The lemma compares
+       ``drain_first`` except while a pass end waits in stage 3. Without
+       the spacing of the pass ends the induction does not close
+       (``tile_drain_first_any_passes``).
    * - the enable of ``drain_last`` inverted (tile, seed 2)
      - caught by ``lmm_tile_tb``
      - Sign-off's seed 2 draw of the tile counts it caught by
        ``+test=stalls +seed=1``.
-   * - ``u_tile2``'s load-window gate 1 clocked without ``map_valid_s3``;
-       the job FIFO's read synchronizer stage 1 never reset;
-       ``u_min.in_first`` loading during a stall; the sequencer's
-       ``rd_map_odd`` loading during a stall; ``u_feeder.patch_read_s0``
-       never reset (top, seed 2)
+   * - ``u_tile2``'s load-window gate 1 clocked without ``map_valid_s3``
+       (top, seed 2)
+     - proven
+     - ``tile_load_gate1``: induction in ``lmm_tile_row_env``, 5 s to 6 s,
+       on one tile. Block 1 of the load window shifts in every cycle
+       without a stall, so after a cycle without a map beat it holds the
+       codes of block 2 early. The next map beat loads it again and the one
+       after reloads block 0, and each swap follows 11 map beats in a row.
+       The lemmas compare blocks 1 and 0 after one and two map beats in a
+       row. Without the row shape the induction does not close
+       (``tile_load_gate1_any_rows``).
+   * - ``u_feeder.patch_read_s0`` (bank 0) never reset (top, seed 2)
+     - proven
+     - ``feeder_patch_read_s0``: ``prove_banks.sh`` in
+       ``lmm_feeder_bank_env`` without the write hold, 2 s to 3 s. The
+       first edge of a reset clears the register, since the sequencer's
+       read command is 0 then, so the mutant differs only by a read of the
+       bank during the reset. The bank's output that this read changes is
+       captured only after a later read. The lemmas compare the register
+       and the bank pins after the reset and the bank's output from its
+       first read after the reset. Without the command hold in the reset
+       the proof finds a difference from reset
+       (``feeder_patch_read_s0_running``).
+   * - the job FIFO's read synchronizer stage 1 never reset (top, seed 2)
      - open
-     - Sign-off's seed 2 draw of the top leaves them, and they were not
-       analysed.
+     - Read from the RTL, not proven. The stage's reset is the core reset's
+       copy in ``pclk``, which holds for at least two ``pclk`` edges through
+       its synchronizer, or in test mode for the whole ``rst_n`` pulse of
+       at least four ``pclk`` periods, the specification's minimum length.
+       On each of those edges the stage samples the read pointer, which the
+       core reset clears and which cannot move before a job is written, and
+       the FIFO's write side takes no job during the same reset. The stage
+       therefore holds 0 when the reset ends, as the RTL's does, and only a
+       reset shorter than the specification allows could show the mutant.
+       The proof scripts here take one clock, and no proof over both clocks
+       was run.
+   * - ``u_min.in_first`` loading during a stall (top, seed 2)
+     - open
+     - Read from the RTL, not proven. During a stall the register takes
+       the tile's current first flag, which the tile changes only in cycles
+       without a stall, so the two differ only where a stall begins in the
+       cycle after tile 0 raises or drops ``cost_first``. That is the first
+       cycle of pass 0's drain, about 190 cycles into a search. In the top
+       a stall begins only about 58 cycles after a search ends or with no
+       search in flight (Known gaps), so the mutant cannot show there, and
+       no test of the top can catch it. ``lmm_min_record_env`` leaves the
+       stall free and does not cover it. A proof needs the sequencer, the
+       tiles and both east units, and none was run.
 
 Known gaps
 ----------

@@ -2,6 +2,8 @@
 # Induction proof of a mutant against the RTL from reset, by Yosys
 # usage: prove_induct.sh NAME [BUILD]
 set -euo pipefail
+cut_style=${PROOF_CUTS:-engines}
+tag=${PROOF_TAG:-prove_induct}
 name=$1
 build=${2:-build}
 table=tests/mutants/proofs.tsv
@@ -11,11 +13,11 @@ settings=tests/mutants/$name.induct
 # Read the proof's row and its settings
 row=$(awk -F'\t' -v name="$name" '$1 == name' "$table")
 if [ -z "$row" ]; then
-    echo "prove_induct: $name: no such row in $table"
+    echo "$tag: $name: no such row in $table"
     exit 2
 fi
 if [ ! -f "$settings" ]; then
-    echo "prove_induct: $name: $settings is missing"
+    echo "$tag: $name: $settings is missing"
     exit 2
 fi
 IFS=$'\t' read -r _ script patch_name top environment second parameters <<< "$row"
@@ -25,7 +27,7 @@ mkdir -p "$work/gold" "$work/mutant"
 start=$(date +%s)
 
 # Sources: the RTL, and a copy with the mutant's patch
-echo "prove_induct: $name: $patch_name against the RTL, top $top"
+echo "$tag: $name: $patch_name against the RTL, top $top"
 cp rtl/*.sv "$work/gold/"
 cp rtl/*.sv "$work/mutant/"
 patch -s -p1 -d "$work/mutant" < "tests/mutants/$patch_name.patch"
@@ -50,7 +52,7 @@ done
 # Signals that may differ, and engines that are cut at their pins
 grep -E '^free ' "$settings" | cut -d' ' -f2 > "$work/free.txt"
 keep=$( (grep -E '^keep ' "$settings" || true) | cut -d' ' -f2 | tr '\n' ' ')
-echo "prove_induct: $name: $(wc -l < "$work/free.txt") signals may differ, engines kept: ${keep:-none}"
+echo "$tag: $name: $(wc -l < "$work/free.txt") signals may differ, engines kept: ${keep:-none}"
 
 # Flat netlists with the gates as enables. The mutant's copy of the
 # environment reads its invariants as 1, so each becomes a proof goal.
@@ -67,11 +69,24 @@ for side in gold mutant; do
     python3 tests/mutants/gates_as_enables.py "$work/$side.json" "$work/${side}_enabled.json" "$top" clk
 done
 
-# Cut each engine that is not kept: its inputs become outputs that the
-# proof compares, and its cost output an input that both designs share. The
-# engines are the same module in both designs, so equal inputs in every
-# cycle give equal outputs.
-cuts=$(python3 - "$work/gold_enabled.json" "$top" "$work/free.txt" $keep <<'CUTS'
+# Cuts: the patch banks' read words where the row's script asks for them,
+# else each engine that is not kept
+if [ "$cut_style" = banks ]; then
+    # Give the banks' read words to both designs alike. The bank model of
+    # the environment latches its free read word on each read, so a word
+    # read in one design alone is free to differ, and the words of the same
+    # read agree.
+    if [ -n "$keep" ]; then
+        echo "$tag: $name: keep lines are not supported with modelled banks"
+        exit 2
+    fi
+    cuts="select -assert-min 2 w:*.u_macro.read_value; expose -input w:*.u_macro.read_value"
+else
+    # Cut each engine that is not kept: its inputs become outputs that the
+    # proof compares, and its cost output an input that both designs share. The
+    # engines are the same module in both designs, so equal inputs in every
+    # cycle give equal outputs.
+    cuts=$(python3 - "$work/gold_enabled.json" "$top" "$work/free.txt" $keep <<'CUTS'
 import json
 import sys
 netnames = json.load(open(sys.argv[1]))["modules"][sys.argv[2]]["netnames"]
@@ -91,11 +106,12 @@ with open(sys.argv[3], "a") as free:
         if engine not in kept:
             free.write(f"{engine}.pop\n{engine}.cost\n")
 CUTS
-)
+    )
+fi
 
 # Model: both designs side by side, an assertion for every signal of the
 # same name, and the reset synchronizer starting in reset
-echo "prove_induct: $name: model"
+echo "$tag: $name: model"
 yosys -q -l "$work/model.log" -p "read_json $work/gold_enabled.json; rename $top gold; \
     read_json $work/mutant_enabled.json; rename $top gate; \
     select -assert-count 4 w:u_core_reset.u_release.stage1 w:u_core_reset.u_release.stage2; \
@@ -110,11 +126,11 @@ yosys -q -l "$work/model.log" -p "read_json $work/gold_enabled.json; rename $top
 python3 tests/mutants/merge_registers.py "$work/model.json" "$work/merged.json" model "$work/free.txt"
 yosys -q -l "$work/merged.log" -p "read_json $work/merged.json; hierarchy -top model; opt; opt_clean; \
     select -assert-min 1 t:\$assert; stat; write_rtlil $work/model.il" > /dev/null
-echo "prove_induct: $name: $(grep -c 'cell \$assert' "$work/model.il") assertions left after the merge"
+echo "$tag: $name: $(grep -c 'cell \$assert' "$work/model.il") assertions left after the merge"
 
 # Base case from the reset state, then the induction step over one cycle;
 # only both together pass
-echo "prove_induct: $name: base case and induction step, at most $budget s"
+echo "$tag: $name: base case and induction step, at most $budget s"
 set +e
 timeout "$budget" yosys -q -l "$work/sat.log" -p "read_rtlil $work/model.il; \
     sat -tempinduct -prove-asserts -maxsteps 1 model" > /dev/null 2>&1
@@ -122,18 +138,18 @@ status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
 if [ $status -eq 124 ]; then
-    echo "prove_induct: $name: FAIL, no answer within $budget s"
+    echo "$tag: $name: FAIL, no answer within $budget s"
     exit 2
 fi
 (grep -E "Base case for induction length|Induction step|base case: FAIL|induction step: FAIL" "$work/sat.log" || true) \
-    | head -4 | sed 's/^/prove_induct: sat: /'
+    | head -4 | sed "s/^/$tag: sat: /"
 if grep -q "Induction step proven: SUCCESS" "$work/sat.log"; then
-    echo "prove_induct: $name: PASS, equivalent from reset ($seconds s)"
+    echo "$tag: $name: PASS, equivalent from reset ($seconds s)"
     exit 0
 fi
 if grep -q "model found for base case" "$work/sat.log"; then
-    echo "prove_induct: $name: FAIL, an assertion fails from reset ($seconds s, see $work/sat.log)"
+    echo "$tag: $name: FAIL, an assertion fails from reset ($seconds s, see $work/sat.log)"
     exit 1
 fi
-echo "prove_induct: $name: FAIL, the induction does not close ($seconds s, see $work/sat.log)"
+echo "$tag: $name: FAIL, the induction does not close ($seconds s, see $work/sat.log)"
 exit 1
