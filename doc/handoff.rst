@@ -19,9 +19,11 @@ not a fresh clone. The release run R12, ``make signoff
 SIGNOFF_FLAGS=--release`` and then ``make handoff`` in a fresh clone of the
 release commit, is to confirm these figures.
 
-.. R12: Replace this comment with one sentence that gives R12's outcome,
-   at both levels and in the hand-off's checks, and names any figure of
-   this page that R12 does not confirm.
+R12, in a fresh clone of the release commit a54ccd0 with an empty build
+folder, gave SIGNOFF PASS at both levels under the release bars, and its
+hand-off passed the readback, the model check and the exception check; its
+final DEF files equal R11's byte for byte, and its readback and model error
+tables equal R11's, so every figure on this page holds for R12 too.
 
 Release 1.0 (run S5, commit 78ce778) signed off both levels, but its
 hand-off failed the model comparison on 539 port checks. Release 1.1 writes

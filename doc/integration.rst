@@ -23,9 +23,11 @@ fill or supply comes from R11's final DEF of ``lmm_top`` and LEF of
 reports, and a scan, insertion or layout figure from the project's own
 checks, which ``make signoff`` ran after sign-off in R11.
 
-.. R12: Replace this comment with one sentence that gives R12's outcome,
-   at both levels, in the project's own checks and in the hand-off, and
-   names any figure of this page that R12 does not confirm.
+R12, in a fresh clone of the release commit a54ccd0 with an empty build
+folder, gave SIGNOFF PASS at both levels under the release bars, passed
+every own check and the hand-off's checks, and built final DEF files equal
+to R11's byte for byte; its sign-off figures equal R11's, so every figure on
+this page holds for R12 too.
 
 Both levels signed off in R11 with SIGNOFF PASS. All the project's own
 checks that ``make signoff`` runs passed, which are scan shift, reset

@@ -330,6 +330,43 @@ figure that the run did not reach or did not record.
      - 0
      - 364,923 and 606,320
      - sign-off
+   * - M1 to M4
+     - both
+     - block views from sign-off's parasitics at each corner, the tile's
+       edge pins lengthened to 1.92 um, views of the shift mode; copies of
+       S5's build folder
+     - top +0.494
+     - 0
+     - top +0.078 fast
+     - 0
+     - 16 (M1), 0 (M2 to M4), top's router
+     - --
+     - models
+   * - R11
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` on M4's build (commit
+       b1e6267): SIGNOFF PASS at both, own checks passed, then
+       ``make handoff``, which passed
+     - tile +0.689, top +0.494
+     - 0
+     - tile +0.120, top +0.078 fast
+     - 0
+     - 0
+     - 365,992 and 609,337
+     - sign-off
+   * - R12
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+       a54ccd0 (release 1.1), then ``make handoff``: SIGNOFF PASS at both
+       with the release bars, own checks and hand-off passed, layouts
+       equal to R11's
+     - tile +0.689, top +0.494
+     - 0
+     - tile +0.120, top +0.078 fast
+     - 0
+     - 0
+     - 365,992 and 609,337
+     - sign-off
 
 The records:
 
@@ -346,8 +383,17 @@ The records:
 * density.rst: the kit's density deck, the fill trials, the fill step, and
   density by sign-off (D5).
 * fill_parasitics.rst: the fill in the routed databases, the supply check
-  of trial D2, and what each extraction makes of the fill (E1).
-* antenna.rst: the stricter antenna deck on the top's GDS.
+  of trial D2, what each extraction makes of the fill (E1), the stand-in
+  check with fill (E2) and the fill step's time (F1).
+* antenna.rst: the stricter antenna deck on the top's GDS, and on both
+  levels' final GDS after fill.
+* models.rst: the block timing models from sign-off's parasitics, and the
+  Metal3 markers at the tiles' east pins (M1 to M4).
+* flat_timing.rst: the flat timing check extended to every group across a
+  tile's edge.
+* handoff_sdc.rst: the exceptions of the hand-off constraints, mode by mode.
+* equivalence.rst: the final netlists proven equal to the RTL.
+* ci.rst: CI from a new empty build folder.
 * sizing.rst: the syntheses that set the engine count.
 
 Layout pictures of the last runs are lmm_tile.png and lmm_top.png, made by
