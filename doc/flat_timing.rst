@@ -184,158 +184,158 @@ runs the four sessions first.
 Results
 -------
 
-The table below holds run S5's figures, timed on a copy of the build
-folder of run S5 (``make signoff`` in a fresh clone of commit 78ce778,
-release 1.0), with that run's final netlists and sign-off parasitics, which
-the run record Sign-off of both levels describes (section Release 1.0
-(S5)). The final step of the check wrote the table on that copy, with the
-scripts that this page describes. Slack is in ns.
+The table below holds the figures of run R12, ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit a54ccd0 (release 1.1)
+with an empty build folder, which the run record Sign-off of both levels
+describes (section Release 1.1 (R11 and R12)). R11's table, on the same
+layouts, is equal. Release 1.0's figures, on S5's layouts, are in the run
+record Flat timing across each tile's edge. Slack is in ns.
 
 =======  =========  =====  =====  ========  ========
 Tile     Group      Mode   Check  Slow      Fast
 =======  =========  =====  =====  ========  ========
-u_tile0  stall      func   setup  3.183     5.747
-u_tile0  stall      func   hold   1.330     0.427
-u_tile0  stall      shift  setup  15.665    18.229
-u_tile0  stall      shift  hold   1.330     0.427
-u_tile0  broadcast  func   setup  2.998     5.824
-u_tile0  broadcast  func   hold   1.517     0.451
-u_tile0  broadcast  shift  setup  15.480    18.306
-u_tile0  broadcast  shift  hold   1.517     0.451
-u_tile0  map        func   setup  4.852     6.395
-u_tile0  map        func   hold   0.746     0.221
-u_tile0  map        shift  setup  17.334    18.877
-u_tile0  map        shift  hold   0.746     0.221
-u_tile0  rst_n      func   setup  3.190     5.610
-u_tile0  rst_n      func   hold   1.660     0.650
+u_tile0  stall      func   setup  2.684     5.574
+u_tile0  stall      func   hold   1.445     0.456
+u_tile0  stall      shift  setup  15.166    18.056
+u_tile0  stall      shift  hold   1.445     0.456
+u_tile0  broadcast  func   setup  2.898     5.658
+u_tile0  broadcast  func   hold   1.750     0.568
+u_tile0  broadcast  shift  setup  15.380    18.140
+u_tile0  broadcast  shift  hold   1.750     0.568
+u_tile0  map        func   setup  4.803     6.376
+u_tile0  map        func   hold   0.776     0.258
+u_tile0  map        shift  setup  17.285    18.858
+u_tile0  map        shift  hold   0.775     0.258
+u_tile0  rst_n      func   setup  3.287     5.662
+u_tile0  rst_n      func   hold   1.495     0.568
 u_tile0  rst_n      shift  setup  constant  constant
 u_tile0  rst_n      shift  hold   constant  constant
 u_tile0  scan_en    func   setup  constant  constant
 u_tile0  scan_en    func   hold   constant  constant
 u_tile0  scan_en    shift  setup  constant  constant
 u_tile0  scan_en    shift  hold   constant  constant
-u_tile0  scan_in    func   setup  1.315     3.209
-u_tile0  scan_in    func   hold   1.463     0.498
-u_tile0  scan_in    shift  setup  8.797     10.691
-u_tile0  scan_in    shift  hold   1.463     0.498
-u_tile0  cost       func   setup  2.489     5.402
-u_tile0  cost       func   hold   0.986     0.371
-u_tile0  cost       shift  setup  14.971    17.884
-u_tile0  cost       shift  hold   0.986     0.371
-u_tile0  scan_out   func   setup  1.037     3.102
-u_tile0  scan_out   func   hold   1.787     0.637
-u_tile0  scan_out   shift  setup  8.519     10.584
-u_tile0  scan_out   shift  hold   1.787     0.637
-u_tile1  stall      func   setup  3.529     5.862
-u_tile1  stall      func   hold   1.017     0.324
-u_tile1  stall      shift  setup  16.011    18.344
-u_tile1  stall      shift  hold   1.017     0.324
-u_tile1  broadcast  func   setup  3.311     5.882
-u_tile1  broadcast  func   hold   1.095     0.300
-u_tile1  broadcast  shift  setup  15.793    18.364
-u_tile1  broadcast  shift  hold   1.095     0.300
-u_tile1  map        func   setup  5.403     6.574
-u_tile1  map        func   hold   0.551     0.151
-u_tile1  map        shift  setup  17.885    19.056
-u_tile1  map        shift  hold   0.551     0.151
-u_tile1  rst_n      func   setup  3.270     5.666
-u_tile1  rst_n      func   hold   1.590     0.601
+u_tile0  scan_in    func   setup  1.171     3.134
+u_tile0  scan_in    func   hold   1.545     0.552
+u_tile0  scan_in    shift  setup  8.653     10.616
+u_tile0  scan_in    shift  hold   1.545     0.552
+u_tile0  cost       func   setup  2.620     5.473
+u_tile0  cost       func   hold   1.192     0.449
+u_tile0  cost       shift  setup  15.102    17.956
+u_tile0  cost       shift  hold   1.192     0.449
+u_tile0  scan_out   func   setup  1.111     3.178
+u_tile0  scan_out   func   hold   2.142     0.730
+u_tile0  scan_out   shift  setup  8.593     10.660
+u_tile0  scan_out   shift  hold   2.142     0.730
+u_tile1  stall      func   setup  3.335     5.782
+u_tile1  stall      func   hold   0.946     0.298
+u_tile1  stall      shift  setup  15.817    18.264
+u_tile1  stall      shift  hold   0.947     0.298
+u_tile1  broadcast  func   setup  2.915     5.660
+u_tile1  broadcast  func   hold   1.447     0.476
+u_tile1  broadcast  shift  setup  15.397    18.142
+u_tile1  broadcast  shift  hold   1.448     0.476
+u_tile1  map        func   setup  5.438     6.584
+u_tile1  map        func   hold   0.636     0.216
+u_tile1  map        shift  setup  17.920    19.066
+u_tile1  map        shift  hold   0.636     0.216
+u_tile1  rst_n      func   setup  3.351     5.696
+u_tile1  rst_n      func   hold   1.438     0.539
 u_tile1  rst_n      shift  setup  constant  constant
 u_tile1  rst_n      shift  hold   constant  constant
 u_tile1  scan_en    func   setup  constant  constant
 u_tile1  scan_en    func   hold   constant  constant
 u_tile1  scan_en    shift  setup  constant  constant
 u_tile1  scan_en    shift  hold   constant  constant
-u_tile1  scan_in    func   setup  1.582     3.310
-u_tile1  scan_in    func   hold   1.366     0.464
-u_tile1  scan_in    shift  setup  9.064     10.792
-u_tile1  scan_in    shift  hold   1.366     0.464
-u_tile1  cost       func   setup  5.191     6.488
-u_tile1  cost       func   hold   0.984     0.390
-u_tile1  cost       shift  setup  17.673    18.970
-u_tile1  cost       shift  hold   0.984     0.390
-u_tile1  scan_out   func   setup  1.592     3.291
-u_tile1  scan_out   func   hold   1.209     0.439
-u_tile1  scan_out   shift  setup  9.074     10.773
-u_tile1  scan_out   shift  hold   1.209     0.439
-u_tile2  stall      func   setup  3.542     5.884
-u_tile2  stall      func   hold   1.020     0.312
-u_tile2  stall      shift  setup  16.023    18.366
-u_tile2  stall      shift  hold   1.020     0.312
-u_tile2  broadcast  func   setup  3.910     6.106
-u_tile2  broadcast  func   hold   1.246     0.381
-u_tile2  broadcast  shift  setup  16.392    18.588
-u_tile2  broadcast  shift  hold   1.246     0.381
-u_tile2  map        func   setup  5.255     6.495
-u_tile2  map        func   hold   0.666     0.182
-u_tile2  map        shift  setup  17.737    18.977
-u_tile2  map        shift  hold   0.666     0.182
-u_tile2  rst_n      func   setup  3.200     5.638
-u_tile2  rst_n      func   hold   1.637     0.622
+u_tile1  scan_in    func   setup  1.672     3.293
+u_tile1  scan_in    func   hold   1.448     0.537
+u_tile1  scan_in    shift  setup  9.154     10.775
+u_tile1  scan_in    shift  hold   1.448     0.537
+u_tile1  cost       func   setup  5.421     6.581
+u_tile1  cost       func   hold   0.713     0.275
+u_tile1  cost       shift  setup  17.904    19.063
+u_tile1  cost       shift  hold   0.713     0.275
+u_tile1  scan_out   func   setup  1.698     3.366
+u_tile1  scan_out   func   hold   1.577     0.512
+u_tile1  scan_out   shift  setup  9.180     10.848
+u_tile1  scan_out   shift  hold   1.577     0.512
+u_tile2  stall      func   setup  3.298     5.769
+u_tile2  stall      func   hold   1.013     0.322
+u_tile2  stall      shift  setup  15.780    18.251
+u_tile2  stall      shift  hold   1.013     0.322
+u_tile2  broadcast  func   setup  3.013     5.735
+u_tile2  broadcast  func   hold   1.545     0.480
+u_tile2  broadcast  shift  setup  15.495    18.217
+u_tile2  broadcast  shift  hold   1.545     0.480
+u_tile2  map        func   setup  5.449     6.587
+u_tile2  map        func   hold   0.595     0.191
+u_tile2  map        shift  setup  17.930    19.069
+u_tile2  map        shift  hold   0.595     0.191
+u_tile2  rst_n      func   setup  3.428     5.750
+u_tile2  rst_n      func   hold   1.405     0.504
 u_tile2  rst_n      shift  setup  constant  constant
 u_tile2  rst_n      shift  hold   constant  constant
 u_tile2  scan_en    func   setup  constant  constant
 u_tile2  scan_en    func   hold   constant  constant
 u_tile2  scan_en    shift  setup  constant  constant
 u_tile2  scan_en    shift  hold   constant  constant
-u_tile2  scan_in    func   setup  2.373     3.552
-u_tile2  scan_in    func   hold   0.909     0.332
-u_tile2  scan_in    shift  setup  9.855     11.034
-u_tile2  scan_in    shift  hold   0.909     0.332
-u_tile2  cost       func   setup  5.100     6.484
-u_tile2  cost       func   hold   0.885     0.323
-u_tile2  cost       shift  setup  17.582    18.966
-u_tile2  cost       shift  hold   0.885     0.323
-u_tile2  scan_out   func   setup  2.329     3.570
-u_tile2  scan_out   func   hold   1.105     0.406
-u_tile2  scan_out   shift  setup  9.812     11.052
-u_tile2  scan_out   shift  hold   1.105     0.406
-u_tile3  stall      func   setup  3.149     5.752
-u_tile3  stall      func   hold   1.374     0.430
-u_tile3  stall      shift  setup  15.631    18.234
-u_tile3  stall      shift  hold   1.374     0.430
-u_tile3  broadcast  func   setup  3.375     5.880
-u_tile3  broadcast  func   hold   1.695     0.529
-u_tile3  broadcast  shift  setup  15.857    18.361
-u_tile3  broadcast  shift  hold   1.695     0.529
-u_tile3  map        func   setup  4.880     6.420
-u_tile3  map        func   hold   0.749     0.208
-u_tile3  map        shift  setup  17.362    18.902
-u_tile3  map        shift  hold   0.749     0.208
-u_tile3  rst_n      func   setup  3.137     5.596
-u_tile3  rst_n      func   hold   1.690     0.657
+u_tile2  scan_in    func   setup  2.449     3.584
+u_tile2  scan_in    func   hold   0.929     0.345
+u_tile2  scan_in    shift  setup  9.931     11.066
+u_tile2  scan_in    shift  hold   0.929     0.345
+u_tile2  cost       func   setup  5.210     6.492
+u_tile2  cost       func   hold   1.015     0.388
+u_tile2  cost       shift  setup  17.692    18.974
+u_tile2  cost       shift  hold   1.015     0.388
+u_tile2  scan_out   func   setup  2.271     3.538
+u_tile2  scan_out   func   hold   1.162     0.387
+u_tile2  scan_out   shift  setup  9.753     11.020
+u_tile2  scan_out   shift  hold   1.162     0.387
+u_tile3  stall      func   setup  3.065     5.679
+u_tile3  stall      func   hold   1.176     0.385
+u_tile3  stall      shift  setup  15.547    18.161
+u_tile3  stall      shift  hold   1.176     0.385
+u_tile3  broadcast  func   setup  3.607     5.902
+u_tile3  broadcast  func   hold   1.664     0.530
+u_tile3  broadcast  shift  setup  16.089    18.384
+u_tile3  broadcast  shift  hold   1.664     0.530
+u_tile3  map        func   setup  4.940     6.409
+u_tile3  map        func   hold   0.788     0.266
+u_tile3  map        shift  setup  17.422    18.891
+u_tile3  map        shift  hold   0.788     0.266
+u_tile3  rst_n      func   setup  3.290     5.665
+u_tile3  rst_n      func   hold   1.493     0.565
 u_tile3  rst_n      shift  setup  constant  constant
 u_tile3  rst_n      shift  hold   constant  constant
 u_tile3  scan_en    func   setup  constant  constant
 u_tile3  scan_en    func   hold   constant  constant
 u_tile3  scan_en    shift  setup  constant  constant
 u_tile3  scan_en    shift  hold   constant  constant
-u_tile3  scan_in    func   setup  2.959     3.748
-u_tile3  scan_in    func   hold   0.581     0.225
-u_tile3  scan_in    shift  setup  10.441    11.230
-u_tile3  scan_in    shift  hold   0.581     0.225
-u_tile3  cost       func   setup  4.589     6.320
-u_tile3  cost       func   hold   1.189     0.418
-u_tile3  cost       shift  setup  17.071    18.802
-u_tile3  cost       shift  hold   1.189     0.418
-u_tile3  scan_out   func   setup  2.525     3.573
-u_tile3  scan_out   func   hold   1.155     0.446
-u_tile3  scan_out   shift  setup  10.007    11.055
-u_tile3  scan_out   shift  hold   1.155     0.446
+u_tile3  scan_in    func   setup  2.940     3.733
+u_tile3  scan_in    func   hold   0.548     0.224
+u_tile3  scan_in    shift  setup  10.422    11.215
+u_tile3  scan_in    shift  hold   0.548     0.224
+u_tile3  cost       func   setup  4.512     6.272
+u_tile3  cost       func   hold   1.382     0.503
+u_tile3  cost       shift  setup  16.994    18.754
+u_tile3  cost       shift  hold   1.382     0.503
+u_tile3  scan_out   func   setup  2.437     3.554
+u_tile3  scan_out   func   hold   1.211     0.441
+u_tile3  scan_out   shift  setup  9.919     11.036
+u_tile3  scan_out   shift  hold   1.211     0.441
 =======  =========  =====  =====  ========  ========
 
 Every slack is positive. The smallest is the map hold slack at the fast
-corner, 0.151 ns into ``u_tile1``, on the path from the rotator register
-``u_feeder.g_rotator[1].code[52]`` to the tile's input register
-``map_code_s3[52]``, in both modes. Of the scan paths, the smallest hold
-slack is 0.225 ns at the fast corner, from ``scan_in[16]`` to the first flop
-of a chain of ``u_tile3``, and 0.406 ns out of ``u_tile2`` to
-``scan_out[11]``. The smallest setup slack is 1.037 ns at the slow corner in
-the functional mode, from the last flop of a chain of ``u_tile0`` to
-``scan_out[3]``, against the top's 3.0 ns output budget. Each group that is
-timed in both modes has the same hold slack in both, since the constraints
-give both modes the same early arrivals and hold uncertainty. The insertion delay to every
-flop and SRAM is 1.674 to 2.229 ns at the slow corner in both modes.
+corner, 0.191 ns into ``u_tile2``, in both modes. Of the scan paths, the
+smallest hold slack is 0.224 ns at the fast corner, from the top's
+``scan_in`` ports into ``u_tile3``, and 0.387 ns out of ``u_tile2`` to the
+``scan_out`` ports. The smallest setup slack is 1.111 ns at the slow corner
+in the functional mode, from the last flop of a chain of ``u_tile0`` to its
+``scan_out`` port, against the top's 3.0 ns output budget. Each group that
+is timed in both modes has the same hold slack in both, within a
+picosecond,
+since the constraints give both modes the same early arrivals and hold
+uncertainty. The insertion delay to every flop and SRAM is 1.834 to
+2.338 ns at the slow corner in both modes.
 
 What the check leaves out
 -------------------------
