@@ -332,9 +332,8 @@ smallest hold slack is 0.224 ns at the fast corner, from the top's
 in the functional mode, from the last flop of a chain of ``u_tile0`` to its
 ``scan_out`` port, against the top's 3.0 ns output budget. Each group that
 is timed in both modes has the same hold slack in both, within a
-picosecond,
-since the constraints give both modes the same early arrivals and hold
-uncertainty. The insertion delay to every flop and SRAM is 1.834 to
+picosecond, since the constraints give both modes the same early arrivals
+and hold uncertainty. The insertion delay to every flop and SRAM is 1.834 to
 2.338 ns at the slow corner in both modes.
 
 What the check leaves out
