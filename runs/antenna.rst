@@ -52,3 +52,15 @@ threads, the deck found no marker in either level:
 
 The top's run took 29 minutes, as it did on one core before fill, so the
 check is not part of ``make signoff``; it runs on its own after it.
+
+On the final GDS of run R12 (release 1.1, commit a54ccd0), with eight
+threads, run beside ``make handoff``, the deck again found no marker in
+either level:
+
+.. code-block:: none
+
+   antenna_strict: lmm_tile: deck done in 206 s
+   antenna_strict: lmm_tile: no marker in any category
+   antenna_strict: lmm_top: deck done in 959 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top passed in 958 s

@@ -375,3 +375,80 @@ hold slack at the fast corner is +0.081 ns, against +0.066 ns in S2, and
 its setup slack at the slow corner +0.572 ns, against +0.571 ns. The
 density deck ran in the top's DRC with no marker; Metal2, at 36.00%, has
 the least margin.
+
+Release 1.1 (R11 and R12)
+-------------------------
+
+The block views of release 1.1 come from sign-off's parasitics, and the
+tile's west and east pins are longer (``models.rst``), so both levels'
+figures moved. R11 ran ``make signoff SIGNOFF_FLAGS=--record`` and then
+``make handoff`` on the build of commit b1e6267, which the views change had
+rebuilt from S5's build folder. ``make signoff`` took 34 minutes there,
+since only the checks and the views were left to run:
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 439 s
+   PASS  drc          3 of 3 items passed, 518 s
+   figures: ... setup_slack_ns=0.68919 hold_slack_ns=0.11987 ...
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  slack        48 of 48 items passed, 119 s
+   PASS  lvs          11 of 11 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 1441 s
+   figures: ... die_area_um2=4.8513e+06 ... setup_slack_ns=0.49382 hold_slack_ns=0.0781 ...
+   SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat_timing_table: PASS, 256 figures, every slack positive, 48 constant by case analysis
+   checks: equiv_final_lmm_top passed in 3 s
+   handoff_readback: PASS, all 24 slacks agree with sign-off within 2% of the period
+   handoff_model: PASS, every port check of the models is within the tolerance
+
+Its record is in ``signoff.csv`` at commit a54ccd0. The tile's setup and
+hold slack moved by 3 and 2 ps, with its new routing at the pins. The
+top's setup slack at the slow corner is +0.494 ns, against +0.572 ns in S5,
+and its hold slack at the fast corner +0.078 ns, against +0.081 ns; the top
+was placed and routed again against the new tile models, so the two runs
+compare different layouts of the top (``models.rst`` times one layout with
+both sets of models). The density deck found no marker, and Activ, at
+36.31%, now has the least margin.
+
+The kit's extra rules listed 397 M2.d and 98 M3.d markers in R11's check
+layout of the top, against 25 and one in S5. Sign-off does not count them.
+``scripts/min_area.drc`` found the same 397 and 98 on sign-off's check
+layout (``checked.gds`` of its DRC folder), every one inside a tile's
+outline, and none on the merged GDS of the top (``final.gds``), as in S1
+and S2 (section Sign-off with fill). The tile's longer edge pins and the
+top's new routing over the tiles draw more of the tiles' shapes into that
+check layout; why the count rose by this much was not traced further.
+
+R12 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit a54ccd0 with an empty build folder, then ``make handoff``
+and ``make antenna-strict``. ``make signoff`` took 2,086 s (35 minutes),
+from synthesis on; the top's fill step took 477 s of it and the tile's
+28 s. Both levels passed with the release bars, which compare each level's
+figures with R11's record:
+
+.. code-block:: none
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  slack        48 of 48 items passed, 93 s
+   PASS  lvs          11 of 11 items passed, 609 s
+   PASS  drc          3 of 3 items passed, 1132 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   checks: equiv_final_lmm_top passed in 2 s
+   signoff exit 0 after 2086 s
+   handoff_readback: PASS, all 24 slacks agree with sign-off within 2% of the period
+   handoff_model: PASS, every port check of the models is within the tolerance
+   handoff exit 0 after 441 s
+
+Every own check passed, as in R11. R12's final DEF files of both levels
+equal R11's byte for byte, its hand-off's readback and model error tables
+equal R11's, and its sign-off figures equal R11's but one: the tile's
+share of control mutants caught is 85% (17 of 20) with the release bars,
+which count the design's own bench alone, against 95% (19 of 20) in R11,
+where the tile's extra bench counted too. The bar is 14 of 20.
+
+``make antenna-strict``, run beside the hand-off, found no marker on
+either level's final GDS (``antenna.rst``).
