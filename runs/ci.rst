@@ -29,3 +29,14 @@ cores). Each stage ran from synthesis on, and the run passed:
    ci: passed, build folder removed
 
    real    13m51.365s
+
+The entry ran again on a fresh clone of commit 29332a5, after release 1.1's
+runs, with the machine otherwise idle, and passed in 8 minutes:
+
+.. code-block:: none
+
+   equiv: PASS, lmm_tile netlist equals the RTL
+   ci-floorplan-bad: PASS, the check refused the bad tile
+   ci: passed, build folder removed
+
+   real    8m3.208s
