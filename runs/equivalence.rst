@@ -154,7 +154,16 @@ tile proofs refused the changed tile. Each found a difference at
 ``tests/cases/equiv_final/make_bad_top.py`` turns the top's fanout buffer of
 the ECO (``fanout_split24315``, a buffer of the core reset tree) into an
 inverter. The top's proof refused it, with a difference at the tile pin
-``u_tile2.map_code[85]`` in a trace of one step.
+``u_tile2.map_code[85]`` in a trace of one step. On R11's top, whose ECO
+split no net, the script found no such buffer and the bad case stopped
+before its proof; it now takes the buffer that drives ``result_data[0]``
+there (``hold23875``), and the top's proof refused that inverter too:
+
+.. code-block:: none
+
+   make_bad_top: hold23875 is now sg13g2_inv_1 in place of sg13g2_buf_1
+   equiv: FAIL, lmm_top netlist differs from the RTL (exit 1, see .../equiv_final_bad/work_top/run.log)
+   checks: equiv_final_bad_top passed, the check refused the bad input
 
 The three bad proofs took 12, 9 and 4 s. They are checks of the project's,
 seen to fail on a bad input, and they need the folder's name,

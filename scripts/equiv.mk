@@ -34,7 +34,8 @@ equiv-final:
 	$(call equiv_final_points,equiv_final_lmm_tile equiv_final_lmm_tile_registers equiv_final_lmm_top)
 
 # A tile with one gate of an engine's popcount changed, in both proofs, and
-# a top whose fanout buffer of the ECO inverts
+# a top with one buffer inverted: the ECO's fanout buffer, or where the ECO
+# split no net, the buffer that drives result_data[0]
 EQUIV_FINAL_BAD = $(CHECKS_DIR)/equiv_final_bad
 equiv-final-bad:
 	@mkdir -p $(EQUIV_FINAL_BAD)
