@@ -181,7 +181,13 @@ result, the core stalls until a result leaves, so no result is lost.
    * - 23:16
      - ``SUB_Y``
      - Across-track subpixel offset, signed, in 1/64 pixel, -31 to 31.
-   * - 15:7
+   * - 15:8
+     - ``SHARPNESS``
+     - From release 1.2: the curvature of the cost surface at the minimum,
+       unsigned, the smaller of c- - 2 c0 + c+ over the axes that are not on
+       the search edge, saturated at 255. 0 where both axes are on the
+       search edge. In release 1.1 these bits read 0.
+   * - 7
      - reserved
      - 0.
    * - 6
@@ -210,8 +216,18 @@ result, the core stalls until a result leaves, so no result is lost.
      - ``DX`` is 0 or E-1. ``SUB_X`` is 0.
 
 A result without a search (``FRAME_ERROR`` or ``ORIGIN_ERROR``) has ``DX``,
-``DY``, ``COST``, ``SUB_X``, ``SUB_Y`` and bits 3 to 0 at 0. ``PLATEAU_X`` is
-only set where ``EDGE_X`` is 0, and likewise on the other axis.
+``DY``, ``COST``, ``SUB_X``, ``SUB_Y``, ``SHARPNESS`` and bits 3 to 0 at 0.
+``PLATEAU_X`` is only set where ``EDGE_X`` is 0, and likewise on the other
+axis.
+
+The curvature of an axis is taken from the costs of the minimum (c0) and of
+its two neighbors on that axis (c- before it, c+ after it), as the
+specification defines them for the subpixel fit. A plateau axis counts, with
+c+ equal to c0, and the tie rule keeps every curvature at 1 or more. Where
+exactly one axis is on the search edge, ``SHARPNESS`` is the other axis's
+curvature. A result searched against a map that is only partly written
+carries a ``SHARPNESS`` that depends on the map contents, like the other
+search fields.
 
 APB port
 --------

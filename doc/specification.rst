@@ -61,6 +61,38 @@ c0. The tie rule makes c- strictly larger than c0, so where neither flag is
 set both differences are positive, the divisor is at least 2 and the offset
 lies between -31 and 31.
 
+Sharpness
+~~~~~~~~~
+
+From release 1.2 the result carries ``SHARPNESS``, the curvature of the cost
+surface at the winner, so that you can weight each match by how well the
+minimum is defined. Release 1.1 returns 0 in its place.
+
+The curvature of an axis whose winner is not on the search edge is
+
+    curvature = c- - 2 c0 + c+
+
+which is the divisor of the subpixel fit above: left + right - 2 ``COST``
+along-track and up + down - 2 ``COST`` across-track. A plateau axis counts as
+well, with c+ equal to c0. Because the tie rule makes c- larger than c0 and
+c+ is never smaller than c0, the curvature lies between 1 and 12,288. It is 1
+only on a plateau whose earlier neighbor exceeds c0 by 1.
+
+``SHARPNESS`` is the smaller of the two axes' curvatures. Where one axis is on
+the search edge, it is the other axis's curvature. The value is saturated at
+255, so a curvature of 255 or more reads 255. ``SHARPNESS`` is 0 where both
+axes are on the search edge, and in a result without a search
+(``FRAME_ERROR`` or ``ORIGIN_ERROR``). A searched result that is not on both
+edges therefore has ``SHARPNESS`` between 1 and 255. Nothing else in the
+result word changes with it, and neither does the patch rate.
+
+The fit unit takes each curvature as the sum of the winner's two neighbor
+differences, c- - c0 and c+ - c0, which it loads when it takes the winner from
+the minimum unit and holds until the result has been written to the result
+queue, also while backpressure holds the result. It does not use the
+divisor register of the fit, which is loaded only for an axis that is neither
+on an edge nor a plateau and is shared by both axes.
+
 Result
 ~~~~~~
 
