@@ -142,6 +142,9 @@ $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
+# Release 1.2's ECO of the top
+include scripts/eco.mk
+
 # Hand-off views of both levels, and their checks
 include scripts/handoff.mk
 
@@ -177,13 +180,17 @@ include tests/mutants.mk
 # to one level's: --record, which writes the figures to runs/signoff.csv, or
 # --release, which compares them with the committed record. A release
 # needs a record made by an earlier run.
+# Release 1.1's top and the ECO top of release 1.2 are both signed off, and
+# the project's checks run on each of them; the tile's checks run with both.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: lmm_tile lmm_top
+signoff: lmm_tile lmm_top lmm_top_eco
 	@status=0; \
 	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_tile) || status=1; \
 	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_top) || status=1; \
+	$(SIGNOFF) run signoff/lmm_top_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_top_eco) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks TOP_BLOCK=lmm_top_eco CHECKS_DIR=$(BUILD)/checks/lmm_top_eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make: signoff failed"; fi; exit $$status
 
 # CI checks
@@ -229,9 +236,10 @@ ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 
 # Tests
 # make test is what CI runs: the model's self-test, the cases as committed,
-# the RTL checks of sign-off at both levels, and the flow's CI targets.
+# the RTL checks of sign-off at both levels and of the ECO top, and the
+# flow's CI targets.
 PYTHON ?= python3
-.PHONY: test model-test cases-check rtl-signoff rtl-signoff-lmm_tile rtl-signoff-lmm_top
+.PHONY: test model-test cases-check rtl-signoff rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco
 
 test: model-test cases-check rtl-signoff ci
 
@@ -250,14 +258,16 @@ cases-check:
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
-# Lock, design, testbench, coverage and mutants of each level, each in its
-# own folder; coverage counts from the RTL freeze on
+# Lock, design, testbench, coverage and mutants of each level and of the ECO
+# top, each in its own folder; coverage counts from the RTL freeze on
 RTL_CHECKS ?= lock,design,bench,coverage,mutants
-# The two levels run side by side, each in its own folder.
+# The tile, release 1.1's top and the ECO top, whose patched sources are
+# made first, run side by side, each in its own folder.
 rtl-signoff:
-	$(MAKE) --no-print-directory -j2 rtl-signoff-lmm_tile rtl-signoff-lmm_top
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory -j3 rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco
 
-rtl-signoff-lmm_tile rtl-signoff-lmm_top:
+rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco:
 	$(SIGNOFF) run signoff/$(@:rtl-signoff-%=%).toml --only $(RTL_CHECKS) --out $(BUILD)/signoff/rtl_$(@:rtl-signoff-%=%)
 
 .PHONY: clean

@@ -9,12 +9,16 @@ ANTENNA_THREADS ?= 8
 ANTENNA_STRICT = $(FILL_PYTHON) scripts/antenna_strict.py --kit-decks $(ANTENNA_DECKS) --threads $(ANTENNA_THREADS) \
     --timeout 3600
 
+# The top is the one handed off, the ECO top of release 1.2, unless
+# ANTENNA_TOP names release 1.1's (lmm_top)
+ANTENNA_TOP ?= lmm_top_eco
+
 .PHONY: antenna-strict antenna-strict-bad
 antenna-strict:
 	$(call check_run,antenna_strict_lmm_tile,$(ANTENNA_STRICT) --gds $(BUILD)/lmm_tile/final.gds --top lmm_tile \
 	    --work $(CHECKS_DIR)/antenna_strict_lmm_tile)
-	$(call check_run,antenna_strict_lmm_top,$(ANTENNA_STRICT) --gds $(BUILD)/lmm_top/final.gds --top lmm_top \
-	    --work $(CHECKS_DIR)/antenna_strict_lmm_top)
+	$(call check_run,antenna_strict_$(ANTENNA_TOP),$(ANTENNA_STRICT) --gds $(BUILD)/$(ANTENNA_TOP)/final.gds --top lmm_top \
+	    --work $(CHECKS_DIR)/antenna_strict_$(ANTENNA_TOP))
 
 # One gate on a 200 um Metal1 wire with no diode
 antenna-strict-bad:

@@ -1,19 +1,21 @@
 # Project checks of the final layouts
 
 # Final layouts, as sign-off reads them
+# The top is release 1.1's, or with TOP_BLOCK=lmm_top_eco the ECO top
+TOP_BLOCK ?= lmm_top
 CHECKS_STAGE ?= final
 CHECKS_DIR ?= $(BUILD)/checks
 TILE_NETLIST ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).v
-TOP_NETLIST ?= $(BUILD)/lmm_top/$(CHECKS_STAGE).v
+TOP_NETLIST ?= $(BUILD)/$(TOP_BLOCK)/$(CHECKS_STAGE).v
 TILE_DEF ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).def
-TOP_DEF ?= $(BUILD)/lmm_top/$(CHECKS_STAGE).def
+TOP_DEF ?= $(BUILD)/$(TOP_BLOCK)/$(CHECKS_STAGE).def
 TILE_LEF ?= $(TILE_VIEWS)/lmm_tile.lef
 
 # Parasitics that sign-off extracts in a whole run, one file a corner
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
 TILE_SPEF_DIR ?= $(BUILD)/signoff/lmm_tile/parasitics
-TOP_SPEF_DIR ?= $(BUILD)/signoff/lmm_top/parasitics
+TOP_SPEF_DIR ?= $(BUILD)/signoff/$(TOP_BLOCK)/parasitics
 FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
 # Cell models of the kit for netlist simulation
@@ -56,9 +58,22 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models 
 RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
 flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
-    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC=constraints/lmm_top.sdc FIGURES=$(5) \
+    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(5) \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tcl
+flat_timing_table = CONSTANT_GROUPS="$(FLAT_CONSTANT)" $(FLAT_TIMING_TABLE)
+
+# Constraints of the flat check, and the groups that they hold constant
+# The ECO top times scan_en while the chains shift, so its sessions read its
+# added constraints after the top's, and scan_en is constant only in the
+# functional mode. FLAT_CONSTRAINTS=lmm_top_eco takes the ECO's on any layout.
+FLAT_CONSTRAINTS ?= $(TOP_BLOCK)
+FLAT_SDC_lmm_top = constraints/lmm_top.sdc
+FLAT_SDC_lmm_top_eco = constraints/lmm_top.sdc constraints/lmm_top_eco.sdc
+FLAT_CONSTANT_lmm_top = scan_en:func scan_en:shift rst_n:shift
+FLAT_CONSTANT_lmm_top_eco = scan_en:func rst_n:shift
+FLAT_SDC = $(FLAT_SDC_$(FLAT_CONSTRAINTS))
+FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 
 .PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
 .PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad
@@ -106,7 +121,7 @@ FLAT_FAST_FUNC = $(call flat_figures,fast,func)
 FLAT_FAST_SHIFT = $(call flat_figures,fast,shift)
 .PHONY: $(FLAT_MODES:%=flat-timing-slow-%) $(FLAT_MODES:%=flat-timing-fast-%)
 flat-timing: flat-timing-slow flat-timing-fast
-	$(call check_run,flat_timing_table,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_run,flat_timing_table,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_FAST_SHIFT) $(CHECKS_DIR)/flat_timing_table/table.rst)
 flat-timing-slow: $(FLAT_MODES:%=flat-timing-slow-%)
 flat-timing-fast: $(FLAT_MODES:%=flat-timing-fast-%)
@@ -122,35 +137,44 @@ $(FLAT_MODES:%=flat-timing-fast-%): flat-timing-fast-%:
 # the good figures with a tile dropped, a session missing, a session cut
 # short, a line that cannot be read, a negative map hold slack, a negative
 # scan_out hold slack in the shift mode and a group without paths that is
-# not listed as constant
+# not listed as constant. Where scan_en is timed while the chains shift, the
+# session refuses the second top for a path that does not start at the port,
+# and a table also refuses scan_en rows without paths in that mode.
 FLAT_BAD = $(CHECKS_DIR)/flat_timing_bad
+flat_bad_constant_says = $(if $(filter scan_en:shift,$(FLAT_CONSTANT)),"FAIL  u_tile0 scan_en in shift is not constant",\
+    "FAIL  u_tile0 scan_en setup in shift starts at")
 flat-timing-bad: flat-timing-slow flat-timing-fast
 	@mkdir -p $(FLAT_BAD)
 	python3 tests/cases/flat_timing_stall/make_bad.py $(TOP_NETLIST) $(FLAT_BAD)/lmm_top.v
 	$(call check_bad,flat_timing_bad,MODE=func $(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(FLAT_BAD)/lmm_top.v,$(FLAT_BAD)/figures.txt),"FAIL  u_tile0 stall setup")
 	python3 tests/cases/flat_timing_stall/make_bad_scan_enable.py $(TOP_NETLIST) $(FLAT_BAD)/lmm_top_scan_enable.v
-	$(call check_bad,flat_timing_bad_constant,MODE=shift $(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(FLAT_BAD)/lmm_top_scan_enable.v,$(FLAT_BAD)/figures_scan_enable.txt),"FAIL  u_tile0 scan_en in shift is not constant")
+	$(call check_bad,flat_timing_bad_constant,MODE=shift $(call flat_timing,fast,$(FAST_LIBS),$(FAST_CORNER),$(FLAT_BAD)/lmm_top_scan_enable.v,$(FLAT_BAD)/figures_scan_enable.txt),$(flat_bad_constant_says))
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py drop-tile $(FLAT_FAST_FUNC) $(FLAT_BAD)/fast_without_tile.txt
-	$(call check_bad,flat_timing_bad_tile,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_BAD)/fast_without_tile.txt \
+	$(call check_bad,flat_timing_bad_tile,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_BAD)/fast_without_tile.txt \
 	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_without_tile.rst,"FAIL  u_tile2 map hold at fast in func: no figure")
 	@rm -f $(FLAT_BAD)/no_fast_figures.txt
-	$(call check_bad,flat_timing_bad_corner,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_corner,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_BAD)/no_fast_figures.txt $(FLAT_BAD)/table_without_corner.rst,"FAIL  no figures of the fast corner in shift")
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py cut $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_cut.txt
-	$(call check_bad,flat_timing_bad_cut,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_cut.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_cut,$(flat_timing_table) $(FLAT_BAD)/slow_cut.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_cut.rst,"FAIL  the slow session in func did not finish")
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py garble $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_garbled.txt
-	$(call check_bad,flat_timing_bad_line,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_garbled.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_line,$(flat_timing_table) $(FLAT_BAD)/slow_garbled.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_garbled.rst,"FAIL  .* line [0-9]* not understood")
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative $(FLAT_SLOW_FUNC) $(FLAT_BAD)/slow_negative.txt
-	$(call check_bad,flat_timing_bad_slack,$(FLAT_TIMING_TABLE) $(FLAT_BAD)/slow_negative.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_slack,$(flat_timing_table) $(FLAT_BAD)/slow_negative.txt $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_FAST_SHIFT) $(FLAT_BAD)/table_negative.rst,"FAIL  u_tile1 map hold at slow in func: slack -0.012 ns is not positive")
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py negative-scan-out $(FLAT_FAST_SHIFT) $(FLAT_BAD)/fast_shift_negative.txt
-	$(call check_bad,flat_timing_bad_scan_out,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_scan_out,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_BAD)/fast_shift_negative.txt $(FLAT_BAD)/table_scan_out.rst,"FAIL  u_tile3 scan_out hold at fast in shift: slack -0.005 ns is not positive")
 	python3 tests/cases/flat_timing_stall/make_bad_figures.py unlisted-constant $(FLAT_FAST_SHIFT) $(FLAT_BAD)/fast_shift_unlisted.txt
-	$(call check_bad,flat_timing_bad_unlisted,$(FLAT_TIMING_TABLE) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	$(call check_bad,flat_timing_bad_unlisted,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_BAD)/fast_shift_unlisted.txt $(FLAT_BAD)/table_unlisted.rst,"FAIL  u_tile2 scan_in hold at fast in shift: no path found and scan_in is not listed")
+ifeq ($(filter scan_en:shift,$(FLAT_CONSTANT)),)
+	python3 tests/cases/flat_timing_stall/make_bad_figures.py constant-scan-enable $(FLAT_FAST_SHIFT) $(FLAT_BAD)/fast_shift_constant.txt
+	$(call check_bad,flat_timing_bad_scan_enable,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
+	    $(FLAT_BAD)/fast_shift_constant.txt $(FLAT_BAD)/table_constant.rst,"FAIL  u_tile0 scan_en setup at fast in shift: no path found and scan_en is not listed")
+endif
 
 # Utilization, outline, channels and wide TopMetal2 lines
 layout-targets:

@@ -14,8 +14,8 @@ EQUIV_FINAL_OPTIONS = --threads $(EQUIV_FINAL_THREADS) --exact-x
 equiv_final_tile = timeout --verbose $(EQUIV_FINAL_TIMEOUT) $(EQUIV) $(1) lmm_tile $(2) $(BUILD)/lmm_tile/synth/stages \
     "$(SLOW_LIBS)" "$(call rtl_files,lmm_tile)" clk "scan_en=0" scan_out $(EQUIV_FINAL_BUDGET) \
     $(EQUIV_FINAL_OPTIONS) --proof $(3)
-equiv_final_top = timeout --verbose $(EQUIV_FINAL_TIMEOUT) $(EQUIV) $(1) lmm_top $(2) $(BUILD)/lmm_top/synth/stages \
-    "$(SLOW_LIBS)" "$(call rtl_files,lmm_top)" "clk pclk" "scan_en=0 test_mode=0" scan_out $(EQUIV_FINAL_BUDGET) \
+equiv_final_top = timeout --verbose $(EQUIV_FINAL_TIMEOUT) $(EQUIV) $(1) lmm_top $(2) $(BUILD)/$(TOP_BLOCK)/synth/stages \
+    "$(SLOW_LIBS)" "$(call rtl_files,$(TOP_BLOCK))" "clk pclk" "scan_en=0 test_mode=0" scan_out $(EQUIV_FINAL_BUDGET) \
     $(EQUIV_FINAL_OPTIONS) --proof ports --boxes lmm_tile
 
 # Show the compare points of each proof

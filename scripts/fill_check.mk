@@ -4,7 +4,7 @@
 # database. Each level is extracted at each corner from the routed database
 # without fill (eco) and with the fill step's metal fill (final), and the
 # flat paths into the tiles are timed on both; a table then compares them.
-# This is a measurement and no part of the checks.
+# This is a measurement of release 1.1's top and no part of the checks.
 FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics
 fill_flat = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_PARASITICS_DIR)/lmm_top_$(3)_$(1).spef \
     TILE_SPEF=$(FILL_PARASITICS_DIR)/lmm_tile_$(3)_$(1).spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
@@ -40,26 +40,26 @@ FILL_TIMING = $(CHECKS_DIR)/fill_timing
 fill_session = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) STAGE=final CORNER=$(2) SPEF=$(3) \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/fill_parasitics.tcl
 fill_judge = python3 scripts/fill_parasitics.py check $(1) $(2) $(3) $(4)
-fill_timing_flat = MODE=$(3) CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_TIMING)_lmm_top_$(1)/final.spef \
+fill_timing_flat = MODE=$(3) CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_TIMING)_$(TOP_BLOCK)_$(1)/final.spef \
     TILE_SPEF=$(FILL_TIMING)_lmm_tile_$(1)/final.spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-    SDC=constraints/lmm_top.sdc FIGURES=$(FILL_TIMING)_flat_$(1)_$(3)/figures.txt \
+    SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(FILL_TIMING)_flat_$(1)_$(3)/figures.txt \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 .PHONY: fill-timing fill-timing-bad
 fill-timing:
 	@rm -f $(FILL_TIMING)_*/final.spef $(FILL_TIMING)_*/check.log $(FILL_TIMING)_flat_*/figures.txt
 	$(call check_run,fill_timing_lmm_tile_slow,$(call fill_session,lmm_tile,slow,$(FILL_TIMING)_lmm_tile_slow/final.spef))
 	$(call check_run,fill_timing_lmm_tile_fast,$(call fill_session,lmm_tile,fast,$(FILL_TIMING)_lmm_tile_fast/final.spef))
-	$(call check_run,fill_timing_lmm_top_slow,$(call fill_session,lmm_top,slow,$(FILL_TIMING)_lmm_top_slow/final.spef))
-	$(call check_run,fill_timing_lmm_top_fast,$(call fill_session,lmm_top,fast,$(FILL_TIMING)_lmm_top_fast/final.spef))
+	$(call check_run,fill_timing_$(TOP_BLOCK)_slow,$(call fill_session,$(TOP_BLOCK),slow,$(FILL_TIMING)_$(TOP_BLOCK)_slow/final.spef))
+	$(call check_run,fill_timing_$(TOP_BLOCK)_fast,$(call fill_session,$(TOP_BLOCK),fast,$(FILL_TIMING)_$(TOP_BLOCK)_fast/final.spef))
 	$(call check_run,fill_timing_lmm_tile,$(call fill_judge,lmm_tile,$(BUILD)/lmm_tile/fill.txt,\
 	    $(FILL_TIMING)_lmm_tile_slow/check.log,$(FILL_TIMING)_lmm_tile_fast/check.log))
-	$(call check_run,fill_timing_lmm_top,$(call fill_judge,lmm_top,$(BUILD)/lmm_top/fill.txt,\
-	    $(FILL_TIMING)_lmm_top_slow/check.log,$(FILL_TIMING)_lmm_top_fast/check.log))
+	$(call check_run,fill_timing_$(TOP_BLOCK),$(call fill_judge,$(TOP_BLOCK),$(BUILD)/$(TOP_BLOCK)/fill.txt,\
+	    $(FILL_TIMING)_$(TOP_BLOCK)_slow/check.log,$(FILL_TIMING)_$(TOP_BLOCK)_fast/check.log))
 	$(call check_run,fill_timing_flat_slow_func,$(call fill_timing_flat,slow,$(SLOW_LIBS),func))
 	$(call check_run,fill_timing_flat_slow_shift,$(call fill_timing_flat,slow,$(SLOW_LIBS),shift))
 	$(call check_run,fill_timing_flat_fast_func,$(call fill_timing_flat,fast,$(FAST_LIBS),func))
 	$(call check_run,fill_timing_flat_fast_shift,$(call fill_timing_flat,fast,$(FAST_LIBS),shift))
-	$(call check_run,fill_timing_flat_table,$(FLAT_TIMING_TABLE) $(FILL_TIMING)_flat_slow_func/figures.txt \
+	$(call check_run,fill_timing_flat_table,$(flat_timing_table) $(FILL_TIMING)_flat_slow_func/figures.txt \
 	    $(FILL_TIMING)_flat_slow_shift/figures.txt $(FILL_TIMING)_flat_fast_func/figures.txt \
 	    $(FILL_TIMING)_flat_fast_shift/figures.txt $(FILL_TIMING)_flat_table/table.rst)
 
@@ -75,11 +75,11 @@ fill-timing-bad: fill-timing
 	$(call check_bad,fill_timing_bad_fill,$(call fill_judge,lmm_tile,$(BUILD)/lmm_tile/fill.txt,\
 	    $(FILL_TIMING_BAD)/lmm_tile_slow.log,$(FILL_TIMING)_lmm_tile_fast/check.log),\
 	    "FAIL  lmm_tile at slow: [0-9]* fill shapes in the database")
-	$(FILL_TIMING_CASE) drop-hold $(FILL_TIMING)_lmm_top_fast/check.log $(FILL_TIMING_BAD)/lmm_top_fast_no_hold.log
-	$(call check_bad,fill_timing_bad_figure,$(call fill_judge,lmm_top,$(BUILD)/lmm_top/fill.txt,\
-	    $(FILL_TIMING)_lmm_top_slow/check.log,$(FILL_TIMING_BAD)/lmm_top_fast_no_hold.log),\
-	    "FAIL  lmm_top hold at fast: no figure")
-	$(FILL_TIMING_CASE) negative-setup $(FILL_TIMING)_lmm_top_slow/check.log $(FILL_TIMING_BAD)/lmm_top_slow_negative.log
-	$(call check_bad,fill_timing_bad_slack,$(call fill_judge,lmm_top,$(BUILD)/lmm_top/fill.txt,\
-	    $(FILL_TIMING_BAD)/lmm_top_slow_negative.log,$(FILL_TIMING)_lmm_top_fast/check.log),\
-	    "FAIL  lmm_top setup at slow: slack -0.012 ns is not positive")
+	$(FILL_TIMING_CASE) drop-hold $(FILL_TIMING)_$(TOP_BLOCK)_fast/check.log $(FILL_TIMING_BAD)/$(TOP_BLOCK)_fast_no_hold.log
+	$(call check_bad,fill_timing_bad_figure,$(call fill_judge,$(TOP_BLOCK),$(BUILD)/$(TOP_BLOCK)/fill.txt,\
+	    $(FILL_TIMING)_$(TOP_BLOCK)_slow/check.log,$(FILL_TIMING_BAD)/$(TOP_BLOCK)_fast_no_hold.log),\
+	    "FAIL  $(TOP_BLOCK) hold at fast: no figure")
+	$(FILL_TIMING_CASE) negative-setup $(FILL_TIMING)_$(TOP_BLOCK)_slow/check.log $(FILL_TIMING_BAD)/$(TOP_BLOCK)_slow_negative.log
+	$(call check_bad,fill_timing_bad_slack,$(call fill_judge,$(TOP_BLOCK),$(BUILD)/$(TOP_BLOCK)/fill.txt,\
+	    $(FILL_TIMING_BAD)/$(TOP_BLOCK)_slow_negative.log,$(FILL_TIMING)_$(TOP_BLOCK)_fast/check.log),\
+	    "FAIL  $(TOP_BLOCK) setup at slow: slack -0.012 ns is not positive")

@@ -11,7 +11,7 @@ set top_netlist $::env(TOP_NETLIST)
 set tile_netlist $::env(TILE_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set tile_spef $::env(TILE_SPEF)
-set sdc_file $::env(SDC)
+set sdc_files $::env(SDC)
 set figures_file $::env(FIGURES)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 set failures 0
@@ -59,13 +59,17 @@ if {$mode ni {func shift}} {
 }
 
 # Inputs that must exist
-foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef $sdc_file]] {
+if {![llength $sdc_files]} {
+    give_up "no constraint file given"
+}
+foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef] $sdc_files] {
     if {![file isfile $path]} {
         give_up "missing file $path"
     }
 }
 say "corner $corner, mode $mode, top $top_netlist, tile $tile_netlist"
 say "parasitics $top_spef, and $tile_spef for each tile"
+say "constraints [join $sdc_files {, then }]"
 
 # Design
 foreach path $liberty_files {
@@ -88,7 +92,9 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_ROLE $corner] {
     set ::$name $value
     set ::env($name) $value
 }
-read_sdc $sdc_file
+foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+}
 foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} {
         set_propagated_clock $clock
@@ -141,12 +147,32 @@ set groups {
 # Groups without paths in a mode
 # Case analysis holds these ports constant, so the timer finds no path
 # through them. The session still checks that every cell pin on the tile's
-# side of each port is constant, and fails where one is not.
-set constant_groups {
+# side of each port is constant, and fails where one is not. CONSTANT_GROUPS
+# names the pairs as group:mode, since the ECO top's constraints time
+# scan_en while the chains shift. Release 1.1's top holds all three.
+set constant_reasons {
     {scan_en func} "case analysis holds scan_en at 0 in the functional mode"
     {scan_en shift} "case analysis holds scan_en at 1 while the chains shift"
     {rst_n shift} "case analysis holds rst_n at 1 while the chains shift, and test_mode passes it around the reset synchronizers"
 }
+set constant_pairs {scan_en:func scan_en:shift rst_n:shift}
+if {[info exists ::env(CONSTANT_GROUPS)]} {
+    set constant_pairs $::env(CONSTANT_GROUPS)
+}
+set constant_groups {}
+foreach pair $constant_pairs {
+    set key [split $pair :]
+    if {![dict exists $constant_reasons $key]} {
+        give_up "constant group '$pair' has no reason here, give one of [join [lmap key [dict keys $constant_reasons] {join $key :}] {, }]"
+    }
+    dict set constant_groups $key [dict get $constant_reasons $key]
+}
+say "constant by case analysis: [join $constant_pairs {, }]"
+
+# Groups that a top port drives
+# A timed path through such a group must start at the port, so that a tile
+# pin cut off from the port shows even where its other source meets timing.
+set port_sources {scan_en scan_en}
 
 # Check that every port of the tile, the clock aside, is in a group
 set tile_ports {}
@@ -231,6 +257,10 @@ foreach tile $tiles {
             set to [get_full_name [get_property $path endpoint]]
             check [expr {$slack > 0}] [format "%s %s %s slack %.3f ns at %s in %s, %s to %s" \
                 $tile $group $kind $slack $corner $mode $from $to]
+            if {[dict exists $port_sources $group]} {
+                set source [dict get $port_sources $group]
+                check [expr {$from eq $source}] "$tile $group $kind in $mode starts at $from, expected the port $source"
+            }
             figure [format "%s %s %s %.4f" $tile $group $kind $slack]
         }
     }
@@ -349,7 +379,8 @@ foreach {clock ports} {
 # The slew at every pin of the tree is measured only where the constraints
 # limit it, and this script does not measure it yet.
 set limited {}
-foreach path [glob -nocomplain [file join [file dirname $sdc_file] *.sdc]] {
+set folders [lsort -unique [lmap sdc_file $sdc_files {file dirname $sdc_file}]]
+foreach path [glob -nocomplain {*}[lmap folder $folders {file join $folder *.sdc}]] {
     set text [read [set handle [open $path]]]
     close $handle
     if {[regexp -line {^\s*set_max_transition\s.*-clock_path} $text]} {

@@ -8,11 +8,6 @@ set corners {slow fast}
 set problems 0
 set slack [dict create]
 
-# Groups that case analysis holds constant in a mode
-# The session checks that the pins are constant; this list keeps any other
-# group from passing without a path.
-set constant_groups {{scan_en func} {scan_en shift} {rst_n shift}}
-
 proc say {text} {
     puts "flat_timing_table: $text"
     flush stdout
@@ -29,6 +24,27 @@ if {[llength $argv] != 5} {
     exit 1
 }
 set table_file [lindex $argv end]
+
+# Groups that case analysis holds constant in a mode
+# The session checks that the pins are constant; this list keeps any other
+# group from passing without a path. CONSTANT_GROUPS names the pairs as
+# group:mode, as for the sessions. Release 1.1's top holds all three.
+set constant_pairs {scan_en:func scan_en:shift rst_n:shift}
+if {[info exists ::env(CONSTANT_GROUPS)]} {
+    set constant_pairs $::env(CONSTANT_GROUPS)
+}
+set constant_groups {}
+foreach pair $constant_pairs {
+    lassign [split $pair :] group mode
+    if {[llength [split $pair :]] != 2 || $group ni $groups || $mode ni $modes} {
+        say "FAIL, constant group '$pair' is not a group:mode pair of the table"
+        exit 1
+    }
+    lappend constant_groups [list $group $mode]
+}
+say "constant by case analysis: [join $constant_pairs {, }]"
+
+# Sessions in the order of the arguments
 set sessions {}
 foreach corner $corners {
     foreach mode $modes {

@@ -3,7 +3,7 @@
 import sys
 
 mode, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
-if mode not in ("drop-tile", "cut", "garble", "negative", "negative-scan-out", "unlisted-constant"):
+if mode not in ("drop-tile", "cut", "garble", "negative", "negative-scan-out", "unlisted-constant", "constant-scan-enable"):
     sys.exit(f"make_bad_figures: unknown mode {mode}")
 lines = open(source).read().splitlines()
 kept = []
@@ -29,6 +29,9 @@ for number, line in enumerate(lines):
         changed += 1
     if mode == "unlisted-constant" and fields[:3] == ["u_tile2", "scan_in", "hold"]:
         line = "u_tile2 scan_in hold none constant"
+        changed += 1
+    if mode == "constant-scan-enable" and len(fields) == 4 and fields[1] == "scan_en":
+        line = f"{fields[0]} scan_en {fields[2]} none constant"
         changed += 1
     kept.append(line)
 
