@@ -167,6 +167,9 @@ runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
 # when one before it fails, and the target fails at the end.
 include scripts/checks.mk
 
+# scan_en's timing in the ECO top's shift mode
+include scripts/scan_enable.mk
+
 # Equivalence of the final netlists with the RTL
 include scripts/equiv.mk
 
