@@ -22,11 +22,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$apb -max 8.0 -add_delay $scan_enable
     set_input_delay {*}$apb -min 0.1 -add_delay $scan_enable
 
-    # Scan enable pins of each clock's registers and clock gates, which only
-    # scan_en reaches
+    # Scan enable pins of each clock's registers, and of the clock gates, all
+    # of which gate clk, the tiles' included where the design is read flat.
+    # Only scan_en reaches them.
     set pclk_scan_enables [get_pins -of_objects [all_registers -clock pclk -cells] -filter "lib_pin_name == SCE"]
     set clk_scan_enables [concat [get_pins -of_objects [all_registers -clock clk -cells] -filter "lib_pin_name == SCE"] \
-        [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == SCE"]]
+        [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == SCE"]]
 
     # Cut the clk-launched arrival of scan_en at pclk flops. The tester drives
     # scan_en once for both clocks, and its input delay from pclk times it at

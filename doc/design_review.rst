@@ -151,3 +151,68 @@ test or run that covers it. The runs are the testbench's runs (named by their
        that it routes over the tiles.
      - Sign-off's DRC, which runs the kit's density deck on the top's GDS,
        run R1; the fill step's own check (``make fill-bad``).
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, which adds ``SHARPNESS`` to the result word as an
+ECO of release 1.1's top and times ``scan_en`` in the shift mode, was
+reviewed against the requirements, the released RTL, constraints and flow.
+The review found the three faults below, which the plan carries fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Timing ``scan_en`` in the shift mode from ``clk`` alone makes every
+       path into a ``pclk`` scan flop a crossing from ``clk`` to ``pclk``,
+       judged against the bound of one core period, 7.518 ns, which an
+       input delay of 8.0 ns cannot meet. Changing the top's constraints
+       would also fail release 1.1's own sign-off from the same commit.
+     - serious
+     - ``scan_en`` gets a second input delay, from ``pclk`` (8.0 ns and
+       0.1 ns), and each clock's arrival at the other clock's scan enable
+       pins is cut by a false path with its reason. Only the ECO top's
+       added constraints do this, so release 1.1's constraints stay. The
+       arrival from ``pclk`` at ``clk`` flops misses the bound as well, by
+       7.3 ns at slow, so it is cut too.
+     - Sign-off of ``lmm_top_eco`` in the shift mode: slack passes at every
+       corner. ``make scan-enable`` times all 6,247 scan enable pins from
+       their own clock and shows what the false paths cut. Sign-off's
+       crossing item for these pins is a pending row (see the README).
+   * - E2
+     - Timing ``scan_en`` at both levels would change the tile's
+       constraints, which stamp the tile's synthesis and layout and from
+       which its views are written, while the tile stays as released. The
+       flat check also listed ``scan_en`` as constant in the shift mode and
+       fails where it is not.
+     - moderate
+     - The tile's constraints and views stay. ``scan_en`` into each tile is
+       timed by the ECO top's flat check, whose constant list drops it in
+       the shift mode.
+     - Flat timing of the ECO top (``make flat-timing`` with
+       ``TOP_BLOCK=lmm_top_eco``): ``scan_en`` rows for each tile at slow
+       and fast, positive. The tile's final DEF and views equal release
+       1.1's.
+   * - E3
+     - Taking the curvature from the fit unit's ``divisor`` register gives
+       wrong results. It is loaded only for an axis that is neither on an
+       edge nor a plateau, the across-track axis overwrites the along-track
+       value, and a result without a search leaves it, and the neighbour
+       differences, from the job before.
+     - moderate
+     - The curvatures come from the neighbour differences that are loaded
+       when the minimum is taken and held through the write, selected by
+       the edge flags and forced to 0 when the head record is not searched.
+       Only ``hold_data[15:8]`` and ``result_data[15:8]`` of the result
+       queue change, and both are kept registers of the released netlist.
+     - The ``sharpness`` segment of run ``search``: each axis smaller,
+       plateaus after a sharp job, and a result without a search right after
+       a searched one; ``SHARPNESS`` is compared bit-exactly with the model
+       in every run.
