@@ -99,10 +99,12 @@ fill_level_lmm_tile := tile
 fill_level_lmm_top := top
 define fill_stage
 $(BUILD)/$(1)/merge.stamp: $(BUILD)/$(1)/eco.odb FORCE
-	$$(call stamp,$(BUILD)/$(1)/eco.odb $(call flow_files,$(1),merge))
+	$$(call stamp,$(BUILD)/$(1)/eco.odb $(call flow_files,$(1),merge) flow/merge_blocks.py)
 
 $(BUILD)/$(1)/unfilled.gds: $(BUILD)/$(1)/merge.stamp
-	$$(call logged,$(1),merge,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) $(PNR) flow/stages/merge.tcl)
+	$$(call logged,$(1),merge,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) MERGE_PYTHON=$(FILL_PYTHON) \
+	    $(PNR) flow/stages/merge.tcl)
+	@grep -h "^merge:" $(BUILD)/$(1)/logs/merge.log
 
 $(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/unfilled.gds FORCE
 	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/eco.def flow/fill.py)
@@ -113,11 +115,25 @@ $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/fill.txt &: $(BUILD)/$(1)/fill.stamp
 	    --in $(BUILD)/$(1)/unfilled.gds --out $(BUILD)/$(1)/final.gds --report $(BUILD)/$(1)/reports/fill.rpt \
 	    --shapes $(BUILD)/$(1)/fill.txt)
 	@cat $(BUILD)/$(1)/reports/fill.rpt
+	$$(call logged,$(1),fill_names,$(FILL_PYTHON) flow/merge_blocks.py --check $(BUILD)/$(1)/final.gds)
 
 fill-$(1): $(BUILD)/$(1)/final.gds ;
 endef
 $(foreach block,$(BLOCKS),$(eval $(call fill_stage,$(block))))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb fill.txt)))
+
+# The merge must refuse a GDS that defines a structure twice, and a tile
+# whose copy of a kit cell differs from the top's by one shape
+.PHONY: gds-merge-bad
+checks-bad: gds-merge-bad
+gds-merge-bad: $(BUILD)/lmm_top/unfilled.gds
+	@mkdir -p $(CHECKS_DIR)/gds_merge_bad
+	$(FILL_PYTHON) tests/cases/gds_merge_repeat/make_bad.py --level $(BUILD)/lmm_top/unfilled.gds \
+	    --block $(TILE_VIEWS)/lmm_tile.gds --cell sg13g2_inv_1 --out $(CHECKS_DIR)/gds_merge_bad
+	$(call check_bad,gds_merge_repeated,$(FILL_PYTHON) flow/merge_blocks.py \
+	    --check $(CHECKS_DIR)/gds_merge_bad/repeated.gds,"structure sg13g2_inv_1 is defined 2 times")
+	$(call check_bad,gds_merge_differing,$(FILL_PYTHON) flow/merge_blocks.py --in $(BUILD)/lmm_top/cells.gds \
+	    --block $(CHECKS_DIR)/gds_merge_bad/lmm_tile.gds --out $(CHECKS_DIR)/gds_merge_bad/unfilled.gds,"FAIL cell sg13g2_inv_1 differs")
 
 # Block views
 # One corner a session, from the routed block and from constraints without
@@ -258,6 +274,7 @@ cases-check:
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
 	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
+	    -x gds_merge_repeat -x scan_enable \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
