@@ -15,8 +15,13 @@ Runs
 
 The sign-off command runs every entry of ``designs/lmm_top.json`` in
 Verilator, and the same runs serve the tile, beside the tile's own bench
-(see Tile testbench). Together the top's runs simulate about 541,000 core
-cycles, in 11 to 16 s in the runs named under Results.
+(see Tile testbench). Together the top's runs simulate about 701,000 core
+cycles. Sign-off's bench check gave 14.5 s to 19.9 s of simulation for
+them in three runs on the change that adds the ``beat_landings`` and
+``up_neighbours`` segments, then as runs of their own, on a shared machine,
+against 11.4 s for the 541,000 cycles before it. Sign-off takes at most 12
+runs, so ``phases`` and ``search`` now end with those segments, and the
+``beat_landings`` and ``up_neighbours`` runs remain for running them alone.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +75,23 @@ cycles, in 11 to 16 s in the runs named under Results.
        begin 1 cycle after it, with the first beat in stage 4 and the second
        in stage 3, and 27 begin 2 cycles after it, for searches whose
        winners lie at dx 0 to 26 in the rows of the first pass.
+   * - ``phases``, then ``beat_landings`` (seed 1)
+     - The directed round of ``phases`` twice more, on the
+       ``beat_landings`` and ``map_landings`` segments, with the same sweep
+       and other landings for the winners at dx 0 to 26. In the first, 27
+       stalls begin 9 cycles after the first patch beat enters the tile
+       input register, with stages 3 and 4 empty between the row slot's
+       last beat and the next slot's first, and 27 begin 8 cycles after it,
+       with the last beat in stage 4 and stage 3 empty. In the second, 27
+       begin 7 cycles after it, as the first map beat of row slot 1 enters
+       the banks' address stage while the last beat of slot 0 waits in the
+       banks, and 27 begin 4 cycles before it, at the same step from the
+       preload slot into slot 0.
+   * - ``search``, then ``up_neighbours``
+     - Five searches whose winners lie in tile 0 of the first row of passes
+       1 to 5, where the neighbour above is the last tile's cost of the
+       pass before. The case generator draws each until the cost above has
+       bit 1 clear and the fit across-track changes with that bit.
 
 Tile testbench
 --------------
@@ -223,6 +245,13 @@ same runs.
 The top's configuration and bench did not change, so its draws are the
 same mutants as before.
 
+The ``beat_landings`` and ``up_neighbours`` runs were added later. With
+them, ``signoff run --only mutants`` on the top counted 27 of 30 over all
+modules (one more proved equivalent by sign-off) and 16 of 20 in control
+logic for ``--seed 3``, against 26 and 14 above, and 27 of 30 and 18 of 20
+for ``--seed 2`` and for the default draw, as above, with the same
+survivors.
+
 Surviving mutants
 -----------------
 
@@ -238,7 +267,9 @@ random rounds cut from a copy of the bench, failed at the same seeds.
 directed round covered every dx, also left ``start_s4`` of group 3 and
 ``start_s5`` of group 1 loading during a stall. Planted by hand, both fail
 ``phases`` and ``lmm_tile_tb`` at seeds 1 to 3. ``make mutant-benches``
-repeats these runs for the whole-module mutants at seeds 1 to 3.
+repeats these runs for the whole-module mutants at seeds 1 to 3, and runs
+``beat_landings`` and ``up_neighbours`` at the same seeds on the mutants of
+the top that each was added for (see the table below).
 
 The survivors of the draws are listed below with what catches or proves
 each. A proof here is sequential equivalence with the RTL from reset, with
@@ -296,6 +327,30 @@ stall, the read commands and the census writes at 0 during a reset, as the
 registers of the sequencer and the census that the same reset clears do,
 and holds a census write to a patch bank that a read is on its way through,
 as the sequencer's bank hold does in the top.
+
+``lmm_job_fifo_reset_env`` places the job FIFO behind the top's two reset
+synchronizers and models ``clk`` and ``pclk`` on a finer clock, each
+ticking in the cycles that a free input chooses, together or apart.
+``rst_n`` may fall and rise in any cycle, and ``test_mode`` is taken in
+the first cycle and held, as a static pin. A register of the environment
+that starts at 0 holds the model in reset in its first cycle, and a
+parameter sets the fewest ``pclk`` edges that a pulse of ``rst_n`` spans.
+
+``lmm_east_env`` places the minimum unit, the fit unit and the result queue
+behind the core reset synchronizer, with the sequencer's stall register
+(a result that meets a full queue, or a strip load, which starts only with
+the east band idle and no search in flight) and a cost register that holds
+through a stall, as the tile's does. Orders are free but for the full
+queue, and a searched order is pushed only once the costs of the searched
+order before have begun. Each searched order gets one stream of two costs
+or more, with its first and last flags, in order, and a stream starts only
+after the fit unit has taken the record of the one before, at least LEAD
+cycles after its order and GAP cycles after the last cost before it,
+counting cycles without a stall. The proofs here use LEAD = 16 and GAP =
+64. The top's schedule gives 194 and 150, as the simulator measured in
+``workload``, which has no stall, and takes the next search's order at the
+follow point, after the costs of the search before have begun. These rules were read from the specification's Search schedule
+section and from the RTL, and were not proven.
 
 ``prove_banks.sh`` runs ``prove_induct.sh`` with the banks modelled instead
 of cut. The environment's bank model holds its output from one read to the
@@ -410,24 +465,28 @@ the same contents.
        at 1 instead is refused (``tile_beat_s4_stuck1``,
        ``tile_map_valid_stuck1``).
    * - ``u_min.row`` element 4, bit 1 stuck at 1 (top, seed 3)
-     - open
+     - caught by ``up_neighbours``
      - Only the cost above a winner in tile 0 of passes 1 to 5 reads the
        row, and setting bit 1 of it changes the fit only where the
-       quotient crosses an integer. Every searched job of all the generated
-       segments was checked against the model's fit with that bit set, and
-       none changes its result, so no run of the existing cases can catch
-       it. A catching test needs a new generated case with such a winner,
-       from the case generator, which this change does not touch.
+       quotient crosses an integer, which none of the earlier segments'
+       searches does. The ``up_neighbours`` segment has five such searches,
+       one a pass. Planted by hand in a copy of the RTL
+       (``min_row4_bit1_stuck1``), the mutant fails all five results of
+       ``+test=up_neighbours`` at seeds 1 to 3 in ``make
+       mutant-benches``, and sign-off's check with ``--seed 3`` counts it
+       caught by that run.
    * - ``east_idle`` ignoring ``min_busy`` (top, seed 3)
-     - open
-     - Read from the RTL, not proven: the sequencer pushes a job's order
-       when it takes the job, and the fit unit pops it when the result is
-       written, after the minimum unit has handed over its record, so
-       ``min_busy`` is 1 only while an order is queued. The minimum unit
-       is busy without an order only if costs reach it from a search that
-       the sequencer did not start, so a proof needs the sequencer, the
-       tiles and both east units. None was run, and no environment of
-       those proven here covers them.
+     - proven
+     - ``fit_east_idle``: induction in ``lmm_east_env``, without its
+       spacing of the streams, 2 s to 3 s. The invariant counts a searched
+       order in the fit unit's queue for each search that waits for its
+       costs, for the one whose costs are on their way and for the one in
+       the fit unit, so that the minimum unit is busy only with an order
+       queued and the mutant changes no register. With every cost free
+       instead (``fit_east_idle_any_costs``) the induction does not close,
+       and ABC's ``dprove`` finds a difference in 5 cycles. ``dprove``, on
+       an earlier form of the environment without the invariants, gave no
+       answer in 490 s.
    * - ``u_feeder.patch_read_sram[0]`` stuck at 1 (top, seed 3)
      - proven
      - ``feeder_patch_read_sram``: ``prove_banks.sh`` in
@@ -483,31 +542,47 @@ the same contents.
        top a stall begins only about 58 cycles after a search ends, when
        the fit unit writes a result into a full queue, or with no search in
        flight (Known gaps), so neither can show there, and no test of the
-       top can catch them. A proof needs the sequencer, the feeders, the
-       fit unit and the result queue over a whole search, and none was run.
+       top can catch them. Planted by hand (``feeder_map_odd_s0_in_stall``
+       and ``sequencer_rd_map_odd_in_stall``), both pass ``workload``,
+       ``backpressure`` (seeds 1 and 2), ``phases`` (seeds 1 to 3),
+       ``beat_landings``, ``up_neighbours``, ``search``, ``frames``,
+       ``sequencing``, ``core_reset`` and ``reset_sweep`` (seed 1) in the
+       simulator.
+       The invariants of ``lmm_east_env`` (see ``u_min.in_first`` below)
+       state that the fit unit writes no result while a search's costs are
+       on their way, from its first cost to the take of its record. A proof
+       here needs the sequencer's schedule tied to those streams through
+       the feeders' and the tiles' latency, so that the step into slot 15
+       of pass 5 falls inside a stream, and no such environment was built.
    * - the feeders' ``map_phase_sram`` loading during a stall (top, seed 3)
-     - open
-     - Read from the RTL, not run. During a stall the register takes the
-       row phase of the map command in stage 0, so a stall that begins with
-       the last map beat of a row slot in the banks' stage and the first
-       beat of the next slot in stage 0 sends each tile that last beat,
-       codes 40 to 43, from another tile's row. Such stalls can begin in
-       the top in the preload slot and the first slots of a search, so by
-       this reading the mutant is not equivalent. The test that catches it
-       is a directed stall of ``phases`` that begins at that landing, in a
-       search whose winner lies at dx 24 to 26 in the row of that slot
-       with a cost that the wrong codes change. No test can be added in
-       this release.
-   * - ``beat_s4`` of group 1 in ``u_tile0`` loading during a stall (top,
+     - caught by ``beat_landings``
+     - During a stall the register takes the row phase of the map command
+       in stage 0, so a stall that begins with the last map beat of a row
+       slot in the banks' stage and the first beat of the next slot in
+       stage 0 sends each tile that last beat, codes 40 to 43, from another
+       tile's row. Landings 7 and -4 of ``beat_landings`` are those stalls.
+       Planted by hand in a copy of the RTL
+       (``feeder_map_phase_sram_in_stall``), the mutant fails six results
+       at seeds 1 to 3 in ``make mutant-benches``, the winners at dx 24 to
+       26 of both landings. Sign-off's check with ``--seed 3`` counts it
+       caught by ``beat_landings``.
+   * - ``beat_s4`` of group 1 in ``u_tile0`` set to 1 in a stall (top,
        seed 3)
-     - open
-     - Not equivalent. Loading during a stall fails ``lmm_tile_tb`` in the
-       tile's own draws, but the top's sign-off does not run that bench.
-       At the top it needs stalls that begin with the first beat in stage 3
-       and nothing in stage 4, or the last beat in stage 4 and nothing in
-       stage 3 (landings 0 and 8 of the directed round) for every dx, which
-       ``phases`` does not give. Those landings are the test that catches
-       it at the top, and none can be added in this release.
+     - caught by ``beat_landings``
+     - Sign-off's mutant sets the hold value of ``beat_s4`` to 1, so that a
+       stall with stage 4 empty gives group 1 an extra beat when it ends,
+       which adds a count to every cost of the group. Earlier entries of
+       this plan took it for ``beat_s4`` loading during a stall. It shows
+       only where the extra beat falls inside a pass, between two row
+       slots' beats, for winners in group 1 or beside it. Planted by hand in
+       ``u_tile0`` alone (``tile0_beat_s4_group1_high_in_stall``), it fails
+       landing 9 of ``beat_landings`` for the winners at dx 8 and 12 at
+       seeds 1 to 3 in ``make mutant-benches``, and passes ``phases`` at
+       seeds 1 to 3. ``beat_s4`` loading during a stall instead
+       (``tile0_beat_s4_group1_in_stall``) fails landing 8 for the winners
+       at dx 10 and 14 at the same seeds, and ``phases`` at seed 3.
+       Sign-off's check with ``--seed 3`` counts sign-off's mutant caught by
+       ``beat_landings``.
    * - window A's position 23 (``g_work[5].g_code[3]``) never reset
        (tile, seed 2)
      - proven
@@ -564,30 +639,42 @@ the same contents.
        the proof finds a difference from reset
        (``feeder_patch_read_s0_running``).
    * - the job FIFO's read synchronizer stage 1 never reset (top, seed 2)
-     - open
-     - Read from the RTL, not proven. The stage's reset is the core reset's
-       copy in ``pclk``, which holds for at least two ``pclk`` edges through
-       its synchronizer, or in test mode for the whole ``rst_n`` pulse of
-       at least four ``pclk`` periods, the specification's minimum length.
-       On each of those edges the stage samples the read pointer, which the
-       core reset clears and which cannot move before a job is written, and
-       the FIFO's write side takes no job during the same reset. The stage
-       therefore holds 0 when the reset ends, as the RTL's does, and only a
-       reset shorter than the specification allows could show the mutant.
-       The proof scripts here take one clock, and no proof over both clocks
-       was run.
-   * - ``u_min.in_first`` loading during a stall (top, seed 2)
-     - open
-     - Read from the RTL, not proven. During a stall the register takes
-       the tile's current first flag, which the tile changes only in cycles
-       without a stall, so the two differ only where a stall begins in the
-       cycle after tile 0 raises or drops ``cost_first``. That is the first
-       cycle of pass 0's drain, about 190 cycles into a search. In the top
-       a stall begins only about 58 cycles after a search ends or with no
-       search in flight (Known gaps), so the mutant cannot show there, and
-       no test of the top can catch it. ``lmm_min_record_env`` leaves the
-       stall free and does not cover it. A proof needs the sequencer, the
-       tiles and both east units, and none was run.
+     - proven
+     - ``job_fifo_read_sync`` (functional mode, any pulse of ``rst_n``) and
+       ``job_fifo_read_sync_test_mode`` (either mode, pulses that span a
+       ``pclk`` edge at least): ABC's ``dprove`` in
+       ``lmm_job_fifo_reset_env``, 9 s to 12 s each. The stage's reset holds
+       for at least two ``pclk`` edges through its synchronizer, or in test
+       mode for the whole pulse, and on each of those edges the stage
+       samples the read pointer, which the core reset clears and which
+       cannot move before a job is written. The mutant is planted through a
+       parameter of the synchronizer that only ``u_read_sync`` sets. With
+       pulses that no ``pclk`` edge meets in test mode, shorter than the
+       specification allows (``job_fifo_read_sync_short``), ``dprove``
+       finds a difference in 2 cycles.
+   * - ``u_min.in_first`` set to 0 in a stall (top, seed 2); the same
+       register loading during a stall
+     - proven
+     - ``min_in_first_low_stall`` for sign-off's mutant, which sets the
+       hold value of ``in_first`` to 0, and ``min_in_first_stall`` for the
+       register loading the tile's flag during a stall, as earlier entries
+       of this plan read the survivor: induction in ``lmm_east_env``, 3 s
+       to 4 s each. The first differs only where a stall holds a first cost
+       in the input register, and the second only where a stall begins in
+       the cycle after the tile raises or drops ``cost_first``, which the
+       tile changes only in cycles without a stall. The lemma of the second
+       compares ``in_first`` outside a stall. The invariants state that in
+       a stall the RTL's copy and the tile's flag are both 0, and bound the
+       cycles without a stall from a search's last cost to the fit unit's
+       writes of its result and of the unsearched results behind it, and
+       from the order that the next search waits for to the writes of the
+       unsearched results ahead of it, below GAP and LEAD, so that no stall
+       begins near a first cost. Without the spacing of the streams (LEAD
+       and GAP of 0, ``min_in_first_low_stall_no_gap`` and
+       ``min_in_first_stall_no_gap``) neither induction closes.
+       ``dprove``, on an earlier form of the environment with LEAD and GAP
+       of 32 and without the invariants, gave no answer in 500 s on the
+       second.
 
 Known gaps
 ----------
@@ -612,16 +699,19 @@ Known gaps
   minimum and fit units therefore meet stalls only in the preload slot and
   about the first 58 cycles of a search, and no port of the top can reach
   the other phases of the schedule. This was read from the RTL and not
-  proven. ``lmm_tile_tb`` stalls the tile in every phase of its schedule,
-  and sign-off's tile configuration runs it, but no bench
+  proven, but for its part in the east band: the invariants of
+  ``lmm_east_env`` state that, with the cost streams spaced as it assumes,
+  the fit unit writes no result while a search's costs are on their way
+  (see Surviving mutants). ``lmm_tile_tb`` stalls the tile in every phase
+  of its schedule, and sign-off's tile configuration runs it, but no bench
   stalls the other units outside the early phases.
-* The directed round of ``phases`` times its stalls with latencies that
-  were measured on the RTL with a probe, not taken from the specification
-  (the constants above ``test_first_beat_stalls``). The bench checks the
-  cycle in which each patch's last beat is taken, but it cannot see where
-  a stall lands, so a change of the fit unit's or the feeders' latency
-  would move the landings without a failure. Sign-off's mutant check would
-  then show the first-beat mutants surviving again.
+* The directed rounds of ``phases`` and ``beat_landings`` time their stalls
+  with latencies that were measured on the RTL with a probe, not taken from
+  the specification (the constants above ``test_first_beat_stalls``). The
+  bench checks the cycle in which each patch's last beat is taken, but it
+  cannot see where a stall lands, so a change of the fit unit's or the
+  feeders' latency would move the landings without a failure. Sign-off's
+  mutant check would then show the first-beat mutants surviving again.
 * The bench's random draws are the same in the simulator and in Verilator
   since each clock-edge process has a generator of its own. Before that
   change the ``backpressure`` runs drew different sequences in the two

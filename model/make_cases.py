@@ -24,6 +24,15 @@ PHASES_EXTRA = 28
 FIRST_BEAT_SWEEP = 11
 FIRST_BEAT_LANDINGS = (1, 2)
 
+# The beat_landings run lands the same stalls just after the last beat of the
+# first row slot and on that beat, then on the map reads' steps into row
+# slots 1 and 0
+BEAT_LANDINGS = (9, 8)
+MAP_LANDINGS = (7, -4)
+
+# Passes whose first row holds a winner of the up_neighbours segment
+UP_NEIGHBOUR_PASSES = (1, 2, 3, 4, 5)
+
 
 def require(condition, message):
     if not condition:
@@ -636,6 +645,10 @@ DESCRIPTIONS = {
     "first_beats": f"one strip, three searches that fill the result queue, {FIRST_BEAT_SWEEP} with their "
                    f"winners anywhere, then winners at every dx of the first pass's rows, "
                    f"{len(FIRST_BEAT_LANDINGS)} rounds",
+    "beat_landings": f"the searches of first_beats anew, with {len(BEAT_LANDINGS)} rounds of winners at every dx",
+    "map_landings": f"the searches of first_beats anew, with {len(MAP_LANDINGS)} rounds of winners at every dx",
+    "up_neighbours": f"one strip and {len(UP_NEIGHBOUR_PASSES)} searches whose winners lie in the first "
+                     f"row of a later pass, with a fit that bit 1 of the cost above changes",
     "count_crossing": "a lost job and a check job for each step of the rst_n sweep over the result count",
     "job_crossing": "one unsearched job for each step of the presetn sweep over a job's crossing",
 }
@@ -672,9 +685,9 @@ def make_phases(rng, extra_rng, engines):
     return segment
 
 
-def make_first_beats(rng, engines):
-    """Searches for the stalls that the phases run places on the first beats of a search."""
-    segment = Segment("first_beats", rng, engines)
+def make_first_beats(rng, engines, name="first_beats", landings=FIRST_BEAT_LANDINGS):
+    """Searches for the stalls that a directed round places on the first beats of a search."""
+    segment = Segment(name, rng, engines)
     strip = terrain(rng)
     segment.add_strip(strip)
 
@@ -690,16 +703,59 @@ def make_first_beats(rng, engines):
     # landing that follows the sweep, so that every group of every tile has a
     # winner or its neighbour in a pass whose first beats meet a stall
     intended = []
-    for landing in range(len(FIRST_BEAT_LANDINGS)):
+    for landing in range(len(landings)):
         for dx in range(engines):
             dy = (dx + 2 * landing) % 4
             x0, y0 = random_origin(rng, engines)
             intended.append((dx, dy))
             segment.search_job(strip, 0x40 + len(segment.jobs), x0, y0, dx, dy, random_fraction(rng))
     segment.evaluate(lmm.Matcher(engines))
-    require(all(fields is not None for fields in segment.details), "first_beats has an unsearched job")
+    require(all(fields is not None for fields in segment.details), f"{name} has an unsearched job")
     winners = [(fields["dx"], fields["dy"]) for fields in segment.details[3 + FIRST_BEAT_SWEEP:]]
-    require(winners == intended, f"first_beats winners {winners}")
+    require(winners == intended, f"{name} winners {winners}")
+    return segment
+
+
+def up_bit_moves(fields):
+    """True where setting bit 1 of the cost above the winner changes the fit across-track."""
+    if fields["edge_y"] or fields["plateau_y"]:
+        return False
+    costs = fields["costs"]
+    up = int(costs[fields["dy"] - 1, fields["dx"]])
+    center = int(costs[fields["dy"], fields["dx"]])
+    down = int(costs[fields["dy"] + 1, fields["dx"]])
+    return up & 2 == 0 and lmm.subpixel(up | 2, center, down) != fields["sub_y"]
+
+
+def make_up_neighbours(rng, engines):
+    """Winners in tile 0 of the later passes, whose neighbour above comes from the pass before."""
+    segment = Segment("up_neighbours", rng, engines)
+    strip = terrain(rng)
+    segment.add_strip(strip)
+    map_codes = lmm.census(strip)
+
+    # Draw each search until its winner lies in the pass's first row and the
+    # cost above it has bit 1 clear, with a fit that the bit would change
+    intended = []
+    for pass_index in UP_NEIGHBOUR_PASSES:
+        dy = 4 * pass_index
+        for _ in range(1000):
+            x0, y0 = random_origin(rng, engines)
+            dx = int(rng.integers(1, engines - 1))
+            fraction = random_fraction(rng)
+            patch = cut_patch(rng, strip, y0 + dy + fraction[1], x0 + dx + fraction[0])
+            fields = lmm.search(lmm.census(patch), map_codes, x0, y0, engines)
+            if (fields["dx"], fields["dy"]) == (dx, dy) and up_bit_moves(fields):
+                break
+        require((fields["dx"], fields["dy"]) == (dx, dy) and up_bit_moves(fields),
+                f"up_neighbours found no search for pass {pass_index}")
+        intended.append((dx, dy))
+        segment.add_patch(patch)
+        segment.add_job(0x60 + len(segment.jobs), x0, y0, new_strip=not segment.jobs)
+    segment.evaluate(lmm.Matcher(engines))
+    winners = [(fields["dx"], fields["dy"]) for fields in segment.details]
+    require(winners == intended, f"up_neighbours winners {winners}")
+    require(all(up_bit_moves(fields) for fields in segment.details), "up_neighbours fit unchanged by the bit")
     return segment
 
 
@@ -771,6 +827,15 @@ def main():
     segments.append(make_phases(rng, np.random.default_rng([arguments.seed, 1]), engines))
     segments += make_crossings(rng, engines)
     segments.append(make_first_beats(np.random.default_rng([arguments.seed, 2]), engines))
+
+    # Directed segments, each with a generator of its own so that the ones
+    # above stay as they were. Stream 3 puts a beat_landings winner off its
+    # dx, so that segment takes stream 4.
+    segments.append(make_first_beats(np.random.default_rng([arguments.seed, 4]), engines, "beat_landings",
+                                     BEAT_LANDINGS))
+    segments.append(make_up_neighbours(np.random.default_rng([arguments.seed, 5]), engines))
+    segments.append(make_first_beats(np.random.default_rng([arguments.seed, 6]), engines, "map_landings",
+                                     MAP_LANDINGS))
 
     os.makedirs(arguments.out, exist_ok=True)
     rows = [segment.write(arguments.out, DESCRIPTIONS[segment.name]) for segment in segments]

@@ -56,7 +56,7 @@ module lmm_top_tb;
   // Clocks, resets and test controls
   real clk_period_ns = 7.518;
   real pclk_period_ns = 20.0;
-  real watchdog_ns = 2.0e6;
+  real watchdog_ns = 4.0e6;
   string test_name = "workload";
   string cases_root = "tests/cases";
   int unsigned seed = 1;
@@ -966,11 +966,13 @@ module lmm_top_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // Origins, edges, out-of-range jobs, ties, plateaus and fits
+  // Origins, edges, out-of-range jobs, ties, plateaus and fits, then the
+  // winners of the up_neighbours segment
   task automatic test_search();
     start_bench("search");
     ready_mode = READY_HIGH;
     run_segment("search", 60000);
+    run_segment("up_neighbours", 20000);
   endtask
 
   // Early and late tlast on both streams
@@ -1115,7 +1117,8 @@ module lmm_top_tb;
       wait_idle(2000, "after a phases round");
       ready_mode = READY_LOW;
     end
-    test_first_beat_stalls();
+    test_first_beat_stalls("first_beats", '{1, 2});
+    beat_landing_stalls();
   endtask
 
   // Wait for a clk edge and let every process of that edge run first
@@ -1166,11 +1169,11 @@ module lmm_top_tb;
   // search met. The next patch's last beat is sent so that the stall begins
   // LANDING cycles after the next search's first patch beat reaches the tile
   // input register. The first eleven searches with a stall sweep landings
-  // -1 to 10 but 1. The others take landing 1 (the first beat in stage 4 and
-  // the second in stage 3) and then landing 2, with their winners at each dx
-  // in turn, so that a register of the first beats that ignores the stall
-  // changes a result in every group.
-  task automatic test_first_beat_stalls();
+  // -1 to 10 but 1. The others take each landing of LANDINGS in turn (the
+  // phases run's landing 1 has the first beat in stage 4 and the second in
+  // stage 3), with their winners at each dx in turn, so that a register of
+  // the first beats that ignores the stall changes a result in every group.
+  task automatic test_first_beat_stalls(input string segment_name, input int landings[$]);
     longint last_beat;
     longint stall_start;
     longint previous_stall_start;
@@ -1184,7 +1187,7 @@ module lmm_top_tb;
     logic [63:0] expected;
     int sweep[$];
     sweep = '{-1, 0, 2, 3, 4, 5, 6, 7, 8, 9, 10};
-    load_segment("first_beats");
+    load_segment(segment_name);
     ready_mode = READY_LOW;
     push_strip_frames(1);
     push_expected(1000);
@@ -1210,11 +1213,16 @@ module lmm_top_tb;
         sweep[0] = sweep[1];
         sweep[1] = -1;
       end
+
+      // Take the sweep, then each landing for every dx. No search follows
+      // the last, whose landing sets only a hold's parity.
       target = index + 1 - FIRST_BEAT_TARGET;
       if (target < sweep.size())
         next_landing = sweep[target];
+      else if ((target - sweep.size()) / engines < landings.size())
+        next_landing = landings[(target - sweep.size()) / engines];
       else
-        next_landing = 1 + (target - sweep.size()) / engines;
+        next_landing = landings[landings.size() - 1] + 1;
 
       // The first two results fill the queue, and the third's stalls the core
       previous_stall_start = stall_start;
@@ -1255,6 +1263,35 @@ module lmm_top_tb;
     ready_mode = READY_HIGH;
     wait_results(20000, "first-beat stalls");
     wait_idle(2000, "after the first-beat stalls");
+  endtask
+
+  // Stalls around the last beat of a pass's first row slot
+  // Landing 9 stalls with stages 3 and 4 empty between the slot's last beat
+  // and the next slot's first, and landing 8 holds the last beat in stage 4
+  // with stage 3 empty. Landings 7 and -4 stall the map reads as the first
+  // beat of row slot 1 or 0 enters the banks' address stage and the last
+  // beat of the slot before waits in the banks.
+  // The phases run ends with these stalls, and the beat_landings run runs
+  // them alone.
+  task automatic test_beat_landings();
+    start_bench("beat_landings");
+    apb_gap_max = 0;
+    beat_landing_stalls();
+  endtask
+
+  task automatic beat_landing_stalls();
+    test_first_beat_stalls("beat_landings", '{9, 8});
+    test_first_beat_stalls("map_landings", '{7, -4});
+  endtask
+
+  // Winners in tile 0 of passes 1 to 5, whose neighbour above is the last
+  // tile's cost of the pass before, and whose fit across-track changes with
+  // bit 1 of it. The search run ends with them, and the up_neighbours run
+  // runs them alone.
+  task automatic test_up_neighbours();
+    start_bench("up_neighbours");
+    ready_mode = READY_HIGH;
+    run_segment("up_neighbours", 20000);
   endtask
 
   // Clear and check the interrupt state
@@ -1874,6 +1911,8 @@ module lmm_top_tb;
       "workload": test_workload();
       "backpressure": test_backpressure();
       "phases": test_phases();
+      "beat_landings": test_beat_landings();
+      "up_neighbours": test_up_neighbours();
       "search": test_search();
       "frames": test_frames();
       "sequencing": test_sequencing();

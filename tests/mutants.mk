@@ -7,12 +7,14 @@ MUTANT_TABLE := tests/mutants/proofs.tsv
 MUTANT_PROOFS := fit_divisor min_in_first feeder_map_read tile_drain fit_negative tile_load_odd \
     tile_engine_cost tile_engine_cost_group2 tile_work_gate5 tile_beat_s4_group1 tile_beat_s4_group2 \
     tile_map_valid tile_work_code23 sequencer_follow_point min_best_up tile_load_gate1 tile_load7 tile_drain_first \
-    feeder_patch_read_s0 feeder_patch_read_sram feeder_patch_capture1
+    feeder_patch_read_s0 feeder_patch_read_sram feeder_patch_capture1 job_fifo_read_sync job_fifo_read_sync_test_mode \
+    fit_east_idle min_in_first_stall min_in_first_low_stall
 MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall tile_load_odd_stuck0 \
     tile_engine_cost_any_beats tile_work_gate5_any_beats tile_beat_s4_stuck1 tile_map_valid_stuck1 \
     tile_work_code23_any_beats sequencer_follow_point_any_pass min_best_up_every_advance tile_load_gate1_any_rows \
     tile_load7_any_rows tile_drain_first_any_passes feeder_patch_read_s0_running feeder_patch_read_sram_any_writes \
-    feeder_patch_capture1_any_writes
+    feeder_patch_capture1_any_writes job_fifo_read_sync_short fit_east_idle_any_costs min_in_first_stall_no_gap \
+    min_in_first_low_stall_no_gap
 
 # Mutants that each bench must catch at every seed given
 TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
@@ -20,6 +22,10 @@ TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start
     tile_engine_shadow_load_stuck0 tile_engine_shadow_load_inverted
 TOP_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
     tile_start_s5_group1_in_stall
+
+# Mutants of the top that a directed run must catch, as MUTANT:TEST
+TOP_DIRECTED_MUTANTS := tile0_beat_s4_group1_high_in_stall:beat_landings tile0_beat_s4_group1_in_stall:beat_landings \
+    feeder_map_phase_sram_in_stall:beat_landings min_row4_bit1_stuck1:up_neighbours
 MUTANT_SEEDS := 1 2 3
 
 .PHONY: mutant-proofs mutant-proofs-bad tile-bench mutant-benches
@@ -56,6 +62,12 @@ mutant-benches:
 	@for mutant in $(TOP_BENCH_MUTANTS); do for seed in $(MUTANT_SEEDS); do \
 	    if tools/mutants/run_bench.sh top $$mutant $(MUTANT_BUILD) +test=phases +seed=$$seed; then \
 	        echo "mutant-benches: FAIL, the phases run passed $$mutant at seed $$seed"; exit 1; \
+	    fi; \
+	done; done
+	@for pair in $(TOP_DIRECTED_MUTANTS); do for seed in $(MUTANT_SEEDS); do \
+	    mutant=$${pair%%:*}; test=$${pair##*:}; \
+	    if tools/mutants/run_bench.sh top $$mutant $(MUTANT_BUILD) +test=$$test +seed=$$seed; then \
+	        echo "mutant-benches: FAIL, the $$test run passed $$mutant at seed $$seed"; exit 1; \
 	    fi; \
 	done; done
 	@echo "mutant-benches: every planted mutant was caught"

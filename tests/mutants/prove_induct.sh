@@ -50,7 +50,7 @@ MODEL
 done
 
 # Signals that may differ, and engines that are cut at their pins
-grep -E '^free ' "$settings" | cut -d' ' -f2 > "$work/free.txt"
+(grep -E '^free ' "$settings" || true) | cut -d' ' -f2 > "$work/free.txt"
 keep=$( (grep -E '^keep ' "$settings" || true) | cut -d' ' -f2 | tr '\n' ' ')
 echo "$tag: $name: $(wc -l < "$work/free.txt") signals may differ, engines kept: ${keep:-none}"
 

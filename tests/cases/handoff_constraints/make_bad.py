@@ -1,5 +1,6 @@
 # Hand-off constraints that the checks must refuse
 
+import os
 import re
 import sys
 
@@ -23,16 +24,32 @@ elif kind == "library":
     text = re.sub(r"^(current_design \S+\n)", r"\1source /opt/signoff/sdc.tcl\n", text, count=1, flags=re.M)
     print("make_bad: the written constraints now source sign-off's SDC library")
 
-# The committed constraints without the reason above the first case analysis
+# The committed constraints without the reason above their first exception
+# of the given command, a case analysis unless named
 elif kind == "reason":
+    command_name = sys.argv[4] if len(sys.argv) > 4 else "set_case_analysis"
     lines = text.splitlines()
-    command = next(index for index, line in enumerate(lines) if line.startswith("set_case_analysis"))
+    command = next(index for index, line in enumerate(lines) if line.strip().startswith(command_name + " "))
     start = command
-    while start > 0 and lines[start - 1].startswith("#"):
+    while start > 0 and lines[start - 1].strip().startswith("#"):
         start -= 1
     del lines[start:command]
     text = "\n".join(lines) + "\n"
-    print(f"make_bad: the comment above line {command + 1} of the constraints is removed")
+    print(f"make_bad: the comment above line {command + 1} of {source}, the first {command_name}, is removed")
+
+# A record of the applied exceptions with one more command at its end,
+# which removes the case analysis of the given port
+elif kind == "unset":
+    port = sys.argv[4]
+    lines = text.splitlines()
+    closing = re.fullmatch(r"(# exceptions applied in the \w+ mode: )(\d+)", lines[-1])
+    if not closing:
+        sys.exit(f"make_bad: {source} has no closing count")
+    lines[-1:] = [f"# bad input line 1: unset_case_analysis [get_ports {port}]",
+                  f"unset_case_analysis [list [get_ports {port}]]",
+                  f"{closing.group(1)}{int(closing.group(2)) + 1}"]
+    text = "\n".join(lines) + "\n"
+    print(f"make_bad: the record now ends by removing the case analysis of {port}")
 
 # The timer's output without the one exception of a command that names
 # the given object, continuation lines and all
@@ -58,4 +75,5 @@ elif kind == "drop":
 
 else:
     sys.exit(f"make_bad: unknown kind {kind}")
+os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
 open(target, "w").write(text)
