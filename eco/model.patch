@@ -1,3 +1,4 @@
+Release 1.2: the reference model and the case generator give SHARPNESS
 --- a/model/lmm_model.py
 +++ b/model/lmm_model.py
 @@ -27,11 +27,14 @@
@@ -79,9 +80,9 @@
  
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -24,6 +24,15 @@
- FIRST_BEAT_SWEEP = 11
- FIRST_BEAT_LANDINGS = (1, 2)
+@@ -33,6 +33,15 @@
+ # Passes whose first row holds a winner of the up_neighbours segment
+ UP_NEIGHBOUR_PASSES = (1, 2, 3, 4, 5)
  
 +# Fields of the sharpness segment
 +# A feature field is constant along one axis or both, so that small features
@@ -95,8 +96,8 @@
  
  def require(condition, message):
      if not condition:
-@@ -638,6 +647,8 @@
-                    f"{len(FIRST_BEAT_LANDINGS)} rounds",
+@@ -651,6 +660,8 @@
+                      f"row of a later pass, with a fit that bit 1 of the cost above changes",
      "count_crossing": "a lost job and a check job for each step of the rst_n sweep over the result count",
      "job_crossing": "one unsearched job for each step of the presetn sweep over a job's crossing",
 +    "sharpness": "five strips with jobs that reach every branch of SHARPNESS, sharp minima "
@@ -104,7 +105,7 @@
  }
  
  
-@@ -731,6 +742,286 @@
+@@ -787,6 +798,286 @@
      return [counts, jobs]
  
  
@@ -391,14 +392,14 @@
  def write_readme(root, rows, engines, seed):
      with open(os.path.join(root, "README.rst"), "w") as handle:
          handle.write("Testbench cases\n===============\n\n")
-@@ -771,6 +1062,7 @@
+@@ -827,6 +1118,7 @@
      segments.append(make_phases(rng, np.random.default_rng([arguments.seed, 1]), engines))
      segments += make_crossings(rng, engines)
      segments.append(make_first_beats(np.random.default_rng([arguments.seed, 2]), engines))
 +    segments.append(make_sharpness(np.random.default_rng([arguments.seed, 3]), engines))
  
-     os.makedirs(arguments.out, exist_ok=True)
-     rows = [segment.write(arguments.out, DESCRIPTIONS[segment.name]) for segment in segments]
+     # Directed segments, each with a generator of its own so that the ones
+     # above stay as they were. Stream 3 puts a beat_landings winner off its
 --- a/model/selftest.py
 +++ b/model/selftest.py
 @@ -50,6 +50,30 @@

@@ -1,3 +1,4 @@
+Release 1.2: the testbench checks SHARPNESS
 --- a/tb/lmm_top_tb.sv
 +++ b/tb/lmm_top_tb.sv
 @@ -243,6 +243,11 @@
@@ -81,17 +82,17 @@
      strip_next = 0;
      patch_next = 0;
      result_next = 0;
-@@ -966,11 +994,37 @@
-     ready_mode = READY_HIGH;
+@@ -967,12 +995,37 @@
    endtask
  
--  // Origins, edges, out-of-range jobs, ties, plateaus and fits
-+  // Origins, edges, out-of-range jobs, ties, plateaus and fits, then the
-+  // branches of SHARPNESS
+   // Origins, edges, out-of-range jobs, ties, plateaus and fits, then the
+-  // winners of the up_neighbours segment
++  // winners of the up_neighbours segment and the branches of SHARPNESS
    task automatic test_search();
      start_bench("search");
      ready_mode = READY_HIGH;
      run_segment("search", 60000);
+     run_segment("up_neighbours", 20000);
 +    run_sharpness();
 +  endtask
 +
@@ -120,9 +121,9 @@
    endtask
  
    // Early and late tlast on both streams
-@@ -1875,6 +1929,7 @@
-       "backpressure": test_backpressure();
-       "phases": test_phases();
+@@ -1914,6 +1967,7 @@
+       "beat_landings": test_beat_landings();
+       "up_neighbours": test_up_neighbours();
        "search": test_search();
 +      "sharpness": test_sharpness();
        "frames": test_frames();
