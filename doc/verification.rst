@@ -250,7 +250,9 @@ them, ``signoff run --only mutants`` on the top counted 27 of 30 over all
 modules (one more proved equivalent by sign-off) and 16 of 20 in control
 logic for ``--seed 3``, against 26 and 14 above, and 27 of 30 and 18 of 20
 for ``--seed 2`` and for the default draw, as above, with the same
-survivors.
+survivors. Those draws ran with the two segments as runs of their own; the
+draws of seeds 2 and 3 were not run again after ``phases`` and ``search``
+took them over.
 
 Surviving mutants
 -----------------

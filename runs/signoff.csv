@@ -28,3 +28,18 @@ lmm_top,setup_slack_ns,0.493816
 lmm_top,synth_cells,17354
 lmm_top,timed_endpoints,33871
 lmm_top,wire_length_um,2.4402e+06
+lmm_top_eco,bench_cycles,19317
+lmm_top_eco,bench_patch_cycles,1056
+lmm_top_eco,cell_area_um2,610736
+lmm_top_eco,core_area_um2,4.65663e+06
+lmm_top_eco,die_area_um2,4.85134e+06
+lmm_top_eco,excepted_endpoints,18909
+lmm_top_eco,exceptions,11
+lmm_top_eco,hold_slack_ns,0.078235
+lmm_top_eco,max_delays_ns,7.518
+lmm_top_eco,period_ns,7.518
+lmm_top_eco,power_mw,209.48
+lmm_top_eco,setup_slack_ns,0.455083
+lmm_top_eco,synth_cells,17472
+lmm_top_eco,timed_endpoints,40118
+lmm_top_eco,wire_length_um,2.45014e+06
