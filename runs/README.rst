@@ -367,6 +367,41 @@ figure that the run did not reach or did not record.
      - 0
      - 365,992 and 609,337
      - sign-off
+   * - G1
+     - top
+     - merge with each shared cell written once, on R12's layouts: XOR with
+       R12's final GDS empty, DRC and LVS passed
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 609,337
+     - gds_merge
+   * - ECO1
+     - ECO top
+     - patch stage, first RTL patch (14-bit sums): 224 cells added, router's
+       timing -0.104 ns at the final stage; not signed off
+     - -0.104 (final stage)
+     - -0.376
+     - --
+     - --
+     - --
+     - --
+     - eco
+   * - R13
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--record`` at commit dbc7948 on R11's
+       layouts with the ECO top (179 cells added): SIGNOFF PASS for the
+       tile and release 1.1's top, SIGNOFF OPEN for the ECO top on its one
+       tool row, own checks passed
+     - tile +0.689, top +0.494, ECO top +0.455
+     - 0
+     - tile +0.120, top +0.078, ECO top +0.078 fast
+     - 0
+     - 0
+     - 365,992, 609,337 and 610,736
+     - sign-off, eco
 
 The records:
 
@@ -394,8 +429,13 @@ The records:
 * handoff_sdc.rst: the exceptions of the hand-off constraints, mode by mode.
 * equivalence.rst: the final netlists proven equal to the RTL.
 * ci.rst: CI from a new empty build folder.
+* eco.rst: the ECO top of release 1.2, its patch and its checks (ECO1).
+* scan_enable.rst: ``scan_en`` timed in the ECO top's shift mode.
+* gds_merge.rst: each shared cell once in the merged top GDS (G1).
+* check_layout_markers.rst: the extra rules' M2.d and M3.d markers in
+  sign-off's check layout of the top.
 * sizing.rst: the syntheses that set the engine count.
 
-Layout pictures of the last runs are lmm_tile.png and lmm_top.png, made by
-``make pictures`` from the final DEF files. ``signoff.csv`` holds the figures
+Layout pictures of the last runs are lmm_tile.png, lmm_top.png and
+lmm_top_eco.png, made by ``make pictures`` from the final DEF files. ``signoff.csv`` holds the figures
 of the last whole sign-off runs, which sign-off's record check compares.

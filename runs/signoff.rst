@@ -452,3 +452,43 @@ where the tile's extra bench counted too. The bar is 14 of 20.
 
 ``make antenna-strict``, run beside the hand-off, found no marker on
 either level's final GDS (``antenna.rst``).
+
+Release 1.2 (R13)
+-----------------
+
+Release 1.2 adds the ECO top, ``lmm_top_eco`` (``eco.rst``), which times
+``scan_en`` in the shift mode (``scan_enable.rst``), and writes each cell
+that the tile and the top share once in both tops' GDS (``gds_merge.rst``).
+R13 ran ``make signoff SIGNOFF_FLAGS=--record`` at commit dbc7948 in a
+clone whose build folder held release 1.1's layouts and the ECO top's first
+layout. The new merge ran the top's merge and fill again (582 s), and the
+tile's merged GDS came out unchanged, so its later stages did not run.
+``make signoff`` took 66 minutes:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 491 s
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 1275 s
+   figures: ... synth_cells=17354 ... setup_slack_ns=0.49382 hold_slack_ns=0.0781 ...
+   SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  frozen       9 of 9 items passed, 160 s
+   PASS  slack        48 of 48 items passed, 192 s
+   OPEN  constrained  18 of 19 items passed, 360 s
+   PASS  drc          3 of 3 items passed, 1411 s
+   figures: ... synth_cells=17472 ... cell_area_um2=6.1074e+05 ... setup_slack_ns=0.45508 hold_slack_ns=0.078235 ...
+   SIGNOFF OPEN lmm_top_eco (not signed off): 30 passed; open: constrained; not applicable: rebuilt, faults, record
+   flat_timing_table: PASS, 256 figures, every slack positive, 32 constant by case analysis
+   fill_timing: PASS, the worst setup and hold of lmm_top_eco with fill are positive
+   scan_enable: PASS at slow in shift, in 2 s
+   checks: equiv_final_lmm_top passed in 2 s
+
+The tile's and release 1.1's top's figures equal R11's. The ECO top's one
+open item is the pending row of its shift mode's crossings
+(``scan_enable.rst``). Every own check passed on both tops. The kit's extra
+rules again listed 397 M2.d and 98 M3.d markers in the top's check layout,
+the same count as in R11 after the new merge; ``check_layout_markers.rst``
+traces them to pieces of the tiles' routing that the check layout keeps
+without their via cuts. R13's build held the ECO's sources from before the
+bench took the ``up_neighbours`` and landing segments into ``search`` and
+``phases``.
