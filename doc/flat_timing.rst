@@ -132,6 +132,15 @@ other group without a path fails.
      - Case analysis holds ``rst_n`` at 1, and ``test_mode`` passes it
        around the reset synchronizers.
 
+The ECO top of release 1.2 times ``scan_en`` in the shift mode, so its check
+reads the ECO's added constraints after the top's and holds ``scan_en``
+constant in the functional mode alone. Its ``scan_en`` rows in the shift
+mode are timed from the port into each tile's scan flops and clock gates,
+and a timed ``scan_en`` path must start at the port. ``TOP_BLOCK``
+(``lmm_top`` or ``lmm_top_eco``) selects the layout, and ``FLAT_CONSTRAINTS``
+the constraint files and constant groups, which follow ``TOP_BLOCK`` unless
+it is given.
+
 Running the check
 -----------------
 
@@ -177,12 +186,28 @@ must fail for the reason given.
      - A slack that is not positive
    * - A fast ``scan_in`` hold figure marked constant in the shift mode
      - A group without paths that is not listed as constant
+   * - On the ECO top, a fast ``scan_en`` setup figure marked constant in
+       the shift mode
+     - A group without paths that is not listed as constant
+
+On the ECO top, the case whose ``scan_en`` into ``u_tile0`` follows the
+stall fails instead because the path does not start at the ``scan_en``
+port.
 
 The bad figures are made from the figures of the good run, so the target
 runs the four sessions first.
 
 Results
 -------
+
+On the ECO top in run R13, the table holds 256 figures, all positive, and
+32 groups constant. Its ``scan_en`` rows of the shift mode give, from
+``u_tile0`` to ``u_tile3``, setup +1.509, +2.825, +1.203 and +1.414 ns at
+slow and hold +1.558, +1.137, +1.636 and +1.587 ns at fast, each worst
+setup at the tile's group 2 shadow clock gate. Its other figures differ
+from release 1.1's top in R13 by at most 26 ps (``u_tile3`` cost setup at
+fast, +4.538 against +4.512 ns), since the patch's routing moved some of
+the top's wires.
 
 The table below holds the figures of run R12, ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone of commit a54ccd0 (release 1.1)
