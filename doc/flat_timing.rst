@@ -206,7 +206,7 @@ On the ECO top in run R13, the table holds 256 figures, all positive, and
 slow and hold +1.558, +1.137, +1.636 and +1.587 ns at fast, each worst
 setup at the tile's group 2 shadow clock gate. Its other figures differ
 from release 1.1's top in R13 by at most 26 ps (``u_tile3`` cost setup at
-fast, +4.538 against +4.512 ns), since the patch's routing moved some of
+slow, +4.538 against +4.512 ns), since the patch's routing moved some of
 the top's wires.
 
 The table below holds the figures of run R12, ``make signoff
