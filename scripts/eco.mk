@@ -89,11 +89,12 @@ $(ECO_VIEWS)/views.sdc: $(ECO_BUILD)/views.stamp
 	@mkdir -p $(@D)
 	cat $(ECO_SDC) | grep -v set_driving_cell > $@
 
-$(ECO_VIEWS)/lmm_top_%.lib: $(ECO_VIEWS)/views.sdc
+ECO_VIEW_CORNERS := slow typ fast
+$(ECO_VIEW_CORNERS:%=$(ECO_VIEWS)/lmm_top_%.lib): $(ECO_VIEWS)/lmm_top_%.lib: $(ECO_VIEWS)/views.sdc
 	$(call logged,$(ECO),views_$*,BLOCK=$(ECO) BUILD_DIR=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) CORNER=$* VIEW_MODE=func \
 	    VIEW_SDC=$(ECO_VIEWS)/views.sdc $(PNR) flow/stages/views.tcl)
 
-$(ECO_VIEWS)/lmm_top_%_shift.lib: $(ECO_VIEWS)/lmm_top_%.lib
+$(ECO_VIEW_CORNERS:%=$(ECO_VIEWS)/lmm_top_%_shift.lib): $(ECO_VIEWS)/lmm_top_%_shift.lib: $(ECO_VIEWS)/lmm_top_%.lib
 	$(call logged,$(ECO),views_$*_shift,BLOCK=$(ECO) BUILD_DIR=$(ECO_BUILD) TILE_VIEWS=$(TILE_VIEWS) CORNER=$* VIEW_MODE=shift \
 	    VIEW_SDC=$(ECO_VIEWS)/views.sdc $(PNR) flow/stages/views.tcl)
 
