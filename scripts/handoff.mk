@@ -26,6 +26,17 @@ handoff_lefs_lmm_top := $(handoff_kit_lefs) $(HANDOFF)/lmm_tile/lmm_tile.lef
 handoff_libs_lmm_tile = $(call handoff_kit_libs,$(1))
 handoff_libs_lmm_top = $(call handoff_kit_libs,$(1)) $(HANDOFF)/lmm_tile/lmm_tile_$(1).lib
 
+# Sources of each level's hand-off
+# A level's files come from a build folder of the same name as its sign-off
+# run, and its constraints from the files that this run reads in order. The
+# top of release 1.2 is the ECO top, whose module is still lmm_top. Set
+# handoff_source_lmm_top=lmm_top and handoff_sdc_lmm_top=constraints/lmm_top.sdc
+# to write release 1.1's hand-off.
+handoff_source_lmm_tile := lmm_tile
+handoff_sdc_lmm_tile := constraints/lmm_tile.sdc
+handoff_source_lmm_top := $(ECO)
+handoff_sdc_lmm_top := $(ECO_SDC)
+
 # Timing models: the functional mode's at each corner, and the shift mode's,
 # which ends in _shift
 HANDOFF_MODEL_VIEWS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=%_shift)
@@ -37,41 +48,51 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach view,$(H
 
 # Files of a level
 # The netlist and the layout are the final stage's. The SPEF of each corner
-# is sign-off's extraction, which its timing read.
+# is sign-off's extraction, which its timing read. Every file also depends
+# on a stamp of the level's sources, so that a file is copied again when
+# the sources change to older ones.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_WORK)/$(1)/sources.txt: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(handoff_source_$(1)) $(handoff_sdc_$(1))" > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; \
+	    echo "handoff: $(1) now comes from $(handoff_source_$(1)) with $(handoff_sdc_$(1))"; fi
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(handoff_source_$(1))/final.gds $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(handoff_source_$(1))/final.odb $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(BUILD)/$(handoff_source_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(handoff_source_$(1))/views/$(1).lef $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$$$$(corner_name_$$$$*).spef
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(handoff_source_$(1))/views/$(1)_%.lib $(HANDOFF_WORK)/$(1)/sources.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SIGNOFF)/$(handoff_source_$(1))/parasitics/$$$$(corner_name_$$$$*).spef \
+    $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Constraints of one mode, written by the timer on the final layout with
 # every corner loaded, then given the reasons of their exceptions
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb constraints/$(1).sdc scripts/handoff_sdc.tcl scripts/handoff_sdc.py \
-    $(handoff_lefs_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(handoff_source_$(1))/final.odb $(handoff_sdc_$(1)) $(HANDOFF_WORK)/$(1)/sources.txt \
+    scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
 	@mkdir -p $(HANDOFF_WORK)/$(1)
-	$$(call logged,$(1),handoff_sdc_$$*,LEVEL=$(1) MODE=$$* CORNERS="$(HANDOFF_CORNERS)" SDC=constraints/$(1).sdc \
-	    LEFS="$(handoff_lefs_$(1))" DEF=$(BUILD)/$(1)/final.def \
+	$$(call logged,$(handoff_source_$(1)),handoff_sdc_$$*,LEVEL=$(1) MODE=$$* CORNERS="$(HANDOFF_CORNERS)" SDC="$(handoff_sdc_$(1))" \
+	    LEFS="$(handoff_lefs_$(1))" DEF=$(BUILD)/$(handoff_source_$(1))/final.def \
 	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	    OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.pins.tsv \
 	    APPLIED=$(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
-	@grep "^handoff_sdc:" $(BUILD)/$(1)/logs/handoff_sdc_$$*.log
+	@grep "^handoff_sdc:" $(BUILD)/$(handoff_source_$(1))/logs/handoff_sdc_$$*.log
 	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc \
-	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed constraints/$(1).sdc --level $(1) --mode $$* --out $$@
+	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed $(handoff_sdc_$(1)) --level $(1) --mode $$* --out $$@
 endef
 $(foreach block,$(BLOCKS),$(eval $(call handoff_level,$(block))))
 
@@ -82,7 +103,7 @@ define handoff_readback
 $(strip $(5))/$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF)/$(1)/$(1).v $(call handoff_libs_$(1),$(3)) \
     scripts/handoff_readback.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(1),$(strip $(6))_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+	$$(call logged,$(handoff_source_$(1)),$(strip $(6))_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) \
 	    LIBS="$(call handoff_libs_$(1),$(3))" NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(strip $(4)) \
 	    SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef FIGURES=$$@ timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_readback.tcl)
 endef
@@ -90,24 +111,26 @@ $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
     $(eval $(call handoff_readback,$(block),$(mode),$(corner),$(HANDOFF)/$(block)/$(block)_$(mode).sdc,$(HANDOFF_WORK)/readback,readback)))))
 
 # Port timing of one level and model view (a corner, and the mode that the
-# view's name gives), from its layout and from its model, under the
-# hand-off constraints of that mode
+# view's name gives), from its layout and from its model. The layout's
+# session writes the hand-off constraints of that mode with the port
+# budgets at 0, and again with the exceptions at the ports, which the
+# model's session reads.
 define handoff_port_timing
 $(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc \
     $(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef $(HANDOFF)/$(1)/$(1).v \
     $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(1),model_layout_$(2),FORM=layout LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
+	$$(call logged,$(handoff_source_$(1)),model_layout_$(2),FORM=layout LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
 	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	    SDC=$(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc SPEF=$(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 
-$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc $(HANDOFF)/$(1)/$(1)_$(2).lib \
+$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv $(HANDOFF)/$(1)/$(1)_$(2).lib \
     $(HANDOFF)/$(1)/$(1).v $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(1),model_model_$(2),FORM=model LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
+	$$(call logged,$(handoff_source_$(1)),model_model_$(2),FORM=model LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
 	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" MODEL=$(HANDOFF)/$(1)/$(1)_$(2).lib \
-	    NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc OUT=$$@ \
+	    NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF_WORK)/model/$(1)_layout_$(2).ports.sdc OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 endef
 $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS),$(eval $(call handoff_port_timing,$(block),$(view)))))
@@ -134,12 +157,13 @@ handoff-files: $(foreach block,$(BLOCKS),$(call handoff_files,$(block)))
 	@echo "handoff: files of $(BLOCKS) in $(HANDOFF), with their checksums in SHA256SUMS"
 
 handoff_corner_pairs := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(corner_name_$(corner)))
+handoff_sources = $(foreach block,$(1),--source $(block)=$(handoff_source_$(block)) $(addprefix --sdc $(block)=,$(handoff_sdc_$(block))))
 
 handoff-readback: $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_WORK)/readback/$(block)_$(mode)_$(corner).txt)))
 	$(HANDOFF_PYTHON) scripts/handoff_readback.py --figures $(HANDOFF_WORK)/readback --handoff $(HANDOFF) \
-	    --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels "$(BLOCKS)" --modes "$(HANDOFF_MODES)" \
-	    --corners "$(handoff_corner_pairs)" --table $(HANDOFF)/readback.txt
+	    --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels "$(BLOCKS)" $(call handoff_sources,$(BLOCKS)) \
+	    --modes "$(HANDOFF_MODES)" --corners "$(handoff_corner_pairs)" --table $(HANDOFF)/readback.txt
 
 handoff-model: $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS), \
     $(HANDOFF_WORK)/model/$(block)_layout_$(view).tsv $(HANDOFF_WORK)/model/$(block)_model_$(view).tsv))
@@ -148,14 +172,21 @@ handoff-model: $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS), 
 
 # Bad inputs
 # The readback must fail on the tile's functional constraints with one
-# output budget 5 ns larger. The constraints step must refuse written
-# constraints that source sign-off's SDC library, an exception without a
-# reason, the top's functional constraints without the hold false path from
-# the reset ports, and a record of the applied exceptions that ends early.
+# output budget 5 ns larger, and on tile constraints that differ from those
+# that sign-off read. The constraints step must refuse written constraints
+# that source sign-off's SDC library, an exception without a reason, the
+# top's functional constraints without the hold false path from the reset
+# ports, a record of the applied exceptions that ends early, and a written
+# case analysis that a later command of the constraints removed. Where the
+# top reads more than one constraints file, the step must also refuse the
+# shift mode when the last file has no reason above its first false path.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKE_BAD := $(HANDOFF_PYTHON) tests/cases/handoff_constraints/make_bad.py
 handoff_tile_applied := $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.applied.sdc
 handoff_top_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_func.applied.sdc
+handoff_top_shift_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_shift.applied.sdc
+handoff_top_last_sdc := $(lastword $(handoff_sdc_lmm_top))
+handoff_top_bad_sdc := $(filter-out $(handoff_top_last_sdc),$(handoff_sdc_lmm_top)) $(HANDOFF_BAD)/reason_last.sdc
 $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc tests/cases/handoff_constraints/make_bad.py
 	@mkdir -p $(@D)
 	$(HANDOFF_MAKE_BAD) budget $< $@ "cost_data[0]" 5.0
@@ -163,24 +194,40 @@ $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,lmm_tile,func,$(corner), \
     $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc,$(HANDOFF_BAD)/readback,readback_bad)))
 
-handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_func.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
+handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_func.sdc $(HANDOFF)/lmm_top/lmm_top_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/lmm_tile_func_$(corner).txt \
+    $(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
 	$(call check_bad,handoff_bad,$(HANDOFF_PYTHON) scripts/handoff_readback.py --figures $(HANDOFF_BAD)/readback \
-	    --handoff $(HANDOFF_BAD) --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels lmm_tile --modes func \
-	    --corners "$(handoff_corner_pairs)" --table $(HANDOFF_BAD)/readback.txt,"FAIL  lmm_tile func slow setup")
+	    --handoff $(HANDOFF_BAD) --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels lmm_tile \
+	    $(call handoff_sources,lmm_tile) --modes func --corners "$(handoff_corner_pairs)" \
+	    --table $(HANDOFF_BAD)/readback.txt,"FAIL  lmm_tile func slow setup")
+	$(HANDOFF_MAKE_BAD) reason constraints/lmm_tile.sdc $(HANDOFF_BAD)/constraints/lmm_tile.sdc
+	$(call check_bad,handoff_readback_constraints,$(HANDOFF_PYTHON) scripts/handoff_readback.py \
+	    --figures $(HANDOFF_WORK)/readback --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) \
+	    --levels lmm_tile --source lmm_tile=$(handoff_source_lmm_tile) --sdc lmm_tile=$(HANDOFF_BAD)/constraints/lmm_tile.sdc \
+	    --modes func --corners "$(handoff_corner_pairs)" --table $(HANDOFF_BAD)/readback_constraints.txt,"differs from the file that sign-off read")
 	$(HANDOFF_MAKE_BAD) library $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.raw.sdc $(HANDOFF_BAD)/library.raw.sdc
 	$(call check_bad,handoff_sdc_library,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_BAD)/library.raw.sdc \
-	    --applied $(handoff_tile_applied) --committed constraints/lmm_tile.sdc --level lmm_tile --mode func \
+	    --applied $(handoff_tile_applied) --committed $(handoff_sdc_lmm_tile) --level lmm_tile --mode func \
 	    --out $(HANDOFF_BAD)/library.sdc,"names sign-off's SDC library")
-	$(HANDOFF_MAKE_BAD) reason constraints/lmm_tile.sdc $(HANDOFF_BAD)/reason.sdc
 	$(call check_bad,handoff_sdc_reason,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.raw.sdc \
-	    --applied $(handoff_tile_applied) --committed $(HANDOFF_BAD)/reason.sdc --level lmm_tile --mode func \
+	    --applied $(handoff_tile_applied) --committed $(HANDOFF_BAD)/constraints/lmm_tile.sdc --level lmm_tile --mode func \
 	    --out $(HANDOFF_BAD)/reason_out.sdc,"no written reason")
 	$(HANDOFF_MAKE_BAD) drop $(HANDOFF_WORK)/lmm_top/lmm_top_func.raw.sdc $(HANDOFF_BAD)/missing.raw.sdc set_false_path rst_n
 	$(call check_bad,handoff_sdc_missing,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_BAD)/missing.raw.sdc \
-	    --applied $(handoff_top_applied) --committed constraints/lmm_top.sdc --level lmm_top --mode func \
+	    --applied $(handoff_top_applied) --committed $(handoff_sdc_lmm_top) --level lmm_top --mode func \
 	    --out $(HANDOFF_BAD)/missing.sdc,"not written: set_false_path -hold -from port rst_n")
 	head -n -1 $(handoff_top_applied) > $(HANDOFF_BAD)/cut.applied.sdc
 	$(call check_bad,handoff_sdc_cut,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_func.raw.sdc \
-	    --applied $(HANDOFF_BAD)/cut.applied.sdc --committed constraints/lmm_top.sdc --level lmm_top --mode func \
+	    --applied $(HANDOFF_BAD)/cut.applied.sdc --committed $(handoff_sdc_lmm_top) --level lmm_top --mode func \
 	    --out $(HANDOFF_BAD)/cut.sdc,"has no closing count")
+	$(HANDOFF_MAKE_BAD) unset $(handoff_top_shift_applied) $(HANDOFF_BAD)/unset.applied.sdc test_mode
+	$(call check_bad,handoff_sdc_unset,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift.raw.sdc \
+	    --applied $(HANDOFF_BAD)/unset.applied.sdc --committed $(handoff_sdc_lmm_top) --level lmm_top --mode shift \
+	    --out $(HANDOFF_BAD)/unset.sdc,"not applied: set_case_analysis 1 port test_mode")
+ifneq ($(word 2,$(handoff_sdc_lmm_top)),)
+	$(HANDOFF_MAKE_BAD) reason $(handoff_top_last_sdc) $(HANDOFF_BAD)/reason_last.sdc set_false_path
+	$(call check_bad,handoff_sdc_reason_last,$(HANDOFF_PYTHON) scripts/handoff_sdc.py \
+	    --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift.raw.sdc --applied $(handoff_top_shift_applied) \
+	    --committed $(handoff_top_bad_sdc) --level lmm_top --mode shift --out $(HANDOFF_BAD)/reason_last_out.sdc,"no written reason")
+endif

@@ -48,29 +48,46 @@ if {$form eq "layout"} {
 say "$form of $level linked at the $corner corner"
 
 # Hand-off constraints without the port budgets and the uncertainty
-# Every port keeps its clock, with a delay of 0, so that a slack gives the
-# port's own setup, hold or clock-to-output time.
+# Every port keeps its clocks, with a delay of 0, so that a slack gives the
+# port's own setup, hold or clock-to-output time. A port that is timed from
+# two clocks keeps both.
 set channel [open $sdc_file]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set clock_of {}
 set kept {}
-foreach line [split $text \n] {
+foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} $line -> side clock port]} {
-        dict set clock_of $side $port $clock
+        set clocks {}
+        if {[dict exists $clock_of $side $port]} {
+            set clocks [dict get $clock_of $side $port]
+        }
+        if {$clock ni $clocks} {
+            dict set clock_of $side $port [linsert $clocks end $clock]
+        }
     } elseif {![regexp {^(current_design|set_clock_uncertainty)\s} $line]} {
         lappend kept $line
     }
 }
-set constraints [file rootname $out_file].sdc
-set channel [open $constraints w]
-puts $channel [join $kept \n]
-dict for {side ports} $clock_of {
-    dict for {port clock} $ports {
-        puts $channel "set_${side}_delay 0 -clock \[get_clocks \{$clock\}\] \[get_ports \{$port\}\]"
+
+# Write constraints with every port delay at 0
+proc write_constraints {path lines} {
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    dict for {side ports} $::clock_of {
+        dict for {port clocks} $ports {
+            set added ""
+            foreach clock $clocks {
+                puts $channel "set_${side}_delay 0 -clock \[get_clocks \{$clock\}\]$added \[get_ports \{$port\}\]"
+                set added " -add_delay"
+            }
+        }
     }
+    close $channel
 }
-close $channel
+
+set constraints [file rootname $out_file].sdc
+write_constraints $constraints $kept
 
 # Stop on any message, since each is a constraint that the session did not
 # take as written
@@ -83,6 +100,82 @@ if {$failed || [regexp -line {^(Warning|Error)} $messages]} {
 }
 if {$form eq "layout"} {
     read_spef $::env(SPEF)
+}
+
+# Exceptions at the ports
+# The model has no pins inside the level. The layout's session writes the
+# constraints again for the model's, with each list of such pins in an
+# exception replaced by the input ports that start every path to it, and a
+# list of endpoints also by the clocks that capture there. A replacement
+# that covers more paths than the pins did shows as a port whose model
+# timing differs from the layout's.
+proc start_ports {pins} {
+    set ports {}
+    foreach start [get_fanin -to $pins -startpoints_only -flat] {
+        set name [get_full_name $start]
+        set port [get_ports -quiet $name]
+        if {![llength $port] || [get_property $port direction] ne "input"} {
+            return {}
+        }
+        lappend ports $name
+    }
+    return [lsort -unique $ports]
+}
+
+proc capture_clocks {pins} {
+    set clocks {}
+    foreach pin $pins {
+        set found {}
+        foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+            foreach clock [get_property $cell_pin clocks] {
+                lappend found [get_name $clock]
+            }
+        }
+        if {![llength $found]} {
+            return {}
+        }
+        lappend clocks {*}$found
+    }
+    return [lsort -unique $clocks]
+}
+
+proc port_form {line} {
+    set pattern {(-from|-to|-through) (\[get_pins \{[^\}]*\}\]|\[list(?:\s+\[get_pins \{[^\}]*\}\])+\s*\])}
+    foreach {whole option word} [regexp -all -inline -- $pattern $line] {
+        set pins [concat {*}[eval [string range $word 1 end-1]]]
+        set ports [start_ports $pins]
+        if {$option eq "-from" || ![llength $ports]} {
+            return ""
+        }
+        set replacement "-through \[get_ports \{[join $ports]\}\]"
+        if {$option eq "-to"} {
+            set clocks [capture_clocks $pins]
+            if {![llength $clocks] || [regexp -- {-to } [string map [list $whole ""] $line]]} {
+                return ""
+            }
+            append replacement " -to \[get_clocks \{[join $clocks]\}\]"
+        }
+        set line [string map [list $whole $replacement] $line]
+    }
+    return $line
+}
+
+if {$form eq "layout"} {
+    set port_lines {}
+    foreach line $kept {
+        if {[string first {[get_pins } $line] >= 0} {
+            set written [port_form $line]
+            if {$written eq ""} {
+                say "no form at the ports for: $line"
+                set written $line
+            } else {
+                say "at the ports: $written"
+            }
+            set line $written
+        }
+        lappend port_lines $line
+    }
+    write_constraints [file rootname $out_file].ports.sdc $port_lines
 }
 
 # Worst slack of each port and check
@@ -103,7 +196,7 @@ set out [open $out_file w]
 puts $out "port\tcheck\tslack_ns\tperiod_ns"
 set count 0
 dict for {side ports} $clock_of {
-    dict for {port clock} $ports {
+    dict for {port clocks} $ports {
         set object [get_ports $port]
         if {$side eq "input"} {
             set checks [list setup [worst -from $object -path_delay max] hold [worst -from $object -path_delay min]]

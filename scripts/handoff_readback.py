@@ -50,23 +50,42 @@ def main_period(path):
     return float(match.group(1)) if match else None
 
 
-# Layouts and block views that sign-off read, against those of this build
-def stale_inputs(report, level, levels, build):
+# Layouts, block views and constraints that sign-off read, against those
+# of this build and of the hand-off
+def stale_inputs(report, source, sources, constraints, build):
     faults = []
     own = 0
-    names = "|".join(re.escape(name) for name in levels)
+    names = "|".join(re.escape(name) for name in sorted(set(sources)))
+    read = {}
     for key, digest in report.get("inputs", {}).items():
+        if re.search(r"(?:^|/)constraints/[^/]+\.sdc$", key):
+            read[key] = digest
+            continue
         match = re.search(rf"(?:^|/)(({names})/(?:final\.(?:def|gds)|views/[^/]+))$", key)
         if not match:
             continue
         path = os.path.join(build, match.group(1))
-        own += match.group(2) == level and "/final." in match.group(1)
+        own += match.group(2) == source and "/final." in match.group(1)
         if not os.path.isfile(path):
             faults.append(f"{path} is missing")
         elif sha256(path) != digest:
             faults.append(f"{path} differs from the file that sign-off read")
     if own < 2:
-        faults.append(f"sign-off's report names no final.def and final.gds of {level}")
+        faults.append(f"sign-off's report names no final.def and final.gds of {source}")
+
+    # Constraints: the same files, each as sign-off read it
+    for path in constraints:
+        keys = [key for key in read if key == path or path.endswith("/" + key) or key.endswith("/" + path)]
+        if not keys:
+            faults.append(f"sign-off did not read {path}")
+        elif not os.path.isfile(path):
+            faults.append(f"{path} is missing")
+        elif sha256(path) != read[keys[0]]:
+            faults.append(f"{path} differs from the file that sign-off read")
+        for key in keys:
+            del read[key]
+    for key in sorted(read):
+        faults.append(f"sign-off read {key}, which the hand-off's constraints leave out")
     return faults
 
 
@@ -77,6 +96,10 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of sign-off's runs, one folder a level")
     parser.add_argument("--build", required=True)
     parser.add_argument("--levels", required=True)
+    parser.add_argument("--source", action="append", default=[],
+                        help="LEVEL=FOLDER, the build folder and sign-off run of a level, else its own name")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="LEVEL=FILE, a constraints file of a level, in the order read")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True, help="CORNER=SIGNOFF_NAME pairs")
     parser.add_argument("--percent", type=float, default=2.0, help="tolerance in percent of the period")
@@ -84,20 +107,32 @@ def main():
     args = parser.parse_args()
 
     corners = dict(pair.split("=", 1) for pair in args.corners.split())
+    levels = args.levels.split()
+    sources = {level: level for level in levels}
+    sources.update(pair.split("=", 1) for pair in args.source)
+    constraints = {level: [] for level in levels}
+    for pair in args.sdc:
+        level, path = pair.split("=", 1)
+        constraints.setdefault(level, []).append(path)
     rows = []
     faults = []
 
-    for level in args.levels.split():
-        # Sign-off's run of this level, and the layout it judged
-        report_path = os.path.join(args.signoff, level, "report.json")
+    for level in levels:
+        # Sign-off's run of this level's source, and the layout and
+        # constraints it judged
+        source = sources[level]
+        report_path = os.path.join(args.signoff, source, "report.json")
         try:
             report = json.load(open(report_path))
         except (OSError, ValueError):
             faults.append(f"FAIL  {level}: sign-off's report {report_path} is missing or unreadable")
             continue
-        for fault in stale_inputs(report, level, args.levels.split(), args.build):
+        if not constraints[level]:
+            faults.append(f"FAIL  {level}: no constraints were given for the level")
+        for fault in stale_inputs(report, source, [sources[name] for name in levels], constraints[level], args.build):
             faults.append(f"FAIL  {level}: {fault}")
-        say(f"{level}: sign-off's run gave {report.get('verdict', 'no verdict')}")
+        say(f"{level}: sign-off's run {source} gave {report.get('verdict', 'no verdict')}, "
+            f"with {' and '.join(constraints[level]) or 'no constraints'}")
         signoff = report.get("figures", {})
 
         for mode in args.modes.split():

@@ -11,6 +11,10 @@ TAG = "handoff_sdc"
 EXCEPTIONS = ("set_case_analysis", "set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
               "set_disable_timing", "set_clock_groups", "set_logic_zero", "set_logic_one", "set_logic_dc",
               "set_sense", "set_clock_sense")
+# Commands that remove exceptions, with the commands whose checks each removes
+REMOVALS = {"unset_case_analysis": ("set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc"),
+            "unset_disable_timing": ("set_disable_timing",)}
+UNFOLLOWED = ("unset_clock_groups", "unset_path_exceptions")
 FLAGS = ("-setup", "-hold", "-rise", "-fall", "-start", "-end", "-ignore_clock_latency", "-asynchronous",
          "-logically_exclusive", "-physically_exclusive")
 # Text that no line may hold, and text that no command may hold
@@ -25,6 +29,11 @@ MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 def count(number, noun):
     return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+# A long command cut to its start, for a message
+def brief(text, length=160):
+    return text if len(text) <= length else f"{text[:length]} ... ({len(text)} characters)"
 
 
 def say(text):
@@ -68,6 +77,12 @@ def objects(word):
     return [name.replace("\\", "") for name in names]
 
 
+# A word that is a Tcl variable alone, whose objects are known only when the
+# constraints run
+def variable(word):
+    return re.fullmatch(r"(\{\*\})?\$\{?[\w:]+\}?", word) is not None
+
+
 # Command name, flags and the objects of each option
 def signature(command):
     parts = words(command)
@@ -80,7 +95,7 @@ def signature(command):
         elif re.fullmatch(r"-[a-z_]+", word):
             option = word
         else:
-            names = objects(word)
+            names = ["$"] if variable(word) else objects(word)
             if names:
                 options.setdefault(option, []).extend(names)
             option = "objects"
@@ -134,7 +149,7 @@ def committed_exceptions(path):
         if stripped.split(" ", 1)[0] not in EXCEPTIONS:
             continue
         command = re.sub(r"\s*;\s*#.*$", "", stripped)
-        found.append((first + 1, signature(command), reason(lines, first, last)))
+        found.append((f"{path} line {first + 1}", signature(command), reason(lines, first, last)))
     return found
 
 
@@ -223,13 +238,38 @@ def applied_exceptions(path, mode):
         if text.startswith("# "):
             origin = text[2:]
             continue
-        if text.split(" ", 1)[0] not in EXCEPTIONS or origin is None:
+        name = text.split(" ", 1)[0]
+        if name in UNFOLLOWED:
+            fail(f"line {first + 2} of {path} removes exceptions with {name}, which this step does not follow")
+        if (name not in EXCEPTIONS and name not in REMOVALS) or origin is None:
             fail(f"cannot read line {first + 2} of {path}: {text}")
         found.append((origin, text, single_checks(text)))
         origin = None
     if len(found) != int(last.group(1)):
         fail(f"{path} lists {len(found)} exceptions and counts {last.group(1)}")
     return found
+
+
+# Exceptions that are still applied once the commands that remove them
+# have run: each removal takes the checks of the same objects out of the
+# exceptions before it, and an exception with no check left is gone
+def remaining_exceptions(applied, level, mode):
+    kept = []
+    for origin, text, single in applied:
+        name = text.split(" ", 1)[0]
+        if name not in REMOVALS:
+            kept.append((origin, text, set(single)))
+            continue
+        removed = {check[4:] for check in single}
+        taken = 0
+        for entry in kept:
+            before = len(entry[2])
+            entry[2].difference_update({check for check in entry[2]
+                                        if check[0] in REMOVALS[name] and check[4:] in removed})
+            taken += before - len(entry[2])
+        say(f"{level} {mode}: {origin.split(': ', 1)[1]}, from {origin.split(': ', 1)[0]}, "
+            f"removes {count(taken, 'single check')} set before it")
+    return [entry for entry in kept if entry[2]]
 
 
 # Every exception that the mode applies must be written, and nothing else
@@ -241,18 +281,22 @@ def compare(applied, written, level, mode):
         lost = sorted(single - written_checks, key=describe)
         if lost:
             missing += 1
-            say(f"{level} {mode}: missing from the written constraints: {origin.split(': ', 1)[1]}, "
+            say(f"{level} {mode}: missing from the written constraints: {brief(origin.split(': ', 1)[1])}, "
                 f"from {origin.split(': ', 1)[0]}")
-            for check in lost:
+            for check in lost[:10]:
                 say(f"  not written: {describe(check)}")
+            if len(lost) > 10:
+                say(f"  and {count(len(lost) - 10, 'more single check')} not written")
     extra = 0
     for text, single in written:
         added = sorted(single - applied_checks, key=describe)
         if added:
             extra += 1
-            say(f"{level} {mode}: written but not applied in this mode: {text}")
-            for check in added:
+            say(f"{level} {mode}: written but not applied in this mode: {brief(text)}")
+            for check in added[:10]:
                 say(f"  not applied: {describe(check)}")
+            if len(added) > 10:
+                say(f"  and {count(len(added) - 10, 'more single check')} not applied")
     say(f"{level} {mode}: {count(len(applied), 'exception')} applied in this mode "
         f"({count(len(applied_checks), 'single check')}), {len(written)} written "
         f"({count(len(written_checks), 'single check')}), {missing} missing, {extra} not applied")
@@ -270,7 +314,9 @@ def pattern_match(name, pattern):
 
 
 # A written exception matches a committed one with the same command and
-# flags, whose patterns cover every written object and each match one
+# flags, whose patterns cover every written object and each match one. An
+# option that the committed constraints give as a variable matches any
+# objects.
 def matches(written, committed):
     if written[0] != committed[0] or written[1] != committed[1]:
         return False
@@ -278,6 +324,8 @@ def matches(written, committed):
         return False
     for option, names in written[2].items():
         patterns = committed[2][option]
+        if "$" in patterns:
+            continue
         if not all(any(pattern_match(name, pattern) for pattern in patterns) for name in names):
             return False
         if not all(any(pattern_match(name, pattern) for name in names) for pattern in patterns):
@@ -285,11 +333,16 @@ def matches(written, committed):
     return True
 
 
+# Options given as variables, so that an exact match comes first
+def wildcards(entry):
+    return sum("$" in patterns for patterns in entry[1][2].values())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--raw", required=True, help="constraints as the timer wrote them")
     parser.add_argument("--applied", required=True, help="exceptions that the timer saw the constraints apply")
-    parser.add_argument("--committed", required=True)
+    parser.add_argument("--committed", required=True, nargs="+", help="constraints files in the order read")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--out", required=True)
@@ -298,11 +351,14 @@ def main():
     # Read both files
     try:
         raw = open(args.raw).read().splitlines()
-        committed = committed_exceptions(args.committed)
-        applied = applied_exceptions(args.applied, args.mode)
+        committed = [entry for path in args.committed for entry in committed_exceptions(path)]
+        recorded = applied_exceptions(args.applied, args.mode)
     except OSError as error:
         fail(f"cannot read {error.filename}")
-    say(f"{args.committed} holds {count(len(committed), 'exception command')} over all modes, "
+    sources = " and ".join(args.committed)
+    applied = remaining_exceptions(recorded, args.level, args.mode)
+    say(f"{sources} {'holds' if len(args.committed) == 1 else 'hold'} "
+        f"{count(len(committed), 'exception command')} over all modes, "
         f"and {len(applied)} {'applies' if len(applied) == 1 else 'apply'} in the {args.mode} mode")
 
     # Compare the written exceptions with those that the mode applies
@@ -318,7 +374,7 @@ def main():
         stripped = text.strip()
         if stripped.split(" ", 1)[0] in EXCEPTIONS:
             written = signature(stripped)
-            found = [entry for entry in committed if matches(written, entry[1])]
+            found = sorted((entry for entry in committed if matches(written, entry[1])), key=wildcards)
             if not found or not found[0][2]:
                 missing.append(stripped)
             else:
@@ -327,8 +383,8 @@ def main():
         body.extend(raw[first:last + 1])
     if missing:
         for text in missing:
-            say(f"no written reason for: {text}")
-        fail(f"{len(missing)} exceptions of the {args.mode} mode have no reason in {args.committed}")
+            say(f"no written reason for: {brief(text)}")
+        fail(f"{len(missing)} exceptions of the {args.mode} mode have no reason in {sources}")
 
     # Refuse a line that needs sign-off's SDC library or its environment
     faults = []
@@ -343,15 +399,14 @@ def main():
         fail(f"{len(faults)} lines of the written constraints would not read in a plain timer")
 
     # Title and origin, then the timer's constraints
-    title = [
-        f"# {args.level} hand-off constraints, {MODES.get(args.mode, args.mode + ' mode')}",
-        "#",
-        "# Written by scripts/handoff_sdc.tcl and scripts/handoff_sdc.py from",
-        f"# {args.committed} in the {args.mode} mode, on the final layout with",
-        "# sign-off's parasitics of every corner. Each port budget counts from the",
-        "# clock arrival at its reference pin, one register of the level near the",
-        "# mean arrival at every corner. Each exception carries the reason that",
-        "# the committed constraints give for it.",
+    order = ", read in this order," if len(args.committed) > 1 else ""
+    paragraph = textwrap.wrap(
+        f"Written by scripts/handoff_sdc.tcl and scripts/handoff_sdc.py from {sources}{order} in the {args.mode} "
+        "mode, on the final layout with sign-off's parasitics of every corner. Each port budget counts from the "
+        "clock arrival at its reference pin, one register of the level near the mean arrival at every corner. Each "
+        "exception carries the reason that the committed constraints give for it.",
+        73, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
+    title = [f"# {args.level} hand-off constraints, {MODES.get(args.mode, args.mode + ' mode')}", "#"] + paragraph + [
         "",
         "# Units of the kit's Liberty",
         "set_units -time ns -capacitance pF",

@@ -4,7 +4,9 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corners $::env(CORNERS)
-set sdc_file $::env(SDC)
+set sdc_files $::env(SDC)
+set sdc_text [join $sdc_files " and "]
+set sdc_verb [expr {[llength $sdc_files] == 1 ? "applies" : "apply"}]
 set raw_sdc $::env(OUT)
 set pin_report $::env(PIN_REPORT)
 
@@ -39,9 +41,11 @@ say "$level read with the parasitics of [join $corners {, }]"
 # Exceptions as the constraints apply them
 # Each exception command that runs while the constraints are read is kept
 # with its objects by name, so that the written file can be checked against
-# what this mode applies.
+# what this mode applies. A command that removes an exception is kept too,
+# since a later file may undo what an earlier one set.
 set exception_commands {set_case_analysis set_false_path set_multicycle_path set_max_delay set_min_delay
-    set_disable_timing set_clock_groups set_logic_zero set_logic_one set_logic_dc set_sense set_clock_sense}
+    set_disable_timing set_clock_groups set_logic_zero set_logic_one set_logic_dc set_sense set_clock_sense
+    unset_case_analysis unset_disable_timing unset_clock_groups unset_path_exceptions}
 set object_commands {Port get_ports Pin get_pins Clock get_clocks Instance get_cells Net get_nets
     LibertyCell get_lib_cells LibertyPort get_lib_pins}
 set applied {}
@@ -75,8 +79,10 @@ proc keep_exception {command operation} {
         set frame [info frame $level]
         if {[dict get $frame type] eq "source" && [dict exists $frame file]} {
             set file [dict get $frame file]
-            if {$file eq [file normalize $::sdc_file]} {
-                set file $::sdc_file
+            foreach sdc_file $::sdc_files {
+                if {$file eq [file normalize $sdc_file]} {
+                    set file $sdc_file
+                }
             }
             set origin "$file line [dict get $frame line]"
             set text [lindex [split [dict get $frame cmd] "\n"] 0]
@@ -96,13 +102,15 @@ foreach command $exception_commands {
     }
 }
 
-# Committed constraints in this mode
+# Committed constraints in this mode, in their order
 # Sign-off's SDC library counts port budgets from the built tree, and the mode comes
 # from the variable that sign-off sets.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-source $sdc_file
-say "$sdc_file read in the $mode mode"
+foreach sdc_file $sdc_files {
+    source $sdc_file
+    say "$sdc_file read in the $mode mode"
+}
 
 # Record of the applied exceptions
 foreach command $exception_commands {
@@ -111,7 +119,7 @@ foreach command $exception_commands {
     }
 }
 set record [open $::env(APPLIED) w]
-puts $record "# Exceptions that $sdc_file applies in the $mode mode"
+puts $record "# Exceptions that $sdc_text $sdc_verb in the $mode mode"
 foreach entry $applied {
     lassign $entry origin text written
     puts $record "# $origin: $text"
@@ -120,7 +128,7 @@ foreach entry $applied {
 puts $record "# exceptions applied in the $mode mode: [llength $applied]"
 close $record
 set noun [expr {[llength $applied] == 1 ? "exception command" : "exception commands"}]
-say "$sdc_file applies [llength $applied] $noun in the $mode mode, listed in $::env(APPLIED)"
+say "$sdc_text $sdc_verb [llength $applied] $noun in the $mode mode, listed in $::env(APPLIED)"
 
 # Reference registers and their distance from the mean
 set report [open $pin_report w]
