@@ -34,7 +34,7 @@ lmm_top_eco,cell_area_um2,610736
 lmm_top_eco,core_area_um2,4.65663e+06
 lmm_top_eco,die_area_um2,4.85134e+06
 lmm_top_eco,excepted_endpoints,18909
-lmm_top_eco,exceptions,11
+lmm_top_eco,exceptions,12
 lmm_top_eco,hold_slack_ns,0.078235
 lmm_top_eco,max_delays_ns,7.518
 lmm_top_eco,period_ns,7.518
