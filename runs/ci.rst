@@ -40,3 +40,22 @@ runs, with the machine otherwise idle, and passed in 8 minutes:
    ci: passed, build folder removed
 
    real    8m3.208s
+
+Release 1.2 adds the ECO top's RTL checks to ``make test``: the patched
+sources are made in the build folder, and sign-off's lock, design, bench,
+coverage and mutant checks of ``lmm_top_eco`` run beside those of the tile
+and release 1.1's top. The entry ran on a fresh clone of commit 31b8446
+with an empty ``HOME``, while a whole sign-off run and other jobs loaded
+the machine, and passed in 12 minutes:
+
+.. code-block:: none
+
+   signoff run signoff/lmm_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl_lmm_top_eco
+   PASS  mutants      2 of 2 items passed, 449 s
+   PASS  mutants      2 of 2 items passed, 513 s
+   PASS  mutants      2 of 2 items passed, 539 s
+   equiv: PASS, lmm_tile netlist equals the RTL
+   ci-floorplan-bad: PASS, the check refused the bad tile
+   ci: passed, build folder removed
+
+   real    12m15.132s
