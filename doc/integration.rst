@@ -44,6 +44,39 @@ tile models. Its pins on the north and east edges and its patch stream pins
 moved along their edges. The die, the tile positions and the supply grid are
 those of release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the ECO top of release 1.1 under the same name,
+``lmm_top``. It differs from release 1.1's top in one function: bits 15:8 of
+the result word carry ``SHARPNESS`` (*Ashwell-LMM interface*, section Result
+port, and *Ashwell-LMM specification*, section Sharpness), where release 1.1
+gives 0. Software that ignores the reserved bits sees no other change, and
+the patch rate is the same. The change was made on release 1.1's routed
+layout: the die, the pins and their order, the outline, the tiles and
+SRAMs, the supply grid, the clock tree and every cell of release 1.1 but 24
+stand where they stood, 179 cells were added beside the fit unit and the
+result queue, and 331 nets were routed again. The scan chains hold the same
+flops in the same order. Sign-off's own comparison with release 1.1's
+layout (its ``frozen`` check) passed in run R13.
+
+The shift mode's constraints now time ``scan_en``. It has a budget of 8.0 ns
+(0.1 ns early) from the reference arrival of each clock, since it reaches
+the scan flops of both, and a false path cuts each clock's arrival at the
+other clock's scan enable pins. Drive ``scan_en`` so that it meets both
+budgets. The hand-off SDC of the shift mode holds these lines. The
+functional mode's constraints are those of release 1.1.
+
+The figures below are release 1.1's (run R11) unless a sentence names a
+later run. In R13 the ECO top's worst setup slack at the slow corner is
++0.455 ns (+0.494 ns in release 1.1), on a path from the fit unit to the
+result queue, its worst hold slack at the fast corner +0.078 ns as before,
+its worst setup slack in the shift mode +5.180 ns, at a ``scan_en`` path
+(+6.268 ns in release 1.1, with ``scan_en`` held), its power 209.48 mW and
+its static drop 0.20%, as before. ``make scan-enable`` timed all 6,247 scan
+enable pins of the top from their own clock: the worst setup slack is
++5.178 ns and the worst hold slack +0.122 ns, both at ``clk`` flops.
+
 Clocks
 ------
 
@@ -717,12 +750,13 @@ What was not checked
   check, which passed.
 * Sign-off's DRC of the top treats the tiles and SRAMs as black boxes, and
   each tile passes its own. One of the kit's extra rule decks at the top
-  lists 397 markers of M2.d and 98 of M3.d in R11, all inside the tiles'
-  outlines (360 and 90 in S5), which sign-off does not count. The same two
-  rules run flat on S4's merged GDS found none, and on sign-off's check
-  layout of S4 they found all its markers. They were not run flat on R11's
-  GDS. *Sign-off of both levels* explains how that layout holds a tile only
-  in part.
+  lists 397 markers of M2.d and 98 of M3.d in R11 and again in R13, all
+  inside the tiles' outlines (360 and 90 in S5), which sign-off does not
+  count. Each lies on a piece of a tile's own routing that sign-off's check
+  layout keeps without its via cut; the same rules run flat on R12's merged
+  GDS found none, and no marker lies on a real shape of either level
+  (*Least-area markers in the top's check layout*). The extra
+  rules do not run in a release run.
 * The final netlists are proven equal to the RTL by ``make equiv-final``,
   which ``make signoff`` runs, with ``scan_en`` and ``test_mode`` at 0. The
   scan mode, the top register by register and the tile inside the top are

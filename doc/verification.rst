@@ -678,6 +678,49 @@ the same contents.
        of 32 and without the invariants, gave no answer in 500 s on the
        second.
 
+Release 1.2: SHARPNESS
+----------------------
+
+Release 1.2's bench, model and case generator are patches in ``eco/``, which
+make applies to a copy of the sources with the RTL patch, and sign-off runs
+the patched bench on the ECO top (``designs/lmm_top_eco.json``, the same 12
+runs). The bench was written from the specification's Sharpness section,
+apart from the RTL change.
+
+* Every result is compared bit-exactly with the model, bits 15:8 included,
+  in every run. On loading a segment, the bench checks that each mask
+  compares bit 7, and compares ``SHARPNESS`` wherever it compares ``COST``.
+  A result searched against a partly written map leaves ``SHARPNESS`` out,
+  as it does the other search fields.
+* Each result must also have bit 7 at 0, bits 55:8 at 0 without a search,
+  ``SHARPNESS`` at 0 on both search edges and above 0 elsewhere. Each run
+  prints how many results had ``SHARPNESS`` checked nonzero, checked zero
+  and masked.
+* The ``sharpness`` segment ends the ``search`` run, once with
+  ``result_ready`` high and once with random backpressure and stream gaps.
+  Its 31 jobs reach each branch: both axes inside with either smaller,
+  each axis on each of its edges, both on edges, a plateau on each axis and
+  on both right after a job whose curvatures exceed 255, a curvature of 1,
+  saturation from a carry and from each neighbour's high bits, and results
+  with ``FRAME_ERROR`` and ``ORIGIN_ERROR`` right after searched ones. The
+  generator stops if a branch is not reached.
+
+Planted in copies of the patched fit unit, each of these failed the bench in
+the simulator and in Verilator: the axes' selection swapped (``search``),
+the force to 0 without a search removed (``backpressure``, ``search``,
+``frames``, ``sequencing``, ``apb_reset``, ``reset_sweep``), saturation
+removed (all 12 runs), the larger curvature taken (``search``), the carry
+of the across-track sum ignored (``search``), the high bits of a
+neighbour difference ignored (``search``, or ``search`` and ``phases``),
+and the zero on both edges removed (``search`` and ``phases``). Release
+1.1's RTL fails with 76 errors. Most of these faults show only in
+``search``, since natural terrain gives curvatures in the thousands, which
+read 255. In R13, sign-off's default draw of the ECO top caught 28 of 30
+mutants and 18 of 20 in control logic. Its four survivors are four of the
+five that the same draw leaves in release 1.1's top (the drain count, an
+engine's cost reset, the fit's divisor load and the map read register's
+reset), each proven in the table above.
+
 Known gaps
 ----------
 
