@@ -144,3 +144,11 @@ kinds that ``doc/verification.rst`` proves). The project's checks with
 ``TOP_BLOCK=lmm_top_eco`` passed: scan shift through all 32 chains, reset
 state, flat timing with ``scan_en`` rows for each tile, layout targets, fill
 timing, ``scan-enable`` and final equivalence (2,983 compare points).
+
+``make checks-bad TOP_BLOCK=lmm_top_eco`` on the same build, after the
+ECO's constraints took their final form (``scan_enable.rst``), refused all
+31 bad inputs in 154 s, the ECO top's own among them: its flat timing cases
+(the ``scan_en`` path that does not start at the port, and a ``scan_en``
+figure marked constant), the top's equivalence case on the ECO netlist, the
+fill-timing cases of the ECO top, the hand-off's cases with both constraint
+files, and ``scan-enable-bad``.
