@@ -33,6 +33,48 @@ exceptions of each hand-off SDC against those that its mode applies.
 In R11 both levels signed off with SIGNOFF PASS, and ``make handoff``
 passed the readback and the model comparison.
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the ECO top, ``lmm_top_eco``, as ``lmm_top``: the
+module, the file names and the pins are those of release 1.1's top, and the
+tile's views are release 1.1's. ``make handoff`` takes the top's files from
+``build/lmm_top_eco``, the parasitics from sign-off's run of
+``signoff/lmm_top_eco.toml``, and its constraints from
+``constraints/lmm_top.sdc`` followed by ``constraints/lmm_top_eco.sdc``.
+The second file changes the shift mode alone: it times ``scan_en`` from
+both clocks and cuts each clock's arrival at the other clock's scan enable
+pins. To write release 1.1's hand-off from the same commit, run ``make
+handoff handoff_source_lmm_top=lmm_top
+handoff_sdc_lmm_top=constraints/lmm_top.sdc``, which gave files equal to
+R12's byte for byte on a copy of R12's build.
+
+In run R14, ``make handoff`` in a fresh clone of the release commit
+5b1cad1, after ``make signoff``, took 590 s and passed:
+
+.. code-block:: none
+
+   handoff_sdc: lmm_top func: 8 exceptions applied in this mode (10 single checks), 8 written (10 single checks), 0 missing, 0 not applied
+   handoff_sdc: lmm_top shift: 8 exceptions applied in this mode (6253 single checks), 8 written (6253 single checks), 0 missing, 0 not applied
+   handoff_readback: PASS, all 24 slacks agree with sign-off within 2% of the period
+   handoff_model: PASS, every port check of the models is within the tolerance
+
+The readback of the ECO top agrees with sign-off within 1.7 ps, and its
+models' port errors lie between -1.5 and +17 ps at every corner in both
+modes (the scan outputs at slow). In the shift mode, the constraints record
+two ``unset_case_analysis`` commands of the ECO file, each of which removes
+one case analysis set before it, and ``scan_en``'s two false paths name
+the 207 and 6,040 scan enable pins of the other clock, which make the
+6,253 single checks. The model check writes those false paths again at
+the ports (``-from`` one clock ``-through`` ``scan_en`` ``-to`` the other)
+for the model, whose inner pins are gone. The tile's LEF, Liberty,
+netlist and constraints in R14's hand-off equal R12's byte for byte; its
+GDS differs from R12's in date records alone (the layouts compare equal),
+and so do its SPEF files in their header's date.
+
+The rest of this page describes release 1.1's hand-off, whose figures stay
+those of its runs.
+
 Running it
 ----------
 

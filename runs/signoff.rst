@@ -492,3 +492,39 @@ traces them to pieces of the tiles' routing that the check layout keeps
 without their via cuts. R13's build held the ECO's sources from before the
 bench took the ``up_neighbours`` and landing segments into ``search`` and
 ``phases``.
+
+R14 ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of the
+release commit 5b1cad1 with an empty build folder, then ``make handoff``
+and ``make antenna-strict``. ``make signoff`` took 4,175 s (70 minutes),
+from synthesis on, and ended with ``make: signoff failed``, since the ECO
+top's run fails the release bars on its pending row:
+
+.. code-block:: none
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1108 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  frozen       9 of 9 items passed, 131 s
+   FAIL  constrained  18 of 19 items passed, 318 s
+   PASS  drc          3 of 3 items passed, 1269 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL lmm_top_eco (not signed off): 31 passed; failed: constrained; not applicable: rebuilt, faults
+   flat_timing_table: PASS, 256 figures, every slack positive, 32 constant by case analysis
+   scan_enable: PASS at slow in shift, in 2 s
+   equiv: lmm_top, proof ports, 2983 compare points proven (102 outputs, 2824 macro and box pins, 57 register words of 6247 registers)
+   make: signoff failed
+   signoff exit 2 after 4175 s
+
+The tile and release 1.1's top passed with the release bars. The ECO top
+passed every check but ``constrained``, whose crossing item of the shift
+mode is the pending row that the release bars do not accept; its record,
+``frozen`` and goals passed (179 cells added, 24 removed, none moved, 331
+nets rerouted). All 52 own checks of both tops passed. R14's final DEF files
+of the tile, release 1.1's top and the ECO top equal R13's byte for byte,
+and the tile's equals R12's. The default mutant draws counted 28 of 30 and
+17 of 20 for the tile (the release bars count the design's bench alone), 27
+and 18 for release 1.1's top, and 28 and 18 for the ECO top.
