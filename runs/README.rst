@@ -402,6 +402,20 @@ figure that the run did not reach or did not record.
      - 0
      - 365,992, 609,337 and 610,736
      - sign-off, eco
+   * - R14
+     - all
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+       5b1cad1 (release 1.2), then ``make handoff`` and ``make
+       antenna-strict``: SIGNOFF PASS for the tile and release 1.1's top
+       with the release bars, the ECO top failing only its tool row, own
+       checks and hand-off passed, layouts equal to R13's
+     - tile +0.689, top +0.494, ECO top +0.455
+     - 0
+     - tile +0.120, top +0.078, ECO top +0.078 fast
+     - 0
+     - 0
+     - 365,992, 609,337 and 610,736
+     - sign-off
 
 The records:
 
