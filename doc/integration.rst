@@ -762,9 +762,8 @@ What was not checked
   scan mode, the top register by register and the tile inside the top are
   not proven (*Equivalence of the final netlists*, section What is not
   proven).
-* The kit's stricter antenna deck runs as ``make antenna-strict`` on both
-  levels' final GDS, after ``make signoff`` and outside it. It found no
-  marker on S5's GDS (*Antennas with the stricter deck*, section After fill
-  (release 1.0)). It did not run in R11.
+* The kit's stricter antenna deck runs as ``make antenna-strict`` on the
+  tile's and the ECO top's final GDS, after ``make signoff`` and outside it.
+  It found no marker on either in R14 (*Antennas with the stricter deck*).
 * Metastability is not modelled. The crossings were checked structurally
   by sign-off and by the testbench's reset sweeps at zero delay.

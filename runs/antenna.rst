@@ -64,3 +64,16 @@ either level:
    antenna_strict: lmm_top: deck done in 959 s
    antenna_strict: lmm_top: no marker in any category
    checks: antenna_strict_lmm_top passed in 958 s
+
+On the final GDS of run R14 (release 1.2, commit 5b1cad1), the target reads
+the tile's GDS and the ECO top's, the top that is handed off
+(``ANTENNA_TOP``, ``lmm_top_eco`` by default). With eight threads, run while
+CI ran beside it, the deck found no marker in either:
+
+.. code-block:: none
+
+   antenna_strict: lmm_tile: deck done in 261 s
+   antenna_strict: lmm_tile: no marker in any category
+   antenna_strict: lmm_top: deck done in 1331 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top_eco passed in 1331 s

@@ -59,3 +59,14 @@ the machine, and passed in 12 minutes:
    ci: passed, build folder removed
 
    real    12m15.132s
+
+It ran again on a fresh clone of commit e90f5f0, the release 1.2 commit
+5b1cad1 with documents and run records alone on top, while the stricter
+antenna deck ran on the ECO top, and passed in 13 minutes:
+
+.. code-block:: none
+
+   ci-floorplan-bad: PASS, the check refused the bad tile
+   ci: passed, build folder removed
+
+   real    13m26.383s

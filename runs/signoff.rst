@@ -528,3 +528,7 @@ of the tile, release 1.1's top and the ECO top equal R13's byte for byte,
 and the tile's equals R12's. The default mutant draws counted 28 of 30 and
 17 of 20 for the tile (the release bars count the design's bench alone), 27
 and 18 for release 1.1's top, and 28 and 18 for the ECO top.
+
+``make handoff`` then passed in 590 s (*Hand-off views*, section Release
+1.2), and ``make antenna-strict`` found no marker on the tile's or the ECO
+top's final GDS in 1,592 s (``antenna.rst``).
