@@ -16,11 +16,11 @@ gds = "$build/lmm_top_eco/final.gds"
 name = "func"
 sdc = ["constraints/lmm_top.sdc"]
 
-# Scan shift, with both clocks at 20 ns, and scan_en timed from both clocks
-# by the ECO's constraints
+# Scan shift, with both clocks at 20 ns and scan_en held at 1, as in
+# release 1.1; the scan enable check times its switch from both clocks
 [[mode]]
 name = "shift"
-sdc = ["constraints/lmm_top.sdc", "constraints/lmm_top_eco.sdc"]
+sdc = ["constraints/lmm_top.sdc"]
 
 # Hardened tile, placed four times
 [[macro]]
