@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 BUILD ?= build
-BLOCKS := lmm_tile lmm_top
+BLOCKS := lmm_tile lmm_top lmm_tile_150 lmm_top_150
 export PDK_ROOT FLOW_HOME
 
 # Kit views at the slow corner, macros last, as the flow platform holds them
@@ -30,6 +30,27 @@ resets_lmm_tile := rst_n
 resets_lmm_top := rst_n presetn
 views_lmm_top := $(TILE_VIEW_FILES)
 view_libs_lmm_top := $(TILE_VIEWS)/lmm_tile_slow.lib
+
+# The 150 MHz grade
+# Its levels keep the module names and read their own settings in
+# flow/NAME, which start from the 133 MHz level's files in flow/BASE. The
+# grade's top is built from the sources with release 1.2's patch, and reads
+# the grade's tile.
+TILE150_VIEWS := $(BUILD)/lmm_tile_150/views
+TILE150_VIEW_FILES := $(TILE150_VIEWS)/lmm_tile.lef $(TILE150_VIEWS)/lmm_tile.gds \
+    $(foreach corner,slow typ fast,$(TILE150_VIEWS)/lmm_tile_$(corner).lib)
+design_lmm_tile_150 := lmm_tile
+design_lmm_top_150 := lmm_top
+flow_base_lmm_tile_150 := lmm_tile
+flow_base_lmm_top_150 := lmm_top
+tile_views_lmm_top_150 := $(TILE150_VIEWS)
+blackboxes_lmm_top_150 := lmm_tile
+resets_lmm_tile_150 := rst_n
+resets_lmm_top_150 := rst_n presetn
+views_lmm_top_150 := $(TILE150_VIEW_FILES)
+view_libs_lmm_top_150 := $(TILE150_VIEWS)/lmm_tile_slow.lib
+design_of = $(or $(design_$(1)),$(1))
+tile_views_of = $(or $(tile_views_$(1)),$(TILE_VIEWS))
 
 # Content stamps
 # A stage runs again only when the content of one of its inputs changes. Its
@@ -56,7 +77,7 @@ $(BUILD)/%/synth.stamp: FORCE | $$(views_$$*)
 	$(call stamp,$(call rtl_files,$*) constraints/$*.sdc tools/synth.tcl $(views_$*))
 
 $(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth.stamp
-	$(call logged,$*,synth,DESIGN=$* SYNTH_DIR=$(BUILD)/$*/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(call logged,$*,synth,DESIGN=$(call design_of,$*) SYNTH_DIR=$(BUILD)/$*/synth SYNTH_THREADS=$(SYNTH_THREADS) \
 	    LIB_FILES="$(SLOW_LIBS) $(view_libs_$*)" LEF_FILES="$(KIT_LEFS)" BLACKBOXES="$(blackboxes_$*)" RESET_INPUTS="$(resets_$*)" \
 	    RTL_FILES="$(call rtl_files,$*)" SDC_FILE=constraints/$*.sdc $(SYNTH))
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(BUILD)/$*/synth/results.txt
@@ -65,7 +86,8 @@ synth-%: $(BUILD)/%/synth/netlist.v ;
 
 # Layout stages
 # Each saves its database, DEF and netlist, and starts from the one before.
-flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
+flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) $(if $(flow_base_$(1)),$(wildcard \
+    flow/$(flow_base_$(1))/*.tcl)) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(addprefix $(BUILD)/$(1)/,$(3)) FORCE
@@ -73,7 +95,7 @@ $(BUILD)/$(1)/$(2).stamp: $(addprefix $(BUILD)/$(1)/,$(3)) FORCE
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call logged,$(1),$(2),BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/synth/netlist.v \
-	    TILE_VIEWS=$(TILE_VIEWS) $(PNR) flow/stages/$(2).tcl)
+	    TILE_VIEWS=$(call tile_views_of,$(1)) $(PNR) flow/stages/$(2).tcl)
 	@grep -hE "^(flow|scan|floorplan):|^Design area|^(worst slack|tns)" $(BUILD)/$(1)/logs/$(2).log | tail -20
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb ;
@@ -97,12 +119,14 @@ FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FILL_WORKERS ?= 8
 fill_level_lmm_tile := tile
 fill_level_lmm_top := top
+fill_level_lmm_tile_150 := tile
+fill_level_lmm_top_150 := top
 define fill_stage
 $(BUILD)/$(1)/merge.stamp: $(BUILD)/$(1)/eco.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/eco.odb $(call flow_files,$(1),merge) flow/merge_blocks.py)
 
 $(BUILD)/$(1)/unfilled.gds: $(BUILD)/$(1)/merge.stamp
-	$$(call logged,$(1),merge,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) MERGE_PYTHON=$(FILL_PYTHON) \
+	$$(call logged,$(1),merge,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_of,$(1)) MERGE_PYTHON=$(FILL_PYTHON) \
 	    $(PNR) flow/stages/merge.tcl)
 	@grep -h "^merge:" $(BUILD)/$(1)/logs/merge.log
 
@@ -143,37 +167,59 @@ define block_views
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
 	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views))
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+$(BUILD)/$(1)/views/$(call design_of,$(1))_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/views/views_$$*.sdc
-	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* VIEW_MODE=func \
+	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_of,$(1)) CORNER=$$* VIEW_MODE=func \
 	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
 
 # The shift mode's view of a corner reads the functional view's parasitics
-$(BUILD)/$(1)/views/$(1)_%_shift.lib: $(BUILD)/$(1)/views/$(1)_%.lib
-	$$(call logged,$(1),views_$$*_shift,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) CORNER=$$* VIEW_MODE=shift \
+$(BUILD)/$(1)/views/$(call design_of,$(1))_%_shift.lib: $(BUILD)/$(1)/views/$(call design_of,$(1))_%.lib
+	$$(call logged,$(1),views_$$*_shift,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_of,$(1)) CORNER=$$* VIEW_MODE=shift \
 	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
 
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/views/$(1)_slow.lib ;
+$(BUILD)/$(1)/views/$(call design_of,$(1)).lef $(BUILD)/$(1)/views/$(call design_of,$(1)).gds: $(BUILD)/$(1)/views/$(call design_of,$(1))_slow.lib ;
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 
 # Release 1.2's ECO of the top
 include scripts/eco.mk
 
+# The grade's top reads the patched sources of release 1.2
+RTL_lmm_top_150 = $(RTL_lmm_top_eco)
+$(BUILD)/lmm_top_150/synth.stamp: $(ECO_SRC)/patched
+
+# Design descriptions derived from the 133 MHz levels', which must be what
+# their generator writes
+DERIVED_DESIGNS := lmm_top_eco lmm_tile_150 lmm_top_150
+design_args_lmm_top_eco := --base designs/lmm_top.json --source build/lmm_top_eco/src
+design_args_lmm_tile_150 := --base designs/lmm_tile.json --period 6.666 --sdc constraints/lmm_tile_150.sdc
+design_args_lmm_top_150 := --base designs/lmm_top.json --source build/lmm_top_eco/src --period 6.666 --sdc constraints/lmm_top_150.sdc
+.PHONY: designs designs-check
+designs:
+	$(foreach design,$(DERIVED_DESIGNS),$(PYTHON) scripts/design_json.py $(design_args_$(design)) --out designs/$(design).json;)
+
+designs-check:
+	@mkdir -p $(BUILD)/designs
+	$(foreach design,$(DERIVED_DESIGNS),$(PYTHON) scripts/design_json.py $(design_args_$(design)) --out $(BUILD)/designs/$(design).json;)
+	$(foreach design,$(DERIVED_DESIGNS),diff designs/$(design).json $(BUILD)/designs/$(design).json &&) \
+	    echo "designs-check: the derived design descriptions match their generator"
+
 # Hand-off views of both levels, and their checks
 include scripts/handoff.mk
 
-.PHONY: lmm_tile lmm_top
+.PHONY: lmm_tile lmm_top lmm_tile_150 lmm_top_150
 lmm_tile: final-lmm_tile
 lmm_top: final-lmm_top
+lmm_tile_150: final-lmm_tile_150
+lmm_top_150: final-lmm_top_150
 
 # Layout pictures for runs/, 800 pixels across
 .PHONY: pictures
-pictures: runs/lmm_tile.png runs/lmm_top.png
+pictures: runs/lmm_tile.png runs/lmm_top.png runs/lmm_tile_150.png runs/lmm_top_150.png
 
-runs/%.png: $(BUILD)/%/final.odb $(TILE_VIEWS)/lmm_tile.lef
-	EXTRA_LEFS="$(if $(filter lmm_top,$*),$(TILE_VIEWS)/lmm_tile.lef)" DEF=$(BUILD)/$*/final.def RESOLUTION=2 \
+runs/%.png: $(BUILD)/%/final.odb $$(call tile_views_of,$$*)/lmm_tile.lef
+	EXTRA_LEFS="$(if $(filter lmm_top%,$*),$(call tile_views_of,$*)/lmm_tile.lef)" DEF=$(BUILD)/$*/final.def RESOLUTION=2 \
 	    PICTURE=$(BUILD)/$*/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/stages/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 	convert $(BUILD)/$*/final.png -resize 800x -colors 64 $@
 
