@@ -216,3 +216,84 @@ The review found the three faults below, which the plan carries fixed.
        plateaus after a sharp job, and a result without a search right after
        a searched one; ``SHARPNESS`` is compared bit-exactly with the model
        in every run.
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, which adds a 150 MHz grade of both levels
+(``lmm_tile_150`` and ``lmm_top_150``), was reviewed against the
+requirements, the grade's locked limits and the records, constraints and
+flow of release 1.2, for faults against the budgets and between the
+parts. The review found the four faults below, which the plan and the
+grade's limits carry fixed. Where a row says that its run is pending, the
+check is named and has not run on the grade yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Keeping release 1.1's outlines for the grade cannot hold. The flow
+       derives each outline from the synthesized cell area (the tile's
+       width in whole 0.48 um sites at 58%, at a height of 408.24 um), so
+       just over 11 um2 more tile cells step the tile to 1434.72 um and
+       585,710 um2, over its die-area goal of 585,600 um2, and the top has
+       657 um2 of room under its goal. Freezing the outlines instead fails the
+       floorplan check, which holds the starting utilization within one
+       point of 58% and 52%.
+     - serious
+     - The grade's outlines follow the floorplan rules from its own
+       synthesis: 1.6:1 at the top, 58% and 52% at the start, channels of
+       at most 25 um. The die-area goals are left out of the grade's limits
+       and join them once its first full pass stands.
+     - The floorplan check in CI and the layout targets check of
+       ``lmm_tile_150`` and ``lmm_top_150``: run pending. The floorplan
+       stage of the grade's first tile layout started the tile at 58.0% in
+       1434.24 x 408.24 um. The die-area goals after the first full pass:
+       pending.
+   * - F2
+     - The plan carried release 1.2's timing of ``scan_en`` in the shift
+       mode, and its pending row that blamed the command, into
+       ``lmm_top_150``, so the grade's top could never sign off. The row
+       is not a fault of the command. Its timing help states that a full
+       false path between clocks removes a crossing's bound, which is what
+       the cuts do, and no maximum delay within one core period (6.666 ns
+       in the grade, 7.518 ns in the 133 MHz grade) can hold the 8.0 ns
+       input delay and the enable tree of about 6 ns.
+     - serious
+     - Sign-off's shift mode holds ``scan_en`` at 1 at every level of both
+       grades, as release 1.1's does. The switch between shift and capture
+       is timed from each clock by ``make scan-enable`` and the flat timing
+       check with release 1.2's added constraints. Release 1.2's top
+       returns to the top's constraints in its sign-off shift mode, and its
+       pending row is gone from the pending list.
+     - Sign-off of release 1.2's top and of ``lmm_top_150`` under the
+       release bars, and ``make scan-enable`` and the ``scan_en`` rows of
+       the flat timing check on both tops at slow and fast: run pending.
+   * - F3
+     - A period of 6.667 ns allows 149.993 MHz, below twice 75 MHz, and a
+       crossing bound of 6.667 ns is likewise too long.
+     - minor
+     - 6.666 ns for the period and for the bound of the crossings, in the
+       grade's limits and constraints.
+     - The grade's limits as locked, which ``signoff lock`` compares with
+       the locked copy and passes. Sign-off's timing of both grade levels
+       against those limits: run pending.
+   * - F4
+     - A period setting with a default cannot carry the grade's other
+       changes (its outline, useful skew against the tile's clock tree
+       skew bound of 0.15 ns, placement and repair settings) without hidden
+       switches for the grade in shared scripts, or without moving the
+       final DEF files of the 133 MHz grade.
+     - minor
+     - Each level of the grade has its own settings in the flow, read by it
+       alone, and the scripts and constraints that the 133 MHz grade reads
+       stay as they are. The 133 MHz grade's final DEF checksums are kept
+       in the run record and compared by the release run.
+     - The release run, whose final DEF files of the 133 MHz grade must
+       equal R14's byte for byte: run pending.

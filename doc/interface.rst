@@ -4,7 +4,9 @@ Ashwell-LMM interface
 This page gives everything that you can see at the ports and registers of
 ``lmm_top`` and ``lmm_tile``. A testbench can be written from it alone. The
 function behind the ports (census, search, minimum and fit) is defined in the
-specification, which also gives the derivations of the sizes used here.
+specification, which also gives the derivations of the sizes used here. The
+page holds for the 150 MHz grade of release 1.3 as well, apart from its
+clock (section The 150 MHz grade).
 
 ``ENGINES`` (E) is the number of offset engines in each tile. The search window
 is E offsets along-track by 24 offsets across-track. Both levels take it as a
@@ -21,8 +23,9 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 133 MHz (7.518 ns). Every stream, result and tile port is
-       sampled on its rising edge.
+     - Core clock, 133 MHz (7.518 ns), or 150 MHz (6.666 ns) in the 150 MHz
+       grade. Every stream, result and tile port is sampled on its rising
+       edge.
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
@@ -386,3 +389,39 @@ Its outputs are registered and go east to the minimum unit.
      - out
      - With the first cost of a search (dx = 0 of its first pass) and the last
        (dx = E-1 of its last pass).
+
+The 150 MHz grade
+-----------------
+
+Release 1.3 adds a 150 MHz grade of the block, whose levels
+``lmm_top_150`` and ``lmm_tile_150`` keep the module names ``lmm_top`` and
+``lmm_tile``. Its ports are those of this page, with the same names,
+directions and widths, on the same edges and in the same order along each
+edge. So are its registers, its result word, which carries ``SHARPNESS`` as
+from release 1.2, and every cycle count on this page. Only ``clk`` is
+faster, at 6.666 ns. ``pclk``, the scan shift at 20 ns and the minimum
+reset lengths are unchanged.
+
+The rate is set in core cycles, so the patches a second rise with the
+clock. The table gives both grades at the specification's limit of 1,300
+cycles a patch, and at the 1,056 cycles a patch that the testbench's
+``workload`` run measured at E = 27 in the sign-off of release 1.2's top in
+runs R13 and R14. The grade runs the same RTL and schedule, so it takes the
+same number of cycles a patch. Its own sign-off, which measures them again,
+has not run yet.
+
+.. list-table:: Patch rate by grade, searches back to back
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - At 1,300 cycles a patch
+     - At 1,056 cycles a patch
+   * - 133 MHz, ``lmm_top``
+     - 7.518 ns
+     - 9.77 us a patch, 102,300 patches a second
+     - 7.94 us a patch, 126,000 patches a second
+   * - 150 MHz, ``lmm_top_150``
+     - 6.666 ns
+     - 8.67 us a patch, 115,400 patches a second
+     - 7.04 us a patch, 142,100 patches a second

@@ -9,7 +9,9 @@ hardened tile ``lmm_tile``, placed four times as ``u_tile0`` to ``u_tile3``
 from south to north, and the top ``lmm_top``, which holds the census units,
 ten SRAMs, the feeders, the sequencer, the minimum and fit units, the result
 port and the APB registers. The ports and registers are given in the
-interface description, which this page does not repeat.
+interface description, which this page does not repeat. Release 1.3 adds a
+150 MHz grade of the same function, which section The 150 MHz grade
+describes.
 
 Function
 --------
@@ -380,6 +382,8 @@ west edge) and, through one channel, the east band. Its insertion budget at
 the slow corner is 2.5 ns from the top's pin to each tile's pin and 2.0 ns
 inside the tile, within the 5.1 ns cap to every flop and SRAM.
 
+The clocking of the 150 MHz grade is given in section The 150 MHz grade.
+
 Resets
 ------
 
@@ -469,7 +473,9 @@ to east the census band is 300 um wide, the SRAM column 640 um, the feeder
 column 224 um, the tile stack 1434.24 um with 18.90 um channels, and the east
 band 120 um. The east band was widened from the plan's 70 um so that the
 minimum unit fits beside the tiles' east edges, and the minimum unit's input
-registers sit in the middle of the stack's height.
+registers sit in the middle of the stack's height. The 150 MHz grade's
+outlines follow the same rules from its own synthesis (section The 150 MHz
+grade).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -509,7 +515,8 @@ left of the 7.29 ns cycle (7.518 ns less 0.225 ns of uncertainty).
 
 The routed top uses 2.32, 0.80, 0.93, 2.90, 4.90 and 5.03 ns of these outside
 the tile, and every path across the boundary closes with 1.49 ns or more in
-the top's sign-off.
+the top's sign-off. The 150 MHz grade derives these budgets again at its
+period (section The 150 MHz grade).
 
 Power
 -----
@@ -527,3 +534,157 @@ Every flop is a scan flop (sg13g2_sdfrbpq), swapped after the floorplan and
 stitched by location after global placement. Clock gates are sg13g2_slgcp_1
 with the test enable on ``scan_en``. The chains are listed in the interface
 description.
+
+The 150 MHz grade
+-----------------
+
+Release 1.3 adds a faster grade of the matcher, with the core clock at
+150 MHz, twice the pixel rate of a 75 MHz imager. The grade is a pair of
+levels of its own, ``lmm_tile_150`` and ``lmm_top_150``, whose modules keep
+the names ``lmm_tile`` and ``lmm_top``. Its function is that of release 1.2,
+``SHARPNESS`` included. The tile is built from release 1.1's RTL, and the top
+from the same RTL with release 1.2's patch. Both levels are synthesized at
+the new period and laid out anew. The clocks, modes, ports, pin edges and pin
+order, instance names, SRAMs, regions of the floorplan, power grid, scan
+chains and clock trees are those of the 133 MHz grade, and so is every
+section above except where this section says otherwise.
+
+Clocking of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 6.666 ns. The period is rounded down, since 6.667 ns would
+allow 149.993 MHz, below twice 75 MHz. ``pclk`` stays at 50 MHz (20 ns),
+asynchronous to ``clk``, and both clocks shift the scan chains at 20 ns.
+The uncertainty is 225 ps for setup and 50 ps for hold, with 5% on-chip
+variation on cells and wires (0.95 early, 1.05 late). Each crossing between
+the clocks is bounded by one core period, 6.666 ns, without clock latency,
+and so are ``rst_n`` and ``presetn`` to their synchronizers.
+
+The clock trees keep the 133 MHz grade's structure and budgets: 2.5 ns from
+the top's pin to each tile's pin and 2.0 ns inside the tile at the slow
+corner, and an insertion delay of at most 5.1 ns to every flop and SRAM,
+the tiles' included.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets stay in nanoseconds: patch stream 3.0 ns, strip
+stream 4.1 ns, result port 3.8 ns, APB and ``irq`` 8.0 ns, the scan ports
+3.0 ns in the functional mode, and 8.0 ns at every port while the chains
+shift. They are the delays of the block's neighbors, which do not scale with
+this block's clock. The shorter period takes 0.852 ns from the slack of
+every path that starts or ends at a port. Release 1.1's port slacks at the
+slow corner in run R11 (*Integration notes*, section Port budgets) less that
+amount leave about +2.34 ns on the patch stream, +0.76 ns on the strip
+stream, +0.26 ns on the result port and +0.21 ns on the scan ports. These
+are estimates on the 133 MHz layout, and the grade's own sign-off judges the
+budgets.
+
+The tile's budgets are derived again from the top floorplan at the new
+period, as in section Tile port budgets. Each gives the outside its estimate
+plus half of what is left of 6.441 ns (6.666 ns less 0.225 ns of
+uncertainty), rounded down to 0.05 ns. The outside and inside estimates are
+the 133 MHz grade's, since the partition of the floorplan and the wire
+lengths are the same.
+
+.. list-table:: Tile port budgets of the 150 MHz grade, slow corner
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ns)
+     - Inside (ns)
+     - Derivation (ns)
+     - Budget (ns)
+     - 133 MHz grade (ns)
+   * - ``map_*``, ``patch_*``, ``scan_en``
+     - 1.1
+     - 0.6
+     - 1.1 + (6.441 - 1.7) / 2 = 3.47
+     - 3.45
+     - 3.9
+   * - ``stall``
+     - 1.1
+     - 2.7
+     - 1.1 + (6.441 - 3.8) / 2 = 2.42
+     - 2.4
+     - 2.8
+   * - ``rst_n``
+     - 2.0
+     - 2.3
+     - 2.0 + (6.441 - 4.3) / 2 = 3.07
+     - 3.05
+     - 3.5
+   * - ``cost_*``
+     - 2.35
+     - 0.7
+     - 2.35 + (6.441 - 3.05) / 2 = 4.05
+     - 4.0
+     - 4.5
+   * - ``scan_in``
+     - 4.7
+     - 1.2
+     - 4.7 + (6.441 - 5.9) / 2 = 4.97
+     - 4.95
+     - 5.4
+   * - ``scan_out``
+     - 5.5
+     - 0.7
+     - 5.5 + (6.441 - 6.2) / 2 = 5.62
+     - 5.6
+     - 6.0
+   * - every port while the chains shift
+     - --
+     - --
+     - as at the top
+     - 8.0
+     - 8.0
+
+The flat timing check times every path across each tile's edge in the
+grade's top at 6.666 ns, from register to register, in both modes at the
+slow and the fast corner.
+
+The static drop stays at 1.5% of each rail in the tile and 1.5% in the
+top, 3% together. The rate stays at most 1,300 cycles a patch. The grade
+runs the same schedule at E = 27, so a patch takes the same number of
+cycles and the rate in patches a second rises with the clock. The
+interface description gives the rate of both grades.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines follow the floorplan rules from the grade's own synthesis, as
+the 133 MHz grade's follow from its own. The tile's width holds its cells,
+scan flops included, at 58% in whole 0.48 um sites. Its height is the top's
+core height less three 25 um channels, shared by the four tiles and rounded
+down to whole rows. The top's core holds the four tiles and, at 52%, the
+top's own cells and the SRAMs, and its die, with a 20 um margin for the
+supply ring on each side, is 1.6 times as wide as high. The channels between
+the tiles take what the core leaves, at most 25 um, in whole rows. Pins stay
+on the same edges and in the same order as in the 133 MHz grade.
+
+The tile's height rests on a planned area of the top's own cells, which the
+grade's settings set to 560,000 um2, as the 133 MHz grade's do, and the
+top's floorplan stops with an error when its cells differ from it by more
+than 15%. Because synthesis at a shorter period upsizes cells, an outline of
+the grade can differ from the 133 MHz grade's, and the grade is not a
+drop-in footprint. Each outline joins the grade's limits as a die-area goal
+once the grade's first full pass stands.
+
+The floorplan stage of the grade's first tile layout gave the 133 MHz
+tile's outline, 1434.24 x 408.24 um, for 339,509 um2 of cells with scan
+flops, which fill 58.0% of it.
+
+Scan enable in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's shift mode holds ``scan_en`` at 1 by case analysis at every
+level of both grades, release 1.2's top included, so it times the shift
+itself. The switch of ``scan_en`` between shift and capture is timed from
+each clock by ``make scan-enable`` and by the flat timing check, on release
+1.2's top and on ``lmm_top_150``. Both read the added constraints of release
+1.2's top (``constraints/lmm_top_eco.sdc``) after the top's own. Sign-off
+does not take that analysis. A port that is timed from two clocks needs
+each clock's arrival at the other clock's flops cut, and sign-off's
+crossing rule counts a full false path between the clocks as a crossing
+without a bound, as its timing help states. No bound of one core period can
+hold the port's 8.0 ns budget and the enable tree.
