@@ -465,7 +465,14 @@ def main():
             raise SystemExit("fill: FAIL %s: the placed fill (%d shapes) differs from the worker's (%d shapes)"
                              % (name, len(boxes), len(result["boxes"])))
         result["boxes"] = boxes
-    layout.write(args.out)
+
+    # Write without dates, as the merge does, so that one layout gives one
+    # file; the library keeps the merged GDS's name
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    options.gds2_libname = layout.meta_info_value("libname") or top.name
+    layout.write(args.out, options)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -2,16 +2,22 @@
 
 import argparse
 import collections
-import shutil
 import struct
 import sys
 import time
 
 import klayout.db as db
 
-# GDSII record types read by the structure name check
+# GDSII record types read by the structure name and date checks
+BGNLIB = 0x0102
 BGNSTR = 0x0502
 STRNAME = 0x0606
+
+# A library's and each structure's dates, modified and accessed, as six
+# 2-byte fields each; every writer of the flow leaves them zero, so that one
+# layout gives one file
+DATE_LENGTH = 28
+NO_DATE = bytes(24)
 
 
 def structure_names(path):
@@ -37,6 +43,48 @@ def structure_names(path):
     if not names:
         raise SystemExit("merge: no structure in " + path)
     return names
+
+
+def date_records(data, path):
+    """Offsets of the library's and the structures' date records."""
+    offsets = []
+    offset = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack_from(">HH", data, offset)
+        if length < 4:
+            raise SystemExit("merge: record of length %d at byte %d of %s" % (length, offset, path))
+        if record in (BGNLIB, BGNSTR):
+            if length != DATE_LENGTH:
+                raise SystemExit("merge: date record of length %d at byte %d of %s" % (length, offset, path))
+            offsets.append(offset)
+        offset += length
+    if not offsets:
+        raise SystemExit("merge: no date record in " + path)
+    return offsets
+
+
+def without_dates(data, path):
+    """The file's bytes with every date record set to zero."""
+    fixed = bytearray(data)
+    for offset in date_records(data, path):
+        fixed[offset + 4:offset + DATE_LENGTH] = NO_DATE
+    return bytes(fixed)
+
+
+def check_dates(path):
+    """Fail on a library or structure date that is not zero, which would
+    make two builds of one layout differ."""
+    with open(path, "rb") as handle:
+        data = handle.read()
+    offsets = date_records(data, path)
+    dated = [offset for offset in offsets if data[offset + 4:offset + DATE_LENGTH] != NO_DATE]
+    if dated:
+        first = struct.unpack_from(">6h", data, dated[0] + 4)
+        print("merge: FAIL %s: %d of %d library and structure records carry a date, the first %04d-%02d-%02d %02d:%02d:%02d"
+              " at byte %d, where every date must be zero" % ((path, len(dated), len(offsets)) + first + (dated[0],)))
+        return False
+    print("merge: %s has %d library and structure records, each without a date" % (path, len(offsets)))
+    return True
 
 
 def check_names(path):
@@ -184,22 +232,29 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="a block's GDS, whose top cell fills the empty one")
     parser.add_argument("--library", action="append", default=[], help="a cell library's GDS that the blocks took cells from")
     parser.add_argument("--out")
-    parser.add_argument("--check", help="only check a GDS for structure names defined more than once")
+    parser.add_argument("--check", help="only check a GDS for structure names defined more than once, and for dates")
     args = parser.parse_args()
     start = time.time()
     if args.check:
-        return 0 if check_names(args.check) else 1
+        names = check_names(args.check)
+        dates = check_dates(args.check)
+        return 0 if names and dates else 1
     if not (args.source and args.out):
         parser.error("--in and --out are needed unless --check is given")
 
     # Copy a level without blocks as written, so that its GDS stays the
-    # layout writer's own to the byte
+    # layout writer's own to the byte but for dates, which are set to zero
     if not check_names(args.source):
         return 1
     if not args.block:
-        shutil.copyfile(args.source, args.out)
-        print("merge: no block to add, %s copied unchanged" % args.source)
-        return 0
+        with open(args.source, "rb") as handle:
+            data = handle.read()
+        fixed = without_dates(data, args.source)
+        with open(args.out, "wb") as handle:
+            handle.write(fixed)
+        changed = sum(first != second for first, second in zip(data, fixed))
+        print("merge: no block to add, %s copied with %d bytes of dates set to zero" % (args.source, changed))
+        return 0 if check_dates(args.out) else 1
 
     level = db.Layout()
     level.read(args.source)
@@ -220,7 +275,7 @@ def main():
     options.gds2_write_timestamps = False
     options.gds2_libname = level.meta_info_value("libname") or tops[0].name
     level.write(args.out, options)
-    if not check_names(args.out):
+    if not (check_names(args.out) and check_dates(args.out)):
         return 1
     print("merge: wrote %s in %.0f s" % (args.out, time.time() - start))
     return 0

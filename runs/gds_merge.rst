@@ -215,3 +215,165 @@ Text labels are not part of an XOR. They are covered by the cell-by-cell
 comparison and by the label counts above. The kit cells that only the top
 uses are taken from the kit's library by the layout tool and are not
 compared again.
+
+Dates in the GDS
+----------------
+
+Two builds of one layout gave two tile GDS files that differ, so a
+hand-off that took the tile's GDS from one build and the rest from
+another failed the readback's file check. R14's hand-off of the tile
+differs from R12's in date records alone (*Hand-off views*, section
+Release 1.2).
+
+Cause
+~~~~~
+
+A GDS file holds two dates, modified and accessed, in the library's
+header record (BGNLIB) and in the header record (BGNSTR) of every
+structure. Three writers in the flow make a level's GDS, and a fourth
+step copies one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writer
+     - File
+     - Dates before
+   * - The merge stage's hook, the layout tool's own writer
+     - ``cells.gds``
+     - zero
+   * - ``flow/merge_blocks.py``, a level with blocks (the top)
+     - ``unfilled.gds``
+     - zero, written with KLayout's time stamps off
+   * - ``flow/merge_blocks.py``, a level without blocks (the tile)
+     - ``unfilled.gds``
+     - those of ``cells.gds``, copied byte for byte
+   * - ``flow/fill.py``
+     - ``final.gds``
+     - the time of the run, from KLayout's writer with its default options
+   * - The views stage
+     - ``views/lmm_tile.gds``
+     - those of ``final.gds``, copied byte for byte
+
+A record scan of R14's build folder shows the fill step as the one source
+of dates:
+
+.. code-block:: none
+
+   lmm_tile/cells.gds      BGNLIB (0, 0, 0, 0, 0, 0, ...) x1   BGNSTR (0, 0, 0, 0, 0, 0, ...) x44
+   lmm_tile/unfilled.gds   BGNLIB (0, 0, 0, 0, 0, 0, ...) x1   BGNSTR (0, 0, 0, 0, 0, 0, ...) x44
+   lmm_tile/final.gds      BGNLIB (2026, 12, 26, 13, 13, 26, ...) x1   BGNSTR (2026, 12, 26, 13, 13, 26, ...) x45
+   lmm_top_eco/final.gds   BGNLIB (2026, 12, 26, 13, 33, 57, ...) x1   BGNSTR (2026, 12, 26, 13, 33, 57, ...) x247
+
+Release 1.2's fill step, run twice on R14's ``unfilled.gds`` of the tile,
+wrote two files that first differ at byte 22, in the library's date.
+
+Fix
+~~~
+
+``flow/fill.py`` now writes its GDS as the merge does, with KLayout's time
+stamps off, which leaves every date zero, and with the library name of the
+merged GDS that it read. ``flow/merge_blocks.py`` sets every date of a
+level without blocks to zero as it copies it, and leaves every other byte
+as the layout tool wrote it. The layout tool writes zero dates already, so
+the copy changes no byte today. The merge hook and the views stage are not
+changed. Every date is then zero at both levels, and one layout gives one
+GDS.
+
+``flow/merge_blocks.py`` also refuses a date that is not zero. The merge
+checks its output, and ``--check``, which the fill stage runs on
+``final.gds``, checks dates as well as structure names:
+
+.. code-block:: none
+
+   merge: .../lmm_tile/final.gds defines 45 structures, each once
+   merge: .../lmm_tile/final.gds has 46 library and structure records, each without a date
+
+Results
+~~~~~~~
+
+Run G2 built the tile's merge and fill twice, in two copies of R14's build
+folder of the tile, with ``make fill-lmm_tile FILL_WORKERS=4
+PNR_THREADS=4``. The merge took 5 to 6 s and the fill 30 to 39 s. Both
+copies gave the same files, byte for byte, and ``cmp`` found no
+difference. The release 1.2 rows are the two runs of release 1.2's fill
+step on the same ``unfilled.gds``. Checksums are SHA-256, first 16 digits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of ``lmm_tile``
+     - R14
+     - Release 1.2's fill, first run
+     - Release 1.2's fill, second run
+     - G2, first copy
+     - G2, second copy
+   * - ``unfilled.gds``
+     - 4e4bf056e879dff2
+     - 4e4bf056e879dff2
+     - 4e4bf056e879dff2
+     - 4e4bf056e879dff2
+     - 4e4bf056e879dff2
+   * - ``final.gds``
+     - 0227dbb885f29205
+     - 1f8e9f13f77295c8
+     - 8910aee614f56bb5
+     - e8e5b822445a17f7
+     - e8e5b822445a17f7
+   * - ``fill.txt``
+     - 9a77a0d7a5f3c17a
+     - 9a77a0d7a5f3c17a
+     - 9a77a0d7a5f3c17a
+     - 9a77a0d7a5f3c17a
+     - 9a77a0d7a5f3c17a
+   * - ``reports/fill.rpt``
+     - e1b227e6b261d379
+     - e1b227e6b261d379
+     - e1b227e6b261d379
+     - e1b227e6b261d379
+     - e1b227e6b261d379
+
+R14's ``final.gds`` and both of release 1.2's, with each of their 46 date
+records set to zero, equal G2's file byte for byte, so the layouts and
+every other byte are unchanged. ``fill.txt``, which the final stage reads,
+is unchanged, so the tile's final DEF does not move. The merge of the ECO
+top, run again with the new ``flow/merge_blocks.py`` in a copy of R14's
+build folder, wrote an ``unfilled.gds`` equal to R14's byte for byte
+(65900f83b68be292).
+
+Bad input
+~~~~~~~~~
+
+``tests/cases/gds_merge_repeat/make_bad.py`` also writes ``dated.gds``, the
+top's merged GDS with the date of ``sg13g2_inv_1``'s structure set to the
+time of the run, as a writer with dates would set it. The check refuses it,
+and refuses R14's tile GDS:
+
+.. code-block:: none
+
+   merge: .../gds_bad/dated.gds defines 227 structures, each once
+   merge: FAIL .../gds_bad/dated.gds: 1 of 228 library and structure records carry a date, the first 2026-12-26 15:50:14 at byte 608866, where every date must be zero
+   merge: .../lmm_tile/final.gds defines 45 structures, each once
+   merge: FAIL .../lmm_tile/final.gds: 46 of 46 library and structure records carry a date, the first 2026-12-26 13:13:26 at byte 6, where every date must be zero
+
+Both ran by hand, ``flow/merge_blocks.py --check`` on each file, and each
+exited with 1. ``make gds-merge-bad`` does not run the dated case yet.
+The case of a structure written twice still fails on its name alone, since
+``repeated.gds`` keeps the merge's zero dates.
+
+What this leaves
+~~~~~~~~~~~~~~~~
+
+At the top, G2 ran the new fill step once, by hand, on R14's merged GDS of
+the ECO top (``flow/fill.py --level top --workers 4``, 775 s on a busy
+machine). Its ``final.gds`` (9c7b3a77bbc7d531) has no date, and equals
+R14's (d868ffa7c8383a98) with its 248 date records set to zero, byte for
+byte. Its ``fill.txt`` (c00b30c7863883cc) and fill report equal R14's. The
+top's fill ran once, not twice, so its second build rests on this
+comparison with R14's file.
+
+The first build after this change runs the merge and fill of every level
+again, since their stamps hold both scripts. The tile's GDS then differs
+from R14's in its dates, so its views are written again, and every stage
+of both tops, which read the tile's GDS view, runs again too. The views
+stage was not run in G2, and nor were the top's stages.

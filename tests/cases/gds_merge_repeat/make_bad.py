@@ -1,12 +1,14 @@
-"""Merged GDS with a structure written twice, and a tile with a changed kit cell"""
+"""Merged GDS with a structure written twice or dated, and a tile with a changed kit cell"""
 
 import argparse
 import os
 import struct
+import time
 
 import klayout.db as db
 
 BGNSTR = 0x0502
+BGNSTR_LENGTH = 28
 STRNAME = 0x0606
 ENDSTR = 0x0700
 
@@ -42,6 +44,17 @@ def main():
     with open(os.path.join(args.out, "repeated.gds"), "wb") as handle:
         handle.write(data[:end] + data[start:end] + data[end:])
     print("make_bad: structure %s written twice in repeated.gds" % args.cell)
+
+    # Date the cell's structure with the time of this run, as a writer with
+    # dates would
+    now = time.localtime()[:6]
+    if struct.unpack_from(">HH", data, start) != (BGNSTR_LENGTH, BGNSTR):
+        raise SystemExit("make_bad: structure %s does not start with a date record" % args.cell)
+    dated = bytearray(data)
+    struct.pack_into(">12h", dated, start + 4, *(now + now))
+    with open(os.path.join(args.out, "dated.gds"), "wb") as handle:
+        handle.write(dated)
+    print("make_bad: structure %s dated %04d-%02d-%02d %02d:%02d:%02d in dated.gds" % ((args.cell,) + now))
 
     # Move one shape of the block's copy of the cell by one grid step
     layout = db.Layout()
