@@ -190,3 +190,165 @@ What stays open
   does not time it.
 * The fill timing check's flat sessions read the top's constraints alone.
 * The typical corner is not judged by the flat check.
+
+Release 1.3: sign-off's shift mode holds ``scan_en`` again
+----------------------------------------------------------
+
+Sign-off's shift mode of the ECO top now reads ``constraints/lmm_top.sdc``
+alone, with ``scan_en`` held at 1 as release 1.1's does, and the 'tool:'
+row ``lmm_top_eco:constrained:crossings/shift`` is gone from the pending
+list. That row's reason was not a fault of the sign-off command. Its
+crossing rule counts a full false path between clocks as a crossing without
+a bound, as its timing help states, and the two cuts above are such false
+paths. No bound of one core period can hold the port's 8.0 ns budget plus
+the enable tree, which is 6.0 ns to the worst ``clk`` flop at the slow
+corner. Sign-off therefore times the shift but not the switch of
+``scan_en`` between shift and capture. ``make scan-enable`` and the flat
+check time the switch from each clock, reading
+``constraints/lmm_top_eco.sdc`` after the top's constraints as before.
+
+Sign-off's timing group (signoff 1.6d, ``--only timing``) ran on the ECO
+top in a copy of R14's build folder with the new configuration. All eight
+checks passed, ``constrained`` with 19 of 19 items:
+
+.. code-block:: none
+
+   PASS  constrained  19 of 19 items passed, 140 s
+   PASS  exceptions   3 of 3 items passed, 140 s
+   figures: period_ns=7.518 setup_slack_ns=0.45508 hold_slack_ns=0.078235 timed_endpoints=33871 exceptions=9 excepted_endpoints=168 max_delays_ns=7.518
+   SIGNOFF PARTIAL lmm_top_eco (not signed off): 8 passed; not run: lock, design, ...
+
+====================================  ==============  ====================
+ECO top, sign-off's timing group      R14             Copy of R14's build
+====================================  ==============  ====================
+Shift mode's constraints              both files      the top's alone
+``constrained``, ``crossings/shift``  fail            pass
+Shift setup slack, slow (ns)          +5.180          +6.268
+Shift setup slack, typical (ns)       +6.755          +6.755
+Shift setup slack, fast (ns)          +7.038          +7.038
+Timed endpoints                       40,118          33,871
+Exceptions                            12              9
+Excepted endpoints                    18,909          168
+====================================  ==============  ====================
+
+The functional figures and every hold figure are unchanged. The last three
+rows are in ``runs/signoff.csv`` with R14's values, so sign-off's ``record``
+check of the ECO top fails until the record is written again. The scan
+enable check's figures on the same copy are those of the table above, as
+they were.
+
+Nets without parasitics
+-----------------------
+
+Until now the scan enable check accepted up to 1% of the top's nets without
+parasitics, and passed R13 and R14 with this line:
+
+.. code-block:: none
+
+   scan_enable: pass  22 of 29565 nets without parasitics, at most 1%
+
+A net of the ``scan_en`` tree without parasitics would have passed too,
+timed with no wire delay, so long as it was among the first 295.
+
+Cause
+~~~~~
+
+The timer's list of unannotated drivers on R14's layout and sign-off's
+slow SPEF names 22 nets. None has a load, none has a wire in the final DEF,
+and none lies on the ``scan_en`` tree, whose 1,256 nets all have
+parasitics. Sign-off's extraction writes no section for a net without a
+wire.
+
+=====================================  =====  ===================================  =====  ====
+Nets                                   Count  Driver                               Loads  Wire
+=====================================  =====  ===================================  =====  ====
+``apb_paddr[1:0]``                     2      input port                           0      no
+``apb_pwdata[7:6]``,                   11     input port                           0      no
+``apb_pwdata[15:14]``,
+``apb_pwdata[23:17]``
+``_00029_`` to ``_00031_``,            9      ``cost_valid``, ``cost_first`` and   0      no
+``_00045_`` to ``_00047_``,                   ``cost_last`` of ``u_tile1``,
+``_00061_`` to ``_00063_``                    ``u_tile2`` and ``u_tile3``
+=====================================  =====  ===================================  =====  ====
+
+The APB inputs are the address and write data bits that no register reads,
+which the ECO top's sign-off configuration lists as unread inputs. The
+tiles run in step, and the top takes the valid, first and last flags from
+``u_tile0`` alone, so those outputs of the other three tiles drive nothing.
+
+Fix
+~~~
+
+``scripts/scan_enable.tcl`` now reads the timer's list of unannotated and
+partly annotated drivers, finds each one's net and loads, and looks up the
+net's wires in the final DEF, which make passes as ``TOP_DEF``. There is
+no tolerance.
+
+* A net of the ``scan_en`` tree without parasitics, or with some loads
+  without them, fails the check by name.
+* Any other net without parasitics fails as well if it has a load or a
+  wire, since its delay would be taken as zero.
+* A net with neither a load nor a wire is left out, and the check names it
+  with its driver and its reason.
+* A line of the timer's report that the check cannot parse, a count that
+  its list does not match, or a layout without a NETS section stops the
+  check with a failure.
+
+On the copy of R14's build folder, ``make scan-enable`` passed at both
+corners:
+
+.. code-block:: none
+
+   scan_enable: 22 of 29565 nets without parasitics, 0 with some loads without them
+   scan_enable: left out: net apb_paddr[0] driven by input port apb_paddr[0] with 0 loads and no wire, so it has no parasitics and no delay to time
+   ...
+   scan_enable: left out: net _00061_ driven by u_tile3/cost_valid of lmm_tile with 0 loads and no wire, so it has no parasitics and no delay to time
+   scan_enable: pass  1256 of 1256 nets of scan_en's tree have parasitics
+   scan_enable: pass  0 other nets with a load or a wire and without parasitics, 22 left out without a load or a wire
+
+``make scan-enable-bad`` now also runs the check at the slow corner on
+sign-off's SPEF without the section of the ``scan_en`` port's net
+(``tests/cases/scan_enable/strip_parasitics.py``), and the check fails on
+that net:
+
+.. code-block:: none
+
+   strip_parasitics: lines 138005 to 138016 of .../slow_1p08V_125C.spef, the parasitics of net scan_en, are left out of .../scan_enable_bad/slow_1p08V_125C.spef
+   scan_enable: 23 of 29565 nets without parasitics, 0 with some loads without them
+   scan_enable: FAIL  net scan_en driven by input port scan_en with 1 load and a wire lies on scan_en's tree and has no parasitics
+   scan_enable: FAIL  1255 of 1256 nets of scan_en's tree have parasitics scan_en
+   checks: scan_enable_parasitics_bad passed, the check refused the bad input
+
+The earlier bad case, without ``scan_en``'s input delays from ``pclk``,
+still fails as before. By hand, the SPEF without the section of
+``_00013_``, ``u_tile0``'s ``cost_valid``, which is off the ``scan_en``
+tree and has two loads, failed too:
+
+.. code-block:: none
+
+   scan_enable: FAIL  net _00013_ driven by u_tile0/cost_valid of lmm_tile with 2 loads and a wire has no parasitics
+   scan_enable: FAIL  1 other nets with a load or a wire and without parasitics, 22 left out without a load or a wire
+
+====================================  =====================  =====================
+ECO top, R14's layout and SPEF        Before                 After
+====================================  =====================  =====================
+Nets without parasitics               22 of 29,565, passed   22 of 29,565, named
+Tolerance                             1% (295 nets)          none
+Nets of the ``scan_en`` tree checked  none                   1,256, all annotated
+Nets left out, with their reason      not listed             22, no load, no wire
+``scan_en`` net stripped, slow        pass, +5.183 ns setup  fail
+====================================  =====================  =====================
+
+Release 1.2's check, run by hand on the stripped SPEF, passed it with 23
+nets under 1%. Since the port's net then counts no wire delay, it gave the
+``clk`` scan enable pins a worst setup slack of +5.183 ns, 5 ps better
+than the +5.178 ns that they have, and a worst hold slack of +0.377 ns in
+place of +0.381 ns at the slow corner.
+
+Not checked
+~~~~~~~~~~~
+
+The check reads the top's netlist with the tiles as their timing views, so
+nets inside the tiles are not among those it lists. The flat check, which
+times ``scan_en`` into each tile, still accepts up to 1% of the drivers
+without parasitics and was not changed here.

@@ -25,7 +25,7 @@ proc give_up {text} {
 }
 
 # Inputs from make: one corner a session
-foreach name {CORNER LIBERTY TOP_NETLIST TOP_SPEF SDC} {
+foreach name {CORNER LIBERTY TOP_NETLIST TOP_SPEF TOP_DEF SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
@@ -34,13 +34,14 @@ set corner $::env(CORNER)
 set liberty_files $::env(LIBERTY)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
+set top_def $::env(TOP_DEF)
 set sdc_files $::env(SDC)
 set mode shift
 set port_name scan_en
 set clock_names {clk pclk}
 
 # Inputs that must exist
-foreach path [concat $liberty_files [list $top_netlist $top_spef] $sdc_files] {
+foreach path [concat $liberty_files [list $top_netlist $top_spef $top_def] $sdc_files] {
     if {![file isfile $path]} {
         give_up "missing file $path"
     }
@@ -59,13 +60,90 @@ foreach path $liberty_files {
 read_verilog $top_netlist
 link_design lmm_top
 read_spef $top_spef
-with_output_to_variable annotation {report_parasitic_annotation}
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    give_up "the parasitic annotation report was not understood"
+
+# Drivers without parasitics, or with some loads without them, as the
+# timer lists them
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set listed {unannotated {} partial {}}
+set counts {}
+set group ""
+foreach line [split $annotation "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> number]} {
+        set group unannotated
+        dict set counts $group $number
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> number]} {
+        set group partial
+        dict set counts $group $number
+    } elseif {$group ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+        dict lappend listed $group $driver
+    } else {
+        give_up "unparsed line of the parasitic annotation report: $line"
+    }
+}
+foreach group {unannotated partial} {
+    if {![dict exists $counts $group] || [dict get $counts $group] != [llength [dict get $listed $group]]} {
+        give_up "the parasitic annotation report gives no count of $group drivers, or a count that its list does not match"
+    }
 }
 set nets [llength [get_nets *]]
-check [expr {$unannotated <= 0.01 * $nets}] "$unannotated of $nets nets without parasitics, at most 1%"
+say "[llength [dict get $listed unannotated]] of $nets nets without parasitics, [llength [dict get $listed partial]] with some loads without them"
+
+# Net, driver and loads of each listed driver
+proc driver_net {driver} {
+    set port [get_ports -quiet $driver]
+    if {[llength $port] == 1} {
+        return [list [get_nets -of_objects $port] "input port $driver"]
+    }
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] != 1} {
+        give_up "the parasitic annotation report names $driver, which is no port or pin"
+    }
+    return [list [get_nets -of_objects $pin] "$driver of [get_property [get_cells -of_objects $pin] ref_name]"]
+}
+
+proc net_loads {net} {
+    return [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+}
+
+set bare {}
+foreach group {unannotated partial} {
+    foreach driver [dict get $listed $group] {
+        lassign [driver_net $driver] net source
+        dict set bare [get_full_name $net] [list $group $source [llength [net_loads $net]]]
+    }
+}
+
+# Wires of those nets in the final layout
+# A net without a wire has nothing to extract. The layout's nets are read
+# up to the end of their section, and only the listed ones are kept.
+set wired {}
+set stream [open $top_def]
+set in_nets 0
+set current ""
+while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [regexp {^NETS \d+ ;} $line]
+        continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+        set current [string map {\\ ""} $name]
+        if {![dict exists $bare $current]} {
+            set current ""
+        } else {
+            dict set wired $current 0
+        }
+    }
+    if {$current ne "" && [regexp {\+ (ROUTED|FIXED|COVER|NOSHIELD)\M} $line]} {
+        dict set wired $current 1
+    }
+}
+close $stream
+if {!$in_nets} {
+    give_up "$top_def has no NETS section"
+}
 
 # Trace scan_en's net through buffers
 # The tree also holds inverters. Every load that is not a buffer or an
@@ -125,6 +203,33 @@ while {[llength $queue]} {
     }
 }
 say "$port_name passes $buffers buffers and $inverters inverters to [dict size $reach] scan enable pins and [llength $tile_pins] tile pins"
+
+# Check the parasitics of scan_en's nets and name every net left out
+# A net of scan_en's tree without parasitics fails, and so does any other
+# net with a load or a wire, since its delay would be taken as zero. A net
+# that has neither is left out, with its reason.
+set tree_bare {}
+set left_out 0
+set faults 0
+foreach {name entry} $bare {
+    lassign $entry group source loads
+    set wire_text [expr {![dict exists $wired $name] ? "no net in the layout" : ([dict get $wired $name] ? "a wire" : "no wire")}]
+    set text "net $name driven by $source with [expr {$loads == 1 ? "1 load" : "$loads loads"}] and $wire_text"
+    set missing [expr {$group eq "partial" ? "some loads without parasitics" : "no parasitics"}]
+    if {[dict exists $seen $name]} {
+        lappend tree_bare $name
+        check 0 "$text lies on $port_name's tree and has $missing"
+    } elseif {$group eq "partial" || $loads > 0 || $wire_text ne "no wire"} {
+        incr faults
+        check 0 "$text has $missing"
+    } else {
+        incr left_out
+        say "left out: $text, so it has no parasitics and no delay to time"
+    }
+}
+check [expr {![llength $tree_bare]}] \
+    "[expr {[dict size $seen] - [llength $tree_bare]}] of [dict size $seen] nets of $port_name's tree have parasitics [lrange $tree_bare 0 2]"
+check [expr {$faults == 0}] "$faults other nets with a load or a wire and without parasitics, $left_out left out without a load or a wire"
 check [expr {[dict size $reach] > 0}] "$port_name reaches [dict size $reach] scan enable pins"
 set tiles [get_cells -quiet -filter "ref_name == lmm_tile" *]
 check [expr {[llength $tile_pins] == [llength $tiles]}] \
