@@ -41,16 +41,86 @@ module, the file names and the pins are those of release 1.1's top, and the
 tile's views are release 1.1's. ``make handoff`` takes the top's files from
 ``build/lmm_top_eco``, the parasitics from sign-off's run of
 ``signoff/lmm_top_eco.toml``, and its constraints from
-``constraints/lmm_top.sdc`` followed by ``constraints/lmm_top_eco.sdc``.
-The second file changes the shift mode alone: it times ``scan_en`` from
-both clocks and cuts each clock's arrival at the other clock's scan enable
-pins. To write release 1.1's hand-off from the same commit, run ``make
-handoff handoff_source_lmm_top=lmm_top
-handoff_sdc_lmm_top=constraints/lmm_top.sdc``, which gave files equal to
-R12's byte for byte on a copy of R12's build.
+``constraints/lmm_top.sdc`` alone, in both modes, as that run reads them.
+To write release 1.1's hand-off from the same commit, run ``make handoff
+handoff_source_lmm_top=lmm_top``.
 
-In run R14, ``make handoff`` in a fresh clone of the release commit
-5b1cad1, after ``make signoff``, took 590 s and passed:
+Sign-off's shift mode holds ``scan_en`` at 1, so it times the shift but
+not the switch of ``scan_en`` between shift and capture. It cannot take
+that analysis. ``scan_en`` reaches the scan flops of both clocks, so it
+must be timed from each clock with each clock's arrival at the other
+clock's flops cut. Sign-off's crossing rule counts such a full false path
+between clocks as a crossing without a bound, as its timing help states,
+and a bound of one core period (7.518 ns) cannot hold the port's 8.0 ns
+budget plus the enable tree, up to 6.0 ns at the slow corner. ``make
+scan-enable`` and the flat check time the switch from each clock instead,
+with ``constraints/lmm_top_eco.sdc`` read after the top's constraints
+(*Integration notes*, section Release 1.2).
+
+The top's hand-off therefore holds two constraint files for the shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written from
+     - Use
+     - Checks
+   * - ``lmm_top_shift.sdc``
+     - ``constraints/lmm_top.sdc``, as sign-off reads it
+     - timing the shift, with ``scan_en`` held at 1
+     - exceptions, readback against sign-off, models
+   * - ``lmm_top_shift_scan_enable.sdc``
+     - ``constraints/lmm_top.sdc`` followed by ``constraints/lmm_top_eco.sdc``
+     - timing the switch of ``scan_en`` from each clock
+     - exceptions
+
+Read ``lmm_top_shift_scan_enable.sdc`` in place of ``lmm_top_shift.sdc``,
+not after it. Both are written by the timer in the shift mode, as the other
+hand-off constraints are. The added file calls sign-off's SDC library, so
+it is not handed off as it stands. The exception check holds the scan enable
+file to every exception that the two committed files apply, with its
+reason. No readback compares it with sign-off, which does not read it, and
+no timing model is written from it. The shift models come from the views
+stage of the ECO top, which still reads both files.
+
+This split was run on a copy of R14's build folder, after sign-off's timing
+group (``--only timing``) had run again on the ECO top with the shift mode
+reading the top's constraints alone. ``make handoff`` wrote a scan enable
+file equal to R14's ``lmm_top_shift.sdc`` but for its heading, and a new
+``lmm_top_shift.sdc``. Every other file equals R14's, the SPEF files below
+their date line. The steps printed:
+
+.. code-block:: none
+
+   handoff_sdc: lmm_top shift: 7 exceptions applied in this mode (7 single checks), 7 written (7 single checks), 0 missing, 0 not applied
+   make: handoff_sdc_shift_scan_enable of lmm_top_eco
+   handoff_sdc: lmm_top shift: 8 exceptions applied in this mode (6253 single checks), 8 written (6253 single checks), 0 missing, 0 not applied
+   handoff_readback: FAIL  lmm_top: sign-off's report names no final.def and final.gds of lmm_top_eco
+   handoff_readback: FAIL, 1 faults; 24 of 24 slacks agree with sign-off within 2% of the period
+   handoff_model: PASS, every port check of the models is within the tolerance
+
+All 24 slacks agree with sign-off's within 1.7 ps, and the top's shift
+setup slack at the slow corner is +6.268 ns in both. The readback's one
+fault comes from the partial sign-off run, whose report records the
+constraints that it read and no layout file. The readback passes only
+against a whole sign-off run of the ECO top, which was not made here. The
+model check compared 668 port checks of the top in each shift view, and
+the errors are R14's. ``scan_en``, held at 1, has no port check in the
+shift mode now, so the ``scan_*`` inputs count 32 ports in place of 33.
+``make handoff-bad`` refused each of its eight bad inputs, and its case of
+a last file without a reason now runs on the scan enable constraints.
+
+Read by hand in OpenSTA as the readback reads a hand-off file, the scan
+enable file gave no warning and no net without parasitics. Its worst shift
+setup slack is +5.182 ns at the slow corner, against +5.180 ns in R14's
+sign-off, when the shift mode timed ``scan_en``, and +7.038 ns at the fast
+corner.
+
+R14's hand-off was written before this split, when sign-off's shift mode
+and ``lmm_top_shift.sdc`` read both files. In run R14, ``make handoff`` in
+a fresh clone of the release commit 5b1cad1, after ``make signoff``, took
+590 s and passed:
 
 .. code-block:: none
 
@@ -61,7 +131,7 @@ In run R14, ``make handoff`` in a fresh clone of the release commit
 
 The readback of the ECO top agrees with sign-off within 1.7 ps, and its
 models' port errors lie between -1.5 and +17 ps at every corner in both
-modes (the scan outputs at slow). In the shift mode, the constraints record
+modes (the scan outputs at slow). In R14's shift mode, the constraints record
 two ``unset_case_analysis`` commands of the ECO file, each of which removes
 one case analysis set before it, and ``scan_en``'s two false paths name
 the 207 and 6,040 scan enable pins of the other clock, which make the
@@ -70,7 +140,9 @@ the ports (``-from`` one clock ``-through`` ``scan_en`` ``-to`` the other)
 for the model, whose inner pins are gone. The tile's LEF, Liberty,
 netlist and constraints in R14's hand-off equal R12's byte for byte; its
 GDS differs from R12's in date records alone (the layouts compare equal),
-and so do its SPEF files in their header's date.
+and so do its SPEF files in their header's date. The fill step now writes
+every GDS date as zero, so one layout gives one GDS (run record *GDS merge
+of the top*, section Dates in the GDS). The SPEF dates are sign-off's.
 
 The rest of this page describes release 1.1's hand-off, whose figures stay
 those of its runs.

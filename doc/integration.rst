@@ -8,7 +8,8 @@ it on the chip, connect its clocks, resets, supply and test ports, and close
 timing to its neighbors. The ports and registers are defined in the
 *Ashwell-LMM interface*, the function, floorplan and clocking in the
 *Ashwell-LMM specification*, and the files that you receive in
-*Hand-off views*.
+*Hand-off views*. Section Release 1.3: the 150 MHz grade covers the faster
+grade of release 1.3, and the other sections describe the 133 MHz grade.
 
 Every figure on this page comes from run R11, ``make signoff
 SIGNOFF_FLAGS=--record`` and then ``make handoff`` in a build folder of
@@ -60,22 +61,118 @@ result queue, and 331 nets were routed again. The scan chains hold the same
 flops in the same order. Sign-off's own comparison with release 1.1's
 layout (its ``frozen`` check) passed in run R13.
 
-The shift mode's constraints now time ``scan_en``. It has a budget of 8.0 ns
-(0.1 ns early) from the reference arrival of each clock, since it reaches
-the scan flops of both, and a false path cuts each clock's arrival at the
+The ECO top's constraints are release 1.1's in both modes, and its
+sign-off reads them alone. The shift mode holds ``scan_en`` at 1, so
+sign-off times the shift itself but not the switch of ``scan_en`` between
+shift and capture. Sign-off cannot take that analysis. ``scan_en`` reaches
+the scan flops of both clocks, so it must be timed from each clock, with
+each clock's arrival at the other clock's flops cut. Sign-off's crossing
+rule counts such a full false path between clocks as a crossing without a
+bound, as its timing help states. A bound of one core period (7.518 ns)
+cannot hold the port's 8.0 ns budget plus the enable tree, which takes up
+to 6.0 ns at the slow corner.
+
+The project's own checks time the switch instead, with the added
+constraint file ``constraints/lmm_top_eco.sdc`` read after the top's.
+``make scan-enable`` times every scan enable pin of the top from its own
+clock at the slow and fast corners, and the flat check (``make
+flat-timing``) times ``scan_en`` into each tile. Under that file
+``scan_en`` has a budget of 8.0 ns (0.1 ns early) from the reference
+arrival of each clock, and a false path cuts each clock's arrival at the
 other clock's scan enable pins. Drive ``scan_en`` so that it meets both
-budgets. The hand-off SDC of the shift mode holds these lines. The
-functional mode's constraints are those of release 1.1.
+budgets. The hand-off gives these constraints as
+``lmm_top_shift_scan_enable.sdc``, beside the shift mode's own
+``lmm_top_shift.sdc`` (*Hand-off views*, section Release 1.2).
 
 The figures below are release 1.1's (run R11) unless a sentence names a
 later run. In R13 the ECO top's worst setup slack at the slow corner is
 +0.455 ns (+0.494 ns in release 1.1), on a path from the fit unit to the
 result queue, its worst hold slack at the fast corner +0.078 ns as before,
-its worst setup slack in the shift mode +5.180 ns, at a ``scan_en`` path
-(+6.268 ns in release 1.1, with ``scan_en`` held), its power 209.48 mW and
-its static drop 0.20%, as before. ``make scan-enable`` timed all 6,247 scan
-enable pins of the top from their own clock: the worst setup slack is
-+5.178 ns and the worst hold slack +0.122 ns, both at ``clk`` flops.
+its power 209.48 mW and its static drop 0.20%, as before. With ``scan_en``
+held, sign-off's timing group gives a worst setup slack of +6.268 ns in
+the shift mode at the slow corner, as in release 1.1 (a timing-only run on
+a copy of R14's build folder; R13 and R14 gave +5.180 ns at a ``scan_en``
+path, when sign-off's shift mode timed ``scan_en``). ``make scan-enable``
+timed all 6,247 scan enable pins of the top from their own clock: the
+worst setup slack is +5.178 ns and the worst hold slack +0.122 ns, both
+at ``clk`` flops.
+
+Release 1.3: the 150 MHz grade
+------------------------------
+
+Release 1.3 adds a 150 MHz grade of the block beside the 133 MHz grade that
+the rest of this page describes. Its top, ``lmm_top_150``, has the function
+of release 1.2, ``SHARPNESS`` included, and holds four instances of its
+tile, ``lmm_tile_150``. The modules keep the names ``lmm_top`` and
+``lmm_tile``. The ports, their edges and their order along each edge are
+those of the 133 MHz grade (*Ashwell-LMM interface*, section The 150 MHz
+grade). Both levels are synthesized at the grade's period and laid out
+anew, so their layouts, netlists and timing models are the grade's own.
+
+The grade's sign-off and the project's own checks on it have not run yet,
+so this section gives no measured timing, insertion or outline figure of
+the grade's top.
+
+Views
+~~~~~
+
+The hand-off holds the views of ``lmm_tile_150`` and ``lmm_top_150``
+beside those of the 133 MHz grade: the GDS, the LEF, Liberty models at the
+slow, typical and fast corners in both modes, the netlist, the SPEF of each
+corner and the SDC of each mode (*Hand-off views*). Inside them the modules
+are named ``lmm_top`` and ``lmm_tile``, as in the 133 MHz grade's views, so
+read the views of one grade alone into your design.
+
+Clocking
+~~~~~~~~
+
+``clk`` must run at 150 MHz (6.666 ns) or slower and ``pclk`` at 50 MHz
+(20 ns) or slower, with no phase relation between them. The crossings inside
+the block are bounded by one core period, 6.666 ns, without clock latency,
+and have no hold check. To shift the chains, run both clocks at 20 ns or
+slower, as in the 133 MHz grade. The specification caps the core insertion
+delay at 5.1 ns to every flop and SRAM at the slow corner in this grade as
+well (*Ashwell-LMM specification*, section Clocking of the grade), so your
+tree up to the ``clk`` pin may take 5.1 ns less the grade's latest arrival
+inside the block, which its sign-off run is to give.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are those of section Port budgets, in nanoseconds,
+counted from the reference arrival of each clock, with the same drivers and
+loads. They are your side's delays and do not scale with the block's
+clock. Since the period is 0.852 ns shorter, each budget leaves less slack
+inside the block than in the 133 MHz grade. The tile's budgets are derived
+again at 6.666 ns (*Ashwell-LMM specification*, section Budgets of the
+grade).
+
+Outline
+~~~~~~~
+
+The grade is not a drop-in footprint for the 133 MHz grade. Each of its
+outlines follows the floorplan rules from the grade's own synthesis
+(*Ashwell-LMM specification*, section Floorplan of the grade), and
+synthesis at the shorter period can upsize cells and so widen the tile or
+the die. The floorplan stage of the grade's first tile layout gave the
+133 MHz tile's outline, 1434.24 x 408.24 um. The pins keep their edges and
+their order, but their positions along an edge can move with the outline.
+Plan your floorplan from the grade's own LEF of ``lmm_top``, and do not
+exchange one grade's views for the other's in a placed design.
+
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints are ``constraints/lmm_top_150.sdc`` and
+``constraints/lmm_tile_150.sdc``. They are the 133 MHz grade's with the
+core period, the bound of the crossings and the bound of ``rst_n`` and
+``presetn`` at 6.666 ns, and, in the tile's file, the port budgets derived
+again. Sign-off's shift mode holds ``scan_en`` at 1 at both levels of the
+grade, as it does for release 1.2's top. ``make scan-enable`` and the flat
+timing check time the switch of ``scan_en`` from each clock, with
+``constraints/lmm_top_eco.sdc`` read after ``constraints/lmm_top_150.sdc``.
+The *Ashwell-LMM specification*, section Scan enable in the shift mode,
+says why sign-off does not time it.
 
 Clocks
 ------

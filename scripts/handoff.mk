@@ -29,13 +29,23 @@ handoff_libs_lmm_top = $(call handoff_kit_libs,$(1)) $(HANDOFF)/lmm_tile/lmm_til
 # Sources of each level's hand-off
 # A level's files come from a build folder of the same name as its sign-off
 # run, and its constraints from the files that this run reads in order. The
-# top of release 1.2 is the ECO top, whose module is still lmm_top. Set
-# handoff_source_lmm_top=lmm_top and handoff_sdc_lmm_top=constraints/lmm_top.sdc
-# to write release 1.1's hand-off.
+# top of release 1.2 is the ECO top, whose module is still lmm_top, and whose
+# sign-off reads the top's constraints alone in both modes. Set
+# handoff_source_lmm_top=lmm_top to write release 1.1's hand-off.
 handoff_source_lmm_tile := lmm_tile
 handoff_sdc_lmm_tile := constraints/lmm_tile.sdc
 handoff_source_lmm_top := $(ECO)
-handoff_sdc_lmm_top := $(ECO_SDC)
+handoff_sdc_lmm_top := constraints/lmm_top.sdc
+
+# Constraints of the scan enable check
+# Sign-off's shift mode holds scan_en at 1, so it does not time the switch
+# between shift and capture. The scan enable check and the flat check time
+# it from both clocks with the ECO's added file read after the top's. The
+# top's hand-off gives these constraints as well, written in the shift mode
+# beside the shift mode's own, under a name that says what they are for.
+HANDOFF_SCAN_ENABLE_SDC := constraints/lmm_top.sdc constraints/lmm_top_eco.sdc
+handoff_scan_enable := $(HANDOFF)/lmm_top/lmm_top_shift_scan_enable.sdc
+handoff_extra_lmm_top := $(handoff_scan_enable)
 
 # Timing models: the functional mode's at each corner, and the shift mode's,
 # which ends in _shift
@@ -44,7 +54,7 @@ view_corner = $(firstword $(subst _, ,$(1)))
 view_mode = $(if $(findstring _shift,$(1)),shift,func)
 
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach view,$(HANDOFF_MODEL_VIEWS),_$(view).lib) \
-    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(handoff_extra_$(1))
 
 # Files of a level
 # The netlist and the layout are the final stage's. The SPEF of each corner
@@ -95,6 +105,24 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(handoff_source_$(1))/final.odb $(handoff_
 	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed $(handoff_sdc_$(1)) --level $(1) --mode $$* --out $$@
 endef
 $(foreach block,$(BLOCKS),$(eval $(call handoff_level,$(block))))
+
+# Scan enable constraints of the top, written as the shift mode's are. No
+# readback compares them with sign-off, which does not read them; the
+# exception check holds them to what the two files apply.
+$(handoff_scan_enable): $(BUILD)/$(handoff_source_lmm_top)/final.odb $(HANDOFF_SCAN_ENABLE_SDC) \
+    $(HANDOFF_WORK)/lmm_top/sources.txt scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_lmm_top) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lmm_top/lmm_top_$(corner).spef $(call handoff_libs_lmm_top,$(corner)))
+	@mkdir -p $(HANDOFF_WORK)/lmm_top
+	$(call logged,$(handoff_source_lmm_top),handoff_sdc_shift_scan_enable,LEVEL=lmm_top MODE=shift \
+	    CORNERS="$(HANDOFF_CORNERS)" SDC="$(HANDOFF_SCAN_ENABLE_SDC)" LEFS="$(handoff_lefs_lmm_top)" \
+	    DEF=$(BUILD)/$(handoff_source_lmm_top)/final.def \
+	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_lmm_top,$(corner))" SPEF_$(corner)=$(HANDOFF)/lmm_top/lmm_top_$(corner).spef) \
+	    OUT=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.pins.tsv \
+	    APPLIED=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
+	@grep "^handoff_sdc:" $(BUILD)/$(handoff_source_lmm_top)/logs/handoff_sdc_shift_scan_enable.log
+	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.raw.sdc \
+	    --applied $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.applied.sdc --committed $(HANDOFF_SCAN_ENABLE_SDC) \
+	    --level lmm_top --mode shift --scan-enable --out $@
 
 # Readback of one level, mode and corner in a plain timer, from the
 # hand-off files alone: level, mode, corner, constraints, figures folder
@@ -177,16 +205,17 @@ handoff-model: $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS), 
 # that source sign-off's SDC library, an exception without a reason, the
 # top's functional constraints without the hold false path from the reset
 # ports, a record of the applied exceptions that ends early, and a written
-# case analysis that a later command of the constraints removed. Where the
-# top reads more than one constraints file, the step must also refuse the
-# shift mode when the last file has no reason above its first false path.
+# case analysis that a later command of the constraints removed. It must
+# also refuse the top's scan enable constraints when their last file has no
+# reason above its first false path.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKE_BAD := $(HANDOFF_PYTHON) tests/cases/handoff_constraints/make_bad.py
 handoff_tile_applied := $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.applied.sdc
 handoff_top_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_func.applied.sdc
 handoff_top_shift_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_shift.applied.sdc
-handoff_top_last_sdc := $(lastword $(handoff_sdc_lmm_top))
-handoff_top_bad_sdc := $(filter-out $(handoff_top_last_sdc),$(handoff_sdc_lmm_top)) $(HANDOFF_BAD)/reason_last.sdc
+handoff_scan_enable_work := $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable
+handoff_scan_enable_last := $(lastword $(HANDOFF_SCAN_ENABLE_SDC))
+handoff_scan_enable_bad := $(filter-out $(handoff_scan_enable_last),$(HANDOFF_SCAN_ENABLE_SDC)) $(HANDOFF_BAD)/reason_last.sdc
 $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc tests/cases/handoff_constraints/make_bad.py
 	@mkdir -p $(@D)
 	$(HANDOFF_MAKE_BAD) budget $< $@ "cost_data[0]" 5.0
@@ -195,6 +224,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,lmm_tile,func
     $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc,$(HANDOFF_BAD)/readback,readback_bad)))
 
 handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_func.sdc $(HANDOFF)/lmm_top/lmm_top_shift.sdc \
+    $(handoff_scan_enable) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/lmm_tile_func_$(corner).txt \
     $(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
 	$(call check_bad,handoff_bad,$(HANDOFF_PYTHON) scripts/handoff_readback.py --figures $(HANDOFF_BAD)/readback \
@@ -225,9 +255,8 @@ handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_fu
 	$(call check_bad,handoff_sdc_unset,$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift.raw.sdc \
 	    --applied $(HANDOFF_BAD)/unset.applied.sdc --committed $(handoff_sdc_lmm_top) --level lmm_top --mode shift \
 	    --out $(HANDOFF_BAD)/unset.sdc,"not applied: set_case_analysis 1 port test_mode")
-ifneq ($(word 2,$(handoff_sdc_lmm_top)),)
-	$(HANDOFF_MAKE_BAD) reason $(handoff_top_last_sdc) $(HANDOFF_BAD)/reason_last.sdc set_false_path
+	$(HANDOFF_MAKE_BAD) reason $(handoff_scan_enable_last) $(HANDOFF_BAD)/reason_last.sdc set_false_path
 	$(call check_bad,handoff_sdc_reason_last,$(HANDOFF_PYTHON) scripts/handoff_sdc.py \
-	    --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift.raw.sdc --applied $(handoff_top_shift_applied) \
-	    --committed $(handoff_top_bad_sdc) --level lmm_top --mode shift --out $(HANDOFF_BAD)/reason_last_out.sdc,"no written reason")
-endif
+	    --raw $(handoff_scan_enable_work).raw.sdc --applied $(handoff_scan_enable_work).applied.sdc \
+	    --committed $(handoff_scan_enable_bad) --level lmm_top --mode shift --scan-enable \
+	    --out $(HANDOFF_BAD)/reason_last_out.sdc,"no written reason")

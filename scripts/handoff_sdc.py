@@ -346,6 +346,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scan-enable", action="store_true",
+                        help="the scan enable check's constraints, which time scan_en in the shift mode")
     args = parser.parse_args()
 
     # Read both files
@@ -406,7 +408,16 @@ def main():
         "clock arrival at its reference pin, one register of the level near the mean arrival at every corner. Each "
         "exception carries the reason that the committed constraints give for it.",
         73, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
-    title = [f"# {args.level} hand-off constraints, {MODES.get(args.mode, args.mode + ' mode')}", "#"] + paragraph + [
+    heading = f"# {args.level} hand-off constraints, {MODES.get(args.mode, args.mode + ' mode')}"
+    if args.scan_enable:
+        # Say which analysis the file serves, since sign-off's shift mode reads the first file alone
+        heading += ", scan_en timed"
+        paragraph += ["#"] + textwrap.wrap(
+            f"Sign-off's {args.mode} mode reads {args.committed[0]} alone and holds scan_en at 1. These constraints "
+            "time the switch of scan_en between shift and capture from each clock, as the scan enable check does. "
+            f"Read them in place of {args.level}_{args.mode}.sdc, not after it.",
+            73, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
+    title = [heading, "#"] + paragraph + [
         "",
         "# Units of the kit's Liberty",
         "set_units -time ns -capacitance pF",
