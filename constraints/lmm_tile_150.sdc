@@ -44,8 +44,12 @@ set_load 0.020 [all_outputs]
 #   cost outputs: 2.35 ns outside, 0.7 ns inside;
 #     2.35 + (6.441 - 3.05) / 2 = 4.05, so 4.0 ns
 #   scan ports in the functional mode: scan_in 4.7 ns outside, 1.2 ns
-#     inside; 4.7 + (6.441 - 5.9) / 2 = 4.97, so 4.95 ns. scan_out 5.5 ns
-#     outside, 0.7 ns inside; 5.5 + (6.441 - 6.2) / 2 = 5.62, so 5.6 ns
+#     inside; 4.7 + (6.441 - 5.9) / 2 = 4.97, so 4.95 ns. scan_out was
+#     5.5 ns outside and 0.7 ns inside, so 5.6 ns, which the grade's first
+#     layouts measured again: the tile's last chain flop and its drivers
+#     took 0.95 ns inside, and the top's worst path from a tile's scan_out
+#     pin to its port (tile 0) took 4.8 ns of the cycle outside, with the
+#     port's 3.0 ns. 4.8 + (6.441 - 5.75) / 2 = 5.15 ns
 # While the chains shift at 20 ns, every port gets 8.0 ns, as at the top.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -58,7 +62,7 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -max 3.45 [get_ports scan_en]
     set_output_delay {*}$outside -max 4.0 $costs
     set_input_delay {*}$outside -max 4.95 [get_ports scan_in*]
-    set_output_delay {*}$outside -max 5.6 [get_ports scan_out*]
+    set_output_delay {*}$outside -max 5.15 [get_ports scan_out*]
 } else {
     set_input_delay {*}$outside -max 8.0 [all_inputs -no_clocks]
     set_output_delay {*}$outside -max 8.0 [all_outputs]

@@ -73,7 +73,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 5.6]
+output_ns = [0.0, 5.15]
 
 # Every port while the chains shift, as at the top
 [[timing.port]]
