@@ -2,10 +2,12 @@ Hand-off views
 ==============
 
 The hand-off holds the views of ``lmm_tile`` and ``lmm_top`` that you need to
-place the block on the chip and time it there. ``make handoff`` collects them
-from the final layouts of a signed-off build into ``build/handoff/<level>/``
-and checks them. It takes sign-off's parasitics and compares its own timing
-with sign-off's figures, so run ``make signoff`` on the same build first.
+place the block on the chip and time it there, for both grades, 133 MHz and
+150 MHz. ``make handoff`` collects them from the final layouts of a
+signed-off build into ``build/handoff/<level>/`` and checks them. Section
+Release 1.3 says which folder holds which grade. The target takes
+sign-off's parasitics and compares its own timing with sign-off's figures,
+so run ``make signoff`` on the same build first.
 The target stops with a message when a sign-off file is missing, and the
 readback fails when a final DEF or GDS, or a tile view that the top's
 sign-off read, differs from the file that sign-off read.
@@ -144,8 +146,270 @@ and so do its SPEF files in their header's date. The fill step now writes
 every GDS date as zero, so one layout gives one GDS (run record *GDS merge
 of the top*, section Dates in the GDS). The SPEF dates are sign-off's.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 150 MHz grade, whose levels ``lmm_tile_150`` and
+``lmm_top_150`` keep the modules ``lmm_tile`` and ``lmm_top``. ``make
+handoff`` writes the grade's views beside the 133 MHz grade's, one folder
+for each level of each grade. A folder is named after the level, and its
+files after the module, so both grades give the same file names and the
+folder tells you the grade.
+
+.. list-table:: Hand-off folders
+   :header-rows: 1
+
+   * - Folder
+     - Grade
+     - Module
+     - Made from
+   * - ``handoff/lmm_tile/``
+     - 133 MHz (7.518 ns)
+     - ``lmm_tile``
+     - ``build/lmm_tile``, sign-off's run ``lmm_tile`` and
+       ``constraints/lmm_tile.sdc``
+   * - ``handoff/lmm_top/``
+     - 133 MHz (7.518 ns)
+     - ``lmm_top``, release 1.2's ECO top
+     - ``build/lmm_top_eco``, sign-off's run ``lmm_top_eco`` and
+       ``constraints/lmm_top.sdc``
+   * - ``handoff/lmm_tile_150/``
+     - 150 MHz (6.666 ns)
+     - ``lmm_tile``
+     - ``build/lmm_tile_150``, sign-off's run ``lmm_tile_150`` and
+       ``constraints/lmm_tile_150.sdc``
+   * - ``handoff/lmm_top_150/``
+     - 150 MHz (6.666 ns)
+     - ``lmm_top``, with ``SHARPNESS`` in the result word
+     - ``build/lmm_top_150``, sign-off's run ``lmm_top_150`` and
+       ``constraints/lmm_top_150.sdc``
+
+Each folder holds the files below, where ``<module>`` is ``lmm_tile`` or
+``lmm_top``. ``SHA256SUMS`` in ``handoff/`` gives the checksum of every
+file of both grades, 58 in all.
+
+.. list-table:: Files of a folder
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<module>.gds``
+     - final GDS with metal and Activ fill; at the top, the grade's tiles
+       and the SRAMs merged
+   * - ``<module>.lef``
+     - abstract of the views stage
+   * - ``<module>.v``
+     - netlist of the final stage, with scan chains
+   * - ``<module>_slow.lib``, ``<module>_typ.lib``, ``<module>_fast.lib``
+     - timing models of the functional mode
+   * - ``<module>_slow_shift.lib``, ``<module>_typ_shift.lib``,
+       ``<module>_fast_shift.lib``
+     - timing models of the scan shift mode
+   * - ``<module>_slow.spef``, ``<module>_typ.spef``, ``<module>_fast.spef``
+     - sign-off's extraction, which its timing read
+   * - ``<module>_func.sdc``, ``<module>_shift.sdc``
+     - the constraints of each mode as sign-off reads them, written by the
+       timer
+   * - ``lmm_top_shift_scan_enable.sdc``, in the top folders only
+     - the scan enable analysis's constraints, the top's file followed by
+       ``constraints/lmm_top_eco.sdc``
+
+Read the grade's top with the grade's tile, ``lmm_tile.lef`` and
+``lmm_tile_<corner>.lib`` from ``handoff/lmm_tile_150/``, as its sign-off
+reads the grade's tile.
+The two grades' tiles and tops share their module, cell and GDS structure
+names, so one chip takes the views of one grade. The first line of each
+hand-off SDC names the level, and its clock ``clk`` has a period of 6.666
+ns in the grade's functional mode and 7.518 ns in the 133 MHz grade's.
+
+The grade's top hands off its scan enable file as the ECO top does, and
+you read it in place of ``lmm_top_shift.sdc`` to time the switch of
+``scan_en``. The grade's timing models are written by the views stage of
+each level, from the level's own constraints alone. In both modes they
+hold ``scan_en`` at a constant, so no model of the grade's top has an arc
+from ``scan_en``. The ECO top's shift models were written with both of its
+files and do have them. To time the switch of ``scan_en`` into the grade's
+top, read its netlist, SPEF and scan enable file.
+
+The readback of the grade's top reads the grade's tile from the hand-off.
+It also checks that the main mode's clock period of each level's hand-off
+SDC equals the period that the level's sign-off run timed, so that a
+folder cannot hold the other grade's constraints. ``make handoff-bad``
+refuses the grade's tile folder with the 133 MHz tile's functional SDC:
+
+.. code-block:: none
+
+   handoff_readback: FAIL  lmm_tile_150 func: the hand-off constraints give clk a period of 7.518 ns, and sign-off timed it at 6.666 ns
+
+The figures below come from ``make handoff`` on commit 50d390b with the
+hand-off scripts of this section. Its build folder held a copy of R14's
+133 MHz grade, and the grade's first layouts and whole sign-off runs, run
+Q1 (the grade's settings of commit fade08b, with the tile's scan_out
+budget of 5.6 ns). Those two runs gave FAIL and not SIGNOFF PASS. The tile's
+one failed check is ``record``, since ``runs/signoff.csv`` has no row for
+the grade's levels before their first recorded run. The top's are
+``record`` and ``levels``, which fails because the tile's run says FAIL.
+Every other check of both runs passed. The grade's hand-off is to be made
+again from the release run.
+
+.. code-block:: none
+
+   handoff_sdc: lmm_tile_150 func: 1 exception applied in this mode (1 single check), 1 written (1 single check), 0 missing, 0 not applied
+   handoff_sdc: lmm_tile_150 shift: 1 exception applied in this mode (1 single check), 1 written (1 single check), 0 missing, 0 not applied
+   handoff_sdc: lmm_top_150 func: 8 exceptions applied in this mode (10 single checks), 8 written (10 single checks), 0 missing, 0 not applied
+   handoff_sdc: lmm_top_150 shift: 7 exceptions applied in this mode (7 single checks), 7 written (7 single checks), 0 missing, 0 not applied
+   handoff_sdc: lmm_top_150 shift: 8 exceptions applied in this mode (6253 single checks), 8 written (6253 single checks), 0 missing, 0 not applied
+
+The last line is the grade's scan enable file, whose false paths through
+``scan_en`` name the same 207 and 6,040 scan enable pins as the ECO top's.
+Read by hand in OpenSTA as the readback reads a hand-off file, that file
+gave no warning and no loaded net without parasitics. Its worst shift setup
+slack is +3.403 ns at the slow corner, against +5.197 ns with ``scan_en``
+held at 1, and +6.111 ns at the fast corner. No sign-off figure compares
+with these.
+All 24 slacks of the grade agree with sign-off's, the furthest by 2.8 ps.
+
+.. list-table:: Readback of the grade against sign-off (ns, difference in ps)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, hand-off
+     - Difference
+     - Hold, sign-off
+     - Hold, hand-off
+     - Difference
+   * - ``lmm_tile_150``
+     - func
+     - slow
+     - 0.023261
+     - 0.026058
+     - +2.8
+     - 0.254614
+     - 0.257145
+     - +2.5
+   * - ``lmm_tile_150``
+     - func
+     - typical
+     - 0.312793
+     - 0.314038
+     - +1.2
+     - 0.187508
+     - 0.188634
+     - +1.1
+   * - ``lmm_tile_150``
+     - func
+     - fast
+     - 0.472588
+     - 0.473148
+     - +0.6
+     - 0.091456
+     - 0.091456
+     - 0.0
+   * - ``lmm_tile_150``
+     - shift
+     - slow
+     - 8.463746
+     - 8.460949
+     - -2.8
+     - 0.254614
+     - 0.257145
+     - +2.5
+   * - ``lmm_tile_150``
+     - shift
+     - typical
+     - 9.729161
+     - 9.727917
+     - -1.2
+     - 0.187508
+     - 0.188634
+     - +1.1
+   * - ``lmm_tile_150``
+     - shift
+     - fast
+     - 10.472080
+     - 10.471519
+     - -0.6
+     - 0.091462
+     - 0.091462
+     - 0.0
+   * - ``lmm_top_150``
+     - func
+     - slow
+     - 0.301445
+     - 0.301445
+     - 0.0
+     - 0.142119
+     - 0.143986
+     - +1.9
+   * - ``lmm_top_150``
+     - func
+     - typical
+     - 1.240634
+     - 1.242681
+     - +2.0
+     - 0.117206
+     - 0.115354
+     - -1.9
+   * - ``lmm_top_150``
+     - func
+     - fast
+     - 1.713587
+     - 1.715295
+     - +1.7
+     - 0.061206
+     - 0.061206
+     - 0.0
+   * - ``lmm_top_150``
+     - shift
+     - slow
+     - 5.197488
+     - 5.197488
+     - 0.0
+     - 0.142119
+     - 0.143986
+     - +1.9
+   * - ``lmm_top_150``
+     - shift
+     - typical
+     - 5.780890
+     - 5.780890
+     - 0.0
+     - 0.117206
+     - 0.115354
+     - -1.9
+   * - ``lmm_top_150``
+     - shift
+     - fast
+     - 6.111266
+     - 6.111266
+     - 0.0
+     - 0.061213
+     - 0.061213
+     - 0.0
+
+The model check compared 360 port checks of the grade's tile in each view,
+and 666 of its top in each functional view and 668 in each shift view, as
+at the 133 MHz grade. Every error is within its tolerance, between -23 and
++26 ps at the tile and between -20 and +31 ps at the top. The 133 MHz
+tile's lie between -27 and +32 ps in the same run.
+
+In the same run the 133 MHz grade's 29 files equal those of the hand-off
+that the previous section describes, but for date records. The build
+folder's final GDS files of that grade had been written again by the fill
+step, which now writes zero dates, and their layouts equal R14's. The
+top's SPEF files come from another run of sign-off. The readback failed
+on that grade alone, for causes of the build folder. Its GDS files differ
+from R14's, which its sign-off runs read, and its sign-off run of the ECO
+top read both of the top's files in the shift mode. A whole sign-off run
+of the 133 MHz grade with the current constraints is needed for that grade's
+readback to pass. ``make handoff-bad`` refused each of its nine bad inputs.
+
 The rest of this page describes release 1.1's hand-off, whose figures stay
-those of its runs.
+those of its runs. The grade's levels are handed off and checked the same
+way.
 
 Running it
 ----------

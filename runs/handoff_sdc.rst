@@ -96,3 +96,63 @@ and on a record cut before its closing count. The check does not time the
 paths under each exception or judge whether an exception is right, and a
 constraint that reaches the timer through another command than the
 exception commands would not be recorded.
+
+The 150 MHz grade
+-----------------
+
+With the grade's levels in ``BLOCKS`` at commit 50d390b, ``make handoff``
+stops before it writes a file of the grade. Asked for the grade's tile's
+slow SPEF in a copy of the build folder, it printed:
+
+.. code-block:: none
+
+   handoff: .../signoff//parasitics/slow_1p08V_125C.spef is missing; run sign-off on this build first
+
+The hand-off rules took each level's build folder, sign-off run and
+constraints from settings that only the 133 MHz grade's levels had, so the
+grade's levels got an empty sign-off run name. The files were also named
+after the level, where the grade's levels keep their modules' names.
+
+The rules now give each level of the grade its build folder and sign-off
+run of the same name, its own constraints and, at the top, the grade's
+tile from the hand-off and a scan enable file from
+``constraints/lmm_top_150.sdc`` followed by ``constraints/lmm_top_eco.sdc``.
+Files take the module's name in a folder named after the level. The
+readback also compares the main mode's clock period of each hand-off SDC
+with the period that sign-off timed. A shift view is now named as made from
+its corner's functional view, since make had taken the functional view's
+rule for it when neither existed yet, and the session stopped on the corner
+name ``slow_shift``.
+
+.. list-table:: Before and after, on commit 50d390b
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After: files; exceptions applied, written, missing
+   * - ``lmm_tile_150`` func
+     - stopped, no file
+     - 14 files; 1, 1, 0
+   * - ``lmm_tile_150`` shift
+     - stopped, no file
+     - 1, 1, 0
+   * - ``lmm_top_150`` func
+     - stopped, no file
+     - 15 files; 8, 8, 0 (10 single checks)
+   * - ``lmm_top_150`` shift
+     - stopped, no file
+     - 7, 7, 0 (7 single checks)
+   * - ``lmm_top_150`` shift, scan enable file
+     - stopped, no file
+     - 8, 8, 0 (6,253 single checks)
+
+The readback of both grade levels agreed with sign-off's 24 slacks within
+2.8 ps, and the model check passed at every view. *Hand-off views*
+(section Release 1.3) gives the run's build folder, its figures and the
+133 MHz grade's result in the same run. ``make handoff-bad`` refused its
+new bad input, the grade's tile folder with the 133 MHz tile's functional
+constraints:
+
+.. code-block:: none
+
+   handoff_readback: FAIL  lmm_tile_150 func: the hand-off constraints give clk a period of 7.518 ns, and sign-off timed it at 6.666 ns

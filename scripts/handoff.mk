@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of both grades
 
 # Hand-off, its work files and sign-off's runs, which must judge this build
 HANDOFF ?= $(BUILD)/handoff
@@ -18,13 +18,18 @@ sram_corner_slow := slow_1p08V_125C
 sram_corner_typ := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
 
-# Views that each level is read with; the top reads the tile's hand-off
+# Views that each level is read with; each top reads its grade's tile
+# from the hand-off
 handoff_kit_lefs := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/$(SRAM).lef
 handoff_kit_libs = $(KIT)/lib/sg13g2_stdcell_$(corner_name_$(1)).lib $(KIT)/lib/$(SRAM)_$(sram_corner_$(1)).lib
 handoff_lefs_lmm_tile := $(handoff_kit_lefs)
 handoff_lefs_lmm_top := $(handoff_kit_lefs) $(HANDOFF)/lmm_tile/lmm_tile.lef
 handoff_libs_lmm_tile = $(call handoff_kit_libs,$(1))
 handoff_libs_lmm_top = $(call handoff_kit_libs,$(1)) $(HANDOFF)/lmm_tile/lmm_tile_$(1).lib
+handoff_lefs_lmm_tile_150 := $(handoff_kit_lefs)
+handoff_lefs_lmm_top_150 := $(handoff_kit_lefs) $(HANDOFF)/lmm_tile_150/lmm_tile.lef
+handoff_libs_lmm_tile_150 = $(call handoff_kit_libs,$(1))
+handoff_libs_lmm_top_150 = $(call handoff_kit_libs,$(1)) $(HANDOFF)/lmm_tile_150/lmm_tile_$(1).lib
 
 # Sources of each level's hand-off
 # A level's files come from a build folder of the same name as its sign-off
@@ -37,15 +42,30 @@ handoff_sdc_lmm_tile := constraints/lmm_tile.sdc
 handoff_source_lmm_top := $(ECO)
 handoff_sdc_lmm_top := constraints/lmm_top.sdc
 
+# The 150 MHz grade's levels come from their own build folders and sign-off
+# runs. A level's files are named after its module and stand in a folder
+# named after the level, such as handoff/lmm_tile_150/lmm_tile.gds.
+handoff_source_lmm_tile_150 := lmm_tile_150
+handoff_sdc_lmm_tile_150 := constraints/lmm_tile_150.sdc
+handoff_source_lmm_top_150 := lmm_top_150
+handoff_sdc_lmm_top_150 := constraints/lmm_top_150.sdc
+handoff_name = $(call design_of,$(1))
+handoff_stem = $(HANDOFF)/$(1)/$(call handoff_name,$(1))
+
 # Constraints of the scan enable check
 # Sign-off's shift mode holds scan_en at 1, so it does not time the switch
 # between shift and capture. The scan enable check and the flat check time
 # it from both clocks with the ECO's added file read after the top's. The
 # top's hand-off gives these constraints as well, written in the shift mode
 # beside the shift mode's own, under a name that says what they are for.
+# The grade's top reads the same added file after its own constraints.
 HANDOFF_SCAN_ENABLE_SDC := constraints/lmm_top.sdc constraints/lmm_top_eco.sdc
-handoff_scan_enable := $(HANDOFF)/lmm_top/lmm_top_shift_scan_enable.sdc
+handoff_scan_enable_sdc_lmm_top := $(HANDOFF_SCAN_ENABLE_SDC)
+handoff_scan_enable_sdc_lmm_top_150 := constraints/lmm_top_150.sdc constraints/lmm_top_eco.sdc
+handoff_scan_enable_of = $(call handoff_stem,$(1))_shift_scan_enable.sdc
+handoff_scan_enable := $(call handoff_scan_enable_of,lmm_top)
 handoff_extra_lmm_top := $(handoff_scan_enable)
+handoff_extra_lmm_top_150 := $(call handoff_scan_enable_of,lmm_top_150)
 
 # Timing models: the functional mode's at each corner, and the shift mode's,
 # which ends in _shift
@@ -53,7 +73,7 @@ HANDOFF_MODEL_VIEWS := $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=%_shift)
 view_corner = $(firstword $(subst _, ,$(1)))
 view_mode = $(if $(findstring _shift,$(1)),shift,func)
 
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach view,$(HANDOFF_MODEL_VIEWS),_$(view).lib) \
+handoff_files = $(addprefix $(call handoff_stem,$(1)),.gds .lef .v $(foreach view,$(HANDOFF_MODEL_VIEWS),_$(view).lib) \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) $(handoff_extra_$(1))
 
 # Files of a level
@@ -68,75 +88,94 @@ $(HANDOFF_WORK)/$(1)/sources.txt: FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; \
 	    echo "handoff: $(1) now comes from $(handoff_source_$(1)) with $(handoff_sdc_$(1))"; fi
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(handoff_source_$(1))/final.gds $(HANDOFF_WORK)/$(1)/sources.txt
+$(call handoff_stem,$(1)).gds: $(BUILD)/$(handoff_source_$(1))/final.gds $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(handoff_source_$(1))/final.odb $(HANDOFF_WORK)/$(1)/sources.txt
+$(call handoff_stem,$(1)).v: $(BUILD)/$(handoff_source_$(1))/final.odb $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $(BUILD)/$(handoff_source_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(handoff_source_$(1))/views/$(1).lef $(HANDOFF_WORK)/$(1)/sources.txt
+$(call handoff_stem,$(1)).lef: $(BUILD)/$(handoff_source_$(1))/views/$(call handoff_name,$(1)).lef \
+    $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(handoff_source_$(1))/views/$(1)_%.lib $(HANDOFF_WORK)/$(1)/sources.txt
+$(call handoff_stem,$(1))_%.lib: $(BUILD)/$(handoff_source_$(1))/views/$(call handoff_name,$(1))_%.lib \
+    $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SIGNOFF)/$(handoff_source_$(1))/parasitics/$$$$(corner_name_$$$$*).spef \
+$(call handoff_stem,$(1))_%.spef: $(HANDOFF_SIGNOFF)/$(handoff_source_$(1))/parasitics/$$$$(corner_name_$$$$*).spef \
     $(HANDOFF_WORK)/$(1)/sources.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Constraints of one mode, written by the timer on the final layout with
 # every corner loaded, then given the reasons of their exceptions
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(handoff_source_$(1))/final.odb $(handoff_sdc_$(1)) $(HANDOFF_WORK)/$(1)/sources.txt \
-    scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_$(1)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_libs_$(1),$(corner)))
+$(call handoff_stem,$(1))_%.sdc: $(BUILD)/$(handoff_source_$(1))/final.odb $(handoff_sdc_$(1)) \
+    $(HANDOFF_WORK)/$(1)/sources.txt scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1))_$(corner).spef $(call handoff_libs_$(1),$(corner)))
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	$$(call logged,$(handoff_source_$(1)),handoff_sdc_$$*,LEVEL=$(1) MODE=$$* CORNERS="$(HANDOFF_CORNERS)" SDC="$(handoff_sdc_$(1))" \
 	    LEFS="$(handoff_lefs_$(1))" DEF=$(BUILD)/$(handoff_source_$(1))/final.def \
-	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" \
+	    SPEF_$(corner)=$(call handoff_stem,$(1))_$(corner).spef) \
 	    OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/$(1)/$(1)_$$*.pins.tsv \
 	    APPLIED=$(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
 	@grep "^handoff_sdc:" $(BUILD)/$(handoff_source_$(1))/logs/handoff_sdc_$$*.log
 	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_$$*.raw.sdc \
-	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed $(handoff_sdc_$(1)) --level $(1) --mode $$* --out $$@
+	    --applied $(HANDOFF_WORK)/$(1)/$(1)_$$*.applied.sdc --committed $(handoff_sdc_$(1)) --level $(1) \
+	    --name $(call handoff_name,$(1)) --mode $$* --out $$@
 endef
 $(foreach block,$(BLOCKS),$(eval $(call handoff_level,$(block))))
 
-# Scan enable constraints of the top, written as the shift mode's are. No
+# Shift views
+# A shift view is made from the functional view of its corner. Naming that
+# view here lets make take the shift view's rule when neither view exists
+# yet, and not the functional view's rule, whose pattern matches it too.
+define handoff_shift_view
+$(BUILD)/$(handoff_source_$(1))/views/$(call handoff_name,$(1))_$(2)_shift.lib: \
+    $(BUILD)/$(handoff_source_$(1))/views/$(call handoff_name,$(1))_$(2).lib
+endef
+$(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_shift_view,$(block),$(corner)))))
+
+# Scan enable constraints of each top, written as the shift mode's are. No
 # readback compares them with sign-off, which does not read them; the
 # exception check holds them to what the two files apply.
-$(handoff_scan_enable): $(BUILD)/$(handoff_source_lmm_top)/final.odb $(HANDOFF_SCAN_ENABLE_SDC) \
-    $(HANDOFF_WORK)/lmm_top/sources.txt scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_lmm_top) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lmm_top/lmm_top_$(corner).spef $(call handoff_libs_lmm_top,$(corner)))
-	@mkdir -p $(HANDOFF_WORK)/lmm_top
-	$(call logged,$(handoff_source_lmm_top),handoff_sdc_shift_scan_enable,LEVEL=lmm_top MODE=shift \
-	    CORNERS="$(HANDOFF_CORNERS)" SDC="$(HANDOFF_SCAN_ENABLE_SDC)" LEFS="$(handoff_lefs_lmm_top)" \
-	    DEF=$(BUILD)/$(handoff_source_lmm_top)/final.def \
-	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_lmm_top,$(corner))" SPEF_$(corner)=$(HANDOFF)/lmm_top/lmm_top_$(corner).spef) \
-	    OUT=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.pins.tsv \
-	    APPLIED=$(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
-	@grep "^handoff_sdc:" $(BUILD)/$(handoff_source_lmm_top)/logs/handoff_sdc_shift_scan_enable.log
-	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.raw.sdc \
-	    --applied $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable.applied.sdc --committed $(HANDOFF_SCAN_ENABLE_SDC) \
-	    --level lmm_top --mode shift --scan-enable --out $@
+define handoff_scan_enable_level
+$(call handoff_scan_enable_of,$(1)): $(BUILD)/$(handoff_source_$(1))/final.odb $(handoff_scan_enable_sdc_$(1)) \
+    $(HANDOFF_WORK)/$(1)/sources.txt scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(handoff_lefs_$(1)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_stem,$(1))_$(corner).spef $(call handoff_libs_$(1),$(corner)))
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	$$(call logged,$(handoff_source_$(1)),handoff_sdc_shift_scan_enable,LEVEL=$(1) MODE=shift \
+	    CORNERS="$(HANDOFF_CORNERS)" SDC="$(handoff_scan_enable_sdc_$(1))" LEFS="$(handoff_lefs_$(1))" \
+	    DEF=$(BUILD)/$(handoff_source_$(1))/final.def \
+	    $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call handoff_libs_$(1),$(corner))" \
+	    SPEF_$(corner)=$(call handoff_stem,$(1))_$(corner).spef) \
+	    OUT=$(HANDOFF_WORK)/$(1)/$(1)_shift_scan_enable.raw.sdc PIN_REPORT=$(HANDOFF_WORK)/$(1)/$(1)_shift_scan_enable.pins.tsv \
+	    APPLIED=$(HANDOFF_WORK)/$(1)/$(1)_shift_scan_enable.applied.sdc timeout $(HANDOFF_TIMEOUT) $(OPENROAD) scripts/handoff_sdc.tcl)
+	@grep "^handoff_sdc:" $(BUILD)/$(handoff_source_$(1))/logs/handoff_sdc_shift_scan_enable.log
+	$(HANDOFF_PYTHON) scripts/handoff_sdc.py --raw $(HANDOFF_WORK)/$(1)/$(1)_shift_scan_enable.raw.sdc \
+	    --applied $(HANDOFF_WORK)/$(1)/$(1)_shift_scan_enable.applied.sdc --committed $(handoff_scan_enable_sdc_$(1)) \
+	    --level $(1) --name $(call handoff_name,$(1)) --mode shift --scan-enable --out $$@
+endef
+$(foreach block,$(filter $(BLOCKS),lmm_top lmm_top_150),$(eval $(call handoff_scan_enable_level,$(block))))
 
 # Readback of one level, mode and corner in a plain timer, from the
 # hand-off files alone: level, mode, corner, constraints, figures folder
 # and log name
 define handoff_readback
-$(strip $(5))/$(1)_$(2)_$(3).txt: $(4) $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF)/$(1)/$(1).v $(call handoff_libs_$(1),$(3)) \
-    scripts/handoff_readback.tcl
+$(strip $(5))/$(1)_$(2)_$(3).txt: $(4) $(call handoff_stem,$(1))_$(3).spef $(call handoff_stem,$(1)).v \
+    $(call handoff_libs_$(1),$(3)) scripts/handoff_readback.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(handoff_source_$(1)),$(strip $(6))_$(2)_$(3),LEVEL=$(1) MODE=$(2) CORNER=$(3) \
-	    LIBS="$(call handoff_libs_$(1),$(3))" NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(strip $(4)) \
-	    SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef FIGURES=$$@ timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_readback.tcl)
+	$$(call logged,$(handoff_source_$(1)),$(strip $(6))_$(2)_$(3),LEVEL=$(call handoff_name,$(1)) MODE=$(2) CORNER=$(3) \
+	    LIBS="$(call handoff_libs_$(1),$(3))" NETLIST=$(call handoff_stem,$(1)).v SDC=$(strip $(4)) \
+	    SPEF=$(call handoff_stem,$(1))_$(3).spef FIGURES=$$@ timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_readback.tcl)
 endef
 $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_readback,$(block),$(mode),$(corner),$(HANDOFF)/$(block)/$(block)_$(mode).sdc,$(HANDOFF_WORK)/readback,readback)))))
+    $(eval $(call handoff_readback,$(block),$(mode),$(corner),$(call handoff_stem,$(block))_$(mode).sdc, \
+    $(HANDOFF_WORK)/readback,readback)))))
 
 # Port timing of one level and model view (a corner, and the mode that the
 # view's name gives), from its layout and from its model. The layout's
@@ -144,21 +183,23 @@ $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAN
 # budgets at 0, and again with the exceptions at the ports, which the
 # model's session reads.
 define handoff_port_timing
-$(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv: $(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc \
-    $(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef $(HANDOFF)/$(1)/$(1).v \
+$(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv: $(call handoff_stem,$(1))_$(call view_mode,$(2)).sdc \
+    $(call handoff_stem,$(1))_$(call view_corner,$(2)).spef $(call handoff_stem,$(1)).v \
     $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(handoff_source_$(1)),model_layout_$(2),FORM=layout LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
-	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	    SDC=$(HANDOFF)/$(1)/$(1)_$(call view_mode,$(2)).sdc SPEF=$(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).spef OUT=$$@ \
+	$$(call logged,$(handoff_source_$(1)),model_layout_$(2),FORM=layout LEVEL=$(call handoff_name,$(1)) \
+	    CORNER=$(call view_corner,$(2)) LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" \
+	    NETLIST=$(call handoff_stem,$(1)).v SDC=$(call handoff_stem,$(1))_$(call view_mode,$(2)).sdc \
+	    SPEF=$(call handoff_stem,$(1))_$(call view_corner,$(2)).spef OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 
-$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv $(HANDOFF)/$(1)/$(1)_$(2).lib \
-    $(HANDOFF)/$(1)/$(1).v $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
+$(HANDOFF_WORK)/model/$(1)_model_$(2).tsv: $(HANDOFF_WORK)/model/$(1)_layout_$(2).tsv $(call handoff_stem,$(1))_$(2).lib \
+    $(call handoff_stem,$(1)).v $(call handoff_libs_$(1),$(call view_corner,$(2))) scripts/handoff_model.tcl
 	@mkdir -p $$(@D)
-	$$(call logged,$(handoff_source_$(1)),model_model_$(2),FORM=model LEVEL=$(1) CORNER=$(call view_corner,$(2)) \
-	    LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" MODEL=$(HANDOFF)/$(1)/$(1)_$(2).lib \
-	    NETLIST=$(HANDOFF)/$(1)/$(1).v SDC=$(HANDOFF_WORK)/model/$(1)_layout_$(2).ports.sdc OUT=$$@ \
+	$$(call logged,$(handoff_source_$(1)),model_model_$(2),FORM=model LEVEL=$(call handoff_name,$(1)) \
+	    CORNER=$(call view_corner,$(2)) LIBS="$(call handoff_libs_$(1),$(call view_corner,$(2)))" \
+	    MODEL=$(call handoff_stem,$(1))_$(2).lib NETLIST=$(call handoff_stem,$(1)).v \
+	    SDC=$(HANDOFF_WORK)/model/$(1)_layout_$(2).ports.sdc OUT=$$@ \
 	    timeout $(HANDOFF_TIMEOUT) $(STA) scripts/handoff_model.tcl)
 endef
 $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS),$(eval $(call handoff_port_timing,$(block),$(view)))))
@@ -185,7 +226,8 @@ handoff-files: $(foreach block,$(BLOCKS),$(call handoff_files,$(block)))
 	@echo "handoff: files of $(BLOCKS) in $(HANDOFF), with their checksums in SHA256SUMS"
 
 handoff_corner_pairs := $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(corner_name_$(corner)))
-handoff_sources = $(foreach block,$(1),--source $(block)=$(handoff_source_$(block)) $(addprefix --sdc $(block)=,$(handoff_sdc_$(block))))
+handoff_sources = $(foreach block,$(1),--source $(block)=$(handoff_source_$(block)) --design $(block)=$(call handoff_name,$(block)) \
+    $(addprefix --sdc $(block)=,$(handoff_sdc_$(block))))
 
 handoff-readback: $(foreach block,$(BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_WORK)/readback/$(block)_$(mode)_$(corner).txt)))
@@ -207,7 +249,11 @@ handoff-model: $(foreach block,$(BLOCKS),$(foreach view,$(HANDOFF_MODEL_VIEWS), 
 # ports, a record of the applied exceptions that ends early, and a written
 # case analysis that a later command of the constraints removed. It must
 # also refuse the top's scan enable constraints when their last file has no
-# reason above its first false path.
+# reason above its first false path. The readback must refuse the 150 MHz
+# grade's tile folder when it holds the 133 MHz tile's functional
+# constraints, whose clock period is not the one that the grade's sign-off
+# timed. That case reads the good readback's figures, since the period is
+# checked from the constraints alone.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_MAKE_BAD := $(HANDOFF_PYTHON) tests/cases/handoff_constraints/make_bad.py
 handoff_tile_applied := $(HANDOFF_WORK)/lmm_tile/lmm_tile_func.applied.sdc
@@ -216,6 +262,7 @@ handoff_top_shift_applied := $(HANDOFF_WORK)/lmm_top/lmm_top_shift.applied.sdc
 handoff_scan_enable_work := $(HANDOFF_WORK)/lmm_top/lmm_top_shift_scan_enable
 handoff_scan_enable_last := $(lastword $(HANDOFF_SCAN_ENABLE_SDC))
 handoff_scan_enable_bad := $(filter-out $(handoff_scan_enable_last),$(HANDOFF_SCAN_ENABLE_SDC)) $(HANDOFF_BAD)/reason_last.sdc
+handoff_grade_bad := $(HANDOFF_BAD)/grade/lmm_tile_150/lmm_tile_func.sdc
 $(HANDOFF_BAD)/lmm_tile/lmm_tile_func.sdc: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc tests/cases/handoff_constraints/make_bad.py
 	@mkdir -p $(@D)
 	$(HANDOFF_MAKE_BAD) budget $< $@ "cost_data[0]" 5.0
@@ -226,7 +273,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,lmm_tile,func
 handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_func.sdc $(HANDOFF)/lmm_top/lmm_top_shift.sdc \
     $(handoff_scan_enable) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/lmm_tile_func_$(corner).txt \
-    $(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt)
+    $(HANDOFF_BAD)/readback/lmm_tile_func_$(corner).txt $(HANDOFF_WORK)/readback/lmm_tile_150_func_$(corner).txt)
 	$(call check_bad,handoff_bad,$(HANDOFF_PYTHON) scripts/handoff_readback.py --figures $(HANDOFF_BAD)/readback \
 	    --handoff $(HANDOFF_BAD) --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) --levels lmm_tile \
 	    $(call handoff_sources,lmm_tile) --modes func --corners "$(handoff_corner_pairs)" \
@@ -260,3 +307,9 @@ handoff-bad: $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(HANDOFF)/lmm_top/lmm_top_fu
 	    --raw $(handoff_scan_enable_work).raw.sdc --applied $(handoff_scan_enable_work).applied.sdc \
 	    --committed $(handoff_scan_enable_bad) --level lmm_top --mode shift --scan-enable \
 	    --out $(HANDOFF_BAD)/reason_last_out.sdc,"no written reason")
+	@mkdir -p $(dir $(handoff_grade_bad))
+	cp $(HANDOFF)/lmm_tile/lmm_tile_func.sdc $(handoff_grade_bad)
+	$(call check_bad,handoff_readback_grade,$(HANDOFF_PYTHON) scripts/handoff_readback.py \
+	    --figures $(HANDOFF_WORK)/readback --handoff $(HANDOFF_BAD)/grade --signoff $(HANDOFF_SIGNOFF) --build $(BUILD) \
+	    --levels lmm_tile_150 $(call handoff_sources,lmm_tile_150) --modes func --corners "$(handoff_corner_pairs)" \
+	    --table $(HANDOFF_BAD)/readback_grade.txt,"give clk a period of 7.518 ns")

@@ -35,7 +35,9 @@ if {$form eq "layout"} {
     set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} $text]
     set ports [lmap name [split [lindex [regexp -inline {\(([^)]*)\)} $head] 1] ,] {string trim $name}]
     set top ${level}_model
-    set wrapper [file join [file dirname $out_file] $top.v]
+    # One wrapper a session, since sessions run side by side and the levels
+    # of both grades share their modules' names
+    set wrapper [file rootname $out_file].v
     set channel [open $wrapper w]
     puts $channel "module $top ([join $ports {, }]);"
     puts $channel [join $declarations \n]

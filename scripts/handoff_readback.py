@@ -42,12 +42,12 @@ def read_figures(path):
         return None, f"unparsed figure in {path}"
 
 
-# Period of the first clock that the hand-off constraints create
-def main_period(path):
+# Name and period of the first clock that the hand-off constraints create
+def main_clock(path):
     if not os.path.isfile(path):
-        return None
-    match = re.search(r"^create_clock .*-period (\S+)", open(path).read(), re.M)
-    return float(match.group(1)) if match else None
+        return None, None
+    match = re.search(r"^create_clock -name (\S+) .*-period (\S+)", open(path).read(), re.M)
+    return (match.group(1), float(match.group(2))) if match else (None, None)
 
 
 # Layouts, block views and constraints that sign-off read, against those
@@ -100,6 +100,8 @@ def main():
                         help="LEVEL=FOLDER, the build folder and sign-off run of a level, else its own name")
     parser.add_argument("--sdc", action="append", default=[],
                         help="LEVEL=FILE, a constraints file of a level, in the order read")
+    parser.add_argument("--design", action="append", default=[],
+                        help="LEVEL=MODULE, the module that names a level's hand-off files, else the level's name")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True, help="CORNER=SIGNOFF_NAME pairs")
     parser.add_argument("--percent", type=float, default=2.0, help="tolerance in percent of the period")
@@ -110,6 +112,8 @@ def main():
     levels = args.levels.split()
     sources = {level: level for level in levels}
     sources.update(pair.split("=", 1) for pair in args.source)
+    designs = {level: level for level in levels}
+    designs.update(pair.split("=", 1) for pair in args.design)
     constraints = {level: [] for level in levels}
     for pair in args.sdc:
         level, path = pair.split("=", 1)
@@ -136,10 +140,20 @@ def main():
         signoff = report.get("figures", {})
 
         for mode in args.modes.split():
-            period = main_period(os.path.join(args.handoff, level, f"{level}_{mode}.sdc"))
+            clock, period = main_clock(os.path.join(args.handoff, level, f"{designs[level]}_{mode}.sdc"))
             if period is None:
                 faults.append(f"FAIL  {level} {mode}: the hand-off constraints give no clock period")
                 continue
+
+            # The main mode's clock as sign-off timed it, so that a level's
+            # folder cannot hold another grade's constraints
+            if mode == args.modes.split()[0]:
+                key = f"period_{clock}_ns"
+                if key not in signoff:
+                    faults.append(f"FAIL  {level} {mode}: sign-off's report has no {key}")
+                elif abs(signoff[key] - period) > 0.0005:
+                    faults.append(f"FAIL  {level} {mode}: the hand-off constraints give {clock} a period of "
+                                  f"{period:.3f} ns, and sign-off timed it at {signoff[key]:.3f} ns")
             tolerance = period * args.percent / 100
             for corner, name in corners.items():
                 figures, problem = read_figures(os.path.join(args.figures, f"{level}_{mode}_{corner}.txt"))

@@ -344,6 +344,7 @@ def main():
     parser.add_argument("--applied", required=True, help="exceptions that the timer saw the constraints apply")
     parser.add_argument("--committed", required=True, nargs="+", help="constraints files in the order read")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--name", help="module that names the level's hand-off files, else the level's name")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--scan-enable", action="store_true",
@@ -415,7 +416,7 @@ def main():
         paragraph += ["#"] + textwrap.wrap(
             f"Sign-off's {args.mode} mode reads {args.committed[0]} alone and holds scan_en at 1. These constraints "
             "time the switch of scan_en between shift and capture from each clock, as the scan enable check does. "
-            f"Read them in place of {args.level}_{args.mode}.sdc, not after it.",
+            f"Read them in place of {args.name or args.level}_{args.mode}.sdc, not after it.",
             73, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False)
     title = [heading, "#"] + paragraph + [
         "",
