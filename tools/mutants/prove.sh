@@ -17,9 +17,15 @@ if [ -z "$row" ]; then
     exit 2
 fi
 IFS=$'\t' read -r _ script patch_name top environment second parameters <<< "$row"
+
+# Parameters of the top, NAME=VALUE with -G between them
+ref_parameters=()
+synth_parameters=""
 if [ "$parameters" != "-" ]; then
-    echo "prove: $name: parameters of the top are not supported here"
-    exit 2
+    for setting in ${parameters//-G /}; do
+        ref_parameters+=(-G "$setting")
+        synth_parameters="$synth_parameters $setting"
+    done
 fi
 work=$(realpath -m "$build/mutant_proofs/$name")
 rm -rf "$work"
@@ -49,13 +55,13 @@ fi
 echo "prove: $name: reference of the RTL"
 lib_args=()
 for lib in $libs; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${lib_args[@]}" --ignore-assertions --findings "$work/in/findings.txt" \
+gatesyn ref --top "$top" "${ref_parameters[@]}" "${lib_args[@]}" --ignore-assertions --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" "$work"/gold/*.sv > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # Netlist of the mutant
 echo "prove: $name: synthesis of the mutant"
 PROOF_TOP=$top PROOF_DIR=$work/in PROOF_LIBS=$libs PROOF_LEF=$kit/lef/sg13g2_tech.lef \
-    PROOF_THREADS=$threads PROOF_RTL="$(ls "$work"/mutant/*.sv | tr '\n' ' ')" \
+    PROOF_THREADS=$threads PROOF_PARAMETERS="$synth_parameters" PROOF_RTL="$(ls "$work"/mutant/*.sv | tr '\n' ' ')" \
     gatesyn tools/mutants/synth_mutant.tcl > "$work/synth.log" 2>&1 || { tail -20 "$work/synth.log"; exit 1; }
 
 # Job: both designs from a reset of rst_n, registers free, inputs free after it

@@ -11,8 +11,12 @@ foreach lib $::env(PROOF_LIBS) {
 read_lef $::env(PROOF_LEF)
 set_thread_count $::env(PROOF_THREADS)
 
-# Sources, without assertions
-read_rtl -top $top -ignore_assertions {*}$::env(PROOF_RTL)
+# Sources, without assertions, with the top's parameters of the proof's row
+set parameters {}
+foreach setting $::env(PROOF_PARAMETERS) {
+    lappend parameters -parameter $setting
+}
+read_rtl -top $top -ignore_assertions {*}$parameters {*}$::env(PROOF_RTL)
 
 # Keep every register, so that the proof pairs most of them by name
 set_register_policy keep
