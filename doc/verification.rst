@@ -354,6 +354,24 @@ counting cycles without a stall. The proofs here use LEAD = 16 and GAP =
 follow point, after the costs of the search before have begun. These rules were read from the specification's Search schedule
 section and from the RTL, and were not proven.
 
+``lmm_map_command_env`` places the sequencer and the feeders behind the
+core reset synchronizer, with the banks compared at their pins and their
+read words free. Every input is free but the fit unit's result valid, which
+is held at 0 while the sequencer runs the last pass of a search, so that no
+backpressure stall begins then. In the top, every result that the fit unit
+writes while a search runs belongs to an order ahead of that search, and
+the last costs of such an order leave the tiles in the search's first pass.
+The invariants of ``lmm_east_env`` state that no result is written while a
+search's costs are on their way, but the link from the sequencer's passes
+to the cost streams, through the feeders' and the tiles' latency, was read
+from the RTL and was not proven. In the simulator, with a monitor added to
+a copy of the top, the latest result held while a search ran came in slot 4
+of pass 0, and none in the last pass, in each of 17 runs of the top's
+bench: every run of sign-off's list but the two ``reset_sweep`` runs, which
+held no result while a search ran, and ``backpressure`` at seeds 3 to 5,
+``phases`` at seeds 2 and 3, and ``beat_landings`` and ``up_neighbours`` at
+seed 1. The monitor is not part of the repository.
+
 ``prove_banks.sh`` runs ``prove_induct.sh`` with the banks modelled instead
 of cut. The environment's bank model holds its output from one read to the
 next and loads a free word on each read, and the proof gives both designs
@@ -534,28 +552,31 @@ the same contents.
        225 s of a 300 s budget.
    * - the feeders' ``map_odd_s0`` loading during a stall (top, seed 3);
        the sequencer's ``rd_map_odd`` loading during a stall (top, seed 2)
-     - open
-     - Read from the RTL, not proven. Both registers take the next map
-       command's x0 bit during a stall instead of holding the current one.
-       The difference reaches the tiles only where a stall begins just
-       after the sequencer has stepped to a command of another x0 parity
-       with the map read on, which is only at the step into slot 15 of
-       pass 5, where the map reads change to the following search. In the
-       top a stall begins only about 58 cycles after a search ends, when
-       the fit unit writes a result into a full queue, or with no search in
-       flight (Known gaps), so neither can show there, and no test of the
-       top can catch them. Planted by hand (``feeder_map_odd_s0_in_stall``
-       and ``sequencer_rd_map_odd_in_stall``), both pass ``workload``,
+     - proven
+     - ``feeder_map_odd_s0`` and ``sequencer_rd_map_odd``: equivalence
+       checker, mode reset, in ``lmm_map_command_env``, 30 s to 32 s and
+       48 s to 104 s, comparing the feeders' tile ports and every other
+       output of the sequencer. Both registers take the next map command's
+       x0 bit during a stall instead of holding the current one. A tile
+       port loads the bit only with a valid map beat, and a valid command
+       is followed by one of another x0 parity only at the step into slot
+       15 of pass 5, where the map reads change to the following search.
+       The environment lets no stall begin in the last pass. Without that
+       hold (``feeder_map_odd_s0_any_results`` and
+       ``sequencer_rd_map_odd_any_results``) the checker finds a
+       difference at ``map_odd[0]`` in 27 s to 32 s. ABC's ``dprove`` on
+       the same environment proved both mutants too (67 s and 20 s) and,
+       without the hold, found the difference in frame 1,065. Slot 15 of
+       pass 5 begins 1,056 cycles after a search starts (11 cycles a slot
+       at 27 engines), so that is about the first cycle in which the
+       difference can show. Planted by hand
+       (``feeder_map_odd_s0_in_stall`` and
+       ``sequencer_rd_map_odd_in_stall``), both pass ``workload``,
        ``backpressure`` (seeds 1 and 2), ``phases`` (seeds 1 to 3),
        ``beat_landings``, ``up_neighbours``, ``search``, ``frames``,
        ``sequencing``, ``core_reset`` and ``reset_sweep`` (seed 1) in the
-       simulator.
-       The invariants of ``lmm_east_env`` (see ``u_min.in_first`` below)
-       state that the fit unit writes no result while a search's costs are
-       on their way, from its first cost to the take of its record. A proof
-       here needs the sequencer's schedule tied to those streams through
-       the feeders' and the tiles' latency, so that the step into slot 15
-       of pass 5 falls inside a stream, and no such environment was built.
+       simulator. No stall of the top begins in the last pass, so no test
+       of the top can catch them.
    * - the feeders' ``map_phase_sram`` loading during a stall (top, seed 3)
      - caught by ``beat_landings``
      - During a stall the register takes the row phase of the map command

@@ -8,13 +8,13 @@ MUTANT_PROOFS := fit_divisor min_in_first feeder_map_read tile_drain fit_negativ
     tile_engine_cost tile_engine_cost_group2 tile_work_gate5 tile_beat_s4_group1 tile_beat_s4_group2 \
     tile_map_valid tile_work_code23 sequencer_follow_point min_best_up tile_load_gate1 tile_load7 tile_drain_first \
     feeder_patch_read_s0 feeder_patch_read_sram feeder_patch_capture1 job_fifo_read_sync job_fifo_read_sync_test_mode \
-    fit_east_idle min_in_first_stall min_in_first_low_stall
+    fit_east_idle min_in_first_stall min_in_first_low_stall feeder_map_odd_s0 sequencer_rd_map_odd
 MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall tile_load_odd_stuck0 \
     tile_engine_cost_any_beats tile_work_gate5_any_beats tile_beat_s4_stuck1 tile_map_valid_stuck1 \
     tile_work_code23_any_beats sequencer_follow_point_any_pass min_best_up_every_advance tile_load_gate1_any_rows \
     tile_load7_any_rows tile_drain_first_any_passes feeder_patch_read_s0_running feeder_patch_read_sram_any_writes \
     feeder_patch_capture1_any_writes job_fifo_read_sync_short fit_east_idle_any_costs min_in_first_stall_no_gap \
-    min_in_first_low_stall_no_gap
+    min_in_first_low_stall_no_gap feeder_map_odd_s0_any_results sequencer_rd_map_odd_any_results
 
 # Mutants that each bench must catch at every seed given
 TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
