@@ -6,14 +6,17 @@ Metal2 and Metal3 area, 0.144 um2) inside the tiles' outlines, which
 sign-off does not count. This record says what each marker sits on, why
 sign-off's check layout holds it while the top's merged GDS does not, and
 how the count moved from release 1.0 (S5) to release 1.1 (R11 and R12).
+It also says why two runs of sign-off listed none of these markers on the
+same layouts: they checked the tiles inside instead of as black boxes.
 No marker lies on a shape of either level that breaks the rule, so no
 layout was changed, and the item stays open.
 
 The runs
 --------
 
-No run was made for this record. It reads the DRC folders of sign-off's
-runs of the top and the layouts that those runs checked.
+This record reads the DRC folders of sign-off's runs of the top and the
+layouts that those runs checked. Two runs of sign-off's decks, C1 and C2,
+were made for the section on runs without markers.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +32,14 @@ runs of the top and the layouts that those runs checked.
      - Release 1.1 with ``--release`` in a fresh clone, which leaves the
        extra rules out. Its DRC folder holds the check layout and no
        extra-rule log.
+   * - D5
+     - Sign-off's DRC alone on S2's GDS, with the extra rules, from another
+       folder than S2's own run
+   * - R13
+     - Release 1.1's layouts with ``--record``, extra rules run
+   * - C1, C2
+     - Sign-off's decks (C1) and its DRC alone (C2) on a copy of R14's
+       build, whose layouts are R13's, with the extra rules (see below)
 
 The check layouts of R11 and R12 (``checked.gds`` of each DRC folder) are
 equal but for their time stamps. Of their 319,049,056 bytes, 324 differ,
@@ -283,6 +294,151 @@ move it either way.
      - 90
      - 98
 
+Runs without markers
+--------------------
+
+Run D5, sign-off's DRC alone on S2's top GDS (*Metal density and fill*,
+section Density by sign-off), listed no M2.d or M3.d marker, where S2's
+own run of the same GDS listed 25 and 1:
+
+.. code-block:: none
+
+   Rule M2.d: 0 error(s)
+   Rule M3.d: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+
+D5 ran with an output folder of its own and with S2's build folder as the
+build variable. Which tile run the checkout's ``build`` link led to then
+is no longer known. Its DRC named only the SRAM as a black box. S2's run,
+like every later run with markers, named the tile as well:
+
+.. code-block:: none
+
+   note: black boxes, not checked inside: lmm_tile (passed in .../build/signoff/lmm_tile/report.json)
+
+Sign-off takes a hardened tile as a black box only where an earlier run
+of the tile passed DRC and LVS on that same GDS file. It looks for that
+run under ``build/signoff`` of the checkout that it runs in, the link
+resolved, as the note's path shows, unless the configuration names the
+run's report (the macro's ``report`` key). Otherwise it checks the tile
+inside. The check layout then differs in kind. D5's holds the tile's GDS
+whole, as a cell of its own (``lmm_tile``, 314,628 elements and 243,395
+references), so each via landing keeps its pads and cuts and the
+least-area rules find nothing, as on the merged GDS. The check layouts of
+S5, R12 and R13 hold no tile cell (53 structures), only the tile pieces
+near the top's shapes, flattened into the top cell. D5's 8,176 filler
+spacing markers inside the tiles could also show only because it checked
+inside them.
+
+C1 repeated this on release 1.2's layouts. It ran
+
+.. code-block:: none
+
+   signoff run signoff/lmm_top.toml --only decks -j 4 -D build=COPY --out SCRATCH
+
+from the working checkout, on a copy of R14's build. R14's final DEF files
+equal R13's, and R14's tile GDS differs from R13's only in the date fields
+of the library header and of its 45 structure headers, since each build
+writes the time of writing there. When C1 started, the checkout's
+``build/signoff/lmm_tile`` held R13's tile run, which had passed on R13's
+tile GDS. Eight minutes later another run of the tile began to fill that
+folder, on a tile GDS built anew. Neither was a run on the file that C1
+read, and its LVS says that it found none:
+
+.. code-block:: none
+
+   ERROR lvs          11 of 12 items passed, 2315 s
+           error inside/lmm_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+
+C1's check layout holds the tile as a cell (315,484 elements and 198,243
+references, as the tile's own GDS does), and its extra rules listed
+no M2.d and no M3.d marker:
+
+.. code-block:: none
+
+   Rule M2.d: 0 error(s)
+   Rule M3.d: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 1207.44 seconds
+
+With the whole tiles flattened, C1's decks ran far longer than R13's, so C1
+was stopped once that log was written, after 60 minutes. By then its LVS
+had ended as above, and the front-end, well and density decks and four of
+the six extra-rule decks had found no marker. The other two extra-rule
+decks and the back-end deck did not finish, so C1 gives no DRC verdict.
+
+C2 changed one thing. A copy of the top's configuration outside the
+checkout names the tile run of the same build, R14's, which passed on that
+very file, as the macro's ``report``. The output folder, the build folder
+and the extra rules stayed as in C1, but C2 ran the DRC alone
+(``--only drc``). C2 took the tile as a black box. Its check layout holds
+no tile cell (53 structures, 278,482,086 bytes) and differs from R14's
+only in 324 bytes of dates, and its extra rules listed R13's counts:
+
+.. code-block:: none
+
+   Rule M2.d: 397 error(s)
+   Rule M3.d: 98 error(s)
+   Number of DRC errors for maximum rule set: 495
+   KLayout DRC run for maximum ruleSet completed in 383.84 seconds
+
+Its DRC passed, with the tile named as a black box as in R13:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1779 s
+           note: black boxes, not checked inside: lmm_tile (passed in COPY/signoff/lmm_tile/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+
+.. list-table:: Least-area markers by how the tile was checked
+   :header-rows: 1
+
+   * - Run
+     - Layouts
+     - Tile run found on the tile's GDS
+     - Tile in the check layout
+     - M2.d
+     - M3.d
+   * - S2
+     - S2's
+     - S2's, in ``build/signoff``
+     - pieces near the top's shapes
+     - 25
+     - 1
+   * - D5
+     - S2's
+     - none
+     - whole
+     - 0
+     - 0
+   * - R13
+     - release 1.1's
+     - R13's, in ``build/signoff``
+     - pieces near the top's shapes
+     - 397
+     - 98
+   * - C1
+     - R14's copy, equal to R13's
+     - none
+     - whole
+     - 0
+     - 0
+   * - C2
+     - R14's copy, equal to R13's
+     - R14's, named by ``report``
+     - pieces near the top's shapes
+     - 397
+     - 98
+
+The difference therefore lies in which tile run sign-off finds, not in
+the layouts, the output folder or the extra rules. A run from another
+folder, or on a rebuilt tile GDS, checks the tile inside unless it finds
+a passing tile run on the very same file, and then lists no least-area
+marker and fails LVS on the tile. Only runs that take the tile as a black
+box list the markers. A tile GDS that gives the same bytes for the same
+layout would let a run of one build find the tile run of another.
+
 Fix
 ---
 
@@ -306,11 +462,18 @@ and 90.
 What was not done
 -----------------
 
-Sign-off was not run, and its selection of tile shapes is inferred from the
-layouts, not read from its code. The kit's extra rules were run only on the
-ten windows, not on a whole layout. S1's and S2's layouts no longer exist,
-so their figures come from the record named above and were not measured
-again. The merged-GDS areas of the longer wires were measured in a 16 um
-window, so they are lower bounds. The flat runs of ``scripts/min_area.drc``
-were made by hand and are no check of ``make signoff``. The scripts that
-looked up the markers are not part of the repository.
+Apart from C1 and C2, sign-off was not run for this record. Its selection
+of tile shapes, and where it looks for a tile's earlier run, are inferred
+from its notes and the layouts, not read from its code. C1 was stopped
+before its DRC ended, and C2 ran the DRC alone, so neither gives a verdict
+of the decks check. The checkout's tile runs of C1's time have since been
+replaced in the same folder, and the one of D5's time is not known.
+Outside sign-off's runs, the kit's extra rules were run by hand only on
+the ten windows, not on a whole layout. S1's and S2's layouts no longer
+exist, so their figures come from the record named above and were not
+measured again. The merged-GDS areas of the longer wires were measured in
+a 16 um window, so they are lower bounds. The flat runs of
+``scripts/min_area.drc`` were made by hand and are no check of ``make
+signoff``. The scripts that looked up the markers, compared the GDS files
+and counted the cells of the check layouts are not part of the
+repository.
