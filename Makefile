@@ -146,8 +146,9 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call fill_stage,$(block))))
 $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb fill.txt)))
 
-# The merge must refuse a GDS that defines a structure twice, and a tile
-# whose copy of a kit cell differs from the top's by one shape
+# The merge must refuse a GDS that defines a structure twice, a tile whose
+# copy of a kit cell differs from the top's by one shape, and a GDS whose
+# records carry a date
 .PHONY: gds-merge-bad
 checks-bad: gds-merge-bad
 gds-merge-bad: $(BUILD)/lmm_top/unfilled.gds
@@ -158,6 +159,8 @@ gds-merge-bad: $(BUILD)/lmm_top/unfilled.gds
 	    --check $(CHECKS_DIR)/gds_merge_bad/repeated.gds,"structure sg13g2_inv_1 is defined 2 times")
 	$(call check_bad,gds_merge_differing,$(FILL_PYTHON) flow/merge_blocks.py --in $(BUILD)/lmm_top/cells.gds \
 	    --block $(CHECKS_DIR)/gds_merge_bad/lmm_tile.gds --out $(CHECKS_DIR)/gds_merge_bad/unfilled.gds,"FAIL cell sg13g2_inv_1 differs")
+	$(call check_bad,gds_merge_dated,$(FILL_PYTHON) flow/merge_blocks.py \
+	    --check $(CHECKS_DIR)/gds_merge_bad/dated.gds,"carry a date")
 
 # Block views
 # One corner a session, from the routed block and from constraints without
@@ -232,6 +235,9 @@ include scripts/checks.mk
 # scan_en's timing in the ECO top's shift mode
 include scripts/scan_enable.mk
 
+# Worst paths by class of a level's stage
+include scripts/path_classes.mk
+
 # Equivalence of the final netlists with the RTL
 include scripts/equiv.mk
 
@@ -245,52 +251,116 @@ include tests/mutants.mk
 # to one level's: --record, which writes the figures to runs/signoff.csv, or
 # --release, which compares them with the committed record. A release
 # needs a record made by an earlier run.
-# Release 1.1's top and the ECO top of release 1.2 are both signed off, and
-# the project's checks run on each of them; the tile's checks run with both.
+# Both grades are signed off: release 1.1's tile and top, the ECO top of
+# release 1.2, and the 150 MHz grade's tile and top. A top's run reads its
+# tile's verdict, so each tile runs first and its tops follow side by side;
+# the project's checks then run on the three tops side by side, each with
+# its tile, and the 133 MHz grade's final DEF files are compared with R14's.
+# Each line that a run prints starts with its level's name. A failing run
+# leaves a file in the status folder, the others go on, and the target
+# fails at the end.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: lmm_tile lmm_top lmm_top_eco
-	@status=0; \
-	$(SIGNOFF) run signoff/lmm_tile.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_tile) || status=1; \
-	$(SIGNOFF) run signoff/lmm_top.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_top) || status=1; \
-	$(SIGNOFF) run signoff/lmm_top_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_lmm_top_eco) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks TOP_BLOCK=lmm_top_eco CHECKS_DIR=$(BUILD)/checks/lmm_top_eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "make: signoff failed"; fi; exit $$status
+SIGNOFF_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
+SIGNOFF_TOPS := lmm_top lmm_top_eco lmm_top_150
+signoff_tile_lmm_top := lmm_tile
+signoff_tile_lmm_top_eco := lmm_tile
+signoff_tile_lmm_top_150 := lmm_tile_150
+checks_dir_lmm_top := $(BUILD)/checks
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS = $(BUILD)/signoff/status
+labelled = set -o pipefail; ( $(2) ) 2>&1 | sed -u 's/^/$(1): /' || touch $(SIGNOFF_STATUS)/$(1)
+
+.PHONY: signoff signoff-runs $(SIGNOFF_LEVELS:%=signoff-run-%) $(SIGNOFF_TOPS:%=signoff-checks-%)
+signoff: $(SIGNOFF_LEVELS)
+	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_LEVELS:%=signoff-run-%)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(SIGNOFF_TOPS:%=signoff-checks-%)
+	@$(call labelled,def_checksums,$(MAKE) --no-print-directory def-checksums)
+	@failed="$$(ls $(SIGNOFF_STATUS))"; if [ -n "$$failed" ]; then echo "make: signoff failed:" $$failed; exit 1; fi
+	@echo "make: signoff passed"
+
+$(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%: $$(addprefix signoff-run-,$$(signoff_tile_$$*))
+	@$(call labelled,$*,$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS) \
+	    $(SIGNOFF_FLAGS_$*))
+
+$(SIGNOFF_TOPS:%=signoff-checks-%): signoff-checks-%:
+	@$(call labelled,checks_$*,$(MAKE) --no-print-directory checks TOP_BLOCK=$* \
+	    CHECKS_DIR=$(or $(checks_dir_$*),$(BUILD)/checks/$*))
+
+# Final DEF files of the 133 MHz grade
+# The 150 MHz grade is built beside it from the same scripts, and none of
+# its layouts may move. runs/def_checksums.txt holds the checksums of
+# release run R14's final DEF files, which each build's must equal.
+# def-checksums-list writes the list from DEF_CHECKSUMS_BUILD.
+DEF_CHECKSUM_LEVELS := lmm_tile lmm_top lmm_top_eco
+DEF_CHECKSUM_LIST := runs/def_checksums.txt
+DEF_CHECKSUMS_BUILD ?= $(BUILD)
+DEF_CHECKSUMS = $(PYTHON) scripts/def_checksums.py --levels $(DEF_CHECKSUM_LEVELS)
+.PHONY: def-checksums def-checksums-list def-checksums-bad
+def-checksums:
+	$(call check_run,def_checksums,$(DEF_CHECKSUMS) --build $(DEF_CHECKSUMS_BUILD) --list $(DEF_CHECKSUM_LIST))
+
+def-checksums-list:
+	$(DEF_CHECKSUMS) --build $(DEF_CHECKSUMS_BUILD) --list $(DEF_CHECKSUM_LIST) --write
+
+# A build whose tile has one cell moved by one database unit
+DEF_CHECKSUMS_BAD = $(CHECKS_DIR)/def_checksums_bad
+checks-bad: def-checksums-bad
+def-checksums-bad:
+	@rm -rf $(DEF_CHECKSUMS_BAD) && mkdir -p $(addprefix $(DEF_CHECKSUMS_BAD)/build/,$(DEF_CHECKSUM_LEVELS))
+	$(PYTHON) tests/cases/def_checksums/make_bad.py $(DEF_CHECKSUMS_BUILD)/lmm_tile/final.def \
+	    $(DEF_CHECKSUMS_BAD)/build/lmm_tile/final.def
+	$(foreach level,$(filter-out lmm_tile,$(DEF_CHECKSUM_LEVELS)),ln -s $(abspath $(DEF_CHECKSUMS_BUILD)/$(level)/final.def) \
+	    $(DEF_CHECKSUMS_BAD)/build/$(level)/final.def;)
+	$(call check_bad,def_checksums_bad,$(DEF_CHECKSUMS) --build $(DEF_CHECKSUMS_BAD)/build --list $(DEF_CHECKSUM_LIST),\
+	    "FAIL  lmm_tile/final.def differs")
 
 # CI checks
-# ci-flow takes the tile through global placement. Its stages fail on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro or an unconnected supply pin.
+# ci-flow takes the tile of each grade through global placement. Its stages
+# fail on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply pin. Each top reads its tile's
+# views, so each tile is built to them first.
 .PHONY: ci ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad
 ci: ci-flow ci-equiv ci-early ci-floorplan ci-floorplan-bad
 
-ci-flow: place_global-lmm_tile
+ci-flow: place_global-lmm_tile place_global-lmm_tile_150
 
 ci-equiv: $(BUILD)/lmm_tile/place_global.odb
 	$(call logged,lmm_tile,equiv,$(EQUIV) $(BUILD)/lmm_tile/equiv lmm_tile $(BUILD)/lmm_tile/place_global.v \
 	    $(BUILD)/lmm_tile/synth/stages "$(SLOW_LIBS)" "$(call rtl_files,lmm_tile)" clk "scan_en=0" scan_out 900)
 	@tail -1 $(BUILD)/lmm_tile/logs/equiv.log
 
-ci-early: $(BUILD)/lmm_tile/place_global.odb $(BUILD)/lmm_top/place_global.odb
-	$(SIGNOFF) run signoff/lmm_tile.toml --early $(BUILD)/lmm_tile/place_global.def
-	$(SIGNOFF) run signoff/lmm_top.toml --early $(BUILD)/lmm_top/place_global.def
+# Sign-off's early run on every level: each placed level on its globally
+# placed DEF, and the ECO top, which has no placed stage of its own, on its
+# synthesized netlist
+CI_EARLY_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
+ci_early_input_lmm_top_eco := $(ECO_BUILD)/synth/netlist.v
+ci_early_input = $(or $(ci_early_input_$(1)),$(BUILD)/$(1)/place_global.def)
+ci_early_database = $(if $(ci_early_input_$(1)),$(ci_early_input_$(1)),$(BUILD)/$(1)/place_global.odb)
+ci-early: $(foreach level,$(CI_EARLY_LEVELS),$(call ci_early_database,$(level)))
+	$(foreach level,$(CI_EARLY_LEVELS),$(SIGNOFF) run signoff/$(level).toml -D build=$(BUILD) \
+	    --early $(call ci_early_input,$(level)) --out $(BUILD)/signoff/$(level).early &&) true
 
-# The tile is held at its global placement, as CI leaves it, and the top
-# once legalized, since globally placed cells still overlap its macros.
-CHECK_FLOORPLAN = TILE_VIEWS=$(TILE_VIEWS) $(OPENROAD) scripts/check_floorplan.tcl
-ci-floorplan: $(BUILD)/lmm_tile/place_global.odb $(BUILD)/lmm_top/place.odb
-	BLOCK=lmm_tile STAGE=floorplan DEF=$(BUILD)/lmm_tile/floorplan.def $(CHECK_FLOORPLAN)
-	BLOCK=lmm_tile STAGE=placed DEF=$(BUILD)/lmm_tile/place_global.def $(CHECK_FLOORPLAN)
-	BLOCK=lmm_top STAGE=floorplan DEF=$(BUILD)/lmm_top/floorplan.def $(CHECK_FLOORPLAN)
-	BLOCK=lmm_top STAGE=placed DEF=$(BUILD)/lmm_top/place.def $(CHECK_FLOORPLAN)
+# The tiles are held at their global placement, as CI leaves them, and the
+# tops once legalized, since globally placed cells still overlap their
+# macros. A level of the 150 MHz grade is checked as its module, with the
+# grade's tile views.
+CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+check_floorplan = BLOCK=$(1) DESIGN=$(call design_of,$(1)) STAGE=$(2) DEF=$(3) TILE_VIEWS=$(call tile_views_of,$(1)) \
+    $(CHECK_FLOORPLAN)
+ci-floorplan: $(foreach level,lmm_tile lmm_tile_150,$(BUILD)/$(level)/place_global.odb) \
+    $(foreach level,lmm_top lmm_top_150,$(BUILD)/$(level)/place.odb)
+	$(foreach level,lmm_tile lmm_tile_150,$(call check_floorplan,$(level),floorplan,$(BUILD)/$(level)/floorplan.def) && \
+	    $(call check_floorplan,$(level),placed,$(BUILD)/$(level)/place_global.def) &&) true
+	$(foreach level,lmm_top lmm_top_150,$(call check_floorplan,$(level),floorplan,$(BUILD)/$(level)/floorplan.def) && \
+	    $(call check_floorplan,$(level),placed,$(BUILD)/$(level)/place.def) &&) true
 
 # The check must fail on a tile whose cost output was moved to the west edge
 ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 	@mkdir -p $(BUILD)/tests/floorplan_pin_side
 	BLOCK=lmm_tile DEF=$(BUILD)/lmm_tile/place_global.def OUT=$(BUILD)/tests/floorplan_pin_side/bad.def \
 	    $(OPENROAD) tests/cases/floorplan_pin_side/make_bad.tcl
-	@if BLOCK=lmm_tile STAGE=placed DEF=$(BUILD)/tests/floorplan_pin_side/bad.def $(CHECK_FLOORPLAN) \
+	@if $(call check_floorplan,lmm_tile,placed,$(BUILD)/tests/floorplan_pin_side/bad.def) \
 	    > $(BUILD)/tests/floorplan_pin_side/check.log 2>&1; then \
 	    echo "ci-floorplan-bad: FAIL, the check passed a tile with an output on the west edge"; false; \
 	elif grep -q "cost_valid is on the west edge" $(BUILD)/tests/floorplan_pin_side/check.log; then \
@@ -301,12 +371,13 @@ ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 
 # Tests
 # make test is what CI runs: the model's self-test, the cases as committed,
-# the RTL checks of sign-off at both levels and of the ECO top, and the
-# flow's CI targets.
+# the RTL checks of sign-off at every level, the derived design
+# descriptions, and the flow's CI targets.
 PYTHON ?= python3
-.PHONY: test model-test cases-check rtl-signoff rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco
+RTL_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
+.PHONY: test model-test cases-check rtl-signoff $(RTL_LEVELS:%=rtl-signoff-%)
 
-test: model-test cases-check rtl-signoff ci
+test: model-test cases-check rtl-signoff designs-check ci
 
 model-test:
 	$(PYTHON) -m model.selftest
@@ -320,21 +391,29 @@ cases-check:
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
 	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
-	    -x gds_merge_repeat -x scan_enable \
+	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
 # Lock, design, testbench, coverage and mutants of each level and of the ECO
 # top, each in its own folder; coverage counts from the RTL freeze on
 RTL_CHECKS ?= lock,design,bench,coverage,mutants
-# The tile, release 1.1's top and the ECO top, whose patched sources are
-# made first, run side by side, each in its own folder.
+# The 150 MHz grade's levels run the sources, bench and cases of the tile
+# and the ECO top, file for file, with clk at 6.666 ns against pclk's 20 ns.
+# Their bench runs, since the clock ratio moves where the crossings' edges
+# fall. Coverage and mutants, which took 177 and 565 s on the ECO top in CI
+# on commit e90f5f0, are left to the grade's whole sign-off runs.
+RTL_CHECKS_150 ?= lock,design,bench
+rtl_checks_lmm_tile_150 = $(RTL_CHECKS_150)
+rtl_checks_lmm_top_150 = $(RTL_CHECKS_150)
+# The levels, for which the patched sources are made first, run side by
+# side, each in its own folder.
 rtl-signoff:
 	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory -j3 rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco
+	$(MAKE) --no-print-directory -j$(words $(RTL_LEVELS)) $(RTL_LEVELS:%=rtl-signoff-%)
 
-rtl-signoff-lmm_tile rtl-signoff-lmm_top rtl-signoff-lmm_top_eco:
-	$(SIGNOFF) run signoff/$(@:rtl-signoff-%=%).toml --only $(RTL_CHECKS) --out $(BUILD)/signoff/rtl_$(@:rtl-signoff-%=%)
+$(RTL_LEVELS:%=rtl-signoff-%): rtl-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(or $(rtl_checks_$*),$(RTL_CHECKS)) --out $(BUILD)/signoff/rtl_$*
 
 .PHONY: clean
 clean:

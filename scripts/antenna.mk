@@ -9,16 +9,20 @@ ANTENNA_THREADS ?= 8
 ANTENNA_STRICT = $(FILL_PYTHON) scripts/antenna_strict.py --kit-decks $(ANTENNA_DECKS) --threads $(ANTENNA_THREADS) \
     --timeout 3600
 
-# The top is the one handed off, the ECO top of release 1.2, unless
-# ANTENNA_TOP names release 1.1's (lmm_top)
+# The levels are those handed off: the tile and the ECO top of release 1.2,
+# unless ANTENNA_TOP names release 1.1's top (lmm_top), and the 150 MHz
+# grade's tile and top. ANTENNA_LEVELS names other levels. Each is read
+# under its module's name.
 ANTENNA_TOP ?= lmm_top_eco
+ANTENNA_LEVELS ?= lmm_tile $(ANTENNA_TOP) lmm_tile_150 lmm_top_150
+antenna_module = $(if $(filter lmm_tile%,$(1)),lmm_tile,lmm_top)
 
-.PHONY: antenna-strict antenna-strict-bad
-antenna-strict:
-	$(call check_run,antenna_strict_lmm_tile,$(ANTENNA_STRICT) --gds $(BUILD)/lmm_tile/final.gds --top lmm_tile \
-	    --work $(CHECKS_DIR)/antenna_strict_lmm_tile)
-	$(call check_run,antenna_strict_$(ANTENNA_TOP),$(ANTENNA_STRICT) --gds $(BUILD)/$(ANTENNA_TOP)/final.gds --top lmm_top \
-	    --work $(CHECKS_DIR)/antenna_strict_$(ANTENNA_TOP))
+# One level a target, run in the order of ANTENNA_LEVELS
+.PHONY: antenna-strict antenna-strict-bad $(ANTENNA_LEVELS:%=antenna-strict-%)
+antenna-strict: $(ANTENNA_LEVELS:%=antenna-strict-%)
+$(ANTENNA_LEVELS:%=antenna-strict-%): antenna-strict-%:
+	$(call check_run,antenna_strict_$*,$(ANTENNA_STRICT) --gds $(BUILD)/$*/final.gds --top $(call antenna_module,$*) \
+	    --work $(CHECKS_DIR)/antenna_strict_$*)
 
 # One gate on a 200 um Metal1 wire with no diode
 antenna-strict-bad:

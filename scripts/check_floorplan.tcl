@@ -1,7 +1,9 @@
 # Floorplan and scan check
 
 # Inputs from make: the block, the stage and its DEF
+# A level of the 150 MHz grade keeps its module's name, which DESIGN gives.
 set block_name $::env(BLOCK)
+set design_name [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $block_name}]
 set stage $::env(STAGE)
 set def $::env(DEF)
 set failures 0
@@ -27,8 +29,8 @@ set spec_sram_channel 80.0
 set spec_sram_backs 10.0
 set spec_ring_margin 20.0
 set spec_chain_length 1000
-set spec_signal_top [dict get {lmm_tile Metal4 lmm_top Metal5} $block_name]
-set spec_chains [dict get {lmm_tile 5 lmm_top 32} $block_name]
+set spec_signal_top [dict get {lmm_tile Metal4 lmm_top Metal5} $design_name]
+set spec_chains [dict get {lmm_tile 5 lmm_top 32} $design_name]
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set sram_name RM_IHPSG13_1P_256x48_c2_bm_bist
 
@@ -88,7 +90,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used [expr {($cell_area + $macro_area) / ($core_area - $tile_area)}]
-set target [expr {$block_name eq "lmm_tile" ? $spec_tile_utilization : $spec_top_utilization}]
+set target [expr {$design_name eq "lmm_tile" ? $spec_tile_utilization : $spec_top_utilization}]
 if {$stage eq "floorplan"} {
     check [expr {abs($used - $target) <= 0.01}] \
         [format "utilization %.1f%%, target %.0f%%" [expr {100 * $used}] [expr {100 * $target}]]
@@ -100,7 +102,7 @@ if {$stage eq "floorplan"} {
 # Outline
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {$block_name eq "lmm_top"} {
+if {$design_name eq "lmm_top"} {
     check [expr {abs($die_width / $die_height - $spec_aspect) <= 0.01 * $spec_aspect}] \
         [format "die %.1f x %.1f um, %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
     set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
@@ -121,7 +123,7 @@ proc pin_side {port} {
     if {[$box yMin] <= [$die yMin]} { return south }
     return inside
 }
-if {$block_name eq "lmm_tile"} {
+if {$design_name eq "lmm_tile"} {
     set sides {cost_* east scan_out* east * west}
 } else {
     set sides {patch_* west strip_* west result_* east * north}
@@ -143,7 +145,7 @@ check [expr {![llength $misplaced]}] "[llength $misplaced] ports off their edge"
 
 # Clock pin
 set clock_box [[$block findBTerm clk] getBBox]
-if {$block_name eq "lmm_tile"} {
+if {$design_name eq "lmm_tile"} {
     set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
     check [expr {abs([$clock_box yCenter] - $middle) <= 2 * $dbu}] "clk in the middle of the west edge"
 }
@@ -157,7 +159,7 @@ proc macro_box {name} {
     set box [$inst getBBox]
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
 }
-if {$block_name eq "lmm_top"} {
+if {$design_name eq "lmm_top"} {
 
     # Tile stack south to north, R0, channels at most 25 um
     set previous {}
@@ -386,7 +388,7 @@ if {$stage ne "floorplan"} {
     }
 
     # Chains of the tiles, through the top
-    if {$block_name eq "lmm_top"} {
+    if {$design_name eq "lmm_top"} {
         foreach tile $tiles {
             set index [lsearch $tiles $tile]
             foreach chain {0 1 2 3 4} {

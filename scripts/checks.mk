@@ -1,20 +1,30 @@
 # Project checks of the final layouts
 
 # Final layouts, as sign-off reads them
-# The top is release 1.1's, or with TOP_BLOCK=lmm_top_eco the ECO top
+# The top is release 1.1's, or with TOP_BLOCK=lmm_top_eco the ECO top, or
+# with TOP_BLOCK=lmm_top_150 the 150 MHz grade's top. Each top is checked
+# with the tile of its grade, and the grade's checks keep their own folder.
 TOP_BLOCK ?= lmm_top
+tile_block_lmm_top_150 := lmm_tile_150
+checks_dir_lmm_top_150 = $(BUILD)/checks/lmm_top_150
+TILE_BLOCK ?= $(or $(tile_block_$(TOP_BLOCK)),lmm_tile)
+CHECKS_TILE_VIEWS ?= $(call tile_views_of,$(TOP_BLOCK))
 CHECKS_STAGE ?= final
-CHECKS_DIR ?= $(BUILD)/checks
-TILE_NETLIST ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).v
+CHECKS_DIR ?= $(or $(checks_dir_$(TOP_BLOCK)),$(BUILD)/checks)
+TILE_NETLIST ?= $(BUILD)/$(TILE_BLOCK)/$(CHECKS_STAGE).v
 TOP_NETLIST ?= $(BUILD)/$(TOP_BLOCK)/$(CHECKS_STAGE).v
-TILE_DEF ?= $(BUILD)/lmm_tile/$(CHECKS_STAGE).def
+TILE_DEF ?= $(BUILD)/$(TILE_BLOCK)/$(CHECKS_STAGE).def
 TOP_DEF ?= $(BUILD)/$(TOP_BLOCK)/$(CHECKS_STAGE).def
-TILE_LEF ?= $(TILE_VIEWS)/lmm_tile.lef
+TILE_LEF ?= $(CHECKS_TILE_VIEWS)/lmm_tile.lef
+
+# Core clock period of the grade, in ns
+core_period_lmm_top_150 := 6.666
+CORE_PERIOD ?= $(or $(core_period_$(TOP_BLOCK)),7.518)
 
 # Parasitics that sign-off extracts in a whole run, one file a corner
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
-TILE_SPEF_DIR ?= $(BUILD)/signoff/lmm_tile/parasitics
+TILE_SPEF_DIR ?= $(BUILD)/signoff/$(TILE_BLOCK)/parasitics
 TOP_SPEF_DIR ?= $(BUILD)/signoff/$(TOP_BLOCK)/parasitics
 FAST_LIBS := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
@@ -55,7 +65,7 @@ endef
 # Each run ends after half an hour, which fails it
 CHECKS_TIMEOUT ?= 1800
 SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
-RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
+RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --clk-period $(CORE_PERIOD) --models $(CELL_MODELS)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
 flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
     TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(5) \
@@ -67,11 +77,15 @@ flat_timing_table = CONSTANT_GROUPS="$(FLAT_CONSTANT)" $(FLAT_TIMING_TABLE)
 # The ECO top times scan_en while the chains shift, so its sessions read its
 # added constraints after the top's, and scan_en is constant only in the
 # functional mode. FLAT_CONSTRAINTS=lmm_top_eco takes the ECO's on any layout.
+# The 150 MHz grade's top times scan_en as the ECO top does, with the same
+# added constraints after its own.
 FLAT_CONSTRAINTS ?= $(TOP_BLOCK)
 FLAT_SDC_lmm_top = constraints/lmm_top.sdc
 FLAT_SDC_lmm_top_eco = constraints/lmm_top.sdc constraints/lmm_top_eco.sdc
+FLAT_SDC_lmm_top_150 = constraints/lmm_top_150.sdc constraints/lmm_top_eco.sdc
 FLAT_CONSTANT_lmm_top = scan_en:func scan_en:shift rst_n:shift
 FLAT_CONSTANT_lmm_top_eco = scan_en:func rst_n:shift
+FLAT_CONSTANT_lmm_top_150 = scan_en:func rst_n:shift
 FLAT_SDC = $(FLAT_SDC_$(FLAT_CONSTRAINTS))
 FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 
@@ -193,8 +207,8 @@ layout-targets-bad:
 # a Metal1 supply rail
 fill-bad:
 	@mkdir -p $(CHECKS_DIR)/fill_bad
-	$(FILL_PYTHON) tests/cases/fill_clearance/make_bad.py $(BUILD)/lmm_tile/final.gds $(CHECKS_DIR)/fill_bad/bad.gds
-	$(call check_bad,fill_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/lmm_tile/final.def \
+	$(FILL_PYTHON) tests/cases/fill_clearance/make_bad.py $(BUILD)/$(TILE_BLOCK)/final.gds $(CHECKS_DIR)/fill_bad/bad.gds
+	$(call check_bad,fill_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/$(TILE_BLOCK)/final.def \
 	    --in $(CHECKS_DIR)/fill_bad/bad.gds --verify-only,"FAIL Metal1: 1 fill shapes closer than 0.42 um to drawn Metal1")
 
 include scripts/fill_check.mk

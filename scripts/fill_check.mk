@@ -37,22 +37,22 @@ fill-parasitics:
 # The top's fill over the tiles reaches no tile net. The top sees each tile
 # as an abstract, and the tile's parasitics hold its own Metal1 fill alone.
 FILL_TIMING = $(CHECKS_DIR)/fill_timing
-fill_session = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(TILE_VIEWS) STAGE=final CORNER=$(2) SPEF=$(3) \
+fill_session = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_of,$(1)) STAGE=final CORNER=$(2) SPEF=$(3) \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/fill_parasitics.tcl
 fill_judge = python3 scripts/fill_parasitics.py check $(1) $(2) $(3) $(4)
 fill_timing_flat = MODE=$(3) CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_TIMING)_$(TOP_BLOCK)_$(1)/final.spef \
-    TILE_SPEF=$(FILL_TIMING)_lmm_tile_$(1)/final.spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
+    TILE_SPEF=$(FILL_TIMING)_$(TILE_BLOCK)_$(1)/final.spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
     SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(FILL_TIMING)_flat_$(1)_$(3)/figures.txt \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 .PHONY: fill-timing fill-timing-bad
 fill-timing:
 	@rm -f $(FILL_TIMING)_*/final.spef $(FILL_TIMING)_*/check.log $(FILL_TIMING)_flat_*/figures.txt
-	$(call check_run,fill_timing_lmm_tile_slow,$(call fill_session,lmm_tile,slow,$(FILL_TIMING)_lmm_tile_slow/final.spef))
-	$(call check_run,fill_timing_lmm_tile_fast,$(call fill_session,lmm_tile,fast,$(FILL_TIMING)_lmm_tile_fast/final.spef))
+	$(call check_run,fill_timing_$(TILE_BLOCK)_slow,$(call fill_session,$(TILE_BLOCK),slow,$(FILL_TIMING)_$(TILE_BLOCK)_slow/final.spef))
+	$(call check_run,fill_timing_$(TILE_BLOCK)_fast,$(call fill_session,$(TILE_BLOCK),fast,$(FILL_TIMING)_$(TILE_BLOCK)_fast/final.spef))
 	$(call check_run,fill_timing_$(TOP_BLOCK)_slow,$(call fill_session,$(TOP_BLOCK),slow,$(FILL_TIMING)_$(TOP_BLOCK)_slow/final.spef))
 	$(call check_run,fill_timing_$(TOP_BLOCK)_fast,$(call fill_session,$(TOP_BLOCK),fast,$(FILL_TIMING)_$(TOP_BLOCK)_fast/final.spef))
-	$(call check_run,fill_timing_lmm_tile,$(call fill_judge,lmm_tile,$(BUILD)/lmm_tile/fill.txt,\
-	    $(FILL_TIMING)_lmm_tile_slow/check.log,$(FILL_TIMING)_lmm_tile_fast/check.log))
+	$(call check_run,fill_timing_$(TILE_BLOCK),$(call fill_judge,$(TILE_BLOCK),$(BUILD)/$(TILE_BLOCK)/fill.txt,\
+	    $(FILL_TIMING)_$(TILE_BLOCK)_slow/check.log,$(FILL_TIMING)_$(TILE_BLOCK)_fast/check.log))
 	$(call check_run,fill_timing_$(TOP_BLOCK),$(call fill_judge,$(TOP_BLOCK),$(BUILD)/$(TOP_BLOCK)/fill.txt,\
 	    $(FILL_TIMING)_$(TOP_BLOCK)_slow/check.log,$(FILL_TIMING)_$(TOP_BLOCK)_fast/check.log))
 	$(call check_run,fill_timing_flat_slow_func,$(call fill_timing_flat,slow,$(SLOW_LIBS),func))
@@ -69,12 +69,12 @@ FILL_TIMING_BAD = $(CHECKS_DIR)/fill_timing_bad
 FILL_TIMING_CASE = python3 tests/cases/fill_timing/make_bad.py
 fill-timing-bad: fill-timing
 	@mkdir -p $(FILL_TIMING_BAD)
-	$(FILL_TIMING_CASE) thin $(BUILD)/lmm_tile/fill.txt $(FILL_TIMING_BAD)/lmm_tile_fill.txt
-	FILL=$(FILL_TIMING_BAD)/lmm_tile_fill.txt $(call fill_session,lmm_tile,slow,$(FILL_TIMING_BAD)/lmm_tile_slow.spef) \
-	    > $(FILL_TIMING_BAD)/lmm_tile_slow.log 2>&1 || { tail -20 $(FILL_TIMING_BAD)/lmm_tile_slow.log; false; }
-	$(call check_bad,fill_timing_bad_fill,$(call fill_judge,lmm_tile,$(BUILD)/lmm_tile/fill.txt,\
-	    $(FILL_TIMING_BAD)/lmm_tile_slow.log,$(FILL_TIMING)_lmm_tile_fast/check.log),\
-	    "FAIL  lmm_tile at slow: [0-9]* fill shapes in the database")
+	$(FILL_TIMING_CASE) thin $(BUILD)/$(TILE_BLOCK)/fill.txt $(FILL_TIMING_BAD)/$(TILE_BLOCK)_fill.txt
+	FILL=$(FILL_TIMING_BAD)/$(TILE_BLOCK)_fill.txt $(call fill_session,$(TILE_BLOCK),slow,$(FILL_TIMING_BAD)/$(TILE_BLOCK)_slow.spef) \
+	    > $(FILL_TIMING_BAD)/$(TILE_BLOCK)_slow.log 2>&1 || { tail -20 $(FILL_TIMING_BAD)/$(TILE_BLOCK)_slow.log; false; }
+	$(call check_bad,fill_timing_bad_fill,$(call fill_judge,$(TILE_BLOCK),$(BUILD)/$(TILE_BLOCK)/fill.txt,\
+	    $(FILL_TIMING_BAD)/$(TILE_BLOCK)_slow.log,$(FILL_TIMING)_$(TILE_BLOCK)_fast/check.log),\
+	    "FAIL  $(TILE_BLOCK) at slow: [0-9]* fill shapes in the database")
 	$(FILL_TIMING_CASE) drop-hold $(FILL_TIMING)_$(TOP_BLOCK)_fast/check.log $(FILL_TIMING_BAD)/$(TOP_BLOCK)_fast_no_hold.log
 	$(call check_bad,fill_timing_bad_figure,$(call fill_judge,$(TOP_BLOCK),$(BUILD)/$(TOP_BLOCK)/fill.txt,\
 	    $(FILL_TIMING)_$(TOP_BLOCK)_slow/check.log,$(FILL_TIMING_BAD)/$(TOP_BLOCK)_fast_no_hold.log),\

@@ -169,7 +169,7 @@ def main():
     table_command = commands.add_parser("table", help="compare the sessions without and with fill")
     table_command.add_argument("work", help="folder of the sessions' logs, SPEFs and flat figures")
     check_command = commands.add_parser("check", help="judge one level's sessions with fill")
-    check_command.add_argument("level", choices=("lmm_tile", "lmm_top", "lmm_top_eco"))
+    check_command.add_argument("level", choices=("lmm_tile", "lmm_top", "lmm_top_eco", "lmm_tile_150", "lmm_top_150"))
     check_command.add_argument("fill_list", help="the fill step's list of metal fill boxes")
     check_command.add_argument("slow_log", help="the session at the slow corner")
     check_command.add_argument("fast_log", help="the session at the fast corner")

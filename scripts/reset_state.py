@@ -15,6 +15,7 @@ CONTROLS = {
     "lmm_tile": ["cost_valid", "cost_first", "cost_last"],
     "lmm_top": ["patch_tready", "strip_tready", "result_valid", "apb_pready", "apb_pslverr", "irq"],
 }
+# Clock periods in ns, of which --clk-period sets the core clock's
 PERIODS = {"clk": 7.518, "pclk": 20.0}
 
 # Reset for eight pclk periods, twice the specification's minimum length
@@ -31,12 +32,12 @@ def fail(text):
     sys.exit(1)
 
 
-def testbench(module, controls, cycles):
+def testbench(module, controls, cycles, periods):
     # Hold every input at 0, reset, run, and print the controls each cycle
     names = {name for name, _ in module.port_list}
-    clocks = [clock for clock in PERIODS if clock in names]
+    clocks = [clock for clock in periods if clock in names]
     resets = [reset for reset in ("rst_n", "presetn") if reset in names]
-    clock_lines = "\n".join(f"    always #{PERIODS[clock] / 2} {clock} = ~{clock};" for clock in clocks)
+    clock_lines = "\n".join(f"    always #{periods[clock] / 2} {clock} = ~{clock};" for clock in clocks)
     reset_low = " ".join(f"{reset} = 1'b0;" for reset in resets)
     reset_high = " ".join(f"{reset} = 1'b1;" for reset in resets)
     vector = ", ".join(controls)
@@ -109,10 +110,14 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--cycles", type=int, default=400)
+    parser.add_argument("--clk-period", type=float, default=PERIODS["clk"])
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     start = time.time()
+    if arguments.clk_period <= 0:
+        fail(f"clk period {arguments.clk_period} ns is not positive")
+    periods = dict(PERIODS, clk=arguments.clk_period)
 
     # Read the netlist
     if arguments.level not in CONTROLS:
@@ -139,9 +144,9 @@ def main():
     files.append(arguments.netlist)
     bench = os.path.join(arguments.work, "reset_state_tb.sv")
     with open(bench, "w") as handle:
-        handle.write(testbench(module, controls, arguments.cycles))
+        handle.write(testbench(module, controls, arguments.cycles, periods))
     files.append(bench)
-    say(f"reset for {RESET_NS:.0f} ns, then {arguments.cycles} clk cycles with every other input at 0")
+    say(f"reset for {RESET_NS:.0f} ns, then {arguments.cycles} clk cycles of {periods['clk']} ns with every other input at 0")
     lines = netlist_sim.simulate(TAG, arguments.work, files, "reset_state_tb", arguments.timeout)
 
     # Judge

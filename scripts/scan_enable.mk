@@ -1,4 +1,4 @@
-# Scan enable timing of the ECO top
+# Scan enable timing of the ECO top and the 150 MHz grade's top
 
 # Sign-off's shift mode holds scan_en at 1. The ECO's added constraints
 # time scan_en from both clocks and cut each clock's arrival at the other
@@ -7,21 +7,24 @@
 # sign-off's parasitics, and shows that the two false paths cut the other
 # clock's arrivals and nothing else. Every net of scan_en's tree must have
 # parasitics, and a net without them must have neither a load nor a wire.
-SCAN_ENABLE_SDC ?= $(FLAT_SDC_lmm_top_eco)
+SCAN_ENABLE_SDC ?= $(FLAT_SDC_$(TOP_BLOCK))
 SCAN_ENABLE_BAD = $(CHECKS_DIR)/scan_enable_bad
 SCAN_ENABLE_STRIPPED = $(SCAN_ENABLE_BAD)/$(SLOW_CORNER).spef
 
 # One session a corner, which fails with a line of its own on a time-out:
 # corner, Liberty, parasitics and constraints
-scan_enable = ( CORNER=$(1) LIBERTY="$(2) $(TILE_VIEWS)/lmm_tile_$(1).lib" TOP_NETLIST=$(TOP_NETLIST) \
+scan_enable = ( CORNER=$(1) LIBERTY="$(2) $(CHECKS_TILE_VIEWS)/lmm_tile_$(1).lib" TOP_NETLIST=$(TOP_NETLIST) \
     TOP_SPEF=$(3) TOP_DEF=$(TOP_DEF) SDC="$(4)" timeout $(CHECKS_TIMEOUT) $(PNR) scripts/scan_enable.tcl; \
     status=$$?; test $$status -ne 124 || echo "scan_enable: FAIL, no verdict at $(1) within $(CHECKS_TIMEOUT) s"; exit $$status )
 
-# Only the ECO top's constraints release scan_en while the chains shift
-need_eco_top = @test "$(TOP_BLOCK)" = lmm_top_eco || { echo "scan-enable: FAIL, this check is the ECO top's, give TOP_BLOCK=lmm_top_eco"; false; }
+# Only the ECO top and the grade's top are built with the patched sources,
+# whose checks read the added constraints
+SCAN_ENABLE_TOPS := lmm_top_eco lmm_top_150
+need_eco_top = @test -n "$(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS))" || { echo "scan-enable: FAIL, this check is for \
+    $(SCAN_ENABLE_TOPS), give one of them as TOP_BLOCK"; false; }
 
 .PHONY: scan-enable scan-enable-bad
-ifeq ($(TOP_BLOCK),lmm_top_eco)
+ifneq ($(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),)
 checks: scan-enable
 checks-bad: scan-enable-bad
 endif
