@@ -416,6 +416,30 @@ figure that the run did not reach or did not record.
      - 0
      - 365,992, 609,337 and 610,736
      - sign-off
+   * - G2
+     - tile, top
+     - the fill step writes without dates: two builds of the tile gave
+       equal final GDS, R14's GDS with dates zeroed equal the new files,
+       fill.txt unchanged
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gds_merge
+   * - Q1
+     - 150 MHz tile, top
+     - first pass of the grade to GDS with fill and one sign-off run of each
+       level: every check passed but the missing record (and the top's
+       levels check, which needs the tile's PASS)
+     - tile +0.023, top +0.301
+     - 0
+     - tile +0.091, top +0.061 fast
+     - 0
+     - 0
+     - 364,996 and 610,780
+     - grade_150, path_classes
 
 The records:
 
@@ -444,12 +468,21 @@ The records:
 * equivalence.rst: the final netlists proven equal to the RTL.
 * ci.rst: CI from a new empty build folder.
 * eco.rst: the ECO top of release 1.2, its patch and its checks (ECO1).
-* scan_enable.rst: ``scan_en`` timed in the ECO top's shift mode.
-* gds_merge.rst: each shared cell once in the merged top GDS (G1).
+* scan_enable.rst: ``scan_en`` timed in the ECO top's shift mode, and the
+  nets that the check leaves out.
+* gds_merge.rst: each shared cell once in the merged top GDS (G1), and GDS
+  written with zero dates (G2).
 * check_layout_markers.rst: the extra rules' M2.d and M3.d markers in
   sign-off's check layout of the top.
 * sizing.rst: the syntheses that set the engine count.
+* grade_150.rst: the 150 MHz grade from its first synthesis to sign-off
+  (Q1, R15, R16).
+* path_classes.rst: the worst paths by class of both grades at placement,
+  after the tree and at the ECO stage.
+* def_checksums.txt: the 133 MHz grade's final DEF checksums of R14, which
+  ``make signoff`` compares.
 
-Layout pictures of the last runs are lmm_tile.png, lmm_top.png and
-lmm_top_eco.png, made by ``make pictures`` from the final DEF files. ``signoff.csv`` holds the figures
+Layout pictures of the last runs are lmm_tile.png, lmm_top.png,
+lmm_top_eco.png, lmm_tile_150.png and lmm_top_150.png, made by ``make
+pictures`` from the final DEF files. ``signoff.csv`` holds the figures
 of the last whole sign-off runs, which sign-off's record check compares.
