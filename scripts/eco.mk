@@ -36,7 +36,7 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/src.stamp
 eco-src: $(ECO_SRC)/patched
 
 # Synthesis of the patched RTL, as the released top's
-$(ECO_BUILD)/synth.stamp: $(ECO_SRC)/patched FORCE
+$(ECO_BUILD)/synth.stamp: $(ECO_SRC)/patched FORCE | $(views_lmm_top)
 	$(call stamp,$(RTL_lmm_top_eco) constraints/lmm_top.sdc tools/synth.tcl $(views_lmm_top))
 
 $(ECO_BUILD)/synth/netlist.v: $(ECO_BUILD)/synth.stamp
