@@ -185,7 +185,9 @@ The review found the three faults below, which the plan carries fixed.
      - Sign-off of ``lmm_top_eco`` in the shift mode: slack passes at every
        corner. ``make scan-enable`` times all 6,247 scan enable pins from
        their own clock and shows what the false paths cut. Sign-off's
-       crossing item for these pins is a pending row (see the README).
+       crossing item for these pins was a pending row until release 1.3,
+       whose review (F2) returned the ECO top's sign-off shift mode to the
+       top's constraints.
    * - E2
      - Timing ``scan_en`` at both levels would change the tile's
        constraints, which stamp the tile's synthesis and layout and from
@@ -225,8 +227,7 @@ The plan of release 1.3, which adds a 150 MHz grade of both levels
 requirements, the grade's locked limits and the records, constraints and
 flow of release 1.2, for faults against the budgets and between the
 parts. The review found the four faults below, which the plan and the
-grade's limits carry fixed. Where a row says that its run is pending, the
-check is named and has not run on the grade yet.
+grade's limits carry fixed.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +252,13 @@ check is named and has not run on the grade yet.
        synthesis: 1.6:1 at the top, 58% and 52% at the start, channels of
        at most 25 um. The die-area goals are left out of the grade's limits
        and join them once its first full pass stands.
-     - The floorplan check in CI and the layout targets check of
-       ``lmm_tile_150`` and ``lmm_top_150``: run pending. The floorplan
-       stage of the grade's first tile layout started the tile at 58.0% in
-       1434.24 x 408.24 um. The die-area goals after the first full pass:
-       pending.
+     - The floorplan check (CI) and the layout targets check of
+       ``lmm_tile_150`` and ``lmm_top_150``, R15: the tile starts at 58.0% in
+       1434.24 x 408.24 um (585,514 um2) and the top at 52.2% in 2784.48 x
+       1742.58 um (4,852,179 um2, 1.598:1), 179 um2 over the 133 MHz top's
+       goal, so the grade is not a drop-in footprint. The die-area goals
+       are for the grade's limits to take from these figures; they are not
+       in them yet.
    * - F2
      - The plan carried release 1.2's timing of ``scan_en`` in the shift
        mode, and its pending row that blamed the command, into
@@ -273,8 +276,13 @@ check is named and has not run on the grade yet.
        returns to the top's constraints in its sign-off shift mode, and its
        pending row is gone from the pending list.
      - Sign-off of release 1.2's top and of ``lmm_top_150`` under the
-       release bars, and ``make scan-enable`` and the ``scan_en`` rows of
-       the flat timing check on both tops at slow and fast: run pending.
+       release bars (R17), and ``make scan-enable`` and the ``scan_en``
+       rows of the flat timing check on both tops at slow and fast: the
+       ECO top passes (R15, +1.509 ns into the tiles at worst); the
+       grade's top missed in R15 and in the release (-2.925 ns into the
+       tiles, -8.416 ns at its own pins, at slow), since placement and
+       repair built ``scan_en``'s tree, and passes with the tree built on
+       purpose (R18: +0.936 ns into the tiles, +4.934 ns at its pins).
    * - F3
      - A period of 6.667 ns allows 149.993 MHz, below twice 75 MHz, and a
        crossing bound of 6.667 ns is likewise too long.
@@ -283,7 +291,8 @@ check is named and has not run on the grade yet.
        grade's limits and constraints.
      - The grade's limits as locked, which ``signoff lock`` compares with
        the locked copy and passes. Sign-off's timing of both grade levels
-       against those limits: run pending.
+       against those limits (period_ns 6.666, max_delays_ns 6.666): R15
+       and R17.
    * - F4
      - A period setting with a default cannot carry the grade's other
        changes (its outline, useful skew against the tile's clock tree
@@ -295,5 +304,6 @@ check is named and has not run on the grade yet.
        alone, and the scripts and constraints that the 133 MHz grade reads
        stay as they are. The 133 MHz grade's final DEF checksums are kept
        in the run record and compared by the release run.
-     - The release run, whose final DEF files of the 133 MHz grade must
-       equal R14's byte for byte: run pending.
+     - ``make def-checksums`` in ``make signoff``: the 133 MHz grade's
+       final DEF files equal R14's byte for byte in R15 and in the release
+       run R17.

@@ -142,3 +142,137 @@ new budget gave +0.410 ns at its ECO stage, against +0.120 ns.
 
 No other class needed a fix: no RTL change, no useful skew and no
 placement or repair setting of the grade differs from the 133 MHz grade's.
+
+R15: the record
+---------------
+
+R15 ran the five sign-off runs of ``make signoff`` with ``--record`` on the
+build of commit 9f8984b's layouts, each grade's tile first and its tops side
+by side, then the own checks of the three tops. The grade's tile was built
+again with the scan_out budget of 5.15 ns, and the grade's top with it.
+Every level got SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lmm_tile_150``, R15
+     - ``lmm_top_150``, R15
+   * - Checks passed
+     - 27, with the record written
+     - 30, with the record written
+   * - Setup, slow, functional (ns)
+     - +0.294
+     - +0.177
+   * - Hold, fast (ns)
+     - +0.109
+     - +0.032
+   * - Setup, slow, shift, ``scan_en`` held at 1 (ns)
+     - +8.865
+     - +5.432
+   * - Clock latency, skew (ns)
+     - 1.286, 0.112
+     - 2.149, 0.359
+   * - Static drop
+     - 0.06%
+     - 0.23%
+   * - Power (mW)
+     - 39.1
+     - 235.2
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 99.6%, 99.5%
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 18 of 20
+   * - Die area (um2), utilization at the start and at the end
+     - 585,514; 58.0% and 62.4%
+     - 4,852,179; 52.2% and 57.2%
+
+The own checks of ``lmm_top_150``, run with ``make -k checks
+TOP_BLOCK=lmm_top_150``, passed scan shift through the tile's 5 chains and the top's 32, reset
+state at 6.666 ns, flat timing in the functional mode at both corners and
+in the shift mode at the fast corner (the stall into each tile +2.35 ns and
+the map inputs +3.85 ns at worst, at slow), layout targets (57.2% at the
+end, 1.5979:1, 18.90 um channels), insertion delay (1.891 to 2.468 ns
+against 5.1 ns), fill timing of both levels, and the final netlists'
+equivalence (136 and 2,983 compare points). Three checks failed, all on the
+switch of ``scan_en`` in the shift mode at the slow corner:
+
+.. code-block:: none
+
+   flat_timing: FAIL  u_tile3 scan_en setup slack -2.925 ns at slow in shift, scan_en to u_tile3/g_work[1].u_gate.u_cell/SCE
+   flat_timing: FAIL  u_tile0 scan_en setup slack -2.221 ns at slow in shift, scan_en to u_tile0/g_work[1].u_gate.u_cell/SCE
+   scan_enable: clk: 6040 scan enable pins (6021 scan flops, 19 clock gates), worst setup -8.416 ns, worst hold 0.300 ns at slow
+   scan_enable: pclk: 207 scan enable pins (207 scan flops, 0 clock gates), worst setup -0.329 ns, worst hold 7.700 ns at slow
+
+and the flat check with the fill's capacitance failed on the same paths.
+Sign-off's shift mode holds ``scan_en`` at 1, so no sign-off figure shows
+them.
+
+The switch of scan_en
+---------------------
+
+Cause. Case analysis holds ``scan_en`` in both of the flow's modes, so no
+path of it is timed while the layout is made, and its tree is whatever
+timing-driven global placement and design-rule repair leave. In R15's
+grade top the path from the port to tile 3's clock gate ran through 45
+buffers of the top, most of them sg13g2_buf_1 and sg13g2_buf_2 at fanouts
+of 1 to 8 (9.3 ns from the port to the tile's pin, at slow), and 20
+inverters and buffers inside the tile (4.35 ns), against 10.8 ns from the
+port's 8.0 ns input delay to the gate's setup time. The tree differs from
+build to build: on Q1's layout the same checks passed (``scan_en`` into the
+tiles +3.345 ns, the top's scan enable pins +3.401 ns), and on the 133 MHz
+ECO top they pass with +1.509 ns into the tiles (R15). The tile's part is
+the tile's own tree, which its views do not time either, since the tile's
+modes hold ``scan_en`` as well.
+
+First attempt. The grade's own clock settings removed the 1,322 buffers of
+``scan_en``'s tree before the clock tree and let design-rule repair build
+the port's net again, with the placement estimates showing the arrival at
+the tile pins 3 to 4.8 ns earlier. After routing, sign-off's parasitics
+showed it worse: repair had built chains of sg13g2_buf_1 for slew along the
+long wires (18 buffers from the port to tile 1's pin, 10.3 ns), and timing
+repair later added inverter pairs. Flat setup into the tiles was -4.054 ns
+at worst and the top's scan enable pins -2.950 ns. The attempt was taken
+back before it was committed.
+
+Second attempt. The grade's clock settings remove the same buffers and
+build a tree on purpose: the 6,251 loads split by location into clusters
+of at most eight, halving along the longer side, each cluster under an
+sg13g2_buf_4 (1,024), those buffers clustered again under sg13g2_buf_8
+(128) and sg13g2_buf_16 (16 and 2), so that the port drives two buffers.
+On a trial build of the top (the layout stages to the ECO stage, with
+sign-off's parasitics of that layout from ``signoff run --only
+parasitics``), the checks that failed passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15, placement's tree
+     - first attempt, repair
+     - second attempt, clustered tree
+   * - Flat setup of ``scan_en`` into the tiles, slow, shift (ns)
+     - -2.925 to -1.445
+     - -4.054 to -1.101
+     - +0.936 to +1.029
+   * - Scan enable pins of ``clk``, setup and hold at slow (ns)
+     - -8.416 (526 pins), +0.300
+     - -2.950 (88 pins)
+     - +4.934, +0.817
+   * - Scan enable pins of ``pclk``, setup at slow (ns)
+     - -0.329 (31 pins)
+     - --
+     - +5.784
+   * - Scan enable pins, hold at fast (ns)
+     - --
+     - --
+     - +0.323 (``clk``), +0.625 (``pclk``)
+   * - The flow's worst setup at the ECO stage (ns)
+     - +0.392
+     - +0.330
+     - +0.326
+
+The second attempt is committed in the grade's own clock settings (commit
+8283da8, after the release commit 8f973e4); run R18 below signs it off.

@@ -532,3 +532,71 @@ and 18 for release 1.1's top, and 28 and 18 for the ECO top.
 ``make handoff`` then passed in 590 s (*Hand-off views*, section Release
 1.2), and ``make antenna-strict`` found no marker on the tile's or the ECO
 top's final GDS in 1,592 s (``antenna.rst``).
+
+Release 1.3 (R15, R17 and R18)
+------------------------------
+
+Release 1.3 adds the 150 MHz grade, ``lmm_tile_150`` and ``lmm_top_150``
+(``grade_150.rst``), and returns the ECO top's shift mode to the top's
+constraints with ``scan_en`` held at 1, so that its 'tool:' row goes.
+
+R15 ran the five sign-off runs of ``make signoff`` with ``--record`` on the
+build of commit 9f8984b's layouts, each grade's tile first and its tops
+side by side, then the own checks of the three tops and the DEF checksums.
+The 133 MHz grade's final DEF files equalled R14's, so its figures are
+R13's but for the ECO top's shift mode (+6.268 ns with ``scan_en`` held,
++5.180 ns with it timed) and its exceptions (9 against 12). Every level
+passed:
+
+.. code-block:: none
+
+   SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  frozen       9 of 9 items passed, 203 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS lmm_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS lmm_tile_150: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS lmm_top_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   def_checksums: PASS, the final DEF files of lmm_tile lmm_top lmm_top_eco equal those in runs/def_checksums.txt
+
+The own checks passed on release 1.1's top and the ECO top. On the grade's
+top the flat check and the scan enable check failed the switch of
+``scan_en`` in the shift mode at the slow corner, which sign-off does not
+time (``grade_150.rst``, section The switch of scan_en). Each tile run took
+14 minutes and each top run 40 to 45, three tops side by side.
+
+R17 ran ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+the release commit 8f973e4 with an empty build folder, then ``make
+handoff`` and ``make antenna-strict``. ``make signoff`` took 4,506 s (75
+minutes) from synthesis on, with the three tops' runs side by side. Every
+level passed the release bars with its record check:
+
+.. code-block:: none
+
+   lmm_tile: PASS  record       16 of 16 items passed, 0 s
+   lmm_tile: SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_tile_150: PASS  record       16 of 16 items passed, 0 s
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   lmm_top: PASS  record       17 of 17 items passed, 0 s
+   lmm_top: SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   lmm_top_eco: PASS  frozen       9 of 9 items passed, 269 s
+   lmm_top_eco: PASS  goals        6 of 6 items passed, 0 s
+   lmm_top_eco: SIGNOFF PASS lmm_top_eco: 32 passed; not applicable: rebuilt, faults
+   lmm_top_150: PASS  record       17 of 17 items passed, 0 s
+   lmm_top_150: SIGNOFF PASS lmm_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   def_checksums: PASS, the final DEF files of lmm_tile lmm_top lmm_top_eco equal those in runs/def_checksums.txt
+   checks_lmm_top_150: flat_timing: FAIL  u_tile3 scan_en setup slack -2.925 ns at slow in shift, scan_en to u_tile3/g_work[1].u_gate.u_cell/SCE
+   make: signoff failed: checks_lmm_top_150
+
+Its figures equal R15's. The ECO top is signed off for the first time: its
+shift mode holds ``scan_en`` at 1 and its pending row is gone. Every own
+check of release 1.1's top and the ECO top passed. The grade's top failed
+its flat check on the switch of ``scan_en``, as in R15, and its later own
+checks did not run in this target, which stops at a failing check; R15's
+``make -k checks`` on the same layout (the same slacks to the picosecond)
+ran them all. With the release bars the kit's extra rules are not run at
+any level (over 10,000 cells).
+
+R18 signed off the grade's top with ``scan_en``'s tree built on purpose
+(commit 8283da8), with ``--record`` on the project's build, and ran every
+own check of that top (``grade_150.rst``).
