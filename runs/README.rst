@@ -440,6 +440,44 @@ figure that the run did not reach or did not record.
      - 0
      - 364,996 and 610,780
      - grade_150, path_classes
+   * - R15
+     - all five
+     - the five sign-off runs of ``make signoff`` with ``--record`` on commit
+       9f8984b's layouts, and the own checks: SIGNOFF PASS for every level;
+       the grade top's own checks failed the switch of ``scan_en``
+     - tile +0.689, ECO top +0.455, grade tile +0.294, grade top +0.177
+     - 0
+     - +0.120, +0.078, +0.109, +0.032 fast
+     - 0
+     - 0
+     - 365,992, 610,736, 365,622 and 615,477
+     - sign-off, grade_150
+   * - R17
+     - all five
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+       commit 8f973e4 (release 1.3), then ``make handoff`` and ``make
+       antenna-strict``: SIGNOFF PASS for all five levels with the release
+       bars, 133 MHz final DEF files equal to R14's; the grade top's flat
+       check failed the switch of ``scan_en``
+     - as R15
+     - 0
+     - as R15
+     - 0
+     - 0
+     - as R15
+     - sign-off
+   * - R18
+     - 150 MHz top
+     - sign-off with ``--record`` and every own check on the project's
+       build of commit 8283da8 (``scan_en``'s tree built on purpose):
+       SIGNOFF PASS, all 27 own checks passed; no release run
+     - +0.149
+     - 0
+     - +0.080 fast
+     - 0
+     - 0
+     - 606,253
+     - sign-off, grade_150
 
 The records:
 
@@ -476,7 +514,7 @@ The records:
   sign-off's check layout of the top.
 * sizing.rst: the syntheses that set the engine count.
 * grade_150.rst: the 150 MHz grade from its first synthesis to sign-off
-  (Q1, R15, R16).
+  (Q1, R15, R17, R18).
 * path_classes.rst: the worst paths by class of both grades at placement,
   after the tree and at the ECO stage.
 * def_checksums.txt: the 133 MHz grade's final DEF checksums of R14, which

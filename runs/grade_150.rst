@@ -276,3 +276,46 @@ parasitics``), the checks that failed passed:
 
 The second attempt is committed in the grade's own clock settings (commit
 8283da8, after the release commit 8f973e4); run R18 below signs it off.
+
+R18: the grade's top with the built tree
+----------------------------------------
+
+R18 signed off ``lmm_top_150`` with ``--record`` on the project's build of
+commit 8283da8, whose only change to the grade is ``scan_en``'s tree, and
+ran every own check of that top with ``make -k checks
+TOP_BLOCK=lmm_top_150``. It has had no release run.
+
+.. code-block:: none
+
+   SIGNOFF PASS lmm_top_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   flat_timing_table: PASS, 256 figures, every slack positive, 32 constant by case analysis
+   scan_enable: clk: 6040 scan enable pins (6021 scan flops, 19 clock gates), worst setup 4.934 ns, worst hold 0.817 ns at slow
+   scan_enable: clk: 6040 scan enable pins (6021 scan flops, 19 clock gates), worst setup 9.107 ns, worst hold 0.323 ns at fast
+   scan_enable: pclk: 207 scan enable pins (207 scan flops, 0 clock gates), worst setup 5.784 ns, worst hold 1.341 ns at slow
+
+All 27 own checks passed: scan shift, reset state, flat timing in both
+modes at both corners (``scan_en`` into the tiles +0.936 ns at worst, at
+slow), layout targets (56.8% at the end), insertion 1.576 to 2.229 ns,
+fill timing, scan enable, and equivalence (136 and 2,983 compare points).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lmm_top_150``, R15 and R17 (release 1.3)
+     - ``lmm_top_150``, R18 (8283da8)
+   * - Setup, slow, functional (ns)
+     - +0.177
+     - +0.149
+   * - Hold, fast (ns)
+     - +0.032
+     - +0.080
+   * - Cell area (um2)
+     - 615,477
+     - 606,253
+   * - Wire length (m)
+     - 2.444
+     - 2.414
+   * - Power (mW)
+     - 235.2
+     - 234.7

@@ -44,19 +44,19 @@ lmm_top,timed_endpoints,33871
 lmm_top,wire_length_um,2.4402e+06
 lmm_top_150,bench_cycles,19326
 lmm_top_150,bench_patch_cycles,1056
-lmm_top_150,cell_area_um2,615477
+lmm_top_150,cell_area_um2,606253
 lmm_top_150,core_area_um2,4.65744e+06
 lmm_top_150,die_area_um2,4.85218e+06
 lmm_top_150,excepted_endpoints,168
 lmm_top_150,exceptions,9
-lmm_top_150,hold_slack_ns,0.031975
+lmm_top_150,hold_slack_ns,0.080352
 lmm_top_150,max_delays_ns,6.666
 lmm_top_150,period_ns,6.666
-lmm_top_150,power_mw,235.153
-lmm_top_150,setup_slack_ns,0.176636
+lmm_top_150,power_mw,234.733
+lmm_top_150,setup_slack_ns,0.148634
 lmm_top_150,synth_cells,17456
 lmm_top_150,timed_endpoints,33871
-lmm_top_150,wire_length_um,2.44408e+06
+lmm_top_150,wire_length_um,2.4143e+06
 lmm_top_eco,bench_cycles,19317
 lmm_top_eco,bench_patch_cycles,1056
 lmm_top_eco,cell_area_um2,610736
