@@ -109,9 +109,14 @@ those of the 133 MHz grade (*Ashwell-LMM interface*, section The 150 MHz
 grade). Both levels are synthesized at the grade's period and laid out
 anew, so their layouts, netlists and timing models are the grade's own.
 
-The grade's sign-off and the project's own checks on it have not run yet,
-so this section gives no measured timing, insertion or outline figure of
-the grade's top.
+Sign-off passed both grade levels in runs R15 and R17, the release run
+of release 1.3. In that release the grade's top misses the switch of
+``scan_en`` in the shift mode, which sign-off does not time and the scan
+enable check and the flat check do (-2.925 ns into the tiles at slow); a
+later commit builds ``scan_en``'s tree on purpose and passes both checks
+(run R18). The grade's top is 2784.48 x 1742.58 um, one site wider than
+the 133 MHz top, and its insertion delay at slow is 1.891 to 2.468 ns in
+the release (1.576 to 2.229 ns in R18), against the cap of 5.1 ns.
 
 Views
 ~~~~~

@@ -627,10 +627,10 @@ lengths are the same.
      - 4.95
      - 5.4
    * - ``scan_out``
-     - 5.5
-     - 0.7
-     - 5.5 + (6.441 - 6.2) / 2 = 5.62
-     - 5.6
+     - 4.8
+     - 0.95
+     - 4.8 + (6.441 - 5.75) / 2 = 5.15
+     - 5.15
      - 6.0
    * - every port while the chains shift
      - --
@@ -638,6 +638,12 @@ lengths are the same.
      - as at the top
      - 8.0
      - 8.0
+
+The ``scan_out`` row was derived again from the grade's first layouts:
+the estimate of 5.5 ns outside and 0.7 ns inside gave 5.6 ns, and the
+tile's last chain flop with its drivers took 0.95 ns inside, while the
+top's worst path from a tile's ``scan_out`` pin to its port took 4.8 ns
+of the cycle. The other rows keep the 133 MHz grade's estimates.
 
 The flat timing check times every path across each tile's edge in the
 grade's top at 6.666 ns, from register to register, in both modes at the

@@ -77,3 +77,21 @@ CI ran beside it, the deck found no marker in either:
    antenna_strict: lmm_top: deck done in 1331 s
    antenna_strict: lmm_top: no marker in any category
    checks: antenna_strict_lmm_top_eco passed in 1331 s
+
+From release 1.3 the target reads four levels, the handed-off levels of
+both grades (``ANTENNA_LEVELS``: ``lmm_tile``, ``lmm_top_eco``,
+``lmm_tile_150``, ``lmm_top_150``), each read under its module's name. On
+the final GDS of the release run R17 (commit 8f973e4), four levels side by
+side with four threads each, the deck found no marker in any:
+
+.. code-block:: none
+
+   checks: antenna_strict_lmm_tile_150 passed in 215 s
+   checks: antenna_strict_lmm_tile passed in 217 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top_eco passed in 1080 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top_150 passed in 1149 s
+
+R17's grade top is release 1.3's, with placement's ``scan_en`` tree; the
+deck was not run on R18's layout of commit 8283da8.

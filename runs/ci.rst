@@ -70,3 +70,35 @@ antenna deck ran on the ECO top, and passed in 13 minutes:
    ci: passed, build folder removed
 
    real    13m26.383s
+
+With the 150 MHz grade
+----------------------
+
+``make test`` now runs sign-off's lock, design and bench checks of
+``lmm_tile_150`` and ``lmm_top_150`` beside the RTL checks of the other
+three levels, ``make designs-check``, both grades' tiles through global
+placement, sign-off's early run on all five levels (the ECO top on its
+synthesized netlist) and the floorplan checks of both grades. The grade's
+coverage and mutants are left to its whole sign-off runs, since its
+sources are the tile's and the ECO top's. ``.ci/run`` passed on a fresh
+clone of commit 8283da8 with an empty ``HOME``, in 21.5 minutes, while
+sign-off of the grade's top (R18), the hand-off and the stricter antenna
+deck of R17 ran beside it (load average 30 to 35 on 15 cores):
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 915 s
+   designs-check: the derived design descriptions match their generator
+   check_floorplan: lmm_tile_150 at placed passed
+   check_floorplan: lmm_top_150 at placed passed
+   SIGNOFF PARTIAL lmm_top_150 (not signed off): 3 passed; not applicable: lock, placement; not run: ...
+   ci-floorplan-bad: PASS, the check refused the bad tile
+   ci: passed, build folder removed
+
+   real    21m33.619s
+
+The lock check is not applicable in a clone, which has no locked copy
+beside it; in the project's checkout ``signoff lock`` passes. An earlier
+run on a fresh clone of commit 50d390b with the grade's levels, under a
+load average of 29 to 40, took 33 minutes; no run on an idle machine was
+made.

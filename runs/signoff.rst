@@ -600,3 +600,10 @@ any level (over 10,000 cells).
 R18 signed off the grade's top with ``scan_en``'s tree built on purpose
 (commit 8283da8), with ``--record`` on the project's build, and ran every
 own check of that top (``grade_150.rst``).
+
+``make handoff`` then passed in 705 s: both grades' views, the readback
+with all 48 slacks within 3.8 ps of sign-off's, the model check on all
+four levels and every exception written (*Hand-off views*). ``make
+antenna-strict`` found no marker on the final GDS of ``lmm_tile``,
+``lmm_top_eco``, ``lmm_tile_150`` and ``lmm_top_150`` in 1,149 s, four
+levels side by side (``antenna.rst``).
