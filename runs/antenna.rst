@@ -93,5 +93,12 @@ side with four threads each, the deck found no marker in any:
    antenna_strict: lmm_top: no marker in any category
    checks: antenna_strict_lmm_top_150 passed in 1149 s
 
-R17's grade top is release 1.3's, with placement's ``scan_en`` tree; the
-deck was not run on R18's layout of commit 8283da8.
+R17's grade top is release 1.3's, with placement's ``scan_en`` tree. On
+R18's layout of the grade's top (commit 8283da8, ``scan_en``'s tree built on
+purpose), ``make antenna-strict-lmm_top_150 ANTENNA_LEVELS=lmm_top_150``
+found no marker either:
+
+.. code-block:: none
+
+   antenna_strict: lmm_top: PASS
+   checks: antenna_strict_lmm_top_150 passed in 1424 s

@@ -293,7 +293,8 @@ TOP_BLOCK=lmm_top_150``. It has had no release run.
    scan_enable: clk: 6040 scan enable pins (6021 scan flops, 19 clock gates), worst setup 9.107 ns, worst hold 0.323 ns at fast
    scan_enable: pclk: 207 scan enable pins (207 scan flops, 0 clock gates), worst setup 5.784 ns, worst hold 1.341 ns at slow
 
-All 27 own checks passed: scan shift, reset state, flat timing in both
+The stricter antenna deck found no marker on its final GDS (1,424 s,
+``antenna.rst``). All 27 own checks passed: scan shift, reset state, flat timing in both
 modes at both corners (``scan_en`` into the tiles +0.936 ns at worst, at
 slow), layout targets (56.8% at the end), insertion 1.576 to 2.229 ns,
 fill timing, scan enable, and equivalence (136 and 2,983 compare points).
