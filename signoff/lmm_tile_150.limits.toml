@@ -32,3 +32,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline frozen at the grade's first full pass: 1434.24 x 408.24 um, 58% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 585600

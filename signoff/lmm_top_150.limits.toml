@@ -105,3 +105,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_patch_cycles"
 max = 1300
+
+# Outline frozen at the grade's first full pass: 2784.48 x 1742.58 um, 1.6:1, 52% at the start
+[[goal]]
+figure = "die_area_um2"
+max = 4852200
