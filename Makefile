@@ -150,7 +150,6 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_stage,$(block),final,eco.odb fill
 # copy of a kit cell differs from the top's by one shape, and a GDS whose
 # records carry a date
 .PHONY: gds-merge-bad
-checks-bad: gds-merge-bad
 gds-merge-bad: $(BUILD)/lmm_top/unfilled.gds
 	@mkdir -p $(CHECKS_DIR)/gds_merge_bad
 	$(FILL_PYTHON) tests/cases/gds_merge_repeat/make_bad.py --level $(BUILD)/lmm_top/unfilled.gds \
@@ -305,7 +304,6 @@ def-checksums-list:
 
 # A build whose tile has one cell moved by one database unit
 DEF_CHECKSUMS_BAD = $(CHECKS_DIR)/def_checksums_bad
-checks-bad: def-checksums-bad
 def-checksums-bad:
 	@rm -rf $(DEF_CHECKSUMS_BAD) && mkdir -p $(addprefix $(DEF_CHECKSUMS_BAD)/build/,$(DEF_CHECKSUM_LEVELS))
 	$(PYTHON) tests/cases/def_checksums/make_bad.py $(DEF_CHECKSUMS_BUILD)/lmm_tile/final.def \

@@ -38,27 +38,39 @@ CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Netlist simulation needs the simulator's command from the tools layer
 need_simulator = @test -n "$(SIM_NETLIST)" || { echo "checks: SIM_NETLIST is not set; tools/tools.mk gives the simulator's netlist command"; false; }
 
-# Run a check with its log, and keep its exit code
+# Verdicts
+# Each check adds its verdict to the folder's list. Run alone, a failing
+# check fails its target at once. Under make checks (CHECKS_GO_ON=1) it
+# fails nothing, so that every later check still runs, and the list's
+# summary at the end fails the target.
+CHECK_VERDICTS = $(CHECKS_DIR)/verdicts.txt
+check_failed = $(if $(CHECKS_GO_ON),true,false)
+
+# Run a check with its log, and keep its verdict
 define check_run
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@echo "checks: $(1)"
 	@start=$$SECONDS; set -o pipefail; if $(2) 2>&1 | tee $(CHECKS_DIR)/$(1)/check.log; then \
-	    echo "checks: $(1) passed in $$((SECONDS - start)) s"; else \
-	    echo "checks: $(1) FAILED after $$((SECONDS - start)) s, see $(CHECKS_DIR)/$(1)/check.log"; false; fi
+	    echo "checks: $(1) passed in $$((SECONDS - start)) s"; echo "$(1) passed $$((SECONDS - start))" >> $(CHECK_VERDICTS); else \
+	    echo "checks: $(1) FAILED after $$((SECONDS - start)) s, see $(CHECKS_DIR)/$(1)/check.log"; \
+	    echo "$(1) FAILED $$((SECONDS - start))" >> $(CHECK_VERDICTS); $(check_failed); fi
 endef
 
 # A bad input must fail its check for the given reason
 define check_bad
 	@mkdir -p $(CHECKS_DIR)/$(1)
 	@echo "checks: $(1), which must fail"
-	@if $(2) > $(CHECKS_DIR)/$(1)/check.log 2>&1; then \
-	    echo "checks: $(1) FAILED, the check passed a bad input"; false; \
+	@start=$$SECONDS; if $(2) > $(CHECKS_DIR)/$(1)/check.log 2>&1; then \
+	    echo "checks: $(1) FAILED, the check passed a bad input"; \
+	    echo "$(1) FAILED $$((SECONDS - start))" >> $(CHECK_VERDICTS); $(check_failed); \
 	elif grep -q -e $(3) $(CHECKS_DIR)/$(1)/check.log; then \
 	    grep -e $(3) $(CHECKS_DIR)/$(1)/check.log | head -3; \
 	    echo "checks: $(1) passed, the check refused the bad input"; \
+	    echo "$(1) passed $$((SECONDS - start))" >> $(CHECK_VERDICTS); \
 	else \
 	    tail -8 $(CHECKS_DIR)/$(1)/check.log; \
-	    echo "checks: $(1) FAILED, the check failed for another reason"; false; \
+	    echo "checks: $(1) FAILED, the check failed for another reason"; \
+	    echo "$(1) FAILED $$((SECONDS - start))" >> $(CHECK_VERDICTS); $(check_failed); \
 	fi
 endef
 
@@ -68,8 +80,8 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models 
 RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --clk-period $(CORE_PERIOD) --models $(CELL_MODELS)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
 flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
-    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(5) \
-    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
+    TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) TOP_DEF=$(TOP_DEF) TILE_DEF=$(TILE_DEF) SDC="$(FLAT_SDC)" \
+    CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(5) timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tcl
 flat_timing_table = CONSTANT_GROUPS="$(FLAT_CONSTANT)" $(FLAT_TIMING_TABLE)
 
@@ -91,8 +103,52 @@ FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 
 .PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
 .PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad
-checks: scan-shift reset-state flat-timing layout-targets fill-timing
-checks-bad: scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad fill-timing-bad handoff-bad
+
+# Every check of a top, and every bad input, in the order that they run
+# The scan enable check is for the tops built from the patched sources
+# alone. make checks and make checks-bad run each to its end, whatever
+# fails, print every verdict, and fail at the end if one failed or make
+# stopped a target outside a check.
+CHECK_TARGETS = scan-shift reset-state $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable) flat-timing \
+    layout-targets fill-timing equiv-final
+CHECK_BAD_TARGETS = scan-shift-bad reset-state-bad $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable-bad) \
+    flat-timing-bad layout-targets-bad fill-bad fill-timing-bad handoff-bad equiv-final-bad gds-merge-bad def-checksums-bad
+CHECK_SUMMARY = $(PYTHON) scripts/check_verdicts.py
+
+define run_to_end
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECK_VERDICTS)
+	@echo "checks: $(1) of $(TOP_BLOCK) with $(TILE_BLOCK), in $(CHECKS_DIR): $(strip $(2))"
+	@status=0; $(MAKE) --no-print-directory -k CHECKS_GO_ON=1 $(2) || status=$$?; \
+	    $(CHECK_SUMMARY) --verdicts $(CHECK_VERDICTS) --make-status $$status --name "$(1) of $(TOP_BLOCK)"
+endef
+
+checks:
+	$(call run_to_end,checks,$(CHECK_TARGETS))
+
+checks-bad:
+	$(call run_to_end,checks-bad,$(CHECK_BAD_TARGETS))
+
+# A run of the checks whose scan enable check reads the ECO constraints
+# without scan_en's input delays from pclk must fail on that check, and
+# still run every later check to its verdict, the final equivalence last
+CHECKS_TO_END_BAD = $(CHECKS_DIR)/checks_to_end_bad
+CHECKS_TO_END_SAYS = "checks:   scan_enable_slow +FAILED" "checks:   flat_timing_table +passed" \
+    "checks:   fill_timing_flat_table +passed" "checks:   equiv_final_lmm_top +passed" "checks: checks of $(TOP_BLOCK) FAILED"
+.PHONY: checks-to-end-bad
+checks-to-end-bad:
+	$(need_eco_top)
+	@rm -rf $(CHECKS_TO_END_BAD) && mkdir -p $(CHECKS_TO_END_BAD)
+	python3 tests/cases/scan_enable/make_bad.py constraints/lmm_top_eco.sdc $(CHECKS_TO_END_BAD)/lmm_top_eco.sdc
+	@echo "checks: checks_to_end_bad, which must fail on the scan enable check alone and run to its end"
+	@if $(MAKE) --no-print-directory checks CHECKS_DIR=$(CHECKS_TO_END_BAD)/checks SCAN_ENABLE_SDC="$(filter-out \
+	    constraints/lmm_top_eco.sdc,$(SCAN_ENABLE_SDC)) $(CHECKS_TO_END_BAD)/lmm_top_eco.sdc" > $(CHECKS_TO_END_BAD)/check.log 2>&1; then \
+	    echo "checks: checks_to_end_bad FAILED, the checks passed with a bad scan enable input"; false; fi
+	@grep "^checks:   \|^checks: checks of\|^checks: FAIL" $(CHECKS_TO_END_BAD)/check.log
+	@for line in $(CHECKS_TO_END_SAYS); do grep -q -E "^$$line" $(CHECKS_TO_END_BAD)/check.log || { \
+	    echo "checks: checks_to_end_bad FAILED, no line '$$line' in $(CHECKS_TO_END_BAD)/check.log"; exit 1; }; done
+	@failed=$$(grep -c -E "^checks:   \S+ +FAILED" $(CHECKS_TO_END_BAD)/check.log); test "$$failed" -eq 2 || { \
+	    echo "checks: checks_to_end_bad FAILED, $$failed checks failed where the two scan enable sessions should"; exit 1; }
+	@echo "checks: checks_to_end_bad passed, the scan enable check failed and every later check ran to its verdict"
 
 # Scan shift through every chain of each level
 scan-shift:

@@ -22,8 +22,6 @@ equiv_final_top = timeout --verbose $(EQUIV_FINAL_TIMEOUT) $(EQUIV) $(1) lmm_top
 equiv_final_points = @grep -h "compare points proven" $(foreach name,$(1),$(CHECKS_DIR)/$(name)/check.log) | sed 's/^equiv:/equiv-final:/'
 
 .PHONY: equiv-final equiv-final-bad
-checks: equiv-final
-checks-bad: equiv-final-bad
 
 # The tile is proven at its ports and again register by register, which
 # proves each engine's popcount register on its own

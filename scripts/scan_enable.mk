@@ -24,10 +24,6 @@ need_eco_top = @test -n "$(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS))" || { echo "
     $(SCAN_ENABLE_TOPS), give one of them as TOP_BLOCK"; false; }
 
 .PHONY: scan-enable scan-enable-bad
-ifneq ($(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),)
-checks: scan-enable
-checks-bad: scan-enable-bad
-endif
 scan-enable:
 	$(need_eco_top)
 	$(call check_run,scan_enable_slow,$(call scan_enable,slow,$(SLOW_LIBS),$(TOP_SPEF_DIR)/$(SLOW_CORNER).spef,$(SCAN_ENABLE_SDC)))
