@@ -607,3 +607,41 @@ four levels and every exception written (*Hand-off views*). ``make
 antenna-strict`` found no marker on the final GDS of ``lmm_tile``,
 ``lmm_top_eco``, ``lmm_tile_150`` and ``lmm_top_150`` in 1,149 s, four
 levels side by side (``antenna.rst``).
+
+Own checks to their end
+-----------------------
+
+Until release 1.3, ``make checks`` stopped a top's own checks at the first
+one that failed, so R17 ran none of the grade top's checks after its flat
+check. Each check now adds its verdict to a list in its folder
+(``verdicts.txt``). ``make checks`` and ``make checks-bad`` run every check
+of the top with ``make -k`` and a check that fails no longer stops its
+target, print every verdict with its time, and fail at the end when a
+check failed or make stopped a step outside a check. A check run alone
+(``make scan-enable``, say) still fails at once. ``make signoff`` runs
+``make checks`` for each top, so each top's whole list is printed there
+and the target fails at the end.
+
+``make checks-to-end-bad TOP_BLOCK=lmm_top_150`` shows it. It runs the
+grade top's checks with the scan enable check reading the ECO constraints
+without ``scan_en``'s input delays from ``pclk``, so that both of that
+check's sessions fail, and requires that the run fails, that exactly those
+two checks fail, and that the flat check, the fill-timing check and the
+final equivalence after them still give their verdicts. It ran on commit
+f820dcf on the project's build of R18's grade top, in 2.5 minutes:
+
+.. code-block:: none
+
+   checks:   reset_state_lmm_top             passed      1 s
+   checks:   scan_enable_slow                FAILED      4 s
+   checks:   scan_enable_fast                FAILED      4 s
+   checks:   flat_timing_slow_func           passed      5 s
+   ...
+   checks:   equiv_final_lmm_top             passed      3 s
+   checks: checks of lmm_top_150 FAILED: 25 of 27 checks passed, failed: scan_enable_slow scan_enable_fast
+   checks: checks_to_end_bad passed, the scan enable check failed and every later check ran to its verdict
+
+A run that named a target that does not exist and a top layout that could
+not be read also ran its other checks and failed with both causes named
+(``checks: FAIL, make ended with exit code 2``, and the layout targets
+check's verdict ``FAILED``).
