@@ -18,9 +18,11 @@ Each corner and mode runs in a session of its own, four sessions in all. A
 session reads the kit's Liberty files of its corner, the final netlists of
 both levels, the top's constraints and the parasitics that sign-off
 extracted for each level at that corner. The tile's parasitics are read once
-for each instance. The constraints select their mode from the variable
-``SIGNOFF_MODE``, which the session sets as sign-off's timing sessions do,
-both as a Tcl and as an environment variable. As there, the clocks are
+for each instance. The session also reads the nets of both levels' final
+layouts, to tell which nets have a wire. The constraints select their
+mode from the variable ``SIGNOFF_MODE``, which the session sets as
+sign-off's timing sessions do, both as a Tcl and as an environment
+variable. As there, the clocks are
 propagated, the analysis is on-chip variation and the recovery, removal and
 clock-gating checks are on. The constraints carry the clock uncertainty and
 the 5% on-chip variation derate, so the slack below includes both.
@@ -28,10 +30,25 @@ the 5% on-chip variation derate, so the slack below includes both.
 For the reset group, the setup row is the recovery check and the hold row
 the removal check at the tile's flops.
 
+A net without parasitics would be timed with no wire delay, so every net
+with a load or a wire needs them. A net that has neither a load nor a wire
+has nothing to extract. The session names each such net, with its driver
+and the reason, and leaves it out. The timer takes a driver as annotated
+when either level's SPEF gives its net parasitics, so its report misses a
+net that crosses a tile's edge and lacks one level's part. The session
+therefore also matches every net of the top and of each tile with the
+section of that level's SPEF, pin by pin. A tile's net is looked up in the
+tile's layout by its name inside the tile.
+
 A session fails when any of the following holds:
 
-* more than 1% of the drivers have no parasitics, which points to the wrong
-  SPEF;
+* a net with a load or a wire has no parasitics, or a driver has some loads
+  without them, as the timer's parasitic annotation report lists them;
+* a net of either level with a load or a wire has no section in its own
+  level's SPEF, or a section whose pins differ from the pins that the
+  netlist connects to the net at that level;
+* a line of the annotation report cannot be read, a count in it does not
+  match its list, or a layout or SPEF has no net section;
 * a tile port other than ``clk`` is in no group, or a tile lacks one of the
   ports of a group;
 * a group has no path, unless it is listed below as held constant in that
@@ -154,9 +171,16 @@ like run one session. Each session logs to
 log. The final step writes ``flat_timing_table/table.rst``.
 
 The script takes its inputs from environment variables, so that another
-check can run it on other parasitics. ``MODE`` selects ``func`` or
-``shift`` and is ``func`` when it is not set. On a copy of S5's build folder, each session took
-3 to 5 s, and ``make flat-timing flat-timing-bad`` took 22 s in all.
+check can run it on other parasitics. ``TOP_DEF`` and ``TILE_DEF`` name
+the final layouts of the two levels, and make sets them from its variables
+of the same names, for the fill-timing check's flat sessions too. A
+session in which one of them is not set fails. ``MODE selects
+``func`` or ``shift`` and is ``func`` when it is not set. On a copy of S5's
+build folder, each session took 3 to 5 s, and ``make flat-timing
+flat-timing-bad`` took 22 s in all. On the project's build folder with
+R15's layouts and R18's grade top, with the parasitics check of every
+net, each session took 3 to 9 s (run record Flat timing across each
+tile's edge, section Parasitics of every net).
 
 ``make flat-timing-bad`` shows that the check fails on bad inputs. Each case
 must fail for the reason given.
@@ -189,13 +213,24 @@ must fail for the reason given.
    * - On the ECO top, a fast ``scan_en`` setup figure marked constant in
        the shift mode
      - A group without paths that is not listed as constant
+   * - The top's slow parasitics without the section of
+       ``u_sequencer.stall_tile_q[1]``, the stall net into ``u_tile1``
+     - That net has no section in the top's SPEF, in the slow session of the
+       functional mode
+   * - The tile's slow parasitics without the section of its ``stall`` net
+     - ``u_tile0/stall`` to ``u_tile3/stall`` have no section in the tile's
+       SPEF, in the slow session of the functional mode
 
 On the ECO top, the case whose ``scan_en`` into ``u_tile0`` follows the
 stall fails instead because the path does not start at the ``scan_en``
 port.
 
 The bad figures are made from the figures of the good run, so the target
-runs the four sessions first.
+runs the four sessions first. The timer's annotation report passes both
+stripped SPEF files, since the other level still gives the net
+parasitics, so these two cases show the match of each level's nets with
+its own SPEF. The two bad netlists also fail that match, on the nets and
+pins that they change, besides the failure given above.
 
 Results
 -------
@@ -364,6 +399,17 @@ and hold uncertainty. The insertion delay to every flop and SRAM is 1.834 to
 What the check leaves out
 -------------------------
 
+* Nets without a load and without a wire have no parasitics, and the
+  session names each of them. With sign-off's parasitics, on each of the
+  three tops, these are the 13 write data and address inputs that no
+  register takes (``apb_paddr[1:0]``, ``apb_pwdata[7:6]``,
+  ``apb_pwdata[15:14]`` and ``apb_pwdata[23:17]``) and the nine nets of
+  the ``cost_valid``, ``cost_first`` and ``cost_last`` outputs of
+  ``u_tile1`` to ``u_tile3``. The minimum unit does not read these outputs,
+  since it takes the framing from ``u_tile0``. Inside the tiles no net is
+  left out.
+* The match of the nets with each level's SPEF compares names and pins. It
+  does not judge the values in a section.
 * No mode times ``scan_en`` across the tile's edge. Case analysis holds it
   at 0 in the functional mode and at 1 while the chains shift, so neither
   this check nor sign-off times its change between shift and capture.

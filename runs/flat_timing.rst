@@ -140,3 +140,142 @@ What stays open
 * No constraint limits the clock-path slew, so its measurement is skipped.
 * Sign-off's parasitics leave the fill out, as the run record The fill in
   the parasitics describes (section What the extraction sees (run E1)).
+
+Parasitics of every net
+-----------------------
+
+Until release 1.3.1 the check passed a session in which at most 1% of the
+nets had no parasitics. It now fails on any net with a load or a wire and
+without parasitics, and names every net that it leaves out with its
+reason, as the scan enable check does (page Flat timing into each tile,
+section How the check runs). The figures below come from the project's
+build folder, which holds R15's final layouts and sign-off parasitics of
+``lmm_tile``, ``lmm_top``, ``lmm_top_eco`` and ``lmm_tile_150`` and R18's
+of ``lmm_top_150``. Each top ran these two commands, one after the other,
+with the scripts of this change and a checks folder of its own::
+
+   make flat-timing TOP_BLOCK=TOP BUILD=BUILD_FOLDER CHECKS_DIR=FOLDER PNR_THREADS=4
+   make flat-timing-bad TOP_BLOCK=TOP BUILD=BUILD_FOLDER CHECKS_DIR=FOLDER PNR_THREADS=4
+
+Before the change, each session of each top printed 13 drivers without
+parasitics and passed, for example ``13 of 103930 nets without parasitics,
+at most 1%`` on the grade's top. The list of those drivers was not
+printed.
+
+After the change, all 12 sessions passed, and each table is byte for byte
+the one that the earlier check wrote on the same layouts. A session took 3
+to 9 s, against 2 to 8 s before. The timer's report gives the same 13
+drivers in every session, and no driver with some loads without
+parasitics. Each level's nets matched against that level's SPEF give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Nets of the top
+     - With a section in the top's SPEF
+     - Nets inside the tiles
+     - With a section in the tile's SPEF
+   * - ``lmm_top``
+     - 29,410
+     - 29,388
+     - 74,512
+     - 74,512
+   * - ``lmm_top_eco``
+     - 29,565
+     - 29,543
+     - 74,512
+     - 74,512
+   * - ``lmm_top_150``
+     - 29,742
+     - 29,720
+     - 74,188
+     - 74,188
+
+Every section held exactly the pins that the netlist connects to its net
+at that level, at both corners. The nets left out are the same on all
+three tops, at both corners and in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Why they have no parasitics
+   * - ``apb_paddr[1:0]``
+     - 2
+     - Input ports without a load and without a wire. The registers are
+       word-aligned, so the byte address bits are not decoded.
+   * - ``apb_pwdata[7:6]``, ``apb_pwdata[15:14]``, ``apb_pwdata[23:17]``
+     - 11
+     - Input ports without a load and without a wire. No register field
+       takes these bits of the write data.
+   * - The top's nets of ``cost_valid``, ``cost_first`` and ``cost_last`` of
+       ``u_tile1`` to ``u_tile3``
+     - 9
+     - Tile outputs without a load and without a wire at the top. The
+       minimum unit takes the framing from ``u_tile0`` alone. The tile's
+       part of each net has its section in the tile's SPEF.
+
+The timer lists the first 13 and counts the nine tile outputs as
+annotated, since the tile's part of each has parasitics. No net inside
+the tiles is left out. No net with a load or a wire lacks parasitics, so
+this change found no real fault in the layouts.
+
+The fill-timing check runs the same script on the router's extraction
+with fill, and gives it the same final layouts. ``make fill-timing`` ran on each top with the same
+build folder and passed, its 12 flat sessions included. The router's SPEF
+has sections for the 13 input ports, so these sessions leave out the nine
+tile outputs alone.
+
+A driver counted as annotated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer takes a driver as annotated when either level's SPEF gives its
+net parasitics. On the grade's top, with the top's section of
+``u_sequencer.stall_tile_q[1]`` (the stall net into ``u_tile1``) taken out
+of the slow SPEF, the report still gave the same 13 drivers and none
+partly annotated. The net's wire capacitance, read from the timer in a
+separate session on the same files, fell from 9.04 fF to 2.63 fF, the
+tile's part alone, and the slow session's ``u_tile1`` stall setup
+slack rose from +2.924 to +2.973 ns while its hold slack fell from +1.368
+to +1.319 ns. A check built on that report alone would have passed this
+SPEF. The session therefore matches each level's nets with its own SPEF as
+well.
+
+Bad cases with stripped parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing-bad`` ran on each of the three tops, and every case
+failed for its stated reason. The two new cases gave, on the grade's top:
+
+.. code-block:: none
+
+   flat_timing: pass  0 drivers with a load or a wire and without parasitics, 13 left out without a load or a wire (13 at the top, 0 inside the tiles)
+   flat_timing: FAIL  net u_sequencer.stall_tile_q[1] driven by u_sequencer.stall_tile_q[1]$_DFF_PP0_/Q of sg13g2_sdfrbpq_1 with 3 loads and a wire in the top's layout has no section in the top's SPEF
+   flat_timing: FAIL  29719 of 29742 nets of the top have a section with all their pins in their level's SPEF, 0 have a section whose pins differ, 1 have no section but a load or a wire, and 22 are left out with neither
+   checks: flat_timing_bad_top_parasitics passed, the check refused the bad input
+
+   flat_timing: FAIL  net u_tile1/stall driven by u_sequencer.stall_tile_q[1]$_DFF_PP0_/Q of sg13g2_sdfrbpq_1 with 3 loads and a wire in the tile's layout has no section in the tile's SPEF
+   flat_timing: FAIL  74184 of 74188 nets inside the tiles have a section with all their pins in their level's SPEF, 0 have a section whose pins differ, 4 have no section but a load or a wire, and 0 are left out with neither
+   checks: flat_timing_bad_tile_parasitics passed, the check refused the bad input
+
+The tile's case named the ``stall`` net of each of the four tiles. On
+``lmm_top`` and ``lmm_top_eco`` the same two cases failed with the same
+lines, but for their own counts and the drivers of ``u_tile0`` and
+``u_tile3``. The two bad netlists of the older cases now also fail on
+parasitics. The stall case adds 24 nets that no SPEF has, of which the
+timer's report lists 23, and leaves one section of the top with a pin
+that the netlist no longer connects. The case whose ``scan_en`` follows
+the stall leaves two sections of the top whose pins differ, which the
+timer's report does not list. Each case still gives its own failure line
+as before.
+
+What the parasitics check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* It compares names and pins with each level's SPEF. It does not judge the
+  resistance and capacitance in a section.
+* It matches nets by name. A net that a SPEF names otherwise than the
+  netlist counts as a net without a section, so it fails rather than
+  passes.

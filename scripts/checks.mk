@@ -79,7 +79,8 @@ CHECKS_TIMEOUT ?= 1800
 SCAN_SHIFT = python3 scripts/scan_shift.py --timeout $(CHECKS_TIMEOUT) --models $(CELL_MODELS)
 RESET_STATE = python3 scripts/reset_state.py --timeout $(CHECKS_TIMEOUT) --clk-period $(CORE_PERIOD) --models $(CELL_MODELS)
 LAYOUT_TARGETS = TILE_LEF=$(TILE_LEF) timeout $(CHECKS_TIMEOUT) $(OPENROAD) scripts/layout_targets.tcl
-flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(TOP_SPEF_DIR)/$(3).spef TILE_SPEF=$(TILE_SPEF_DIR)/$(3).spef \
+flat_timing = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(or $(6),$(TOP_SPEF_DIR)/$(3).spef) \
+    TILE_SPEF=$(or $(7),$(TILE_SPEF_DIR)/$(3).spef) \
     TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) TOP_DEF=$(TOP_DEF) TILE_DEF=$(TILE_DEF) SDC="$(FLAT_SDC)" \
     CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(5) timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 FLAT_TIMING_TABLE = timeout $(CHECKS_TIMEOUT) tclsh scripts/flat_timing_table.tcl
@@ -245,6 +246,21 @@ ifeq ($(filter scan_en:shift,$(FLAT_CONSTANT)),)
 	$(call check_bad,flat_timing_bad_scan_enable,$(flat_timing_table) $(FLAT_SLOW_FUNC) $(FLAT_SLOW_SHIFT) $(FLAT_FAST_FUNC) \
 	    $(FLAT_BAD)/fast_shift_constant.txt $(FLAT_BAD)/table_constant.rst,"FAIL  u_tile0 scan_en setup at fast in shift: no path found and scan_en is not listed")
 endif
+
+# Slow parasitics of the top without the stall net into u_tile1, and of the
+# tile without its stall net, each of which the timer still takes as
+# annotated through the other level's part of the net
+	@mkdir -p $(FLAT_BAD)/top_parasitics $(FLAT_BAD)/tile_parasitics
+	python3 tests/cases/scan_enable/strip_parasitics.py $(TOP_SPEF_DIR)/$(SLOW_CORNER).spef \
+	    $(FLAT_BAD)/top_parasitics/$(SLOW_CORNER).spef 'u_sequencer\.stall_tile_q\[1\]'
+	$(call check_bad,flat_timing_bad_top_parasitics,MODE=func $(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST),$(strip \
+	    $(FLAT_BAD)/figures_top_parasitics.txt),$(FLAT_BAD)/top_parasitics/$(SLOW_CORNER).spef), \
+	    "FAIL  net u_sequencer.stall_tile_q\[1\] driven by .* with [0-9]* loads and a wire in the top's layout has no section in the top's SPEF")
+	python3 tests/cases/scan_enable/strip_parasitics.py $(TILE_SPEF_DIR)/$(SLOW_CORNER).spef \
+	    $(FLAT_BAD)/tile_parasitics/$(SLOW_CORNER).spef stall
+	$(call check_bad,flat_timing_bad_tile_parasitics,MODE=func $(call flat_timing,slow,$(SLOW_LIBS),$(SLOW_CORNER),$(TOP_NETLIST),$(strip \
+	    $(FLAT_BAD)/figures_tile_parasitics.txt),,$(FLAT_BAD)/tile_parasitics/$(SLOW_CORNER).spef), \
+	    "FAIL  net u_tile[0-3]/stall driven by .* with [0-9]* loads and a wire in the tile's layout has no section in the tile's SPEF")
 
 # Utilization, outline, channels and wide TopMetal2 lines
 layout-targets:

@@ -8,7 +8,8 @@
 FILL_PARASITICS_DIR = $(CHECKS_DIR)/fill_parasitics
 fill_flat = CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_PARASITICS_DIR)/lmm_top_$(3)_$(1).spef \
     TILE_SPEF=$(FILL_PARASITICS_DIR)/lmm_tile_$(3)_$(1).spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-    SDC=constraints/lmm_top.sdc FIGURES=$(FILL_PARASITICS_DIR)/flat_$(3)_$(1).txt \
+    TOP_DEF=$(TOP_DEF) TILE_DEF=$(TILE_DEF) SDC=constraints/lmm_top.sdc \
+    FIGURES=$(FILL_PARASITICS_DIR)/flat_$(3)_$(1).txt \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl > $(FILL_PARASITICS_DIR)/flat_$(3)_$(1).log 2>&1
 .PHONY: fill-parasitics
 fill-parasitics:
@@ -42,7 +43,8 @@ fill_session = BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_o
 fill_judge = python3 scripts/fill_parasitics.py check $(1) $(2) $(3) $(4)
 fill_timing_flat = MODE=$(3) CORNER=$(1) LIBERTY="$(2)" TOP_SPEF=$(FILL_TIMING)_$(TOP_BLOCK)_$(1)/final.spef \
     TILE_SPEF=$(FILL_TIMING)_$(TILE_BLOCK)_$(1)/final.spef TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
-    SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" FIGURES=$(FILL_TIMING)_flat_$(1)_$(3)/figures.txt \
+    TOP_DEF=$(TOP_DEF) TILE_DEF=$(TILE_DEF) SDC="$(FLAT_SDC)" CONSTANT_GROUPS="$(FLAT_CONSTANT)" \
+    FIGURES=$(FILL_TIMING)_flat_$(1)_$(3)/figures.txt \
     timeout $(CHECKS_TIMEOUT) $(PNR) scripts/flat_timing.tcl
 .PHONY: fill-timing fill-timing-bad
 fill-timing:

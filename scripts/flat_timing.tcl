@@ -17,6 +17,17 @@ set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 set failures 0
 set start [clock seconds]
 
+# Layouts of both levels, whose wires tell a net left out from one that
+# lost its parasitics
+foreach name {TOP_DEF TILE_DEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat_timing: FAIL, $name is not set"
+        exit 1
+    }
+}
+set top_def $::env(TOP_DEF)
+set tile_def $::env(TILE_DEF)
+
 # Core insertion cap of the specification, at the slow corner
 set insertion_cap 5.1
 
@@ -62,13 +73,14 @@ if {$mode ni {func shift}} {
 if {![llength $sdc_files]} {
     give_up "no constraint file given"
 }
-foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef] $sdc_files] {
+foreach path [concat $liberty_files [list $top_netlist $tile_netlist $top_spef $tile_spef $top_def $tile_def] $sdc_files] {
     if {![file isfile $path]} {
         give_up "missing file $path"
     }
 }
 say "corner $corner, mode $mode, top $top_netlist, tile $tile_netlist"
 say "parasitics $top_spef, and $tile_spef for each tile"
+say "layouts $top_def, and $tile_def for each tile"
 say "constraints [join $sdc_files {, then }]"
 
 # Design
@@ -109,16 +121,279 @@ read_spef $top_spef
 foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
-with_output_to_variable annotation {report_parasitic_annotation}
 say "parasitics read after [expr {[clock seconds] - $start}] s"
-puts $annotation
-# Take a SPEF that leaves more than 1% of the drivers unannotated as the
-# wrong one, since a net without parasitics times too fast
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    give_up "the parasitic annotation report was not understood"
+
+# Drivers without parasitics, or with some loads without them, as the
+# timer lists them
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set listed {unannotated {} partial {}}
+set counts {}
+set group ""
+foreach line [split $annotation "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> number]} {
+        set group unannotated
+        dict set counts $group $number
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> number]} {
+        set group partial
+        dict set counts $group $number
+    } elseif {$group ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+        dict lappend listed $group $driver
+    } else {
+        give_up "unparsed line of the parasitic annotation report: $line"
+    }
+}
+foreach group {unannotated partial} {
+    if {![dict exists $counts $group] || [dict get $counts $group] != [llength [dict get $listed $group]]} {
+        give_up "the parasitic annotation report gives no count of $group drivers, or a count that its list does not match"
+    }
 }
 set nets [llength [get_nets -hierarchical *]]
-check [expr {$unannotated <= 0.01 * $nets}] "$unannotated of $nets nets without parasitics, at most 1%"
+say "[llength [dict get $listed unannotated]] of $nets nets without parasitics, [llength [dict get $listed partial]] with some loads without them"
+
+# Net, driver and leaf loads of each listed driver
+proc driver_net {driver} {
+    set port [get_ports -quiet $driver]
+    if {[llength $port] == 1} {
+        return [list [get_nets -of_objects $port] "input port $driver"]
+    }
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] != 1} {
+        give_up "the parasitic annotation report names $driver, which is no port or pin"
+    }
+    return [list [get_nets -of_objects $pin] "$driver of [get_property [get_cells -of_objects $pin] ref_name]"]
+}
+
+# Layout and layout name of a net, the tile's layout for a net inside a tile
+proc net_layout {name} {
+    global tiles
+    set name [string map {\\ ""} $name]
+    foreach tile $tiles {
+        if {[string match $tile/* $name]} {
+            return [list tile [string range $name [string length $tile/] end]]
+        }
+    }
+    return [list top $name]
+}
+
+set bare {}
+set wanted {top {} tile {}}
+foreach group {unannotated partial} {
+    foreach driver [dict get $listed $group] {
+        lassign [driver_net $driver] net source
+        set name [get_full_name $net]
+        lassign [net_layout $name] layout layout_name
+        dict set bare $name [list $group $source [llength [sta::net_load_pins $net]] $layout $layout_name]
+        dict set wanted $layout $layout_name 1
+    }
+}
+
+# Sections of each level's SPEF
+# The timer takes a driver as annotated when either level gives its net
+# parasitics, so a net that crosses a tile's edge passes the report above
+# with one level's part missing, or with a pin missing from one level's
+# part. Each level's nets are therefore matched against the sections of
+# that level's SPEF as well, pin by pin.
+proc spef_sections {spef_file} {
+    set stream [open $spef_file]
+    set text [read $stream]
+    close $stream
+    set names {}
+    set map_start [string first "\n*NAME_MAP\n" $text]
+    if {$map_start >= 0 && [regexp -start [expr {$map_start + 1}] -indices {\n\*[A-Z_]+\M} $text map_end]} {
+        foreach {line key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} \
+            [string range $text $map_start [lindex $map_end 0]]] {
+            dict set names $key $name
+        }
+    }
+
+    # Collect each section's pins, as instance:pin or port
+    set sections {}
+    set current ""
+    foreach {line kind key} [regexp -all -inline -line {^\*(D_NET|I|P) (\S+)} $text] {
+        set owner [lindex [split $key :] 0]
+        if {[dict exists $names $owner]} {
+            set key [dict get $names $owner][string range $key [string length $owner] end]
+        }
+        set key [string map {\\ ""} $key]
+        if {$kind eq "D_NET"} {
+            set current $key
+            dict set sections $current {}
+        } elseif {$current eq ""} {
+            give_up "$spef_file names a pin outside a net section: $line"
+        } else {
+            dict lappend sections $current $key
+        }
+    }
+    if {![dict size $sections]} {
+        give_up "$spef_file has no net section"
+    }
+    return $sections
+}
+set sections [dict create top [spef_sections $top_spef] tile [spef_sections $tile_spef]]
+say "[dict size [dict get $sections top]] nets in the top's SPEF, [dict size [dict get $sections tile]] in the tile's"
+
+# Drivers of a net, as text
+proc drivers_text {net} {
+    set drivers {}
+    foreach pin [sta::net_driver_pins $net] {
+        set name [get_full_name $pin]
+        if {[llength [get_ports -quiet $name]]} {
+            lappend drivers "input port $name"
+        } else {
+            lappend drivers "$name of [get_property [get_cells -of_objects $pin] ref_name]"
+        }
+    }
+    return [expr {[llength $drivers] ? "driven by [join $drivers {, }]" : "without a driver"}]
+}
+
+# Pins of a net at its own level, as its level's SPEF names them
+proc level_pins {net prefix} {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        set name [string range [get_full_name $pin] [string length $prefix] end]
+        lappend pins [regsub {/([^/]*)$} $name {:\1}]
+    }
+    set iterator [$net term_iterator]
+    while {[$iterator has_next]} {
+        lappend pins [string range [get_full_name [[$iterator next] pin]] [string length $prefix] end]
+    }
+    $iterator finish
+    return [lsort -unique [lmap pin $pins {string map {\\ ""} $pin}]]
+}
+
+# Match every net of each level with its level's section
+set unextracted {}
+set unmatched {}
+set level_nets {top 0 tile 0}
+foreach net [concat [get_nets *] {*}[lmap tile $tiles {get_nets $tile/*}]] {
+    set name [get_full_name $net]
+    lassign [net_layout $name] layout layout_name
+    dict incr level_nets $layout
+    if {![dict exists $sections $layout $layout_name]} {
+        lappend unextracted [list $name [llength [sta::net_load_pins $net]] $layout $layout_name [drivers_text $net]]
+        dict set wanted $layout $layout_name 1
+        continue
+    }
+    set prefix [expr {$layout eq "top" ? "" : [string range $name 0 [string first / $name]]}]
+    set pins [level_pins $net $prefix]
+    set nodes [lsort -unique [dict get $sections $layout $layout_name]]
+    if {$pins ne $nodes} {
+        set missing [lmap pin $pins {if {$pin in $nodes} continue; set pin}]
+        set extra [lmap node $nodes {if {$node in $pins} continue; set node}]
+        lappend unmatched [list $name $layout [drivers_text $net] [llength $pins] $missing $extra]
+    }
+}
+set unextracted [lsort -dictionary -index 0 $unextracted]
+
+# Wires of those nets in the final layouts
+# A net without a wire has nothing to extract. A tile's net appears once in
+# the tile's layout and four times in the flat design. Each layout's nets
+# are read up to the end of their section, and only the listed ones are kept.
+proc layout_wires {def_file names} {
+    set wired {}
+    set stream [open $def_file]
+    set in_nets 0
+    set current ""
+    while {[gets $stream line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [regexp {^NETS \d+ ;} $line]
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set current [string map {\\ ""} $name]
+            if {![dict exists $names $current]} {
+                set current ""
+            } else {
+                dict set wired $current 0
+            }
+        }
+        if {$current ne "" && [regexp {\+ (ROUTED|FIXED|COVER|NOSHIELD)\M} $line]} {
+            dict set wired $current 1
+        }
+    }
+    close $stream
+    if {!$in_nets} {
+        give_up "$def_file has no NETS section"
+    }
+    return $wired
+}
+set wired [dict create \
+    top [layout_wires $top_def [dict get $wanted top]] \
+    tile [layout_wires $tile_def [dict get $wanted tile]]]
+say "layouts read after [expr {[clock seconds] - $start}] s"
+
+# Loads and wire of a net, as text, and whether it needs parasitics
+proc net_text {name loads layout layout_name} {
+    global wired
+    set layout_wired [dict get $wired $layout]
+    set level [expr {$layout eq "top" ? "the top's layout" : "the tile's layout"}]
+    set wire [expr {[dict exists $layout_wired $layout_name] ? [dict get $layout_wired $layout_name] : "absent"}]
+    set wire_text [dict get {absent "no net" 1 "a wire" 0 "no wire"} $wire]
+    set text "[expr {$loads == 1 ? "1 load" : "$loads loads"}] and $wire_text in $level"
+    return [list $text [expr {$loads > 0 || $wire ne "0"}]]
+}
+
+# Check the drivers that the timer lists and name every net left out
+# A net with a load or a wire and without parasitics fails, since its delay
+# would be taken as zero, and so does a driver with some loads without them.
+# A net that has neither a load nor a wire is left out, with its reason.
+set left_out {top 0 tile 0}
+set faults 0
+foreach {name entry} $bare {
+    lassign $entry group source loads layout layout_name
+    lassign [net_text $name $loads $layout $layout_name] text needed
+    set text "net $name driven by $source with $text"
+    set missing [expr {$group eq "partial" ? "some loads without parasitics" : "no parasitics"}]
+    if {$group eq "partial" || $needed} {
+        incr faults
+        check 0 "$text has $missing"
+    } else {
+        dict incr left_out $layout
+        say "left out: $text, so it has no parasitics and no delay to time"
+    }
+}
+check [expr {$faults == 0}] [format "%d drivers with a load or a wire and without parasitics, %d left out without a load or a wire (%d at the top, %d inside the tiles)" \
+    $faults [expr {[dict get $left_out top] + [dict get $left_out tile]}] [dict get $left_out top] [dict get $left_out tile]]
+
+# Check each level's nets against the level's SPEF
+# A net without a section fails where it has a load or a wire at any
+# level, and a section fails where its pins differ from the netlist's.
+set left_out {top 0 tile 0}
+set faults {top 0 tile 0}
+set mismatches {top 0 tile 0}
+foreach entry $unextracted {
+    lassign $entry name loads layout layout_name drivers
+    lassign [net_text $name $loads $layout $layout_name] text needed
+    set spef [expr {$layout eq "top" ? "the top's SPEF" : "the tile's SPEF"}]
+    if {$needed} {
+        dict incr faults $layout
+        check 0 "net $name $drivers with $text has no section in $spef"
+    } else {
+        dict incr left_out $layout
+        say "left out of $spef: net $name $drivers with $text, so it has nothing to extract"
+    }
+}
+foreach entry $unmatched {
+    lassign $entry name layout drivers count missing extra
+    set spef [expr {$layout eq "top" ? "the top's SPEF" : "the tile's SPEF"}]
+    dict incr mismatches $layout
+    set parts {}
+    if {[llength $missing]} {
+        lappend parts "without [llength $missing] of its $count pins ([join [lrange $missing 0 2] {, }])"
+    }
+    if {[llength $extra]} {
+        lappend parts "with [llength $extra] pins that the netlist does not connect there ([join [lrange $extra 0 2] {, }])"
+    }
+    check 0 "net $name $drivers has a section in $spef [join $parts { and }]"
+}
+foreach {layout level} {top "of the top" tile "inside the tiles"} {
+    set count [dict get $level_nets $layout]
+    set bad [expr {[dict get $faults $layout] + [dict get $mismatches $layout]}]
+    check [expr {$bad == 0}] [format "%d of %d nets %s have a section with all their pins in their level's SPEF, %d have a section whose pins differ, %d have no section but a load or a wire, and %d are left out with neither" \
+        [expr {$count - $bad - [dict get $left_out $layout]}] $count $level [dict get $mismatches $layout] [dict get $faults $layout] [dict get $left_out $layout]]
+}
 
 # Worst path through some pins, or empty where none exists
 proc worst {pins delay} {
