@@ -155,14 +155,31 @@ grade).
 Outline
 ~~~~~~~
 
-The grade is not a drop-in footprint for the 133 MHz grade. Each of its
-outlines follows the floorplan rules from the grade's own synthesis
-(*Ashwell-LMM specification*, section Floorplan of the grade), and
-synthesis at the shorter period can upsize cells and so widen the tile or
-the die. The floorplan stage of the grade's first tile layout gave the
-133 MHz tile's outline, 1434.24 x 408.24 um. The pins keep their edges and
-their order, but their positions along an edge can move with the outline.
-Plan your floorplan from the grade's own LEF of ``lmm_top``, and do not
+The grade's outlines are frozen from release 1.3.1. Its limits hold each
+level's die area to a goal set from the grade's first full pass, so a
+layout one site column wider fails sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Die area
+     - Goal
+   * - ``lmm_tile_150``
+     - 1434.24 x 408.24 um
+     - 585,514 um2
+     - at most 585,600 um2
+   * - ``lmm_top_150``
+     - 2784.48 x 1742.58 um (1.598:1)
+     - 4,852,179 um2
+     - at most 4,852,200 um2
+
+The grade's tile has the 133 MHz tile's outline. The grade's top is one
+site (0.48 um) wider than the 133 MHz top, so the grade is not a drop-in
+footprint for the 133 MHz grade. The pins keep their edges and their
+order, but their positions along an edge differ between the grades. Plan
+your floorplan from the grade's own LEF of ``lmm_top``, and do not
 exchange one grade's views for the other's in a placed design.
 
 Constraints
