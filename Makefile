@@ -330,28 +330,34 @@ ci-equiv: $(BUILD)/lmm_tile/place_global.odb
 
 # Sign-off's early run on every level: each placed level on its globally
 # placed DEF, and the ECO top, which has no placed stage of its own, on its
-# synthesized netlist
+# synthesized netlist. Each level's run is a target of its own.
 CI_EARLY_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
 ci_early_input_lmm_top_eco := $(ECO_BUILD)/synth/netlist.v
 ci_early_input = $(or $(ci_early_input_$(1)),$(BUILD)/$(1)/place_global.def)
 ci_early_database = $(if $(ci_early_input_$(1)),$(ci_early_input_$(1)),$(BUILD)/$(1)/place_global.odb)
-ci-early: $(foreach level,$(CI_EARLY_LEVELS),$(call ci_early_database,$(level)))
-	$(foreach level,$(CI_EARLY_LEVELS),$(SIGNOFF) run signoff/$(level).toml -D build=$(BUILD) \
-	    --early $(call ci_early_input,$(level)) --out $(BUILD)/signoff/$(level).early &&) true
+.PHONY: $(CI_EARLY_LEVELS:%=ci-early-%)
+ci-early: $(CI_EARLY_LEVELS:%=ci-early-%)
+
+$(CI_EARLY_LEVELS:%=ci-early-%): ci-early-%: $$(call ci_early_database,$$*)
+	$(SIGNOFF) run signoff/$*.toml -D build=$(BUILD) --early $(call ci_early_input,$*) --out $(BUILD)/signoff/$*.early
 
 # The tiles are held at their global placement, as CI leaves them, and the
 # tops once legalized, since globally placed cells still overlap their
 # macros. A level of the 150 MHz grade is checked as its module, with the
-# grade's tile views.
+# grade's tile views. Each level's checks are a target of their own.
 CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 check_floorplan = BLOCK=$(1) DESIGN=$(call design_of,$(1)) STAGE=$(2) DEF=$(3) TILE_VIEWS=$(call tile_views_of,$(1)) \
     $(CHECK_FLOORPLAN)
-ci-floorplan: $(foreach level,lmm_tile lmm_tile_150,$(BUILD)/$(level)/place_global.odb) \
-    $(foreach level,lmm_top lmm_top_150,$(BUILD)/$(level)/place.odb)
-	$(foreach level,lmm_tile lmm_tile_150,$(call check_floorplan,$(level),floorplan,$(BUILD)/$(level)/floorplan.def) && \
-	    $(call check_floorplan,$(level),placed,$(BUILD)/$(level)/place_global.def) &&) true
-	$(foreach level,lmm_top lmm_top_150,$(call check_floorplan,$(level),floorplan,$(BUILD)/$(level)/floorplan.def) && \
-	    $(call check_floorplan,$(level),placed,$(BUILD)/$(level)/place.def) &&) true
+CI_FLOORPLAN_LEVELS := lmm_tile lmm_tile_150 lmm_top lmm_top_150
+ci_placed_stage_lmm_top := place
+ci_placed_stage_lmm_top_150 := place
+ci_placed_stage = $(or $(ci_placed_stage_$(1)),place_global)
+.PHONY: $(CI_FLOORPLAN_LEVELS:%=ci-floorplan-%)
+ci-floorplan: $(CI_FLOORPLAN_LEVELS:%=ci-floorplan-%)
+
+$(CI_FLOORPLAN_LEVELS:%=ci-floorplan-%): ci-floorplan-%: $(BUILD)/%/$$(call ci_placed_stage,$$*).odb
+	$(call check_floorplan,$*,floorplan,$(BUILD)/$*/floorplan.def)
+	$(call check_floorplan,$*,placed,$(BUILD)/$*/$(call ci_placed_stage,$*).def)
 
 # The check must fail on a tile whose cost output was moved to the west edge
 ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
@@ -370,12 +376,37 @@ ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 # Tests
 # make test is what CI runs: the model's self-test, the cases as committed,
 # the RTL checks of sign-off at every level, the derived design
-# descriptions, and the flow's CI targets.
+# descriptions, and the flow's CI targets. Once the patched sources are
+# made, these parts run side by side, since the RTL checks of the 133 MHz
+# levels take most of the time and wait for none of the others. Each line
+# that a part prints starts with its name. A failing part leaves a file in
+# the status folder, the others run to their end, and the target fails at
+# the end.
 PYTHON ?= python3
 RTL_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
-.PHONY: test model-test cases-check rtl-signoff $(RTL_LEVELS:%=rtl-signoff-%)
+TEST_PARTS := $(RTL_LEVELS:%=rtl-signoff-%) ci model-test cases-check designs-check
+TEST_STATUS = $(BUILD)/tests/status
+.PHONY: test $(TEST_PARTS:%=test-part-%) model-test cases-check rtl-signoff $(RTL_LEVELS:%=rtl-signoff-%)
 
-test: model-test cases-check rtl-signoff designs-check ci
+# The flow's CI targets run three at a time, each stage with the thread
+# counts of the tools' settings. Each target's output is printed whole when
+# it ends, and a failing target stops only the targets that need it.
+CI_JOBS ?= 3
+test_flags_ci := -k -j$(CI_JOBS) --output-sync=target
+
+test:
+	@rm -rf $(TEST_STATUS) && mkdir -p $(TEST_STATUS)
+	$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory -j$(words $(TEST_PARTS)) $(TEST_PARTS:%=test-part-%)
+	@failed="$$(ls $(TEST_STATUS))"; if [ -n "$$failed" ]; then echo "make: test failed:" $$failed; exit 1; fi
+	@echo "make: test passed"
+
+# Run one part with its lines labelled, and time it
+$(TEST_PARTS:%=test-part-%): test-part-%:
+	@start=$$SECONDS; set -o pipefail; \
+	if ( $(MAKE) --no-print-directory $(test_flags_$*) $* ) 2>&1 | sed -u 's/^/$*: /'; then \
+	    echo "$*: passed in $$((SECONDS - start)) s"; else \
+	    touch $(TEST_STATUS)/$*; echo "$*: FAILED after $$((SECONDS - start)) s"; fi
 
 model-test:
 	$(PYTHON) -m model.selftest

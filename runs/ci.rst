@@ -102,3 +102,120 @@ beside it; in the project's checkout ``signoff lock`` passes. An earlier
 run on a fresh clone of commit 50d390b with the grade's levels, under a
 load average of 29 to 40, took 33 minutes; no run on an idle machine was
 made.
+
+Parts side by side
+------------------
+
+``make test`` ran its parts one after the other, and only the RTL checks
+of the five levels ran side by side. To see where the time went,
+``.ci/run`` ran on a fresh clone of commit d1f8124 with an empty ``HOME``,
+with make's ``SHELL`` set through ``MAKEFLAGS`` to a shell that logs the
+start and end of each recipe. It passed in 19.2 minutes (1,154 s). The RTL
+checks took 729 s, held by the mutant runs of the three 133 MHz levels, and
+the flow's CI targets took 400 s after them, one after the other. The times
+count from the first recipe:
+
+========================================================  =========  ==========
+Step                                                      Start (s)  Length (s)
+========================================================  =========  ==========
+``model-test`` and ``cases-check``                                0           7
+Patched sources (``eco-src``)                                     8          10
+RTL checks of ``lmm_tile``                                       18         641
+RTL checks of ``lmm_top``                                        18         698
+RTL checks of ``lmm_top_eco``                                    18         729
+RTL checks of ``lmm_tile_150``                                   18         273
+RTL checks of ``lmm_top_150``                                    18         302
+``designs-check``                                               747           1
+``ci-flow``, both tiles through global placement                748           9
+``ci-equiv``                                                    757           7
+Both tiles to their views, the tops and the ECO top             765         194
+synthesized, the tops through global placement
+``ci-early``, five runs one after the other                     959         124
+``ci-floorplan``, with both tops legalized first               1082          61
+``ci-floorplan-bad``                                           1144           3
+========================================================  =========  ==========
+
+No step ran twice. The patched sources were made once, and each stage
+once. During the RTL checks the load average was 17 to 37 on 15 cores
+(means over two minutes, 39 at most), with power analysis sessions of the
+router at 4 threads, netlist simulations and flat timing checks running
+beside it. While the flow's targets ran, one after the other, it was 5 to
+7, so they left most of the machine idle.
+
+The RTL checks wait for nothing but the patched sources, and nothing
+waits for them. ``make test`` now makes the patched sources, and then runs
+nine parts side by side with a fixed ``-j9``: the RTL checks of each level,
+the flow's CI targets, the model's self-test, the cases and the design
+descriptions. The flow's targets run in one make of their own with
+``-j3 -k``, which builds each stage once even where several targets read
+it. Each level's early run and floorplan check is a target of its own, so
+that they run side by side and each runs to its end when another fails.
+The stages keep the thread counts of the tools' settings (8 threads), as
+the release runs do. No check was dropped, and ``make test`` is still the
+command.
+
+Each line that a part prints starts with the part's name, and the part
+ends with a line that gives its time. Within the flow's part, each
+target's output is printed whole when the target ends. A failing part
+leaves a file in ``build/tests/status``, the other parts run to their end,
+and ``make test`` then fails and names the failed parts. ``.ci/run`` prints
+the time that ``make test`` took.
+
+``.ci/run`` then ran the same way on a fresh clone of commit a0f3d98 with
+this change applied, and passed in 12.2 minutes (733 s). The machine was
+more loaded than in the run before the change, with the same kind of jobs
+beside it. The load average was 15 to 38 (41 at most, median 29, against
+a median of 18 before the change):
+
+========================================  =========  ==========
+Part                                      Start (s)  Length (s)
+========================================  =========  ==========
+Patched sources (``eco-src``)                     0           8
+``model-test``                                    8           5
+``cases-check``                                   8           4
+``designs-check``                                 8           1
+RTL checks of ``lmm_tile``                        8         620
+RTL checks of ``lmm_top``                         8         697
+RTL checks of ``lmm_top_eco``                     8         718
+RTL checks of ``lmm_tile_150``                    8         267
+RTL checks of ``lmm_top_150``                     8         299
+The flow's CI targets (``ci``)                    8         279
+========================================  =========  ==========
+
+A second run, on a fresh clone of commit b39690b with the change applied,
+passed in 16.2 minutes (970 s) on a heavily loaded machine. The metal fill
+of three tops (8 workers each), power analysis sessions and netlist
+simulations ran beside it, and the load average was 23 to 54 (58 at most),
+with at most 16 GB of the 48 GB in use on the machine (memory was sampled
+in this run alone). The RTL checks of
+``lmm_top_eco`` took 940 s, those of the grade's levels 484 and 518 s, and
+the flow's targets 483 s.
+
+In both runs the RTL checks of the 133 MHz levels, whose mutant runs
+take the longest, set the time. Their runs start as soon as the patched
+sources are made, 8 to 12 s in, and ``make test`` ends a few seconds after
+the last of them. The flow's targets ended 440 to 460 s before it.
+
+To show that a failing part fails ``make test`` and that the others run to
+their end, a scratch clone had one line added to the committed cases of
+``registers`` and a blank line added to ``designs/lmm_top_150.json``.
+``make test RTL_CHECKS=lock,design RTL_CHECKS_150=lock,design``, which
+leaves out the bench and the mutants to keep it short, ran every part and
+failed:
+
+.. code-block:: none
+
+   designs-check: FAILED after 2 s
+   rtl-signoff-lmm_tile_150: passed in 3 s
+   rtl-signoff-lmm_top_150: passed in 4 s
+   rtl-signoff-lmm_top: passed in 4 s
+   rtl-signoff-lmm_tile: passed in 4 s
+   rtl-signoff-lmm_top_eco: passed in 4 s
+   cases-check: FAILED after 6 s
+   model-test: passed in 6 s
+   ci: passed in 196 s
+   make: test failed: cases-check designs-check
+
+With ``CHECK_FLOORPLAN=false``, the flow's part ran all five early runs to
+their verdicts, failed each of the four floorplan targets and
+``ci-floorplan-bad`` on its own, and left its file in the status folder.
