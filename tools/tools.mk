@@ -27,3 +27,9 @@ SIM_NETLIST = $(SIM) sim -nospecify
 
 # Steps of the layout stages that laypnr provides in its own way
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# RTL simulation with the kit's cell models, for the power counts
+SIM_RTL = $(SIM) sim +define+FUNCTIONAL
+
+# Netlist simulation of the power breakdown, at the layout runs' threads
+SIM_POWER = $(SIM_NETLIST) --threads $(PNR_THREADS)
