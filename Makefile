@@ -234,6 +234,10 @@ include scripts/checks.mk
 # scan_en's timing in the ECO top's shift mode
 include scripts/scan_enable.mk
 
+# Power by group and unit, and the clock gate and SRAM counts, of the
+# sustained workload
+include scripts/power.mk
+
 # Worst paths by class of a level's stage
 include scripts/path_classes.mk
 
@@ -420,7 +424,7 @@ cases-check:
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
 	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
-	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes \
+	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes -x power_counts \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
