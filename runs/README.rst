@@ -519,6 +519,9 @@ The records:
   after the tree and at the ECO stage.
 * def_checksums.txt: the 133 MHz grade's final DEF checksums of R14, which
   ``make signoff`` compares.
+* power.rst: where the power goes in both grades, by group and unit, with
+  the clock gates' enabled cycles and the SRAMs' accesses of the sustained
+  workload.
 
 Layout pictures of the last runs are lmm_tile.png, lmm_top.png,
 lmm_top_eco.png, lmm_tile_150.png and lmm_top_150.png, made by ``make
