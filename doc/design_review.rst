@@ -256,9 +256,10 @@ grade's limits carry fixed.
        ``lmm_tile_150`` and ``lmm_top_150``, R15: the tile starts at 58.0% in
        1434.24 x 408.24 um (585,514 um2) and the top at 52.2% in 2784.48 x
        1742.58 um (4,852,179 um2, 1.598:1), 179 um2 over the 133 MHz top's
-       goal, so the grade is not a drop-in footprint. The die-area goals
-       are for the grade's limits to take from these figures; they are not
-       in them yet.
+       goal, so the grade is not a drop-in footprint. From release 1.3.1 the
+       grade's limits hold die-area goals set from these figures (585,600
+       and 4,852,200 um2), which sign-off's goals check passed in the
+       release run R21.
    * - F2
      - The plan carried release 1.2's timing of ``scan_en`` in the shift
        mode, and its pending row that blamed the command, into
@@ -276,13 +277,14 @@ grade's limits carry fixed.
        returns to the top's constraints in its sign-off shift mode, and its
        pending row is gone from the pending list.
      - Sign-off of release 1.2's top and of ``lmm_top_150`` under the
-       release bars (R17), and ``make scan-enable`` and the ``scan_en``
+       release bars (R17, R21), and ``make scan-enable`` and the ``scan_en``
        rows of the flat timing check on both tops at slow and fast: the
        ECO top passes (R15, +1.509 ns into the tiles at worst); the
        grade's top missed in R15 and in the release (-2.925 ns into the
        tiles, -8.416 ns at its own pins, at slow), since placement and
        repair built ``scan_en``'s tree, and passes with the tree built on
-       purpose (R18: +0.936 ns into the tiles, +4.934 ns at its pins).
+       purpose (R18, and the release run of release 1.3.1, R21: +0.936 ns
+       into the tiles, +4.934 ns at its pins).
    * - F3
      - A period of 6.667 ns allows 149.993 MHz, below twice 75 MHz, and a
        crossing bound of 6.667 ns is likewise too long.
@@ -291,8 +293,8 @@ grade's limits carry fixed.
        grade's limits and constraints.
      - The grade's limits as locked, which ``signoff lock`` compares with
        the locked copy and passes. Sign-off's timing of both grade levels
-       against those limits (period_ns 6.666, max_delays_ns 6.666): R15
-       and R17.
+       against those limits (period_ns 6.666, max_delays_ns 6.666): R15,
+       R17 and R21.
    * - F4
      - A period setting with a default cannot carry the grade's other
        changes (its outline, useful skew against the tile's clock tree
@@ -306,4 +308,4 @@ grade's limits carry fixed.
        in the run record and compared by the release run.
      - ``make def-checksums`` in ``make signoff``: the 133 MHz grade's
        final DEF files equal R14's byte for byte in R15 and in the release
-       run R17.
+       runs R17 and R21.

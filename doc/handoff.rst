@@ -403,6 +403,40 @@ top read both of the top's files in the shift mode. A whole sign-off run
 of the 133 MHz grade with the current constraints is needed for that grade's
 readback to pass. ``make handoff-bad`` refused each of its nine bad inputs.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 hands off the grade's top with ``scan_en``'s tree built on
+purpose, and freezes the grade's outlines. The grade's limits hold a goal
+on each level's die area, so the outlines below stand for every later
+release of the grade, as the 133 MHz grade's do:
+
+.. list-table:: Outlines of the grade, frozen
+   :header-rows: 1
+
+   * - Folder
+     - Outline
+     - Die area
+     - Goal
+   * - ``handoff/lmm_tile_150/``
+     - 1434.24 x 408.24 um
+     - 585,514 um2
+     - at most 585,600 um2
+   * - ``handoff/lmm_top_150/``
+     - 2784.48 x 1742.58 um
+     - 4,852,179 um2
+     - at most 4,852,200 um2
+
+The release run R21 made the hand-off from a fresh clone of commit b2efcb8:
+``make handoff`` passed in 1,375 s, with CI running beside it, with all 48
+slacks of the four levels within 1.7 ps of sign-off's, every exception
+written and the model check passed on all four levels. The grade's top
+gives the same files and exceptions as in release 1.3 but for its layout,
+netlist, parasitics and models, which carry the new tree of ``scan_en``.
+Its worst slacks in the readback are setup +0.149 ns at slow and hold
++0.080 ns at fast in the functional mode, and setup +5.444 ns at slow in
+the shift mode.
+
 The rest of this page describes release 1.1's hand-off, whose figures stay
 those of its runs. The grade's levels are handed off and checked the same
 way.

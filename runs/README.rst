@@ -478,6 +478,20 @@ figure that the run did not reach or did not record.
      - 0
      - 606,253
      - sign-off, grade_150
+   * - R21
+     - all five
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+       commit b2efcb8 (release 1.3.1), then ``make handoff`` and ``make
+       antenna-strict``: SIGNOFF PASS for all five levels with the release
+       bars and the grade's die-area goals, every own check of the three
+       tops passed, 133 MHz final DEF files equal to R14's
+     - as R15, grade top +0.149
+     - 0
+     - as R15, grade top +0.080 fast
+     - 0
+     - 0
+     - as R15, grade top 606,253
+     - sign-off
 
 The records:
 

@@ -102,3 +102,16 @@ found no marker either:
 
    antenna_strict: lmm_top: PASS
    checks: antenna_strict_lmm_top_150 passed in 1424 s
+
+The release run R21 of release 1.3.1 (commit b2efcb8) ran ``make -j4
+antenna-strict`` in its clone after ``make handoff``, on the final GDS of
+all four levels, and found no marker:
+
+.. code-block:: none
+
+   checks: antenna_strict_lmm_tile_150 passed in 243 s
+   checks: antenna_strict_lmm_tile passed in 244 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top_eco passed in 1465 s
+   antenna_strict: lmm_top: no marker in any category
+   checks: antenna_strict_lmm_top_150 passed in 1469 s

@@ -219,3 +219,10 @@ failed:
 With ``CHECK_FLOORPLAN=false``, the flow's part ran all five early runs to
 their verdicts, failed each of the four floorplan targets and
 ``ci-floorplan-bad`` on its own, and left its file in the status folder.
+
+``.ci/run`` then ran on a fresh clone of commit bc182ae, release 1.3.1
+with the power analysis added, with an empty ``HOME``, while the release
+run R21's ``make handoff`` ran beside it (load average, read once as it
+ended: 7 over one minute, 18 over five and 17 over fifteen). It passed in 11.5 minutes (690 s), ``make test`` in 686 s,
+the RTL checks of ``lmm_top_eco`` last at 675 s and the flow's targets in
+280 s.

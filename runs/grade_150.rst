@@ -320,3 +320,15 @@ fill timing, scan enable, and equivalence (136 and 2,983 compare points).
    * - Power (mW)
      - 235.2
      - 234.7
+
+R21: release 1.3.1
+------------------
+
+The release run R21 built both grades from an empty build folder in a
+fresh clone of commit b2efcb8 and signed them off with the release bars
+(*Sign-off runs*, section Release 1.3.1). The grade's tile and top gave
+the same final DEF and GDS files as R15's tile and R18's top, byte for
+byte, so their figures are the record's. The die-area goals that the
+grade's limits now hold passed at both levels (tile 585,514 of 585,600
+um2, top 4,852,179 of 4,852,200 um2), and every own check of the grade's
+top passed, the switch of ``scan_en`` included.

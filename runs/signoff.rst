@@ -645,3 +645,61 @@ A run that named a target that does not exist and a top layout that could
 not be read also ran its other checks and failed with both causes named
 (``checks: FAIL, make ended with exit code 2``, and the layout targets
 check's verdict ``FAILED``).
+
+Release 1.3.1 (R21)
+-------------------
+
+Release 1.3.1 releases the grade's top with ``scan_en``'s tree built on
+purpose (commit 8283da8), under the grade's die-area goals, which its
+limits now hold (tile at most 585,600 um2, top at most 4,852,200 um2). No
+figure of the record changed: the grade's layouts are those of R15 (tile)
+and R18 (top), whose figures ``runs/signoff.csv`` holds, and the 133 MHz
+grade's are R14's. So no new record run was made.
+
+R21 ran ``make -j3 signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
+and ``make antenna-strict``, in a fresh clone of the release commit b2efcb8
+with an empty build folder. ``make signoff`` passed in 4,238 s (71
+minutes) from synthesis on. Every level passed the release bars with its
+lock, goals and record checks, and every own check of the three tops ran
+and passed:
+
+.. code-block:: none
+
+   lmm_tile: PASS  goals        1 of 1 items passed, 0 s
+   lmm_tile: PASS  record       16 of 16 items passed, 0 s
+   lmm_tile: SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_tile_150: PASS  goals        1 of 1 items passed, 0 s
+   lmm_tile_150: PASS  record       16 of 16 items passed, 0 s
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_top: PASS  record       17 of 17 items passed, 0 s
+   lmm_top: SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   lmm_top_150: PASS  goals        2 of 2 items passed, 0 s
+   lmm_top_150: PASS  record       17 of 17 items passed, 0 s
+   lmm_top_150: SIGNOFF PASS lmm_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   lmm_top_eco: PASS  goals        6 of 6 items passed, 0 s
+   lmm_top_eco: SIGNOFF PASS lmm_top_eco: 32 passed; not applicable: rebuilt, faults
+   checks_lmm_top: checks: checks of lmm_top passed: 25 of 25 checks passed
+   checks_lmm_top_eco: checks: checks of lmm_top_eco passed: 27 of 27 checks passed
+   checks_lmm_top_150: checks: checks of lmm_top_150 passed: 27 of 27 checks passed
+   def_checksums: def_checksums: PASS, the final DEF files of lmm_tile lmm_top lmm_top_eco equal those in runs/def_checksums.txt
+   make: signoff passed
+
+The grade's goals now count the die area (tile 585,514 um2, top
+4,852,179 um2). R21's final DEF and GDS files of the grade's tile and top
+equal those of the project's build of R15 and R18 byte for byte, and its
+figures equal the record: setup +0.294 ns and hold +0.109 ns for the
+grade's tile, +0.149 ns and +0.080 ns for the grade's top, +0.689 ns and
++0.120 ns for the 133 MHz tile, +0.455 ns and +0.078 ns for the ECO top.
+The grade top's own checks, which release 1.3 missed, pass: the switch of
+``scan_en`` at the top's scan enable pins (``clk``: setup +4.934 ns at slow, hold
++0.323 ns at fast; ``pclk``: +5.784 ns and +0.625 ns) and into the tiles
+(+0.936 ns at worst, slow), with the flat check holding every net to its
+parasitics (22 nets left out at the top, each without a load or a wire).
+
+``make handoff`` then passed in 1,375 s, with CI running beside it: both
+grades' views, the readback with all 48 slacks within 1.7 ps of
+sign-off's, the model check on all four levels and every exception
+written (*Hand-off views*, section Release 1.3.1).
+``make antenna-strict`` found no marker on the final GDS of
+``lmm_tile``, ``lmm_tile_150``, ``lmm_top_eco`` and ``lmm_top_150`` in
+1,469 s, four levels side by side (``antenna.rst``).
