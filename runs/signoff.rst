@@ -658,7 +658,12 @@ grade's are R14's. So no new record run was made.
 
 R21 ran ``make -j3 signoff SIGNOFF_FLAGS=--release``, then ``make handoff``
 and ``make antenna-strict``, in a fresh clone of the release commit b2efcb8
-with an empty build folder. ``make signoff`` passed in 4,238 s (71
+with an empty build folder. A first start of the release run (R20, on
+commit b39690b) cloned the project into a folder without the locked limits
+beside it, where sign-off's lock check had nothing to compare and was not
+applicable in the tiles' runs. It was stopped during the tops' sign-off,
+and R21 ran in a clone beside the locked limits, where the lock check of
+every level passed. ``make signoff`` passed in 4,238 s (71
 minutes) from synthesis on. Every level passed the release bars with its
 lock, goals and record checks, and every own check of the three tops ran
 and passed:
