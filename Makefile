@@ -49,6 +49,9 @@ resets_lmm_tile_150 := rst_n
 resets_lmm_top_150 := rst_n presetn
 views_lmm_top_150 := $(TILE150_VIEW_FILES)
 view_libs_lmm_top_150 := $(TILE150_VIEWS)/lmm_tile_slow.lib
+# Both levels' floorplans place the pins of release 1.3.1
+flow_extra_lmm_tile_150 := flow/grade_150/pins.tcl
+flow_extra_lmm_top_150 := flow/grade_150/pins.tcl
 design_of = $(or $(design_$(1)),$(1))
 tile_views_of = $(or $(tile_views_$(1)),$(TILE_VIEWS))
 
@@ -87,7 +90,7 @@ synth-%: $(BUILD)/%/synth/netlist.v ;
 # Layout stages
 # Each saves its database, DEF and netlist, and starts from the one before.
 flow_files = flow/stages/$(2).tcl $(wildcard flow/lib/*.tcl flow/$(1)/*.tcl) $(if $(flow_base_$(1)),$(wildcard \
-    flow/$(flow_base_$(1))/*.tcl)) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
+    flow/$(flow_base_$(1))/*.tcl)) $(flow_extra_$(1)) $(LAYOUT_HOOKS) constraints/$(1).sdc $(views_$(1))
 
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(addprefix $(BUILD)/$(1)/,$(3)) FORCE
