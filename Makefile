@@ -167,14 +167,17 @@ gds-merge-bad: $(BUILD)/lmm_top/unfilled.gds
 # Block views
 # One corner a session, from the routed block and from constraints without
 # the drivers, which a view would otherwise count into every arc. The top
-# reads the tile's; both go into the hand-off.
+# reads the tile's; both go into the hand-off. The grade's top reads the
+# ECO's added file after its own, as the ECO top's views do, so that its
+# shift views carry the arcs of scan_en.
+views_sdc_lmm_top_150 := constraints/lmm_top_150.sdc constraints/lmm_top_eco.sdc
 define block_views
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
-	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views))
+	$$(call stamp,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(call flow_files,$(1),views) $(views_sdc_$(1)))
 
 $(BUILD)/$(1)/views/$(call design_of,$(1))_%.lib: $(BUILD)/$(1)/views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
-	grep -v set_driving_cell constraints/$(1).sdc > $(BUILD)/$(1)/views/views_$$*.sdc
+	cat $(or $(views_sdc_$(1)),constraints/$(1).sdc) | grep -v set_driving_cell > $(BUILD)/$(1)/views/views_$$*.sdc
 	$$(call logged,$(1),views_$$*,BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) TILE_VIEWS=$(call tile_views_of,$(1)) CORNER=$$* VIEW_MODE=func \
 	    VIEW_SDC=$(BUILD)/$(1)/views/views_$$*.sdc $(PNR) flow/stages/views.tcl)
 
@@ -190,16 +193,15 @@ $(foreach block,$(BLOCKS),$(eval $(call block_views,$(block))))
 # Release 1.2's ECO of the top
 include scripts/eco.mk
 
-# The grade's top reads the patched sources of release 1.2
-RTL_lmm_top_150 = $(RTL_lmm_top_eco)
-$(BUILD)/lmm_top_150/synth.stamp: $(ECO_SRC)/patched
+# The 150 MHz grade's patched sources
+include scripts/grade.mk
 
 # Design descriptions derived from the 133 MHz levels', which must be what
 # their generator writes
 DERIVED_DESIGNS := lmm_top_eco lmm_tile_150 lmm_top_150
 design_args_lmm_top_eco := --base designs/lmm_top.json --source build/lmm_top_eco/src
-design_args_lmm_tile_150 := --base designs/lmm_tile.json --period 6.666 --sdc constraints/lmm_tile_150.sdc
-design_args_lmm_top_150 := --base designs/lmm_top.json --source build/lmm_top_eco/src --period 6.666 --sdc constraints/lmm_top_150.sdc
+design_args_lmm_tile_150 := --base designs/lmm_tile.json --source build/lmm_tile_150/src --period 6.666 --sdc constraints/lmm_tile_150.sdc
+design_args_lmm_top_150 := --base designs/lmm_top.json --source build/lmm_top_150/src --period 6.666 --sdc constraints/lmm_top_150.sdc
 .PHONY: designs designs-check
 designs:
 	$(foreach design,$(DERIVED_DESIGNS),$(PYTHON) scripts/design_json.py $(design_args_$(design)) --out designs/$(design).json;)
@@ -383,15 +385,16 @@ ci-floorplan-bad: $(BUILD)/lmm_tile/place_global.odb
 # Tests
 # make test is what CI runs: the model's self-test, the cases as committed,
 # the RTL checks of sign-off at every level, the derived design
-# descriptions, and the flow's CI targets. Once the patched sources are
-# made, these parts run side by side, since the RTL checks of the 133 MHz
+# descriptions, the bad inputs of the 150 MHz grade's RTL assertions, and
+# the flow's CI targets. Once the patched sources are made, these parts
+# run side by side, since the RTL checks of the 133 MHz
 # levels take most of the time and wait for none of the others. Each line
 # that a part prints starts with its name. A failing part leaves a file in
 # the status folder, the others run to their end, and the target fails at
 # the end.
 PYTHON ?= python3
 RTL_LEVELS := lmm_tile lmm_top lmm_top_eco lmm_tile_150 lmm_top_150
-TEST_PARTS := $(RTL_LEVELS:%=rtl-signoff-%) ci model-test cases-check designs-check
+TEST_PARTS := $(RTL_LEVELS:%=rtl-signoff-%) ci model-test cases-check designs-check grade-rtl-bad
 TEST_STATUS = $(BUILD)/tests/status
 .PHONY: test $(TEST_PARTS:%=test-part-%) model-test cases-check rtl-signoff $(RTL_LEVELS:%=rtl-signoff-%)
 
@@ -403,7 +406,7 @@ test_flags_ci := -k -j$(CI_JOBS) --output-sync=target
 
 test:
 	@rm -rf $(TEST_STATUS) && mkdir -p $(TEST_STATUS)
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src grade-src
 	@$(MAKE) --no-print-directory -j$(words $(TEST_PARTS)) $(TEST_PARTS:%=test-part-%)
 	@failed="$$(ls $(TEST_STATUS))"; if [ -n "$$failed" ]; then echo "make: test failed:" $$failed; exit 1; fi
 	@echo "make: test passed"
@@ -427,25 +430,25 @@ cases-check:
 	$(PYTHON) -m model.make_cases --out $(BUILD)/cases
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
 	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
-	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes -x power_counts \
+	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes -x power_counts -x pins_frozen \
+    -x tile_input_rule -x result_taken_twice \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 
 # Lock, design, testbench, coverage and mutants of each level and of the ECO
 # top, each in its own folder; coverage counts from the RTL freeze on
 RTL_CHECKS ?= lock,design,bench,coverage,mutants
-# The 150 MHz grade's levels run the sources, bench and cases of the tile
-# and the ECO top, file for file, with clk at 6.666 ns against pclk's 20 ns.
-# Their bench runs, since the clock ratio moves where the crossings' edges
-# fall. Coverage and mutants, which took 177 and 565 s on the ECO top in CI
-# on commit e90f5f0, are left to the grade's whole sign-off runs.
-RTL_CHECKS_150 ?= lock,design,bench
+# The 150 MHz grade's levels run their own patched sources with the locked
+# bench and the cases of the tile and the ECO top, with clk at 6.666 ns
+# against pclk's 20 ns. Since release 1.4 changes the grade's RTL, its
+# coverage and mutants run here as well.
+RTL_CHECKS_150 ?= $(RTL_CHECKS)
 rtl_checks_lmm_tile_150 = $(RTL_CHECKS_150)
 rtl_checks_lmm_top_150 = $(RTL_CHECKS_150)
 # The levels, for which the patched sources are made first, run side by
 # side, each in its own folder.
 rtl-signoff:
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src grade-src
 	$(MAKE) --no-print-directory -j$(words $(RTL_LEVELS)) $(RTL_LEVELS:%=rtl-signoff-%)
 
 $(RTL_LEVELS:%=rtl-signoff-%): rtl-signoff-%:

@@ -1,9 +1,9 @@
 {
  "top": "lmm_tile",
  "files": [
-  "rtl/lmm_clock_gate.sv",
-  "rtl/lmm_engine.sv",
-  "rtl/lmm_tile.sv"
+  "build/lmm_tile_150/src/rtl/lmm_clock_gate.sv",
+  "build/lmm_tile_150/src/rtl/lmm_engine.sv",
+  "build/lmm_tile_150/src/rtl/lmm_tile.sv"
  ],
  "inc": [],
  "reset": {
@@ -12,7 +12,7 @@
   "sync": false
  },
  "spec": "doc/specification.rst",
- "model": "model/lmm_model.py",
+ "model": "build/lmm_tile_150/src/model/lmm_model.py",
  "platform": "ihp-sg13g2",
  "lineage": {
   "kind": "own",
@@ -28,41 +28,41 @@
  "bench": {
   "top": "lmm_top_tb",
   "files": [
-   "rtl/lmm_sync.sv",
-   "rtl/lmm_reset_sync.sv",
-   "rtl/lmm_sram_256x48.sv",
-   "rtl/lmm_stream_port.sv",
-   "rtl/lmm_census_patch.sv",
-   "rtl/lmm_census_strip.sv",
-   "rtl/lmm_feeder.sv",
-   "rtl/lmm_sequencer.sv",
-   "rtl/lmm_min.sv",
-   "rtl/lmm_fit.sv",
-   "rtl/lmm_result_queue.sv",
-   "rtl/lmm_job_fifo.sv",
-   "rtl/lmm_apb_regs.sv",
-   "rtl/lmm_top.sv",
-   "tb/lmm_top_tb.sv"
+   "build/lmm_tile_150/src/rtl/lmm_sync.sv",
+   "build/lmm_tile_150/src/rtl/lmm_reset_sync.sv",
+   "build/lmm_tile_150/src/rtl/lmm_sram_256x48.sv",
+   "build/lmm_tile_150/src/rtl/lmm_stream_port.sv",
+   "build/lmm_tile_150/src/rtl/lmm_census_patch.sv",
+   "build/lmm_tile_150/src/rtl/lmm_census_strip.sv",
+   "build/lmm_tile_150/src/rtl/lmm_feeder.sv",
+   "build/lmm_tile_150/src/rtl/lmm_sequencer.sv",
+   "build/lmm_tile_150/src/rtl/lmm_min.sv",
+   "build/lmm_tile_150/src/rtl/lmm_fit.sv",
+   "build/lmm_tile_150/src/rtl/lmm_result_queue.sv",
+   "build/lmm_tile_150/src/rtl/lmm_job_fifo.sv",
+   "build/lmm_tile_150/src/rtl/lmm_apb_regs.sv",
+   "build/lmm_tile_150/src/rtl/lmm_top.sv",
+   "build/lmm_tile_150/src/tb/lmm_top_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "build/lmm_tile_150/src/tests/cases"
   ],
   "seconds": 20,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure +seed=1",
-   "+test=backpressure +seed=2",
-   "+test=phases +seed=1",
-   "+test=search",
-   "+test=frames",
-   "+test=sequencing",
-   "+test=core_reset",
-   "+test=apb_reset",
-   "+test=reset_sweep +seed=1",
-   "+test=reset_sweep +seed=2",
-   "+test=registers"
+   "+test=workload +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=backpressure +seed=1 +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=backpressure +seed=2 +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=phases +seed=1 +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=search +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=frames +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=sequencing +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=core_reset +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=apb_reset +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=reset_sweep +seed=1 +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=reset_sweep +seed=2 +cases=build/lmm_tile_150/src/tests/cases",
+   "+test=registers +cases=build/lmm_tile_150/src/tests/cases"
   ],
   "timescale": "1ns/1ps"
  },
