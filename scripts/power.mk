@@ -89,13 +89,16 @@ power_tile_lmm_top_150 := lmm_tile_150
 power_tile = $(or $(power_tile_$(1)),lmm_tile)
 POWER_COUNTS = SIM_RTL="$(SIM_RTL)" $(PYTHON) scripts/power_counts.py
 power_netlists = --top-netlist $(BUILD)/$(1)/final.v --tile-netlist $(BUILD)/$(call power_tile,$(1))/final.v
+# The 150 MHz grade's feeder skips the last map word of an even x0
+power_map_reads_lmm_top_150 := needed
+power_map_reads = --map-reads $(or $(power_map_reads_$(1)),fetched)
 
 .PHONY: power-counts power-counts-bad
 power-counts: $(addprefix power-counts-,$(POWER_LEVELS))
 
 power-counts-%:
 	$(call check_run,power_counts_$*,$(POWER_COUNTS) run --design designs/$*.json --models $(CELL_MODELS) \
-	    $(call power_netlists,$*) --out $(POWER_DIR)/counts_$*)
+	    $(call power_netlists,$*) $(call power_map_reads,$*) --out $(POWER_DIR)/counts_$*)
 
 # The grade top's dump without one SRAM's enable
 POWER_BAD = $(POWER_DIR)/bad
@@ -104,5 +107,35 @@ power-counts-bad: power-counts-lmm_top_150
 	$(PYTHON) tests/cases/power_counts/make_bad.py $(POWER_DIR)/counts_lmm_top_150/power.vcd $(POWER_BAD)/power.vcd \
 	    u_feeder.u_map_bank5.enable
 	$(call check_bad,power_counts_bad,$(POWER_COUNTS) count --vcd $(POWER_BAD)/power.vcd \
-	    --jobs $(BREAKDOWN_CASES)/workload/job.hex $(call power_netlists,lmm_top_150) \
+	    --jobs $(BREAKDOWN_CASES)/workload/job.hex $(call power_netlists,lmm_top_150) $(call power_map_reads,lmm_top_150) \
 	    --out $(POWER_BAD)/counts.json,"not in the dump: lmm_top_tb.dut.u_feeder.u_map_bank5.enable")
+
+# Power of the grade at a placed stage
+# Each change of the grade is judged before routing: the grade's workload
+# runs on the stage's netlists, and each level's stage database gives each
+# instance's power with wires estimated from its placement. The top's tiles
+# are macros there, so the top's figure is its own cells and SRAMs, and the
+# tile's is u_tile0's.
+POWER_STAGE ?= clock
+STAGE_POWER_DIR = $(POWER_DIR)/stage_$(POWER_STAGE)
+stage_libs_lmm_tile_150 := $(TYP_LIBS)
+stage_libs_lmm_top_150 := $(TYP_LIBS) $(TILE150_VIEWS)/lmm_tile_typ.lib
+
+$(STAGE_POWER_DIR)/sim/window.txt: $(BUILD)/lmm_top_150/$(POWER_STAGE).odb $(BUILD)/lmm_tile_150/$(POWER_STAGE).odb \
+    scripts/power_sim.py
+	@mkdir -p $(@D)
+	SIM_POWER="$(BREAKDOWN_SIM)" python3 scripts/power_sim.py --timeout $(BREAKDOWN_TIMEOUT) --models $(CELL_MODELS) \
+	    --top-netlist $(BUILD)/lmm_top_150/$(POWER_STAGE).v --tile-netlist $(BUILD)/lmm_tile_150/$(POWER_STAGE).v \
+	    --bench $(GRADE_TOP_SRC)/tb/lmm_top_tb.sv --cases $(GRADE_TOP_SRC)/tests/cases --period 6.666 \
+	    --work $(@D) 2>&1 | tee $(@D)/power_sim.log; test $${PIPESTATUS[0]} -eq 0
+
+$(STAGE_POWER_DIR)/%/instances.tsv: $(STAGE_POWER_DIR)/sim/window.txt scripts/power_instances.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* LIBERTY="$(stage_libs_$*)" STAGE_DB=$(BUILD)/$*/$(POWER_STAGE).odb SDC="$(breakdown_sdc_$*)" \
+	    VCD=$(STAGE_POWER_DIR)/sim/activity.vcd VCD_SCOPE=$(call breakdown_scope,$*) WINDOW=$(STAGE_POWER_DIR)/sim/window.txt \
+	    OUT=$(@D) timeout $(BREAKDOWN_TIMEOUT) $(PNR) scripts/power_instances.tcl 2>&1 | tee $(@D)/power_instances.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: power-stage
+power-stage: $(STAGE_POWER_DIR)/lmm_tile_150/instances.tsv $(STAGE_POWER_DIR)/lmm_top_150/instances.tsv
+	@grep -H "in all" $(STAGE_POWER_DIR)/*/power_instances.log

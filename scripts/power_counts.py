@@ -512,8 +512,10 @@ def count(arguments):
             entry["patches"] = searches
             entry["need"] = dict(need[number])
             entry["need"]["writes"] = strips * STRIP_CODE_ROWS * STRIP_WORDS_A_ROW // (2 * MAP_PAIRS)
-            if tally["reads"] != need[number]["fetched"]:
-                fail(f"{entry['sram']} read {tally['reads']} words, and the schedule fetches {need[number]['fetched']}")
+            # The 150 MHz grade reads only the words that the search compares
+            expected = need[number][arguments.map_reads]
+            if tally["reads"] != expected:
+                fail(f"{entry['sram']} read {tally['reads']} words, and the schedule {arguments.map_reads} {expected}")
         else:
             patches = starts.count(str(number))
             entry["patches"] = patches
@@ -563,6 +565,8 @@ def main():
         command.add_argument("--top-netlist", required=True)
         command.add_argument("--tile-netlist", required=True)
         command.add_argument("--out", required=True, help="folder of the run, or JSON file of the counts")
+        command.add_argument("--map-reads", choices=("fetched", "needed"), default="fetched",
+                             help="map reads that the feeder makes: every fetched word, or the compared ones alone")
     arguments = parser.parse_args()
     if arguments.command == "run":
         simulate(arguments)

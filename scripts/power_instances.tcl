@@ -13,15 +13,25 @@ proc give_up {text} {
 }
 
 # Inputs from make
-foreach name {LEVEL LIBERTY NETLIST SPEF SDC VCD VCD_SCOPE WINDOW OUT} {
+# STAGE_DB takes a placed stage's database in place of the netlist and the
+# parasitics, with wires estimated from the placement.
+set stage_db ""
+if {[info exists ::env(STAGE_DB)]} {
+    set stage_db $::env(STAGE_DB)
+}
+set needed {LEVEL LIBERTY SDC VCD VCD_SCOPE WINDOW OUT}
+if {$stage_db eq ""} {
+    lappend needed NETLIST SPEF
+}
+foreach name $needed {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         give_up "$name is not set"
     }
 }
 set level $::env(LEVEL)
 set liberty_files $::env(LIBERTY)
-set netlist $::env(NETLIST)
-set spef $::env(SPEF)
+set netlist [expr {$stage_db eq "" ? $::env(NETLIST) : $stage_db}]
+set spef [expr {$stage_db eq "" ? $::env(SPEF) : ""}]
 set sdc_files $::env(SDC)
 set vcd $::env(VCD)
 set vcd_scope $::env(VCD_SCOPE)
@@ -36,7 +46,10 @@ if {[info exists ::env(TILE_NETLIST)]} {
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
 # Inputs that must exist
-set inputs [concat $liberty_files [list $netlist $spef $vcd $window_file] $sdc_files]
+set inputs [concat $liberty_files [list $netlist $vcd $window_file] $sdc_files]
+if {$spef ne ""} {
+    lappend inputs $spef
+}
 if {$tile_netlist ne ""} {
     lappend inputs $tile_netlist $tile_spef
 }
@@ -64,14 +77,18 @@ say "activity $vcd under $vcd_scope, from $begin_ps to $end_ps ps"
 foreach path $liberty_files {
     read_liberty $path
 }
-if {$tile_netlist ne ""} {
-    read_verilog $tile_netlist
-}
-read_verilog $netlist
-if {$tile_netlist ne ""} {
-    link_design lmm_top
+if {$stage_db ne ""} {
+    read_db $stage_db
 } else {
-    link_design lmm_tile
+    if {$tile_netlist ne ""} {
+        read_verilog $tile_netlist
+    }
+    read_verilog $netlist
+    if {$tile_netlist ne ""} {
+        link_design lmm_top
+    } else {
+        link_design lmm_tile
+    }
 }
 
 # Constraints of the functional mode, with the tree built
@@ -93,22 +110,30 @@ foreach clock [all_clocks] {
 }
 
 # Parasitics
-read_spef $spef
-if {$tile_netlist ne ""} {
-    foreach tile $tiles {
-        read_spef -path $tile $tile_spef
+# A stage's wires are estimated from the placement with the platform's
+# values. A hardened tile is then a macro without power of its own.
+if {$stage_db ne ""} {
+    source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+    estimate_parasitics -placement
+    say "wires estimated from the placement of $stage_db"
+} else {
+    read_spef $spef
+    if {$tile_netlist ne ""} {
+        foreach tile $tiles {
+            read_spef -path $tile $tile_spef
+        }
     }
-}
 
-# A net without parasitics counts its pins' capacitance alone, and is listed
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set handle [open $out/parasitics.txt w]
-puts $handle $annotation
-close $handle
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    give_up "the parasitic annotation report was not understood"
+    # A net without parasitics counts its pins' capacitance alone, and is listed
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set handle [open $out/parasitics.txt w]
+    puts $handle $annotation
+    close $handle
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        give_up "the parasitic annotation report was not understood"
+    }
+    say "$unannotated drivers without parasitics, listed in $out/parasitics.txt"
 }
-say "$unannotated drivers without parasitics, listed in $out/parasitics.txt"
 say "design and parasitics read after [expr {[clock seconds] - $start}] s"
 
 # Activity of the window

@@ -11,6 +11,13 @@ synth = "$build/lmm_top_150/synth/netlist.v"
 def = "$build/lmm_top_150/final.def"
 gds = "$build/lmm_top_150/final.gds"
 
+# Release 1.4's power target, sign-off's figure at the typical corner on
+# the sustained workload (234.73 mW in release 1.3.1, run R18). It belongs to
+# the release, not to the specification's limits.
+[[goal]]
+figure = "power_mw"
+max = 200.0
+
 # Functional mode, the main one
 [[mode]]
 name = "func"
