@@ -309,3 +309,93 @@ grade's limits carry fixed.
      - ``make def-checksums`` in ``make signoff``: the 133 MHz grade's
        final DEF files equal R14's byte for byte in R15 and in the release
        runs R17 and R21.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, which lowers the power of the 150 MHz grade as a
+drop-in revision of release 1.3.1's grade, was reviewed against the
+requirements, the grade's locked limits, release 1.3.1's RTL, floorplans and
+records, and the power breakdown of that grade (*Where the power goes*).
+The review found the four faults below, which the plan carries fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Gating the fit unit's and the result queue's registers with
+       ``stall`` deadlocks or repeats results. The backpressure stall is set
+       while the fit unit holds a result and the result queue is full, and
+       the queue reports full from its second entry. With the queue's clock
+       off in a stall, the second entry never empties, so the stall never
+       ends and the receiver takes the same word in every cycle. With the
+       fit unit's clock off, the queue takes the result in the stall's last
+       cycle while the fit unit's write state is held, so the result is
+       written again a cycle later. A job record pushed in the first cycle
+       of a stall is lost.
+     - serious
+     - The minimum unit's gates take ``stall``, since its registers already
+       hold in a stall. The fit unit's and the result queue's gates take
+       their own load enables alone, as their registers behave in release
+       1.3.1.
+     - The locked testbench's ``backpressure`` runs on the grade's RTL
+       (sign-off's bench check of ``lmm_top_150``) and on its netlists
+       (sign-off's gatesim check), bit-exact, with the ``workload`` run at
+       1,056 cycles a patch. An assertion in the RTL that no result word is
+       taken twice (``result_taken_once`` and ``result_count_kept`` at the
+       result queue), active in every run of the testbench on the RTL.
+       ``make grade-rtl-bad`` shows it failing on a copy whose result
+       queue's gate also takes ``stall``.
+   * - G2
+     - The grade's floorplan scripts derive each outline from the
+       synthesized cell area, so the new RTL moves both outlines. The
+       tile's 1434.24 x 408.24 um outline holds 339,598 um2 of cells at 58%
+       against 339,509 um2 synthesized, 89 um2 of room, so a beat counter
+       of four scan flops (254 um2) alone steps its width one site to
+       585,710 um2, over the die-area goal of 585,600 um2. The top has
+       21 um2 of room, and its new gates replace the enable logic of about
+       950 registers.
+     - serious
+     - The grade's floorplans fix both outlines at release 1.3.1's die and
+       core, with the tiles and SRAMs at their places, and place every pin
+       as release 1.3.1 did (``flow/grade_150/pins.tcl``, with the lists
+       ``flow/lmm_tile_150/pins.tcl`` and ``flow/lmm_top_150/pins.tcl``,
+       written by ``scripts/pin_list.py``). The starting utilization may
+       move within the floorplan check's one point of 58% and 52%.
+     - ``make pins-frozen`` compares each final layout's pins with release
+       1.3.1's (``runs/pins``), and ``make pins-frozen-bad`` shows it
+       refusing a tile with ``scan_en`` moved one row. Sign-off's die-area
+       goals of both grade levels, and the floorplan check in CI. With the
+       RTL unchanged, the frozen floorplan gave release 1.3.1's floorplan
+       and placement DEF files byte for byte.
+   * - G3
+     - A tile target of 32.0 mW did not support the top's 200.0 mW. The
+       top's own power is 234.73 - 4 x 39.14 = 78.2 mW, so tiles at 32.0 mW
+       need the top's own at 72.0 mW, a cut of 6.2 mW, where the top's own
+       changes give about 5.5 mW at best.
+     - minor
+     - The tile's target is 31.0 mW. The plan states that the top's
+       200.0 mW needs the tile at its target and about 2 mW from the top's
+       own changes.
+     - Sign-off's ``power_mw`` goals of both grade levels, at most 31.0 mW
+       in ``signoff/lmm_tile_150.toml`` and 200.0 mW in
+       ``signoff/lmm_top_150.toml``. Until a figure meets its goal it
+       stands in ``signoff/pending`` with the figure.
+   * - G4
+     - A surviving mutant that an extra bench catches does not count at a
+       release. Sign-off counts extra benches for coverage and mutants but
+       not at a release, and the locked benches cannot change. The grade's
+       margins over the release bars are two mutants of 30 in both levels,
+       and five of 20 in the tile's control logic and four in the top's.
+     - minor
+     - A mutant of a power-saving enable that changes no output is left to
+       sign-off's own proof. The bars must hold with the locked benches
+       alone, and each survivor is listed with its analysis.
+     - Sign-off's mutant check of both grade levels with the release bars.
+       Coverage and mutants of both grade levels run in CI (``make test``).

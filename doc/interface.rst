@@ -6,7 +6,8 @@ This page gives everything that you can see at the ports and registers of
 function behind the ports (census, search, minimum and fit) is defined in the
 specification, which also gives the derivations of the sizes used here. The
 page holds for the 150 MHz grade of release 1.3 as well, apart from its
-clock (section The 150 MHz grade).
+clock and, from release 1.4, two rules of its tile (section The 150 MHz
+grade).
 
 ``ENGINES`` (E) is the number of offset engines in each tile. The search window
 is E offsets along-track by 24 offsets across-track. Both levels take it as a
@@ -400,15 +401,18 @@ directions and widths, on the same edges and in the same order along each
 edge. So are its registers, its result word, which carries ``SHARPNESS`` as
 from release 1.2, and every cycle count on this page. Only ``clk`` is
 faster, at 6.666 ns. ``pclk``, the scan shift at 20 ns and the minimum
-reset lengths are unchanged.
+reset lengths are unchanged. From release 1.4 the grade's tile also has a
+rule on its inputs and leaves ``cost_data`` undefined outside
+``cost_valid`` (section The grade's tile from release 1.4).
 
 The rate is set in core cycles, so the patches a second rise with the
 clock. The table gives both grades at the specification's limit of 1,300
 cycles a patch, and at the 1,056 cycles a patch that the testbench's
 ``workload`` run measured at E = 27 in the sign-off of release 1.2's top in
-runs R13 and R14. The grade runs the same RTL and schedule, so it takes the
-same number of cycles a patch, and its own sign-off measured 1,056 cycles
-again (runs R15 and R17).
+runs R13 and R14. The grade runs the same schedule, so it takes the same
+number of cycles a patch, and its own sign-off measured 1,056 cycles again
+(runs R15 and R17). Release 1.4's change to the grade keeps the schedule
+and every latency, so the cycle counts stay as they are.
 
 .. list-table:: Patch rate by grade, searches back to back
    :header-rows: 1
@@ -425,3 +429,54 @@ again (runs R15 and R17).
      - 6.666 ns
      - 8.67 us a patch, 115,400 patches a second
      - 7.04 us a patch, 142,100 patches a second
+
+The grade's tile from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lowers the grade's power (*Ashwell-LMM specification*, section
+Power recovery of release 1.4). The ports of ``lmm_top_150`` do not change,
+nor do its registers, its result word or any of its cycle counts. Inside
+it, the feeders no longer read one unused map word of each row load with an
+even x0, and the east band's registers have clock gates. The ports of
+``lmm_tile_150`` keep their names, directions, widths and places. Its load
+window is now written in place by a beat counter, which needs the rule
+below on its inputs, and its shadow registers stop after their last cost,
+which leaves ``cost_data`` undefined outside ``cost_valid``. In the table a
+map beat is a cycle with ``map_valid`` at 1 and ``stall`` at 0, and S is the
+row slot's length, 11 cycles at E = 27.
+
+.. list-table:: Rules of the grade's tile from release 1.4
+   :header-rows: 1
+
+   * - Port
+     - Rule
+   * - ``map_valid``, ``map_code[95:0]``, ``map_odd``
+     - A row load is exactly S map beats, the code of the lowest column
+       first. The preload slot of a search is S map beats with no swap.
+       ``map_odd`` is taken with the row's last beat. With an even x0,
+       ``lmm_top_150`` drives stale codes in bits 95:48 of a row load's
+       last beat, which no engine compares.
+   * - ``patch_valid``, ``patch_swap``
+     - A swap (a patch beat with ``patch_swap`` at 1) comes in the same
+       cycle as the first map beat of the next row load. It comes alone,
+       with no map beat, only in the last row slot of a search that no
+       search follows, which loads no row. A row slot has at most eight
+       patch beats, and the first is its swap, so the first patch beat
+       after a reset is a swap.
+   * - ``stall``
+     - A cycle with ``stall`` at 1 is no beat. The beat counters hold with
+       every other register of the tile.
+   * - ``rst_n``
+     - Only a reset ends a row load part-way. It sets the beat counters
+       back to the first beat, and the next map beat starts a preload slot.
+   * - ``cost_data[12:0]``
+     - Defined only in a cycle with ``cost_valid`` at 1. In any other cycle
+       it may show stale values.
+
+The feeders of ``lmm_top_150`` drive the tiles in exactly this way.
+Assertions on the tile's input registers check the rule in every simulation
+of the testbench on the RTL and fail the run at the first swap or patch beat
+that breaks it (*Verification plan*, section Release 1.4: the 150 MHz
+grade, gives what they leave out). A tile
+that is driven otherwise writes codes into the wrong groups of its load
+window, and its costs are then undefined.

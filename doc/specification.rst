@@ -11,7 +11,8 @@ ten SRAMs, the feeders, the sequencer, the minimum and fit units, the result
 port and the APB registers. The ports and registers are given in the
 interface description, which this page does not repeat. Release 1.3 adds a
 150 MHz grade of the same function, which section The 150 MHz grade
-describes.
+describes, and release 1.4 lowers that grade's power at the same function,
+outlines and pins.
 
 Function
 --------
@@ -238,6 +239,11 @@ engine takes one cycle for XOR and popcount (48 bits to 6) and one to add to
 its 13-bit cost, which the first beat of a pass loads instead. At the end of a
 pass each engine's cost moves into its shadow register, and the shadow
 registers drain east at one cost a cycle, dx = 0 first, during the next pass.
+
+From release 1.4 the 150 MHz grade's tile differs here. Its load window is
+written in place, one group a beat, instead of shifting, and the work
+window's and the shadow registers' clock gates stay closed where no engine
+or drain reads the registers again (section Power recovery of release 1.4).
 
 Stall
 -----
@@ -474,8 +480,8 @@ column 224 um, the tile stack 1434.24 um with 18.90 um channels, and the east
 band 120 um. The east band was widened from the plan's 70 um so that the
 minimum unit fits beside the tiles' east edges, and the minimum unit's input
 registers sit in the middle of the stack's height. The 150 MHz grade's
-outlines follow the same rules from its own synthesis (section The 150 MHz
-grade).
+outlines followed the same rules from its own synthesis, and from release
+1.4 they are fixed at release 1.3.1's (section The 150 MHz grade).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -543,11 +549,13 @@ Release 1.3 adds a faster grade of the matcher, with the core clock at
 levels of its own, ``lmm_tile_150`` and ``lmm_top_150``, whose modules keep
 the names ``lmm_tile`` and ``lmm_top``. Its function is that of release 1.2,
 ``SHARPNESS`` included. The tile is built from release 1.1's RTL, and the top
-from the same RTL with release 1.2's patch. Both levels are synthesized at
-the new period and laid out anew. The clocks, modes, ports, pin edges and pin
-order, instance names, SRAMs, regions of the floorplan, power grid, scan
-chains and clock trees are those of the 133 MHz grade, and so is every
-section above except where this section says otherwise.
+from the same RTL with release 1.2's patch. From release 1.4 both levels
+also take the grade's own change, which lowers their power (section Power
+recovery of release 1.4). Both levels are synthesized at the new period and
+laid out anew. The clocks, modes, ports, pin edges and pin order, instance
+names, SRAMs, regions of the floorplan, power grid, scan chains and clock
+trees are those of the 133 MHz grade, and so is every section above except
+where this section says otherwise.
 
 Clocking of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -680,6 +688,14 @@ The floorplan stage of the grade's first tile layout gave the 133 MHz
 tile's outline, 1434.24 x 408.24 um, for 339,509 um2 of cells with scan
 flops, which fill 58.0% of it.
 
+Release 1.3.1 froze both outlines by die-area goals in the grade's limits,
+at most 585,600 um2 for the tile and 4,852,200 um2 for the top. From
+release 1.4 the floorplans no longer derive the outlines from the
+synthesized area. They fix them at release 1.3.1's and place every pin
+where release 1.3.1 placed it (section Power recovery of release 1.4), so
+the grade's revision is a drop-in footprint of release 1.3.1's grade,
+though not of the 133 MHz grade.
+
 Scan enable in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -694,3 +710,184 @@ each clock's arrival at the other clock's flops cut, and sign-off's
 crossing rule counts a full false path between the clocks as a crossing
 without a bound, as its timing help states. No bound of one core period can
 hold the port's 8.0 ns budget and the enable tree.
+
+Power recovery of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 lowers the grade's power at the same clock, function, outlines
+and pins, so that it is a drop-in revision of release 1.3.1's grade and you
+can take it in place of that grade without a change on your side. The
+levels keep their names, ``lmm_tile_150`` and ``lmm_top_150``, and their
+limits, the die-area goals included.
+
+These stay as in release 1.3.1: the ports, the pin edges and the pin order,
+the instance names, the SRAMs, the regions of the floorplan, the power
+grid, the scan structure, every latency of this specification, the rate and
+every timing target of the grade. The stall still acts in the cycle after
+its cause, and a code still reaches its engine 5 cycles after its SRAM
+address, equally in every tile. The 133 MHz grade does not change.
+
+.. list-table:: Power targets of release 1.4
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3.1
+     - Release 1.4 target
+   * - ``lmm_tile_150``
+     - 39.14 mW (run R15)
+     - at most 31.0 mW (21% less)
+   * - ``lmm_top_150``
+     - 234.73 mW (run R18)
+     - at most 200.0 mW (15% less)
+
+Each figure is sign-off's ``power_mw``, the power of the final netlist with
+its parasitics at the typical corner on the testbench's sustained workload
+(``workload``). They are the release's targets, which stand as goals in the
+grade's sign-off configurations, and not limits of this specification. The
+top's figure counts each tile at the tile's own figure, so the top's own
+cells and SRAMs drew 78.2 mW in release 1.3.1 (234.73 - 4 x 39.14). Four
+tiles at 31.0 mW leave 76.0 mW for them, so the top's target needs the tile
+at its target and about 2 mW from the changes to the top's own cells.
+Neither figure counts glitch power.
+
+Each change below takes out power that *Where the power goes* (the power
+breakdown of release 1.3.1's grade at the typical corner) shows doing no
+work. Its figures are for the grade's top with the four tiles counted flat
+(203.32 mW in that analysis), and each saving there is an estimate.
+
+.. list-table:: Changes of release 1.4 to the grade's RTL
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Change
+     - What the RTL does
+     - Reason
+   * - Load window written in place (tile)
+     - Beat k of a row load (k = 0 to S - 1) is written straight into
+       group k of the load window, where release 1.3.1's shift register
+       would have moved it by the swap, and only that group's clock gate opens. A
+       one-hot beat counter beside the map input register selects the
+       group. It advances with every map beat in stage 3 that is not
+       stalled, wraps after S beats, and is set to group 0 by ``rst_n``.
+       Each gate's enable is the map beat, its bit of the counter and
+       ``stall``, so no decode lies on the ``stall`` path. x0 bit 0 of the
+       row is taken with the row's last beat.
+     - The four load windows draw 45.43 mW (22.3%), and all 11 groups of
+       each are clocked on every map beat, 121 group loads a row slot
+       where 11 would do, so each code is written up to 11 times before
+       the swap (sections By unit and Register clock pulses). The estimate
+       is 35 to 40 mW less at the top, before the cost of the input bus,
+       each bit of which now drives S group inputs along the tile instead
+       of one (section Where power is spent without doing work).
+   * - Work-window gates off where no engine reads again (tile)
+     - A counter of the patch beats since the swap sits beside the work
+       window. On patch beat k of a row slot (k = 0 to 7, the swap beat
+       being 0), a position of the work window above E + 14 - 2k
+       (41 - 2k at E = 27) is dead, since no engine compares it before
+       the next swap. The gate of a group of positions that are all dead
+       stays closed until the next swap. At E = 27 that closes groups 7 to
+       10 (positions 28 to 41) from beats 7, 5, 3 and 1 on.
+     - 16 of the 88 gate loads of a row slot, 1,200 of its 8,064 register
+       loads (15%), move only codes that no engine compares again and the
+       zeros behind them. The four work windows draw 34.72 mW (sections By
+       unit and Register clock pulses).
+   * - Shadow gates off after the last cost (tile)
+     - A drain lasts E cycles, numbered from 1. Drain cycle E - 1 - 8g
+       (26 - 8g at E = 27) moves the last cost of the drain into group
+       g's shadow registers, so the group's shadow gate stays open in
+       drain cycles 1 to E - 1 - 8g and closes after them until the next
+       shadow load. The drain counter gives the enable.
+     - The shadow gates stayed open for all 27 drain cycles. Closing each
+       after its group's last cost saves 38% of the shadow registers'
+       clock pulses (section Register clock pulses).
+   * - Clock gates on the east band's registers (top)
+     - The data registers of the minimum unit, the fit unit and the result
+       queue, which ran on ``clk`` without a gate, are clocked through
+       nine clock gates of the clock-gate wrapper, with the test enable on
+       ``scan_en``. Their valid flags and state registers stay on ``clk``.
+       The minimum unit's three gates (input cost, stage 1 with the row
+       of costs, and the winner) take its load enables, which include
+       ``stall``. The fit unit's four (order queue, head record, neighbour
+       differences, and divider with the subpixel offsets) and the result
+       queue's two (output register, and second entry with the result
+       count) take their own load enables alone.
+     - These units draw 3.47 mW, 3.07 mW of it in their flops' clock pins,
+       because their registers hold in most cycles (sections By unit and
+       Where power is spent without doing work).
+   * - The feeder's unused map read (top)
+     - With an even x0, the second word of the last beat of each row load
+       (codes x0 + 42 and x0 + 43 at E = 27) was read and never compared.
+       The sequencer now marks that beat, and each bank of a pair has an
+       enable and a read of its own, so the feeder leaves out the read of
+       that word. No engine compares a code of that word where E is not a
+       multiple of 4, as at the built E = 27.
+     - 2.1% of the map reads, about 0.85 mW (section Where the design does
+       more than the search needs).
+
+The minimum unit's registers already hold in a stall, so its gates' enables
+take ``stall`` as well. The fit unit and the result queue do not take
+``stall``, and their gates must not either. The backpressure stall ends only when the
+result queue takes the held result, which it does while ``stall`` is
+still 1. A result queue gated by ``stall`` would hold the stall for ever,
+and the receiver would take the same result word in every cycle. A fit unit
+gated by ``stall`` would write its result a second time after the stall.
+
+The grade's outlines are fixed at release 1.3.1's instead of following the
+synthesized area as section Floorplan of the grade describes. The tile is
+1434.24 x 408.24 um. The top's die is 2784.48 x 1742.58 um with a core of
+2744.16 x 1697.22 um, and the tiles and SRAMs stand at their places. Every
+signal pin lies where release 1.3.1 placed it, on the same layer and in the
+same box. With outlines derived from the area, the tile would have held
+only 89 um2 more cells at 58% before its width stepped one site over its
+die-area goal, and the new counters and gates add more than that. The
+starting utilization may therefore move within the floorplan check's one
+point of 58% and 52%.
+
+The grade's RTL change is a patch that make applies to a copy of the
+sources, alone for the tile and after release 1.2's patch for the top. The
+133 MHz grade's sources, the model and the testbench do not change, and the
+grade runs the same testbench.
+
+Input rule of the grade's tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load window that is written in place needs a rule at the tile's inputs
+that the shift register did not need. From release 1.4 the grade's tile
+requires the following, where a map beat is a cycle with ``map_valid`` at 1
+and ``stall`` at 0.
+
+* A row load is exactly S map beats (11 at E = 27).
+* The swap comes with the first map beat of the next row load, or alone in
+  the last row slot of a search that no search follows, which loads no
+  row.
+* The preload slot is S map beats with no swap.
+* A row slot has at most eight patch beats, and the first is its swap, so
+  the first patch beat after ``rst_n`` is a swap.
+* A stall holds the beat counters with the rest of the tile.
+* Only ``rst_n`` ends a row load part-way. It also sets the beat counters
+  back to the first beat.
+
+The feeders' schedule (section Search schedule) gives exactly this. The
+interface description states the rule at the tile's ports, and an assertion
+on the tile's inputs checks it in every simulation of the testbench.
+
+Stale values in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three kinds of register in the grade keep stale values where the 133 MHz
+grade's take new ones, and none of them reaches a cost.
+
+* A dead position of the work window keeps the code that it holds, where
+  the 133 MHz tile takes the code from two positions further west, or a
+  zero at the west end. A stale code can only move into another dead
+  position, and the next swap loads every position from the load window.
+* A group's shadow registers keep stale values after the group's last
+  cost, where the 133 MHz tile shifts zeros into them. ``cost_data`` is
+  defined only in a cycle in which ``cost_valid`` is 1, and may show stale
+  values in any other cycle. The minimum unit reads it only with
+  ``cost_valid``.
+* With an even x0, the feeder does not read the second word of a row
+  load's last beat, so the tile's input register and the load window take
+  the last word that the bank read there, instead of codes x0 + 42 and
+  x0 + 43 at E = 27. The work window copies those two positions of the
+  load window only for an odd x0.

@@ -742,6 +742,93 @@ five that the same draw leaves in release 1.1's top (the drain count, an
 engine's cost reset, the fit's divisor load and the map read register's
 reset), each proven in the table above.
 
+Release 1.4: the 150 MHz grade
+------------------------------
+
+Release 1.4 changes the 150 MHz grade's RTL to lower its power (the
+specification's section Power recovery of release 1.4). The change is a
+patch that make applies to a copy of the sources, as release 1.2's are. The
+testbench, the tile's bench and the model do not change. Each level's copy
+generates its cases again with its own model and runs the model's
+self-test. The grade's levels run these sources and benches, with ``clk`` at
+6.666 ns against ``pclk``'s 20 ns.
+
+.. list-table:: Sources and benches of the 150 MHz grade
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - Benches
+   * - ``lmm_tile_150``
+     - The frozen RTL with the grade's tile patch.
+     - The top's testbench through ``u_tile0``, the same 12 runs as
+       ``lmm_top``, and ``lmm_tile_tb`` (``+test=stalls +seed=1``) as an
+       extra bench.
+   * - ``lmm_top_150``
+     - The frozen RTL with release 1.2's patch, then the grade's tile patch
+       and its top patch.
+     - Release 1.2's patched testbench, the same 12 runs.
+
+CI (``make test``) runs sign-off's lock, design, bench, coverage and mutant
+checks on both grade levels, each in its own folder, as on the levels of
+the 133 MHz grade. Up to release 1.3.1 the grade's levels ran their bench
+alone in CI, since their RTL was that of the 133 MHz grade. The grade's
+whole sign-off runs the rest, the bench on the synthesized and the final
+netlists included.
+
+The grade's patches add five assertions. They run in every simulation of
+these benches on the RTL, and so in sign-off's bench, coverage and mutant
+checks. A netlist holds no assertion, so the netlist runs check the results
+alone. The tile's two run in every tile at both grade levels, and the east
+band's three in ``lmm_top_150``.
+
+.. list-table:: Assertions of the 150 MHz grade
+   :header-rows: 1
+
+   * - Assertion
+     - What it checks
+   * - ``input_rule_swap`` (tile)
+     - A swap in the tile's input register comes with the load beat counter
+       at its first group, after the last beat of a row load since the
+       swap before or since the reset.
+   * - ``input_rule_patch_beats`` (tile)
+     - A patch beat without a swap follows a swap, at most seven beats
+       after it.
+   * - ``result_taken_once`` (result queue)
+     - After a result leaves the result port, the output register holds
+       the next word in order (from the second entry, or the fit unit's
+       write) or none.
+   * - ``result_count_kept`` (result queue)
+     - After a result leaves the result port, the output register and the
+       second entry hold one word fewer than before, plus the word that
+       the fit unit wrote in that cycle, if any.
+   * - ``result_written_once`` (fit unit)
+     - The fit unit's result valid falls in the cycle after the result
+       queue takes the result, so each result is written once.
+
+``make grade-rtl-bad``, which CI runs as well, runs two bad inputs and
+fails unless each is refused by its assertion. The first is a copy of the grade top's sources
+whose result queue's clock gates also take ``stall``, which holds the
+backpressure stall and presents a result word again, as row G1 of the
+*Design review* describes. Sign-off's bench check runs the testbench on it
+with a design description of its own and must fail on
+``result_taken_once``. The second is a copy of ``lmm_tile_tb`` that leaves
+out map beat 5 of the row that slot 2 of the first pass loads, so that the
+next swap finds the beat counter one group short. The simulator runs it on
+the grade's tile (``+test=stalls +seed=1``, at 6.666 ns), and it must fail
+on ``input_rule_swap``.
+
+The tile's assertions check the rule where it matters to the load window,
+and leave two of its parts to the feeders' schedule. A swap that comes in a
+cycle without the first map beat of the next row load, with that beat
+later, passes, and so does a whole row load of S more beats before a swap,
+which overwrites the row that the load window holds.
+
+The locked benches cannot change, so the mutant checks' bars must hold
+with them alone at a release. A mutant of a power-saving enable that
+changes no output is left to sign-off's own proof, and each survivor is
+listed with its analysis.
+
 Known gaps
 ----------
 
@@ -782,3 +869,8 @@ Known gaps
   since each clock-edge process has a generator of its own. Before that
   change the ``backpressure`` runs drew different sequences in the two
   simulators for the same seed.
+* Every bench instantiates the design at E = 27. The grade's feeder leaves
+  out the second word of a row load's last beat for an even x0, which no
+  engine compares where E is not a multiple of 4. At E = 24, 28, 32 or 36
+  the last engine would compare a code of that word, and no bench runs
+  there.
