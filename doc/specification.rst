@@ -766,12 +766,15 @@ work. Its figures are for the grade's top with the four tiles counted flat
      - Beat k of a row load (k = 0 to S - 1) is written straight into
        group k of the load window, where release 1.3.1's shift register
        would have moved it by the swap, and only that group's clock gate opens. A
-       one-hot beat counter beside the map input register selects the
-       group. It advances with every map beat in stage 3 that is not
-       stalled, wraps after S beats, and is set to group 0 by ``rst_n``.
-       Each gate's enable is the map beat, its bit of the counter and
-       ``stall``, so no decode lies on the ``stall`` path. x0 bit 0 of the
-       row is taken with the row's last beat.
+       beat counter beside the map input register selects the group: one
+       bit for each of beats 1 to S - 1, none set for beat 0, so that every
+       bit resets to 0. It advances with every map beat in stage 3 that is
+       not stalled, wraps after S beats, and is set to beat 0 by ``rst_n``.
+       Each gate's enable is the map beat, its beat decoded from the
+       counter's registers and ``stall``, so no decode lies on the
+       ``stall`` path. x0 bit 0 of the row is taken with the row's last
+       beat. A swap reads no load position past E + 15, so the west group
+       keeps only the codes up to it (three at E = 27).
      - The four load windows draw 45.43 mW (22.3%), and all 11 groups of
        each are clocked on every map beat, 121 group loads a row slot
        where 11 would do, so each code is written up to 11 times before
