@@ -15,18 +15,18 @@ lmm_tile,timed_endpoints,20072
 lmm_tile,wire_length_um,832207
 lmm_tile_150,bench_cycles,19326
 lmm_tile_150,bench_patch_cycles,1056
-lmm_tile_150,cell_area_um2,365622
+lmm_tile_150,cell_area_um2,371429
 lmm_tile_150,core_area_um2,585514
 lmm_tile_150,die_area_um2,585514
 lmm_tile_150,excepted_endpoints,0
 lmm_tile_150,exceptions,1
-lmm_tile_150,hold_slack_ns,0.109282
+lmm_tile_150,hold_slack_ns,0.113919
 lmm_tile_150,period_ns,6.666
-lmm_tile_150,power_mw,39.1407
-lmm_tile_150,setup_slack_ns,0.293789
-lmm_tile_150,synth_cells,16177
-lmm_tile_150,timed_endpoints,20072
-lmm_tile_150,wire_length_um,837054
+lmm_tile_150,power_mw,28.4218
+lmm_tile_150,setup_slack_ns,0.286953
+lmm_tile_150,synth_cells,16222
+lmm_tile_150,timed_endpoints,20006
+lmm_tile_150,wire_length_um,953530
 lmm_top,bench_cycles,19317
 lmm_top,bench_patch_cycles,1056
 lmm_top,cell_area_um2,609337
@@ -44,19 +44,19 @@ lmm_top,timed_endpoints,33871
 lmm_top,wire_length_um,2.4402e+06
 lmm_top_150,bench_cycles,19326
 lmm_top_150,bench_patch_cycles,1056
-lmm_top_150,cell_area_um2,606253
+lmm_top_150,cell_area_um2,607251
 lmm_top_150,core_area_um2,4.65744e+06
 lmm_top_150,die_area_um2,4.85218e+06
 lmm_top_150,excepted_endpoints,168
 lmm_top_150,exceptions,9
-lmm_top_150,hold_slack_ns,0.080352
+lmm_top_150,hold_slack_ns,0.083929
 lmm_top_150,max_delays_ns,6.666
 lmm_top_150,period_ns,6.666
-lmm_top_150,power_mw,234.733
-lmm_top_150,setup_slack_ns,0.148634
-lmm_top_150,synth_cells,17456
-lmm_top_150,timed_endpoints,33871
-lmm_top_150,wire_length_um,2.4143e+06
+lmm_top_150,power_mw,183.729
+lmm_top_150,setup_slack_ns,0.062406
+lmm_top_150,synth_cells,15857
+lmm_top_150,timed_endpoints,33912
+lmm_top_150,wire_length_um,2.67066e+06
 lmm_top_eco,bench_cycles,19317
 lmm_top_eco,bench_patch_cycles,1056
 lmm_top_eco,cell_area_um2,610736
