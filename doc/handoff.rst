@@ -225,11 +225,12 @@ ns in the grade's functional mode and 7.518 ns in the 133 MHz grade's.
 The grade's top hands off its scan enable file as the ECO top does, and
 you read it in place of ``lmm_top_shift.sdc`` to time the switch of
 ``scan_en``. The grade's timing models are written by the views stage of
-each level, from the level's own constraints alone. In both modes they
-hold ``scan_en`` at a constant, so no model of the grade's top has an arc
-from ``scan_en``. The ECO top's shift models were written with both of its
-files and do have them. To time the switch of ``scan_en`` into the grade's
-top, read its netlist, SPEF and scan enable file.
+each level. In releases 1.3 and 1.3.1 they came from the level's own
+constraints alone, which hold ``scan_en`` at a constant in both modes, so
+no model of the grade's top had an arc from ``scan_en``. From release 1.4
+on, the grade top's views read the ECO's added file after the top's own,
+as the ECO top's do, so that its shift models carry the arcs of
+``scan_en`` (section Release 1.4).
 
 The readback of the grade's top reads the grade's tile from the hand-off.
 It also checks that the main mode's clock period of each level's hand-off
@@ -436,6 +437,21 @@ netlist, parasitics and models, which carry the new tree of ``scan_en``.
 Its worst slacks in the readback are setup +0.149 ns at slow and hold
 +0.080 ns at fast in the functional mode, and setup +5.444 ns at slow in
 the shift mode.
+
+Release 1.4
+-----------
+
+Release 1.4 revises the grade for lower power as a drop-in revision of
+release 1.3.1's grade: the floorplans fix both outlines and place every
+pin as release 1.3.1 did (``make pins-frozen`` compares the final layouts
+with ``runs/pins``), and the port budgets in the grade's constraints do
+not change. Sign-off's power at the typical corner on the sustained
+workload is 28.42 mW for the tile and 183.73 mW for the top in run R23,
+against 39.14 mW and 234.73 mW in release 1.3.1. The grade top's views now
+read the ECO's added file after the top's own, so its shift models carry
+the arcs of ``scan_en``. No hand-off of release 1.4 has been written yet:
+its top is not signed off (*Sign-off runs*, section Release 1.4: R22 and
+R23), and ``make handoff`` has not run on its layouts.
 
 The rest of this page describes release 1.1's hand-off, whose figures stay
 those of its runs. The grade's levels are handed off and checked the same

@@ -492,6 +492,60 @@ figure that the run did not reach or did not record.
      - 0
      - as R15, grade top 606,253
      - sign-off
+   * - K1
+     - 150 MHz tile, top
+     - release 1.3.1's RTL through placement (tile to final) with the
+       frozen outlines and pins, in a scratch build: floorplan and
+       placement DEF files of both levels and the tile's final DEF equal
+       release 1.3.1's byte for byte
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - grade_150
+   * - K2
+     - 150 MHz tile, top
+     - release 1.4's first patches to the clock stage in a scratch build,
+       with ``make power-stage`` before and after (tile 33.15 to 24.07 mW,
+       top's own 72.80 to 66.16 mW, estimated wires)
+     - tile +0.560, top +0.162 (flow, clock stage)
+     - 0
+     - --
+     - --
+     - --
+     - 339,333 and 487,146 at the floorplan
+     - grade_150, power
+   * - R22
+     - all five
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record`` on release 1.4's first
+       layout (commit 7ddf9ed's sources): a first start stopped on the
+       power goals' stale pending rows; the second gave SIGNOFF PASS for all
+       five levels, power 28.70 and 184.96 mW, and the grade top's own
+       checks failed the switch of ``scan_en`` into the tiles (-1.940 ns)
+       and the tile's register-by-register proof
+     - grade tile +0.535, grade top +0.166
+     - 0
+     - +0.111, +0.076 fast
+     - 0
+     - 0
+     - 368,460 and 600,580
+     - sign-off, grade_150
+   * - R23
+     - all five
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record`` on commit cd0e55f
+       (``scan_en``'s tree by location, the tile counter's reset): SIGNOFF
+       PASS for the grade's tile and the 133 MHz levels; the grade's top
+       failed DRC (Metal3 density, one Metal4 spacing) and left mutants
+       open (25 of 30); power 28.42 and 183.73 mW
+     - grade tile +0.287, grade top +0.062
+     - 0
+     - +0.114, +0.084 fast
+     - 0
+     - 0
+     - 371,430 and 607,250
+     - sign-off, grade_150, power
 
 The records:
 
@@ -528,7 +582,8 @@ The records:
   sign-off's check layout of the top.
 * sizing.rst: the syntheses that set the engine count.
 * grade_150.rst: the 150 MHz grade from its first synthesis to sign-off
-  (Q1, R15, R17, R18).
+  (Q1, R15, R17, R18), and release 1.4's revision of it (K1, K2, R22,
+  R23).
 * path_classes.rst: the worst paths by class of both grades at placement,
   after the tree and at the ECO stage.
 * def_checksums.txt: the 133 MHz grade's final DEF checksums of R14, which

@@ -332,3 +332,118 @@ byte, so their figures are the record's. The die-area goals that the
 grade's limits now hold passed at both levels (tile 585,514 of 585,600
 um2, top 4,852,179 of 4,852,200 um2), and every own check of the grade's
 top passed, the switch of ``scan_en`` included.
+
+Release 1.4: the grade's revision for lower power
+--------------------------------------------------
+
+Release 1.4 changes the grade's RTL (``grade/tile.patch`` and
+``grade/top.patch``, *Ashwell-LMM specification*, section Power recovery
+of release 1.4) at release 1.3.1's outlines and pins. The runs below were
+made in scratch build folders (K1, K2) and in the project's build (R22,
+R23).
+
+K1, the frozen floorplan on release 1.3.1's RTL. The grade's floorplans
+now fix the tile's outline and the top's core and place every signal pin
+from a list of release 1.3.1's floorplan stage. Built from the RTL of
+release 1.3.1 (empty patches) in a scratch folder, the grade's floorplan
+and placement DEF files of both levels and the tile's final DEF equal the
+project's build of release 1.3.1 byte for byte.
+
+K2, the revised RTL at the clock stage. The first patches, laid out in a
+scratch folder to the clock stage, gave the tile 16,206 cells at 58.0% of
+the frozen outline (339,333 um2 of cells with scan flops, against 339,509)
+and the top 487,146 um2, 51.6% at the floorplan, within the floorplan
+check's point of 52%. The top's synthesis lost 930 enable multiplexers to
+the new clock gates (396,614 against 409,533 um2 of standard cells). The
+power at this stage is in *Where the power goes*, section Release 1.4.
+
+R22, the first layout of the revision, and ``make signoff
+SIGNOFF_FLAGS=--record`` on it (commit 7ddf9ed's sources with the
+documents of eee6e65). Sign-off passed both grade levels apart from the
+pending rows of the power goals, which the goals then met (tile 28.70 mW,
+top 184.96 mW), so the rows went and the run was stopped and started
+again. The second start gave SIGNOFF PASS for all five levels: grade tile
+setup +0.535 ns and hold +0.111 ns, grade top +0.166 ns and +0.076 ns. The
+grade top's own checks failed in two places:
+
+* The switch of ``scan_en`` into the tiles missed by 1.940 ns at the slow
+  corner in the shift mode (``u_tile0/g_group[2].u_operand_gate``; release
+  1.3.1 passed with +0.936 ns). Timing-driven placement had left inverter
+  pairs on ``scan_en`` in both levels: the path took 6.8 ns at the top,
+  where release 1.3.1's tree had removed only the buffers, and 5.5 ns
+  inside the tile, whose ``scan_en`` had never had a tree of its own.
+* The register-by-register proof of the final tile (``equiv_final``) found
+  registers that no name pairs: the load beat counter's bit that reset to 1
+  was held as its complement, and the 24 flops of load position 43, which
+  no swap reads, were in the RTL but not in the netlist. The proof at the
+  ports passed.
+
+Both were fixed at their cause. The grade's levels now build ``scan_en``'s
+tree by location in their clock settings (``flow/grade_150/scan_enable.tcl``):
+every buffer and inverter on ``scan_en`` goes, its loads move onto the
+port's net and are clustered eight to a buffer up to the port, and the
+tree's buffers are kept from later repairs. In the tile that took out 591
+cells for a tree of 584 buffers in three levels, and the placement
+estimate of the switch inside the tile fell from 4.9 ns to 1.7 ns; the top
+took out 1,390 for 1,170 in four levels. The tile's beat counter resets
+every bit to 0, with no bit set for beat 0, and the west load group keeps
+only the three codes that a swap reads; the register-by-register proof
+then passes (136 compare points, 3,354 registers) and the locked benches
+pass at 1,056 cycles a patch.
+
+R23, the record run of the revision. ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` on the project's build of commit cd0e55f took
+4,070 s. Its figures are in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lmm_tile_150``, R21
+     - ``lmm_tile_150``, R23
+     - ``lmm_top_150``, R21
+     - ``lmm_top_150``, R23
+   * - Setup, slow, functional (ns)
+     - +0.294
+     - +0.287
+     - +0.149
+     - +0.062
+   * - Hold, fast (ns)
+     - +0.109
+     - +0.114
+     - +0.080
+     - +0.084
+   * - Cells after synthesis
+     - 16,177
+     - 16,222
+     - 17,470
+     - 15,857
+   * - Cell area (um2)
+     - 365,622
+     - 371,430
+     - 606,253
+     - 607,250
+   * - Power, typical (mW)
+     - 39.14
+     - 28.42
+     - 234.73
+     - 183.73
+   * - Sign-off verdict
+     - PASS
+     - PASS
+     - PASS
+     - FAIL: drc; mutants open
+
+The grade's tile and the three 133 MHz levels signed off, and the 133 MHz
+grade's final DEF files equal R14's. The grade's top passed every check
+but two. The kit's deck found its global Metal3 density under the 35%
+minimum and one Metal4 spacing marker at (1236.14, 743.84) um, where R22's
+top had passed; neither was traced further in this run. Its mutant check
+caught 25 of 30 drawn mutants, one under the bar, and stands in
+``signoff/pending`` with its survivors (*Sign-off runs*, section Release
+1.4: R22 and R23). Every own check of the three tops passed, the grade
+top's 29 among them: the switch of ``scan_en`` into the tiles has +6.142
+ns at worst (slow, shift), the scan enable check +7.616 ns of setup and
++0.955 ns of hold from ``clk`` at slow, insertion delay is 1.892 to 2.820
+ns, both levels' pins equal release 1.3.1's box for box, and the tile's
+register-by-register proof passes.

@@ -708,3 +708,56 @@ written (*Hand-off views*, section Release 1.3.1).
 ``make antenna-strict`` found no marker on the final GDS of
 ``lmm_tile``, ``lmm_tile_150``, ``lmm_top_eco`` and ``lmm_top_150`` in
 1,469 s, four levels side by side (``antenna.rst``).
+
+Release 1.4: R22 and R23
+------------------------
+
+Release 1.4 revises the 150 MHz grade for lower power (*The 150 MHz
+grade*, section Release 1.4). Its RTL and settings add goals on sign-off's
+``power_mw`` to the grade's configurations: at most 31.0 mW for the tile
+and 200.0 mW for the top.
+
+R22 ran ``make -j3 signoff SIGNOFF_FLAGS=--record`` on the revision's first
+layout. Its first start failed the grade's tile on a pending row: with the
+power goal met (28.70 mW), sign-off refuses a pending row under which
+nothing fails (``nothing fails under the pending row
+lmm_tile_150:goals:power_mw: remove the row``). The rows went, and the run
+was stopped during the tops and started again. The second start gave
+SIGNOFF PASS for all five levels, with 184.96 mW at the grade's top, and
+the grade top's own checks failed the switch of ``scan_en`` into the tiles
+and the tile's register-by-register proof (both fixed, *The 150 MHz
+grade*).
+
+R23 ran the same command on the project's build of commit cd0e55f, in
+4,070 s:
+
+.. code-block:: none
+
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   lmm_tile: SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   lmm_top_150: OPEN  mutants      1 of 2 items passed, 2087 s
+   lmm_top_150: FAIL  drc          3 of 5 items passed, 2764 s
+   lmm_top_150:         fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (1392.24, 871.49) in lmm_top
+   lmm_top_150:         fail rule/M4.e: 1 of '5.17. M4.e Min. space of Metal4 lines if, at least one line is wider than 0.195 µm and the parallel run is more than 1.0 µm is 0.24 um' at (1236.14, 743.84) in lmm_top
+   lmm_top_150: PASS  goals        3 of 3 items passed, 0 s
+   lmm_top_150: SIGNOFF FAIL lmm_top_150 (not signed off): 28 passed; failed: drc; open: mutants; not applicable: frozen, rebuilt, faults, record
+   lmm_top: SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks_lmm_top: checks: checks of lmm_top passed: 25 of 25 checks passed
+   checks_lmm_top_eco: checks: checks of lmm_top_eco passed: 27 of 27 checks passed
+   checks_lmm_top_150: checks: checks of lmm_top_150 passed: 29 of 29 checks passed
+   make: signoff failed: lmm_top_150
+
+The ECO top passed as well (its line is in the run's log beside the
+others), and ``def_checksums`` passed. The grade's goals passed at both
+levels: power 28.42 mW and 183.73 mW, die area as frozen.
+
+The grade top's mutant check had been run twice before R23 on the same
+sources, once with three times sign-off's time-outs (``patience``), with
+the same 25 of 30: the survivors ``u_min.in_first``,
+``u_result_queue.result_data`` and ``u_min.best_pass`` never reset change
+no result that the locked bench compares, and sign-off decided none of
+them. In R22, on the first patches, sign-off set ``in_first`` aside by its
+rule and the check passed; the tile counter's change moved the draw. Its
+row and the two DRC rows stand in ``signoff/pending``. No release run of
+1.4 has been made, nor ``make handoff`` or ``make antenna-strict`` on
+these layouts.
