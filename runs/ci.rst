@@ -226,3 +226,30 @@ run R21's ``make handoff`` ran beside it (load average, read once as it
 ended: 7 over one minute, 18 over five and 17 over fifteen). It passed in 11.5 minutes (690 s), ``make test`` in 686 s,
 the RTL checks of ``lmm_top_eco`` last at 675 s and the flow's targets in
 280 s.
+
+Release 1.4's parts
+-------------------
+
+Release 1.4 adds to ``make test`` the coverage and mutants of both grade
+levels, which run on their patched sources, and the part
+``grade-rtl-bad``. ``.ci/run`` passed on a fresh clone of commit 7ddf9ed in
+1,031 s, while the grade's layout ran beside it, and on a fresh clone of
+commit 9e9fbb5 in 1,083 s (18 minutes), with the project's build idle but
+for the power analysis. In the second run the parts ended as follows:
+
+.. code-block:: none
+
+   ci: passed in 436 s
+   grade-rtl-bad: passed in 471 s
+   rtl-signoff-lmm_tile_150: passed in 809 s
+   rtl-signoff-lmm_tile: passed in 866 s
+   rtl-signoff-lmm_top: passed in 929 s
+   rtl-signoff-lmm_top_eco: passed in 984 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 1056 s
+   rtl-signoff-lmm_top_150: passed in 1057 s
+   make: test passed
+   ci: passed in 1083 s, build folder removed
+
+The grade top's mutant check is open on its row in ``signoff/pending``
+(25 of 30 caught by the locked bench), which sign-off's verdict OPEN
+allows outside a release.
