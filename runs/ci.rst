@@ -234,8 +234,8 @@ Release 1.4 adds to ``make test`` the coverage and mutants of both grade
 levels, which run on their patched sources, and the part
 ``grade-rtl-bad``. ``.ci/run`` passed on a fresh clone of commit 7ddf9ed in
 1,031 s, while the grade's layout ran beside it, and on a fresh clone of
-commit 9e9fbb5 in 1,083 s (18 minutes), with the project's build idle but
-for the power analysis. In the second run the parts ended as follows:
+commit 9e9fbb5 in 1,083 s (18 minutes), while the own checks of run R23
+ran their last minutes beside it. In the second run the parts ended as follows:
 
 .. code-block:: none
 
