@@ -50,9 +50,10 @@ resets_lmm_top_150 := rst_n presetn
 views_lmm_top_150 := $(TILE150_VIEW_FILES)
 view_libs_lmm_top_150 := $(TILE150_VIEWS)/lmm_tile_slow.lib
 # Both levels' floorplans place the pins of release 1.3.1, and both build
-# scan_en's tree by location
+# scan_en's tree by location; the top's ECO stage keeps its wires at the
+# wide spacing from the tiles' Metal4
 flow_extra_lmm_tile_150 := flow/grade_150/pins.tcl flow/grade_150/scan_enable.tcl
-flow_extra_lmm_top_150 := flow/grade_150/pins.tcl flow/grade_150/scan_enable.tcl
+flow_extra_lmm_top_150 := flow/grade_150/pins.tcl flow/grade_150/scan_enable.tcl flow/grade_150/wide_spacing.tcl
 design_of = $(or $(design_$(1)),$(1))
 tile_views_of = $(or $(tile_views_$(1)),$(TILE_VIEWS))
 

@@ -107,13 +107,14 @@ FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 
 # Every check of a top, and every bad input, in the order that they run
 # The scan enable check is for the tops built from the patched sources
-# alone, and the pins of release 1.3.1 for the 150 MHz grade's. make checks and make checks-bad run each to its end, whatever
+# alone, and the pins of release 1.3.1 and the wide spacing of Metal4 for
+# the 150 MHz grade's. make checks and make checks-bad run each to its end, whatever
 # fails, print every verdict, and fail at the end if one failed or make
 # stopped a target outside a check.
 CHECK_TARGETS = scan-shift reset-state $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable) flat-timing \
-    layout-targets fill-timing $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen) equiv-final
+    layout-targets fill-timing $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen wide-spacing) equiv-final
 CHECK_BAD_TARGETS = scan-shift-bad reset-state-bad $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable-bad) \
-    flat-timing-bad layout-targets-bad fill-bad fill-timing-bad $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen-bad) \
+    flat-timing-bad layout-targets-bad fill-bad fill-timing-bad $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen-bad wide-spacing-bad) \
     handoff-bad equiv-final-bad gds-merge-bad def-checksums-bad
 CHECK_SUMMARY = $(PYTHON) scripts/check_verdicts.py
 

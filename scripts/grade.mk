@@ -54,6 +54,22 @@ pins-frozen-bad:
 	$(call check_bad,pins_frozen_bad,$(PIN_LIST) compare --def $(PINS_FROZEN_BAD)/lmm_tile.def \
 	    --table runs/pins/lmm_tile_150.tsv,"FAIL. 2 pin boxes of .* differ")
 
+# Spacing of the grade top's wires from the tiles' wide Metal4 (kit rule
+# M4.e), which the router does not keep beside the tiles' straps and the
+# top's ECO stage mends
+WIDE_SPACING = timeout $(CHECKS_TIMEOUT) $(PNR) scripts/wide_spacing.tcl
+.PHONY: wide-spacing wide-spacing-bad
+wide-spacing:
+	$(call check_run,wide_spacing_lmm_top_150,DB=$(BUILD)/lmm_top_150/$(CHECKS_STAGE).odb $(WIDE_SPACING))
+
+# The final top with a wire 0.22 um beside a tile's strap
+wide-spacing-bad:
+	@mkdir -p $(CHECKS_DIR)/wide_spacing_bad
+	DB=$(BUILD)/lmm_top_150/$(CHECKS_STAGE).odb OUT=$(CHECKS_DIR)/wide_spacing_bad/lmm_top.odb \
+	    $(PNR) tests/cases/wide_spacing/make_bad.tcl
+	$(call check_bad,wide_spacing_bad,DB=$(CHECKS_DIR)/wide_spacing_bad/lmm_top.odb $(WIDE_SPACING), \
+	    "wide_spacing: wide_spacing_bad at .* on its right")
+
 # Pin lists of release 1.3.1
 # pins-lists writes them again from PINS_SOURCE_BUILD, a build of release
 # 1.3.1 (commit b2efcb8): the floorplans' lists from its floorplan stage and
