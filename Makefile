@@ -126,6 +126,8 @@ fill_level_lmm_tile := tile
 fill_level_lmm_top := top
 fill_level_lmm_tile_150 := tile
 fill_level_lmm_top_150 := top
+# The grade's top fills Metal3 with its own shapes (flow/grade_150/fill_top.py)
+fill_script_lmm_top_150 := flow/grade_150/fill_top.py
 define fill_stage
 $(BUILD)/$(1)/merge.stamp: $(BUILD)/$(1)/eco.odb FORCE
 	$$(call stamp,$(BUILD)/$(1)/eco.odb $(call flow_files,$(1),merge) flow/merge_blocks.py)
@@ -136,11 +138,11 @@ $(BUILD)/$(1)/unfilled.gds: $(BUILD)/$(1)/merge.stamp
 	@grep -h "^merge:" $(BUILD)/$(1)/logs/merge.log
 
 $(BUILD)/$(1)/fill.stamp: $(BUILD)/$(1)/unfilled.gds FORCE
-	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/eco.def flow/fill.py)
+	$$(call stamp,$(BUILD)/$(1)/unfilled.gds $(BUILD)/$(1)/eco.def flow/fill.py $(fill_script_$(1)))
 
 $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/fill.txt &: $(BUILD)/$(1)/fill.stamp
 	@mkdir -p $(BUILD)/$(1)/reports
-	$$(call logged,$(1),fill,$(FILL_PYTHON) flow/fill.py --level $(fill_level_$(1)) --workers $(FILL_WORKERS) --def $(BUILD)/$(1)/eco.def \
+	$$(call logged,$(1),fill,$(FILL_PYTHON) $(or $(fill_script_$(1)),flow/fill.py) --level $(fill_level_$(1)) --workers $(FILL_WORKERS) --def $(BUILD)/$(1)/eco.def \
 	    --in $(BUILD)/$(1)/unfilled.gds --out $(BUILD)/$(1)/final.gds --report $(BUILD)/$(1)/reports/fill.rpt \
 	    --shapes $(BUILD)/$(1)/fill.txt)
 	@cat $(BUILD)/$(1)/reports/fill.rpt
