@@ -49,14 +49,14 @@ lmm_top_150,core_area_um2,4.65744e+06
 lmm_top_150,die_area_um2,4.85218e+06
 lmm_top_150,excepted_endpoints,168
 lmm_top_150,exceptions,9
-lmm_top_150,hold_slack_ns,0.083929
+lmm_top_150,hold_slack_ns,0.083928
 lmm_top_150,max_delays_ns,6.666
 lmm_top_150,period_ns,6.666
-lmm_top_150,power_mw,183.729
-lmm_top_150,setup_slack_ns,0.062406
+lmm_top_150,power_mw,183.735
+lmm_top_150,setup_slack_ns,0.061974
 lmm_top_150,synth_cells,15857
 lmm_top_150,timed_endpoints,33912
-lmm_top_150,wire_length_um,2.67066e+06
+lmm_top_150,wire_length_um,2.66991e+06
 lmm_top_eco,bench_cycles,19317
 lmm_top_eco,bench_patch_cycles,1056
 lmm_top_eco,cell_area_um2,610736
