@@ -399,3 +399,8 @@ The review found the four faults below, which the plan carries fixed.
        alone, and each survivor is listed with its analysis.
      - Sign-off's mutant check of both grade levels with the release bars.
        Coverage and mutants of both grade levels run in CI (``make test``).
+       The tile holds the bars with its locked bench alone (28 of 30, 17 of
+       20); the top misses the first by one (25 of 30 in runs R23, R25 and
+       R27, with three survivors that release 1.3.1's draw did not have and
+       that no run of the locked bench sees), which stands in
+       ``signoff/pending``.

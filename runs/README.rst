@@ -543,9 +543,50 @@ figure that the run did not reach or did not record.
      - 0
      - +0.114, +0.084 fast
      - 0
-     - 0
+     - 2 at the grade top (M3.j, M4.e)
      - 371,430 and 607,250
      - sign-off, grade_150, power
+   * - R25
+     - all five
+     - ``make -j3 signoff SIGNOFF_FLAGS=--record`` on commit ff5c536 (the
+       grade top's ECO stage keeps Metal4 at the wide spacing from the
+       tiles' straps; its own Metal3 fill): SIGNOFF PASS for the grade's
+       tile and the 133 MHz levels; the grade's top passed M3.j and M4.e
+       but failed M3Fil.a2 (fill shapes over 5.0 um long) and left mutants open
+       (25 of 30); all own checks passed (grade top 30 of 30). No run is
+       numbered R24
+     - grade tile +0.287, grade top +0.062
+     - 0
+     - +0.114, +0.084 fast
+     - 0
+     - 18,852 at the grade top (M3Fil.a2)
+     - 371,430 and 607,250
+     - sign-off, grade_150
+   * - R26
+     - 150 MHz top
+     - the grade top's sign-off with ``--record`` on the build of cd689b8
+       (Metal3 fill 4.5 um wide, 20 um long): DRC failed M3Fil.a2 again
+       (fill shapes over 5.0 um long); mutants open
+     - grade top +0.062
+     - 0
+     - +0.084 fast
+     - 0
+     - 15,427 (M3Fil.a2)
+     - 607,250
+     - sign-off, grade_150
+   * - R27
+     - 150 MHz top
+     - the grade top's sign-off with ``--record`` on the build of 8a0a2e3
+       (Metal3 fill within 5 x 5 um, 36.97%): SIGNOFF OPEN, every check
+       passed but mutants (25 of 30, pending); own checks 30 of 30; with
+       R25 the record of release 1.4 (9a5b8d0)
+     - grade top +0.062
+     - 0
+     - +0.084 fast
+     - 0
+     - 0
+     - 607,250
+     - sign-off, grade_150
 
 The records:
 

@@ -447,3 +447,106 @@ ns at worst (slow, shift), the scan enable check +7.616 ns of setup and
 +0.955 ns of hold from ``clk`` at slow, insertion delay is 1.892 to 2.820
 ns, both levels' pins equal release 1.3.1's box for box, and the tile's
 register-by-register proof passes.
+
+Release 1.4: the grade top's DRC items
+--------------------------------------
+
+R23's two DRC items at the grade's top were traced on its layout and
+mended at their cause, each in the grade top's own flow files, so that the
+133 MHz grade's stages and final DEF files stay as they were.
+
+Metal4 spacing (rule M4.e). The marker's edge pair is a top wire of
+``net19177`` (x 1236.25 to 1236.45 um, 25.4 um long, a jog off the tracks)
+and tile 1's 2 um Metal4 supply strap (x 1234.04 to 1236.04 um): 0.21 um
+apart, where the kit asks 0.24 um beside a line wider than 0.39 um over a
+parallel run of more than 1.0 um, and 0.21 um only between narrow lines.
+The wire came from the route stage, not the ECO stage. The router reads a
+tile's Metal4 from its abstract as obstructions and keeps the plain
+spacing from them. The grade top's ECO stage (``flow/lmm_top_150/eco.tcl``
+with ``flow/grade_150/wide_spacing.tcl``) now lists every top Metal4 wire
+closer than 0.24 um to a wide Metal4 obstruction or pin box of a tile or
+SRAM (both sides over 0.39 um) over a run of more than 1.0 um, puts a 40 nm
+obstruction along the box's facing edge and routes the net again, in
+rounds until none is left. The abstract's boxes cut the straps into pieces
+and merge near wires, so the list is wider than the deck's: on R23's
+routes it held 30 pairs on 17 nets (Metal2 and Metal3, where the tiles have
+no wide shape and the deck found nothing, were left out). One round took
+the 17 nets off and routed them again, with 0 violations in the router's
+count and none left on the list. ``make wide-spacing``, one of the grade
+top's own checks, runs the same listing on the final database, and ``make
+wide-spacing-bad`` plants a Metal4 wire 0.22 um beside a tile strap, which
+it refuses:
+
+.. code-block:: none
+
+   wide_spacing: wide_spacing_bad at 1720100 26647 1720300 28847, u_tile0's box 1717880 26240 1719880 29255 on its right
+   wide_spacing: FAIL  31 top Metal4 wires closer than 0.24 um to a block's wide Metal4 (23730 wide boxes)
+
+(That run read R23's final database, whose 30 pairs were not yet mended.)
+
+Metal3 density (rule M3.j). The top's own Metal3 wiring rose from 17.03%
+of the die in R21 to 18.75% in R23, and the fill's shapes (3 x 3, 4 x 1
+and 1 x 1 um, on Metal3's keep-out and gap of 0.42 um, the kit's least)
+then reached 34.79%. The fill step is shared with the 133 MHz grade, so
+the grade's top now runs it through ``flow/grade_150/fill_top.py``, which
+changes Metal3's shapes alone. Shape lists were compared on R23's and
+then R25's unfilled top with the fill step's own code, Metal3 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal3 shapes (um), largest first
+     - After fill
+   * - 3 x 3, 4 x 1, 1 x 1 (the shared fill)
+     - 34.79%
+   * - 6 x 6, 3 x 3, 4 x 1, 1 x 1
+     - 35.08%
+   * - 3 x 3, 10 x 1, 4 x 1, 1 x 1
+     - 35.39%
+   * - 10 x 10, 6 x 6, 3 x 3, 20 x 1, 10 x 1, 4 x 1, 1 x 1
+     - 36.23%
+   * - 4.5 x 4.5, 3 x 3, 20 x 1, 10 x 1, 4 x 1, 1 x 1
+     - 36.05%
+   * - 20 x 4.5, 4.5 x 4.5, 3 x 3, 20 x 1, 10 x 1, 4 x 1, 1 x 1
+     - 36.26%
+
+Larger shapes fill open areas more densely, and strips along Metal3's
+direction fill the channels between wires. The first choice, with 10 and
+6 um squares, passed M3.j and M4.e in run R25 but broke the kit's rule
+M3Fil.a2 (18,852 markers), a rule that the fill step's own check does not
+hold. Its text gives a largest fill width of 5.0 um, but the deck refuses
+every fill shape whose bounding box is longer than 5.0 um on a side, so
+the 20 um strips of the next choice broke it as well (run R26, 15,427
+markers). The list in use keeps every shape within 5 x 5 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal3 shapes (um), largest first, each within 5 x 5 um
+     - After fill
+   * - 5 x 5, 3 x 3, 5 x 1, 4 x 1, 1 x 1
+     - 35.95%
+   * - 5 x 5, 5 x 3, 3 x 3, 5 x 1, 4 x 1, 1 x 1
+     - 36.43%
+   * - 5 x 5, 3 x 3, 5 x 2, 5 x 1, 2 x 1, 1 x 1
+     - 36.69%
+   * - 5 x 5, 4 x 4, 3 x 3, 5 x 2, 5 x 1, 3 x 1, 1 x 1 (in use)
+     - 36.97%
+
+R25 ran ``make -j3 signoff SIGNOFF_FLAGS=--record`` on the project's build
+of commit ff5c536 (the mended top with the first shape list) in 4,897 s:
+SIGNOFF PASS for the grade's tile and the three 133 MHz levels, the 133 MHz
+grade's final DEF files equal to R14's, every own check of the three tops
+passed (the grade top's 30 with ``wide-spacing``), and the grade's top
+passed every check but DRC (M3Fil.a2 alone: M3.j and M4.e passed) and its
+open mutant check (25 of 30, as in R23). Setup +0.062 ns, hold +0.084 ns
+and power 183.74 mW at the top changed by under 1 ps and 0.01 mW with the
+17 nets routed again.
+
+R26 and R27 signed off the grade's top alone on the project's build, after
+the fill's Metal3 shapes changed (*Sign-off runs*, section Release 1.4: R25
+to R27). R27, with every shape within 5 x 5 um, passed DRC, LVS, antennas
+and every other check but the open mutant check, and the top's 30 own
+checks passed. Its figures, with R25's for the grade's tile, are release
+1.4's record: tile setup +0.287 ns, hold +0.114 ns, 28.42 mW; top setup
++0.062 ns, hold +0.084 ns, 183.74 mW.

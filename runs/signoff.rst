@@ -761,3 +761,66 @@ rule and the check passed; the tile counter's change moved the draw. Its
 row and the two DRC rows stand in ``signoff/pending``. No release run of
 1.4 has been made, nor ``make handoff`` or ``make antenna-strict`` on
 these layouts.
+
+Release 1.4: R25 to R27
+-----------------------
+
+The grade top's two DRC items of R23 were mended at their cause (*The
+150 MHz grade*, section Release 1.4: the grade top's DRC items): the ECO
+stage routes again each top Metal4 wire that passes a tile's wide Metal4
+closer than 0.24 um, and the grade top fills Metal3 with shapes of its own.
+No run is numbered R24.
+
+R25 ran ``make -j3 signoff SIGNOFF_FLAGS=--record`` on the project's build
+of commit ff5c536, in 4,897 s:
+
+.. code-block:: none
+
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   lmm_tile: SIGNOFF PASS lmm_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   lmm_top_150: OPEN  mutants      1 of 2 items passed, 2769 s
+   lmm_top_150: FAIL  drc          3 of 4 items passed, 3241 s
+   lmm_top_150:         fail rule/M3Fil.a2: 18852 of '5.18. M3Fil.a2 : Max. Metal3:filler width is 5.0 um' at (340.55, 871.23) in lmm_top, (214.28, 869.76) in lmm_top, (568.80, 871.23) in lmm_top and 18849 more
+   lmm_top_150: SIGNOFF FAIL lmm_top_150 (not signed off): 28 passed; failed: drc; open: mutants; not applicable: frozen, rebuilt, faults, record
+   lmm_top: SIGNOFF PASS lmm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   lmm_top_eco: SIGNOFF PASS lmm_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   checks_lmm_top: checks: checks of lmm_top passed: 25 of 25 checks passed
+   checks_lmm_top_eco: checks: checks of lmm_top_eco passed: 27 of 27 checks passed
+   checks_lmm_top_150: checks: checks of lmm_top_150 passed: 30 of 30 checks passed
+   def_checksums: def_checksums: PASS, the final DEF files of lmm_tile lmm_top lmm_top_eco equal those in runs/def_checksums.txt
+
+Global Metal3 density (M3.j) and the wide spacing of Metal4 (M4.e)
+passed; the fill's 10 and 6 um squares broke the kit's largest Metal3 fill
+width. The grade top's mutant check left the same 25 of 30 as R23.
+
+R26 signed off the grade's top alone on the project's build of commit
+cd689b8 (``signoff run signoff/lmm_top_150.toml`` with ``--record``), with
+the fill's Metal3 shapes at most 4.5 um wide but 20 um long. It failed DRC
+on M3Fil.a2 again (15,427 markers): the deck refuses every fill shape whose
+bounding box is longer than 5.0 um on a side. The own checks of that run,
+started beside sign-off, failed on its parasitics, which sign-off writes
+anew in each run, and were not used.
+
+R27 signed off the grade's top the same way on the project's build of
+commit 8a0a2e3, with every Metal3 fill shape within 5 x 5 um (36.97% after
+fill), in 1,531 s. The project's own checks of the top ran after it and
+passed, 30 of 30 in 119 s (``make checks TOP_BLOCK=lmm_top_150``):
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1523 s
+   PASS  lvs          11 of 11 items passed, 764 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  goals        3 of 3 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 949 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF OPEN lmm_top_150 (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+   checks: checks of lmm_top_150 passed: 30 of 30 checks passed
+
+The record of release 1.4 (commit 9a5b8d0) holds R25's figures for the
+grade's tile and the three 133 MHz levels, and R27's for the grade's top:
+setup +0.062 ns, hold +0.084 ns, power 183.74 mW. The grade top's mutant
+check caught 25 of 30 in R23, in the run with three times sign-off's
+time-outs, in R25 and in R27, with the same five survivors; it stays in
+``signoff/pending``. Each survivor is analysed in the row, and none can be
+caught without a change to the locked bench, the design or the draw.
