@@ -253,3 +253,27 @@ ran their last minutes beside it. In the second run the parts ended as follows:
 The grade top's mutant check is open on its row in ``signoff/pending``
 (25 of 30 caught by the locked bench), which sign-off's verdict OPEN
 allows outside a release.
+
+With the grade top's wide spacing check, ``.ci/run`` on a fresh clone of
+commit 6edba9f failed one part, ``cases-check``, since the check's bad
+input lies under ``tests/cases`` and was not yet left out of the
+comparison with the case generator (``Only in tests/cases:
+wide_spacing``); every other part passed. Commit ff5c536 leaves it out,
+and ``.ci/run`` on a fresh clone of it passed in 2,236 s (37 minutes),
+while the record run R25 ran its tops beside it:
+
+.. code-block:: none
+
+   ci: passed in 557 s
+   grade-rtl-bad: passed in 628 s
+   rtl-signoff-lmm_tile_150: passed in 1515 s
+   rtl-signoff-lmm_tile: passed in 1552 s
+   rtl-signoff-lmm_top: passed in 1874 s
+   rtl-signoff-lmm_top_eco: passed in 1995 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 2199 s
+   rtl-signoff-lmm_top_150: passed in 2203 s
+   make: test passed
+   ci: passed in 2230 s, build folder removed
+
+The commits after ff5c536 up to release 1.4 change the grade top's fill
+shapes, the record and documents, none of which CI reads.
