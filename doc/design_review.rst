@@ -403,4 +403,5 @@ The review found the four faults below, which the plan carries fixed.
        20); the top misses the first by one (25 of 30 in runs R23, R25 and
        R27, with three survivors that release 1.3.1's draw did not have and
        that no run of the locked bench sees), which stands in
-       ``signoff/pending``.
+       ``signoff/pending``; in the release run R28 the check fails the
+       release bars, and the grade's top is not signed off.

@@ -442,16 +442,29 @@ Release 1.4
 -----------
 
 Release 1.4 revises the grade for lower power as a drop-in revision of
-release 1.3.1's grade: the floorplans fix both outlines and place every
-pin as release 1.3.1 did (``make pins-frozen`` compares the final layouts
-with ``runs/pins``), and the port budgets in the grade's constraints do
-not change. Sign-off's power at the typical corner on the sustained
-workload is 28.42 mW for the tile and 183.73 mW for the top in run R23,
-against 39.14 mW and 234.73 mW in release 1.3.1. The grade top's views now
-read the ECO's added file after the top's own, so its shift models carry
-the arcs of ``scan_en``. No hand-off of release 1.4 has been written yet:
-its top is not signed off (*Sign-off runs*, section Release 1.4: R22 and
-R23), and ``make handoff`` has not run on its layouts.
+release 1.3.1's grade, and keeps release 1.3.1's footprint, pins and port
+timing: the floorplans fix both outlines (tile 1434.24 x 408.24 um, top
+2784.48 x 1742.58 um) and place every pin as release 1.3.1 did (``make
+pins-frozen`` compares the final layouts with ``runs/pins``), and the port
+budgets in the grade's constraints do not change. Sign-off's power at the
+typical corner on the sustained workload is 28.42 mW for the tile and
+183.73 mW for the top in the release run R28, against 39.14 mW (R15) and
+234.73 mW (R18) in release 1.3.1. The grade top's views read the ECO's
+added file after the top's own, so its shift models carry the setup and
+hold arcs of ``scan_en`` from ``clk`` and ``pclk``, as the ECO top's do.
+
+R28 made the hand-off of release 1.4 in a fresh clone of commit 9a5b8d0,
+after ``make signoff SIGNOFF_FLAGS=--release`` (*Sign-off runs*, section
+Release 1.4: the release run R28). ``make handoff`` passed in 1,265 s:
+the readback with all 48 slacks within 8.5 ps of sign-off's (the grade
+top's setup at fast the furthest), the model check on all four levels,
+and every exception written, with the same exception lines as R17 but for
+the grade top's scan enable file (6,267 single checks, against 6,253).
+The grade's top is not signed off in release 1.4: it passed every check
+of sign-off but the mutant check, which stays open on its pending row and
+fails the release bars (25 of 30 caught, against 26); its hand-off is
+written from the same layout and says so in the readback
+(``sign-off's run lmm_top_150 gave FAIL``).
 
 The rest of this page describes release 1.1's hand-off, whose figures stay
 those of its runs. The grade's levels are handed off and checked the same

@@ -587,6 +587,22 @@ figure that the run did not reach or did not record.
      - 0
      - 607,250
      - sign-off, grade_150
+   * - R28
+     - all five
+     - release run: ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a fresh
+       clone of 9a5b8d0 with an empty build folder: SIGNOFF PASS for the
+       grade's tile and the 133 MHz levels; the grade's top passed every
+       check but mutants (25 of 30; its pending row does not count at a
+       release), so SIGNOFF FAIL; own checks 25, 27 and 30 of 30; final DEF
+       files equal R14's; ``make handoff`` passed (48 slacks within
+       8.5 ps), ``make antenna-strict`` found no marker
+     - grade tile +0.287, grade top +0.062
+     - 0
+     - +0.114, +0.084 fast
+     - 0
+     - 0
+     - 371,430 and 607,250
+     - sign-off
 
 The records:
 

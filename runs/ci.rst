@@ -277,3 +277,19 @@ while the record run R25 ran its tops beside it:
 
 The commits after ff5c536 up to release 1.4 change the grade top's fill
 shapes, the record and documents, none of which CI reads.
+
+``.ci/run`` on a fresh clone of commit 67f96b8 (the documents after
+release 1.4's record) passed in 1,333 s (22 minutes), with an empty HOME,
+while the release run R28 built its layouts beside it:
+
+.. code-block:: none
+
+   ci: passed in 467 s
+   grade-rtl-bad: passed in 511 s
+   rtl-signoff-lmm_tile_150: passed in 996 s
+   rtl-signoff-lmm_tile: passed in 1112 s
+   rtl-signoff-lmm_top: passed in 1202 s
+   rtl-signoff-lmm_top_eco: passed in 1218 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 1301 s
+   rtl-signoff-lmm_top_150: passed in 1302 s
+   ci: passed in 1333 s, build folder removed

@@ -824,3 +824,53 @@ check caught 25 of 30 in R23, in the run with three times sign-off's
 time-outs, in R25 and in R27, with the same five survivors; it stays in
 ``signoff/pending``. Each survivor is analysed in the row, and none can be
 caught without a change to the locked bench, the design or the draw.
+
+Release 1.4: the release run R28
+--------------------------------
+
+R28 ran ``make -j3 signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+the release commit 9a5b8d0, with an empty build folder outside the
+checkout, in 3,810 s; every layout was built anew from the committed
+files. A first start of the same run had been cut off at the grade top's
+fill when the machine was shut down, and was started again from an empty
+folder.
+
+.. code-block:: none
+
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_tile: SIGNOFF PASS lmm_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_top_150: PASS  lvs          11 of 11 items passed, 1276 s
+   lmm_top_150: FAIL  mutants      1 of 2 items passed, 1634 s
+   lmm_top_150:         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   lmm_top_150: PASS  drc          3 of 3 items passed, 2093 s
+   lmm_top_150: PASS  goals        3 of 3 items passed, 0 s
+   lmm_top_150: PASS  record       17 of 17 items passed, 0 s
+   lmm_top_150: SIGNOFF FAIL lmm_top_150 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   lmm_top: SIGNOFF PASS lmm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   lmm_top_eco: SIGNOFF PASS lmm_top_eco: 32 passed; not applicable: rebuilt, faults
+   checks_lmm_top: checks: checks of lmm_top passed: 25 of 25 checks passed
+   checks_lmm_top_eco: checks: checks of lmm_top_eco passed: 27 of 27 checks passed
+   checks_lmm_top_150: checks: checks of lmm_top_150 passed: 30 of 30 checks passed
+   def_checksums: def_checksums: PASS, the final DEF files of lmm_tile lmm_top lmm_top_eco equal those in runs/def_checksums.txt
+   make: signoff failed: lmm_top_150
+
+Four levels are SIGNOFF PASS under the release bars, each with its record
+check against R25. The grade's top passed every check but its mutant
+check, including DRC, LVS, antennas, its goals (power 183.73 mW, die area
+as frozen) and its record check against R27; under ``--release`` its
+pending row does not count, so the mutant check fails and the top is not
+signed off. It caught the same 25 of 30 as in R23, R25 and R27. Its
+figures: setup +0.062 ns (slow, functional), hold +0.084 ns (fast), the
+grade's tile +0.287 and +0.114 ns and 28.42 mW. The 133 MHz grade's final
+DEF files equal R14's, and every own check of the three tops passed.
+
+``make handoff`` and ``make -j4 antenna-strict`` then ran side by side in
+the same clone. ``make handoff`` passed in 1,265 s: both grades' views,
+the readback with all 48 slacks within 8.5 ps of sign-off's (the grade
+top's setup at fast the furthest, against a tolerance of 133 ps), the
+model check on all four levels, and every exception written; the grade
+top's shift views have the setup and hold arcs of ``scan_en`` from ``clk`` and ``pclk``, as the ECO top's
+do. The readback notes that sign-off's verdict on the grade's top was
+FAIL. ``make antenna-strict`` found no marker on the final GDS of
+``lmm_tile``, ``lmm_tile_150``, ``lmm_top_eco`` and ``lmm_top_150`` in
+1,120 s.
