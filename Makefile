@@ -435,7 +435,7 @@ cases-check:
 	diff -r -x floorplan_pin_side -x scan_shift_enable -x reset_state_floating -x flat_timing_stall \
 	    -x layout_targets_wide_line -x fill_clearance -x handoff_constraints -x antenna_strict -x equiv_final -x fill_timing \
 	    -x gds_merge_repeat -x scan_enable -x def_checksums -x path_classes -x power_counts -x pins_frozen \
-    -x tile_input_rule -x result_taken_twice -x wide_spacing \
+    -x tile_input_rule -x result_taken_twice -x wide_spacing -x fill_size \
 	    tests/cases $(BUILD)/cases
 	@echo "cases-check: the committed cases match the generator"
 

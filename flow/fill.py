@@ -38,6 +38,12 @@ LAYERS = {
     "TopMetal2": (134, 5.0, 3.0, [(6.0, 6.0), (5.0, 5.0)]),
 }
 
+# The kit's largest fill shape (um), on either side of its bounding box:
+# Activ fill (AFil.a) and Metal1 to Metal5 fill (M1Fil.a2 to M5Fil.a2).
+# TopMetal fill has no largest size. The check holds each shape as placed,
+# after merging, since the kit's deck reads the layer merged.
+FILL_MAX = {"Activ": 5.0, "Metal1": 5.0, "Metal2": 5.0, "Metal3": 5.0, "Metal4": 5.0, "Metal5": 5.0}
+
 # Layers that each level fills
 # The tile fills Metal1 alone. Its fill enters its abstract as
 # obstructions, and the top routes signals over the tiles on Metal2 to
@@ -211,9 +217,9 @@ def layer_skip(level, name, skip):
 def verify_layer(layout, top, level, name, skip, tiles, srams, inner, regions=None):
     """Check one layer's fill as placed: each fill shape keeps its layer's
     distance from every drawn shape of the layer (and Activ fill from gate
-    poly and contacts), lies on the kit's grid and inside the fill area, and
-    at the top keeps clear of the tiles and SRAMs whose layers it must not
-    enter. Takes the regions of (layer, datatype) that the caller has read
+    poly and contacts), is no larger than the kit's largest fill shape,
+    lies on the kit's grid and inside the fill area, and at the top keeps
+    clear of the tiles and SRAMs whose layers it must not enter. Takes the regions of (layer, datatype) that the caller has read
     already. Returns the failures, one line each."""
     dbu = layout.dbu
     failures = []
@@ -239,6 +245,13 @@ def verify_layer(layout, top, level, name, skip, tiles, srams, inner, regions=No
             box = close.bbox().to_dtype(dbu)
             failures.append("fill: FAIL %s: %d fill shapes closer than %.2f um to drawn %s, within %s"
                             % (name, close.count(), distance, other, box))
+    if name in FILL_MAX:
+        largest = int(round(FILL_MAX[name] / dbu))
+        large = [polygon.bbox() for polygon in filler.each()
+                 if polygon.bbox().width() > largest or polygon.bbox().height() > largest]
+        if large:
+            failures.append("fill: FAIL %s: %d fill shapes larger than %.1f um on a side, the first at %s"
+                            % (name, len(large), FILL_MAX[name], large[0].to_dtype(dbu)))
     step = int(round(GRID / dbu))
     off_grid = [polygon for polygon in filler.each()
                 if any(point.x % step or point.y % step for point in polygon.each_point_hull())]

@@ -103,7 +103,7 @@ FLAT_SDC = $(FLAT_SDC_$(FLAT_CONSTRAINTS))
 FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 
 .PHONY: checks scan-shift reset-state flat-timing flat-timing-slow flat-timing-fast layout-targets
-.PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad
+.PHONY: checks-bad scan-shift-bad reset-state-bad flat-timing-bad layout-targets-bad fill-bad fill-size-bad
 
 # Every check of a top, and every bad input, in the order that they run
 # The scan enable check is for the tops built from the patched sources
@@ -114,7 +114,7 @@ FLAT_CONSTANT = $(FLAT_CONSTANT_$(FLAT_CONSTRAINTS))
 CHECK_TARGETS = scan-shift reset-state $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable) flat-timing \
     layout-targets fill-timing $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen wide-spacing) equiv-final
 CHECK_BAD_TARGETS = scan-shift-bad reset-state-bad $(if $(filter $(TOP_BLOCK),$(SCAN_ENABLE_TOPS)),scan-enable-bad) \
-    flat-timing-bad layout-targets-bad fill-bad fill-timing-bad $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen-bad wide-spacing-bad) \
+    flat-timing-bad layout-targets-bad fill-bad fill-size-bad fill-timing-bad $(if $(filter $(TOP_BLOCK),lmm_top_150),pins-frozen-bad wide-spacing-bad) \
     handoff-bad equiv-final-bad gds-merge-bad def-checksums-bad
 CHECK_SUMMARY = $(PYTHON) scripts/check_verdicts.py
 
@@ -284,5 +284,13 @@ fill-bad:
 	$(FILL_PYTHON) tests/cases/fill_clearance/make_bad.py $(BUILD)/$(TILE_BLOCK)/final.gds $(CHECKS_DIR)/fill_bad/bad.gds
 	$(call check_bad,fill_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/$(TILE_BLOCK)/final.def \
 	    --in $(CHECKS_DIR)/fill_bad/bad.gds --verify-only,"FAIL Metal1: 1 fill shapes closer than 0.42 um to drawn Metal1")
+
+# The same check on a tile with one Metal1 fill shape of 6 x 1 um, over the
+# kit's largest fill size of 5.0 um
+fill-size-bad:
+	@mkdir -p $(CHECKS_DIR)/fill_size_bad
+	$(FILL_PYTHON) tests/cases/fill_size/make_bad.py $(BUILD)/$(TILE_BLOCK)/final.gds $(CHECKS_DIR)/fill_size_bad/bad.gds
+	$(call check_bad,fill_size_bad,$(FILL_PYTHON) flow/fill.py --level tile --def $(BUILD)/$(TILE_BLOCK)/final.def \
+	    --in $(CHECKS_DIR)/fill_size_bad/bad.gds --verify-only,"FAIL Metal1: 1 fill shapes larger than 5.0 um on a side")
 
 include scripts/fill_check.mk
