@@ -550,3 +550,20 @@ and every other check but the open mutant check, and the top's 30 own
 checks passed. Its figures, with R25's for the grade's tile, are release
 1.4's record: tile setup +0.287 ns, hold +0.114 ns, 28.42 mW; top setup
 +0.062 ns, hold +0.084 ns, 183.74 mW.
+
+After the release (release 1.4 is commit 9a5b8d0), the fill step's own
+check holds the kit's largest fill size too: every Activ and Metal1 to
+Metal5 fill shape, merged as the deck reads it, must lie within 5.0 um on
+both sides of its bounding box. The check changes no shape. Run with
+``--verify-only`` on the final GDS files of all five levels of the release
+run R28, it passed on each (13 to 53 s). ``make fill-size-bad`` lays one
+6 x 1 um Metal1 fill shape along a supply rail of R28's tile, and the
+check refuses it:
+
+.. code-block:: none
+
+   fill: FAIL Metal1: 1 fill shapes larger than 5.0 um on a side, the first at (714.12,403.96;720.12,404.96)
+   checks: fill_size_bad passed, the check refused the bad input
+
+No layout has been built with the check in the fill step: it runs there
+from the next build on.
