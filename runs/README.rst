@@ -603,6 +603,19 @@ figure that the run did not reach or did not record.
      - 0
      - 371,430 and 607,250
      - sign-off
+   * - R29
+     - 150 MHz top
+     - sign-off's mutant check alone (``--only mutants``) on R28's
+       sources, from a scratch copy of the grade top's configuration with
+       ``patience = 10``: the same draw and survivors (25 of 30); each
+       survivor's proof kept its CPU limit of 20 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - sign-off
 
 The records:
 

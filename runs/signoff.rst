@@ -874,3 +874,14 @@ do. The readback notes that sign-off's verdict on the grade's top was
 FAIL. ``make antenna-strict`` found no marker on the final GDS of
 ``lmm_tile``, ``lmm_tile_150``, ``lmm_top_eco`` and ``lmm_top_150`` in
 1,120 s.
+
+R29 ran sign-off's mutant check of the grade's top alone (``--only
+mutants``) on the sources of R28's clone, from a scratch copy of
+``signoff/lmm_top_150.toml`` with ``patience = 10``, in 510 s. It drew the
+same 30 and 20 mutants and left the same survivors (25 of 30 caught; the
+mutant check failed, since the scratch configuration's name has no pending
+row). Its proof of each survivor ran with the same CPU limit of 20 s as in
+R28 (``prlimit --cpu=20`` in each proof's command line), so a longer
+patience gives the proof no more time, and the earlier run with three
+times the time-outs could not have decided the survivors either. No
+setting of the configuration gives that proof more time.
