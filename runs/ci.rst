@@ -293,3 +293,19 @@ while the release run R28 built its layouts beside it:
    rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 1301 s
    rtl-signoff-lmm_top_150: passed in 1302 s
    ci: passed in 1333 s, build folder removed
+
+``.ci/run`` on a fresh clone of commit d0c2e8a (the fill size check, its
+bad input left out of ``cases-check``) passed in 967 s (16 minutes), with
+an empty HOME, while only sign-off's mutant run R29 shared the machine:
+
+.. code-block:: none
+
+   ci: passed in 374 s
+   grade-rtl-bad: passed in 380 s
+   rtl-signoff-lmm_tile_150: passed in 743 s
+   rtl-signoff-lmm_tile: passed in 746 s
+   rtl-signoff-lmm_top: passed in 838 s
+   rtl-signoff-lmm_top_eco: passed in 855 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 941 s
+   rtl-signoff-lmm_top_150: passed in 944 s
+   ci: passed in 967 s, build folder removed
