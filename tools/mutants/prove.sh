@@ -4,6 +4,8 @@
 set -euo pipefail
 name=$1
 build=${2:-build}
+# RTL to mutate: the frozen RTL, or the 150 MHz grade's patched copy
+sources=${PROOF_RTL_DIR:-rtl}
 table=tests/mutants/proofs.tsv
 budget=${PROOF_BUDGET_S:-900}
 threads=${PROOF_THREADS:-4}
@@ -34,8 +36,8 @@ start=$(date +%s)
 
 # Sources: the RTL, and a copy with the mutant's patch
 echo "prove: $name: $patch_name against the RTL, top $top"
-cp rtl/*.sv "$work/gold/"
-cp rtl/*.sv "$work/mutant/"
+cp "$sources"/*.sv "$work/gold/"
+cp "$sources"/*.sv "$work/mutant/"
 patch -s -p1 -d "$work/mutant" < "tests/mutants/$patch_name.patch"
 
 # Give the mutant to a second copy of a module alone, the original staying
@@ -44,7 +46,7 @@ if [ "$second" != "-" ]; then
     for side in gold mutant; do
         sed "s/^module $second\b/module ${second}_second/" "$work/$side/$second.sv" > "$work/$side/${second}_second.sv"
     done
-    cp "rtl/$second.sv" "$work/mutant/$second.sv"
+    cp "$sources/$second.sv" "$work/mutant/$second.sv"
 fi
 if [ "$environment" != "-" ]; then
     cp "tests/mutants/$environment" "$work/gold/"
