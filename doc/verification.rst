@@ -829,6 +829,47 @@ with them alone at a release. A mutant of a power-saving enable that
 changes no output is left to sign-off's own proof, and each survivor is
 listed with its analysis.
 
+Sign-off's draw of the grade's top leaves five survivors of 30 (25
+caught, one under the bar of 26). Two are release 1.3.1's: a bit of
+``u_tile1.drain_count``'s load constant and an engine's cost never reset,
+proven above on the frozen RTL's tile (``tile_drain``,
+``tile_engine_cost``). Their environments read signals of the tile that
+the grade's tile patch changes, and do not elaborate with the grade's
+sources, so neither is proven on the grade.
+The three new ones are proven on the grade top's patched sources with
+their clock gates (``make grade-mutant-proofs``), and ``make
+grade-mutant-proofs-bad`` runs each script on a case that it must refuse:
+
+.. list-table:: Survivors of the grade's top
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+     - Evidence
+   * - ``u_min.in_first`` never reset
+     - proven
+     - ``grade_min_in_first``: equivalence checker, mode reset,
+       ``lmm_min`` alone with ``scan_en`` at 0, 14 s.
+   * - ``u_min.best_pass`` never reset
+     - proven in an environment
+     - ``grade_min_best_pass``: induction in ``lmm_min_grade_env``, 2 s,
+       whose cost stream gives the first flag to the first cost after a
+       reset and after each search's last cost, as the schedule does. Until
+       the unit takes a cost, the best tile is 0, so no cost is earlier, and
+       no neighbour below or record waits. With the first flag free, the
+       same induction does not close (``grade_min_best_pass_any_first``).
+   * - ``u_result_queue.result_data`` never reset
+     - proven where the port's receiver reads it
+     - ``grade_result_data``: equivalence checker, mode reset, the result
+       queue with its word compared only while ``result_valid`` is 1, 1 s.
+       At the port itself the equivalence checker finds a difference
+       (``grade_result_data_port``): after a reset the old word shows while
+       ``result_valid`` is 0, which the interface leaves undefined and the
+       locked bench does not compare.
+
+Sign-off's own proof gives up on each of them within its fixed time, so
+its mutant check still counts all five as survivors.
+
 Known gaps
 ----------
 

@@ -16,6 +16,11 @@ MUTANT_PROOFS_BAD := fit_four_steps queue_valid feeder_map_read_stall tile_load_
     feeder_patch_capture1_any_writes job_fifo_read_sync_short fit_east_idle_any_costs min_in_first_stall_no_gap \
     min_in_first_low_stall_no_gap feeder_map_odd_s0_any_results sequencer_rd_map_odd_any_results
 
+# Proofs of the 150 MHz grade top's survivors on its patched sources, and
+# the differing or unshaped cases that they must refuse
+GRADE_MUTANT_PROOFS := grade_min_in_first grade_min_best_pass grade_result_data
+GRADE_MUTANT_PROOFS_BAD := grade_min_best_pass_any_first grade_result_data_port
+
 # Mutants that each bench must catch at every seed given
 TILE_BENCH_MUTANTS := tile_work_gate0_in_stall tile_start_s4_in_stall tile_start_s4_group3_in_stall \
     tile_start_s5_group1_in_stall tile_end_s5_in_stall tile_shadow_gate_in_stall tile_cost_valid_in_stall \
@@ -28,7 +33,7 @@ TOP_DIRECTED_MUTANTS := tile0_beat_s4_group1_high_in_stall:beat_landings tile0_b
     feeder_map_phase_sram_in_stall:beat_landings min_row4_bit1_stuck1:up_neighbours
 MUTANT_SEEDS := 1 2 3
 
-.PHONY: mutant-proofs mutant-proofs-bad tile-bench mutant-benches
+.PHONY: mutant-proofs mutant-proofs-bad grade-mutant-proofs grade-mutant-proofs-bad tile-bench mutant-benches
 
 # Run each proof with the script that its row names
 mutant-proofs:
@@ -46,6 +51,22 @@ mutant-proofs-bad:
 	    fi; \
 	done
 	@echo "mutant-proofs-bad: every differing mutant was refused"
+
+grade-mutant-proofs: $(GRADE_TOP_SRC)/patched
+	@for name in $(GRADE_MUTANT_PROOFS); do \
+	    script=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(MUTANT_TABLE)); \
+	    PROOF_RTL_DIR=$(GRADE_TOP_SRC)/rtl $$script $$name $(MUTANT_BUILD) || { echo "grade-mutant-proofs: FAIL, $$name"; exit 1; }; \
+	done
+	@echo "grade-mutant-proofs: every proof holds"
+
+grade-mutant-proofs-bad: $(GRADE_TOP_SRC)/patched
+	@for name in $(GRADE_MUTANT_PROOFS_BAD); do \
+	    script=$$(awk -F'\t' -v name=$$name '$$1 == name {print $$2}' $(MUTANT_TABLE)); \
+	    if PROOF_RTL_DIR=$(GRADE_TOP_SRC)/rtl $$script $$name $(MUTANT_BUILD); then \
+	        echo "grade-mutant-proofs-bad: FAIL, $$name was proven equal"; exit 1; \
+	    fi; \
+	done
+	@echo "grade-mutant-proofs-bad: every differing or unshaped case was refused"
 
 tile-bench:
 	@for seed in $(MUTANT_SEEDS); do \

@@ -6,6 +6,8 @@ cut_style=${PROOF_CUTS:-engines}
 tag=${PROOF_TAG:-prove_induct}
 name=$1
 build=${2:-build}
+# RTL to mutate: the frozen RTL, or the 150 MHz grade's patched copy
+sources=${PROOF_RTL_DIR:-rtl}
 table=tests/mutants/proofs.tsv
 budget=${PROOF_BUDGET_S:-600}
 settings=tests/mutants/$name.induct
@@ -28,8 +30,8 @@ start=$(date +%s)
 
 # Sources: the RTL, and a copy with the mutant's patch
 echo "$tag: $name: $patch_name against the RTL, top $top"
-cp rtl/*.sv "$work/gold/"
-cp rtl/*.sv "$work/mutant/"
+cp "$sources"/*.sv "$work/gold/"
+cp "$sources"/*.sv "$work/mutant/"
 patch -s -p1 -d "$work/mutant" < "tests/mutants/$patch_name.patch"
 for side in gold mutant; do
     cp "tests/mutants/$environment" "$work/$side/"
