@@ -870,6 +870,12 @@ grade-mutant-proofs-bad`` runs each script on a case that it must refuse:
 Sign-off's own proof gives up on each of them within its fixed time, so
 its mutant check still counts all five as survivors.
 
+On commit d430981, ``make grade-mutant-proofs grade-mutant-proofs-bad``
+passed in 25 s, and ``make mutant-proofs mutant-proofs-bad``, whose
+scripts now take the RTL from ``PROOF_RTL_DIR`` (the frozen RTL by
+default), passed in full in 1,186 s: every proof held and every differing
+mutant was refused.
+
 Known gaps
 ----------
 

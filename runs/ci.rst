@@ -309,3 +309,19 @@ an empty HOME, while only sign-off's mutant run R29 shared the machine:
    rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 941 s
    rtl-signoff-lmm_top_150: passed in 944 s
    ci: passed in 967 s, build folder removed
+
+``.ci/run`` on a fresh clone of commit d430981 (the grade top's survivor
+proofs, which CI does not run) passed in 1,008 s (17 minutes), while the
+frozen RTL's mutant proofs ran beside it:
+
+.. code-block:: none
+
+   ci: passed in 374 s
+   grade-rtl-bad: passed in 375 s
+   rtl-signoff-lmm_tile_150: passed in 779 s
+   rtl-signoff-lmm_tile: passed in 797 s
+   rtl-signoff-lmm_top: passed in 877 s
+   rtl-signoff-lmm_top_eco: passed in 889 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 982 s
+   rtl-signoff-lmm_top_150: passed in 984 s
+   ci: passed in 1008 s, build folder removed
