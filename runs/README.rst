@@ -616,6 +616,20 @@ figure that the run did not reach or did not record.
      -
      -
      - sign-off
+   * - R30
+     - 150 MHz tile and top
+     - release 1.4's grade built again in a fresh clone of 9a5b8d0, signed
+       off with ``--release`` and checked, for its clock insertion (1.891
+       to 2.819 ns at slow) and reference arrivals: the same verdicts as
+       R28 (tile SIGNOFF PASS; top FAIL on mutants alone, 25 of 30), both
+       record checks passed, 30 of 30 own checks
+     - grade tile +0.287, grade top +0.062
+     - 0
+     - +0.114, +0.084 fast
+     - 0
+     - 0
+     - 371,430 and 607,250
+     - sign-off
 
 The records:
 

@@ -885,3 +885,70 @@ R28 (``prlimit --cpu=20`` in each proof's command line), so a longer
 patience gives the proof no more time, and the earlier run with three
 times the time-outs could not have decided the survivors either. No
 setting of the configuration gives that proof more time.
+
+Release 1.4: the rebuild R30
+----------------------------
+
+R28 gave no figure of the grade top's clock insertion or of its reference
+arrivals, and its build folder is gone. R30 built release 1.4's grade again
+in a fresh clone of the release commit 9a5b8d0, with an empty build folder
+outside the checkout: ``make -j2 lmm_tile_150 lmm_top_150`` (543 s), then
+``make signoff-run-lmm_top_150 SIGNOFF_FLAGS=--release`` (the grade's tile
+and then its top), then ``make checks TOP_BLOCK=lmm_top_150``, in 1,938 s
+in all. The 133 MHz levels were not run.
+
+.. code-block:: none
+
+   lmm_tile_150: SIGNOFF PASS lmm_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   lmm_top_150: FAIL  mutants      1 of 2 items passed, 692 s
+   lmm_top_150:         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   lmm_top_150: PASS  record       17 of 17 items passed, 0 s
+   lmm_top_150: SIGNOFF FAIL lmm_top_150 (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   checks: checks of lmm_top_150 passed: 30 of 30 checks passed
+   flat_timing: pass  insertion delay 1.891 to 2.819 ns, at most 5.1 ns, latest at u_feeder.map_valid[3]$_DFFE_PP0P_/CLK
+   flat_timing: port registers of clk: 223, arrival 1.522 to 2.649 ns, mean 2.252, at most 0.730 ns from the mean
+   flat_timing: port registers of pclk: 71, arrival 0.407 to 0.414 ns, mean 0.410, at most 0.004 ns from the mean
+
+Both levels gave R28's verdicts, and both record checks passed: the
+figures equal release 1.4's record (grade tile setup +0.287 ns, hold
++0.114 ns, 28.42 mW; top +0.062 ns, +0.084 ns, 183.73 mW). The grade's
+final DEF files have no committed checksum, so R30's layouts are shown
+equal to R28's by those figures, not byte for byte. The grade top's mutant
+check left the same five survivors of the 30 as R23 to R28.
+
+The insertion range lies 1 ps below R23's (1.892 to 2.820 ns) at each
+end. The layouts differ by R25's ECO stage, which routed 17 nets again,
+and by the fill; the cause of the 1 ps was not traced. Sign-off's
+reference registers and their late arrivals, read from the setup reports
+of the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference register
+     - Arrival (ns)
+     - ``pclk`` reference register
+     - Arrival (ns)
+   * - slow
+     - ``u_census_patch.u_port.dropping``
+     - 2.412
+     - ``u_job_fifo.entries[3][6]``
+     - 0.432
+   * - typical
+     - ``u_census_strip.chain[9][49]``
+     - 1.528
+     - ``u_job_fifo.entries[3][14]``
+     - 0.277
+   * - fast
+     - ``u_min.best_up[3]``
+     - 1.023
+     - ``u_job_fifo.entries[0][15]``
+     - 0.192
+
+A copy of the flat check outside the project, which printed each port
+register's arrival, found the earliest ``clk`` figure, 1.522 ns, at the
+clock pin of ``u_result_queue.u_output_gate`` and the latest, 2.649 ns, at
+the result port's registers behind it (``result_valid``, ``hold_valid``,
+``result_empty``); the registers of the stream ports lie at 2.163 to
+2.383 ns. The insertion at the typical and fast corners was not measured.
