@@ -443,15 +443,20 @@ Release 1.4
 
 Release 1.4 revises the grade for lower power as a drop-in revision of
 release 1.3.1's grade, and keeps release 1.3.1's footprint, pins and port
-timing: the floorplans fix both outlines (tile 1434.24 x 408.24 um, top
+budgets: the floorplans fix both outlines (tile 1434.24 x 408.24 um, top
 2784.48 x 1742.58 um) and place every pin as release 1.3.1 did (``make
 pins-frozen`` compares the final layouts with ``runs/pins``), and the port
-budgets in the grade's constraints do not change. Sign-off's power at the
-typical corner on the sustained workload is 28.42 mW for the tile and
-183.73 mW for the top in the release run R28, against 39.14 mW (R15) and
-234.73 mW (R18) in release 1.3.1. The grade top's views read the ECO's
-added file after the top's own, so its shift models carry the setup and
-hold arcs of ``scan_en`` from ``clk`` and ``pclk``, as the ECO top's do.
+budgets in the grade's constraints do not change. The allowance for your
+tree up to the ``clk`` pin is smaller: the block's latest clock arrival at
+the slow corner rose from 2.229 ns (R18) to 2.819 ns (R30), so within the
+5.1 ns cap your tree may take 2.28 ns, 0.59 ns less than release 1.3.1's
+2.87 ns (*Integration notes*, section Release 1.3: the 150 MHz grade, which
+also gives release 1.4's reference arrivals of the port budgets). Sign-off's
+power at the typical corner on the sustained workload is 28.42 mW for the
+tile and 183.73 mW for the top in the release run R28, against 39.14 mW
+(R15) and 234.73 mW (R18) in release 1.3.1. The grade top's views read the
+ECO's added file after the top's own, so its shift models carry the setup
+and hold arcs of ``scan_en`` from ``clk`` and ``pclk``, as the ECO top's do.
 
 R28 made the hand-off of release 1.4 in a fresh clone of commit 9a5b8d0,
 after ``make signoff SIGNOFF_FLAGS=--release`` (*Sign-off runs*, section

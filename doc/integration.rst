@@ -115,8 +115,7 @@ of release 1.3. In that release the grade's top misses the switch of
 enable check and the flat check do (-2.925 ns into the tiles at slow); a
 later commit builds ``scan_en``'s tree on purpose and passes both checks
 (run R18). The grade's top is 2784.48 x 1742.58 um, one site wider than
-the 133 MHz top, and its insertion delay at slow is 1.891 to 2.468 ns in
-the release (1.576 to 2.229 ns in R18), against the cap of 5.1 ns.
+the 133 MHz top. Its insertion delay is given in section Clocking below.
 
 Views
 ~~~~~
@@ -131,26 +130,62 @@ read the views of one grade alone into your design.
 Clocking
 ~~~~~~~~
 
-``clk`` must run at 150 MHz (6.666 ns) or slower and ``pclk`` at 50 MHz
-(20 ns) or slower, with no phase relation between them. The crossings inside
-the block are bounded by one core period, 6.666 ns, without clock latency,
-and have no hold check. To shift the chains, run both clocks at 20 ns or
-slower, as in the 133 MHz grade. The specification caps the core insertion
-delay at 5.1 ns to every flop and SRAM at the slow corner in this grade as
-well (*Ashwell-LMM specification*, section Clocking of the grade), so your
-tree up to the ``clk`` pin may take 5.1 ns less the grade's latest arrival
-inside the block, which its sign-off run is to give.
+``clk`` must run at 150 MHz (6.666 ns) or slower and ``pclk`` at 50 MHz (20
+ns) or slower, with no phase relation between them. ``pclk`` must not run
+below 12.5 MHz (80 ns), so that every value of the strip-error flag lasts
+past a ``pclk`` edge. ``clk`` may pause between two edges. A pause of
+``pclk`` counts as one period. The crossings inside the block are bounded by
+one core period, 6.666 ns, without clock latency, and have no hold check. To
+shift the chains, run both clocks at 20 ns or slower, as in the 133 MHz
+grade. The specification caps the core insertion delay at 5.1 ns to every
+flop and SRAM at the slow corner in this grade as well (*Ashwell-LMM
+specification*, section Clocking of the grade), so your tree up to the
+``clk`` pin may take 5.1 ns less the grade's latest arrival inside the
+block. In release 1.4 that arrival is 2.819 ns, which leaves your tree 2.28
+ns: 0.59 ns less than in release 1.3.1, whose latest arrival was 2.229 ns
+(R18) and left 2.87 ns.
+
+.. list-table:: Clock arrivals of the grade's top in release 1.4 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion of ``clk`` to every flop and SRAM, tiles included
+     - Reference arrival of the port budgets, ``clk``
+     - Reference arrival, ``pclk``
+   * - slow, 1.08 V, 125 C
+     - 1.891 to 2.819
+     - 2.412
+     - 0.432
+   * - typical, 1.20 V, 25 C
+     - not measured
+     - 1.528
+     - 0.277
+   * - fast, 1.32 V, -40 C
+     - not measured
+     - 1.023
+     - 0.192
+
+The insertion range is the flat timing check's in run R30, which built
+release 1.4's grade again from its commit, signed it off and ran the
+grade top's own checks. The reference arrivals are the late arrivals at
+the reference registers in sign-off's timing reports of R30, as in section
+Clocks for the 133 MHz grade. The flat check gives the port registers of
+``clk`` at 1.522 to 2.649 ns at slow (mean of early and late arrival) and
+those of ``pclk`` at 0.407 to 0.414 ns. Read outside make with the check's
+commands, the earliest ``clk`` figure is the clock pin of the result
+queue's output clock gate and the latest the result port's registers
+behind that gate.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The top's port budgets are those of section Port budgets, in nanoseconds,
-counted from the reference arrival of each clock, with the same drivers and
-loads. They are your side's delays and do not scale with the block's
-clock. Since the period is 0.852 ns shorter, each budget leaves less slack
-inside the block than in the 133 MHz grade. The tile's budgets are derived
-again at 6.666 ns (*Ashwell-LMM specification*, section Budgets of the
-grade).
+counted from the reference arrival of each clock in the table above, with
+the same drivers and loads. They are your side's delays and do not scale
+with the block's clock. Since the period is 0.852 ns shorter, each budget
+leaves less slack inside the block than in the 133 MHz grade. The tile's
+budgets are derived again at 6.666 ns (*Ashwell-LMM specification*, section
+Budgets of the grade).
 
 Outline
 ~~~~~~~
@@ -199,11 +234,13 @@ says why sign-off does not time it.
 Clocks
 ------
 
-``clk`` must run at 133 MHz (7.518 ns) or slower and ``pclk`` at 50 MHz
-(20 ns) or slower. The two have no phase relation, so keep them asynchronous
-in your constraints. The crossings inside the block are bounded by a
-maximum delay of one core period without clock latency and have no hold
-check.
+``clk`` must run at 133 MHz (7.518 ns) or slower and ``pclk`` at 50 MHz (20
+ns) or slower, but not below 12.5 MHz (80 ns), so that every value of the
+strip-error flag lasts past a ``pclk`` edge. ``clk`` may pause between two
+edges. A pause of ``pclk`` counts as one period. The two have no phase
+relation, so keep them asynchronous in your constraints. The crossings
+inside the block are bounded by a maximum delay of one core period without
+clock latency and have no hold check.
 
 The block's own tree carries ``clk`` from the pin to every flop and SRAM,
 the tiles' included. The specification caps the core insertion delay at
@@ -358,25 +395,28 @@ through a two-flop synchronizer in every clock domain that it clears.
      - What it clears alone
    * - ``rst_n``
      - core, and every ``pclk`` receiver of a core signal
-     - 80 ns (four ``pclk`` periods) with both clocks running
+     - 80 ns and four periods of the slower clock, with both clocks running
      - the core, the tiles and the job FIFO on both sides
    * - ``presetn``
      - APB
-     - 80 ns (four ``pclk`` periods) with ``pclk`` running
+     - 80 ns and four ``pclk`` periods, with ``pclk`` running
      - ``IRQ_ENABLE``, ``IRQ_STATUS``, ``irq`` and the bus interface
 
 You may assert either reset alone, or both, at any time and in any order,
 and release them in any order. The *Ashwell-LMM interface* (section Clocks
 and resets) gives what each one does alone. Shorter pulses, or pulses with
 the clocks stopped, are not specified. At power-up, hold both resets low
-until both clocks have run for at least 80 ns.
+until both clocks have run for at least 80 ns and four periods of the
+slower clock.
 
-While ``rst_n`` is low, and until its release has reached the ``pclk``
-domain, ``patch_tready``, ``strip_tready`` and ``result_valid`` are 0 and a
-write to ``JOB`` is refused with ``apb_pslverr``. After ``rst_n`` the
-strip-error flag is set, so load a strip with a job that has ``NEW_STRIP``
-set before you trust a result. A sender that ``rst_n`` cuts may finish its
-frame, and the block discards the remainder.
+While ``rst_n`` is low, and until the core has left reset,
+``patch_tready``, ``strip_tready`` and ``result_valid`` are 0. Until the
+release has reached the ``pclk`` domain, a write to ``JOB`` is refused with
+``apb_pslverr``. After ``rst_n`` the strip-error flag is set, so load a
+strip with a job that has ``NEW_STRIP`` set before you trust a result. A
+sender that ``rst_n`` cuts may finish its frame, and the block discards the
+remainder. A sender's own short first frame after the release is discarded
+the same way, without a flag, and its job takes the next frame.
 
 ``test_mode`` bypasses the reset synchronizers and takes both resets
 straight to the reset pins of the flops. Hold ``test_mode`` at 0 in the

@@ -30,15 +30,18 @@ Clocks and resets
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
-       two-flop synchronizer in each clock domain. Minimum length 80 ns
-       (four ``pclk`` periods) with both clocks running.
+       two-flop synchronizer in each clock domain. Hold it low for at least
+       80 ns and four periods of the slower clock, with both clocks running.
    * - ``pclk``
      - in
-     - APB clock, 50 MHz, asynchronous to ``clk``.
+     - APB clock, asynchronous to ``clk``. It runs at 50 MHz (20 ns) or
+       slower, but not below 12.5 MHz (80 ns), so that every value of the
+       strip-error flag lasts past a ``pclk`` edge. ``clk`` may pause
+       between two edges. A pause of ``pclk`` counts as one period.
    * - ``presetn``
      - in
-     - APB reset, active low. Minimum length 80 ns (four ``pclk`` periods)
-       with ``pclk`` running.
+     - APB reset, active low. Hold it low for at least 80 ns and four
+       ``pclk`` periods, with ``pclk`` running.
    * - ``scan_en``, ``test_mode``
      - in
      - 0 in functional mode. Scan shift sets both to 1, with both clocks at
@@ -68,8 +71,11 @@ A reset of ``rst_n`` alone does the following.
   old or partly written map carries the flag.
 * On each stream the first frame after the release is discarded if it ends
   early (``tlast`` before the full frame). It uses up no job and completes no
-  strip load. It is the tail of a frame that the reset cut, since a sender is
-  not reset with the core.
+  strip load. It is taken for the tail of a frame that the reset cut, since
+  a sender is not reset with the core. The block cannot tell this tail
+  from a frame that its sender ends early, so such a frame, if it is the
+  first after the release, is discarded in the same way, without a flag,
+  and its job takes the next frame (a ``NEW_STRIP`` job, the next strip).
 * The APB registers (``IRQ_ENABLE``, ``IRQ_STATUS`` and the bus interface) are
   untouched.
 
@@ -244,7 +250,9 @@ input and output is registered at the port. An access therefore sees
 transfer takes three ``pclk`` cycles from its setup phase. ``apb_prdata`` and
 ``apb_pslverr`` are valid while ``apb_pready`` is 1. Bits 1:0 of
 ``apb_paddr`` are ignored. An access to an address that is not in the table
-completes with ``apb_pslverr`` at 1 and has no effect.
+completes with ``apb_pslverr`` at 1 and has no effect. A write to ``ID``,
+``CONFIG`` or ``STATUS`` completes without ``apb_pslverr`` and has no effect.
+Bits that the table does not list read 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -264,9 +272,12 @@ completes with ``apb_pslverr`` at 1 and has no effect.
    * - 0x008
      - ``JOB``
      - WO
-     - [5:0] x0, [13:8] y0, [16] ``NEW_STRIP``, [31:24] tag. A write queues
-       the job. Reads return 0. The FIFO holds four jobs, counting the one
-       that waits at its head for a patch or a strip.
+     - [5:0] x0, [13:8] y0, [16] ``NEW_STRIP``, [31:24] tag. Other bits are
+       ignored. A write queues the job. Reads return 0. The FIFO holds four
+       jobs, counting the one that waits at its head for a patch or a strip.
+       A job leaves the FIFO once its patch, and its strip if it asks for
+       one, is there and, for a searched job, once no search runs or the
+       running search is in its last pass.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -306,6 +317,9 @@ Where requests meet
    * - A job write while ``rst_n`` is low or its release has not reached
        ``pclk``.
      - Refused with ``apb_pslverr``.
+   * - A write of 1 to an ``IRQ_STATUS`` bit in the ``pclk`` cycle in which
+       its event sets the bit.
+     - The bit stays 1.
    * - A job write in the same ``pclk`` cycle as the assertion of ``presetn``.
      - The job is queued completely or not at all. Which one depends on the
        synchronizer, so software must not rely on it.

@@ -102,7 +102,8 @@ Result
 Each job gives one 64-bit result word, in job order. The layout is in the
 interface description. ``STRIP_ERROR`` is the value of the strip-error flag
 when the job's search starts, after its own strip load if it requested one,
-or, for a job that is not searched, when the job is taken.
+or, for a job that is not searched, when the job is taken, which is after
+its own strip load.
 
 Pixel frames
 ~~~~~~~~~~~~
@@ -161,8 +162,19 @@ always cover. Slot s loads row s + 1 of the pass, and slot 15 loads row 0 of
 the next pass, or of the next search when one is ready. The preload slot loads
 row 0 of the first pass and reads no patch words.
 
-With searches back to back the patch interval is 96 S cycles, and the first
-search of a run adds one preload slot and the pipeline, about 40 cycles.
+With searches back to back the patch interval is 96 S cycles. The first
+search of a run starts when its job is taken, and its result reaches the
+result port (``result_valid`` at 1) 96 S + E + 25 cycles after the take, 7
+more for each axis that the fit divides (neither on the search edge nor a
+plateau), when nothing stalls and the output register is empty: 1,108 to
+1,122 cycles at E = 27. Of these, the preload slot and the passes up to the
+last patch read take 96 S + 9, the stages to the engines and the drain of E
+costs E + 9, and the minimum unit, the fit and the result queue 7 to 21. A
+job that waits for its patch is taken 6 cycles after the patch's last beat
+is accepted, or later. A job written while its patch is loaded is taken at
+the fifth ``clk`` edge after the ``pclk`` edge at which ``apb_pready`` rises
+for the write, or at the sixth where the job FIFO's synchronizer misses the
+pointer's change at its first edge.
 
 .. list-table:: Patch interval by engine count
    :header-rows: 1
@@ -396,11 +408,12 @@ Resets
 Both resets are active low and asserted asynchronously. ``rst_n`` is
 synchronized into ``clk`` for the core and into ``pclk`` for the job FIFO's
 write side and every ``pclk`` receiver of a core signal. ``presetn`` is
-synchronized into ``pclk``. ``test_mode`` bypasses the synchronizers. Each
-reset's minimum length is four ``pclk`` periods (80 ns) with the clocks
-running, which covers the two synchronizer stages and the synchronous clear of
-the APB bus registers. What each reset does alone is given in the interface
-description.
+synchronized into ``pclk``. ``test_mode`` bypasses the synchronizers.
+``rst_n`` is held low for at least 80 ns and four periods of the slower
+clock, with both clocks running, and ``presetn`` for at least 80 ns and four
+``pclk`` periods, with ``pclk`` running. This covers the two synchronizer
+stages and the synchronous clear of the APB bus registers. What each reset
+does alone is given in the interface description.
 
 Sizes
 -----
@@ -716,9 +729,13 @@ Power recovery of release 1.4
 
 Release 1.4 lowers the grade's power at the same clock, function, outlines
 and pins, so that it is a drop-in revision of release 1.3.1's grade and you
-can take it in place of that grade without a change on your side. The
-levels keep their names, ``lmm_tile_150`` and ``lmm_top_150``, and their
-limits, the die-area goals included.
+can take it in place of that grade without a change on your side, as long as
+your clock tree fits one smaller allowance: the block's latest clock arrival
+at the slow corner is 2.819 ns (run R30), against 2.229 ns in release 1.3.1
+(run R18), so within the 5.1 ns cap your tree up to the ``clk`` pin may take
+2.28 ns, 0.59 ns less than before. The levels keep their names,
+``lmm_tile_150`` and ``lmm_top_150``, and their limits, the die-area goals
+included.
 
 These stay as in release 1.3.1: the ports, the pin edges and the pin order,
 the instance names, the SRAMs, the regions of the floorplan, the power

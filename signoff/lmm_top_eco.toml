@@ -53,7 +53,7 @@ reason = "rst_n and presetn are asserted asynchronously and released through lmm
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_job_fifo.write_gray", "u_job_fifo.read_gray", "u_result_queue.result_gray", "core_idle", "u_sequencer.strip_error"]
-reason = "Gray-coded FIFO pointers and result count, and static status levels, each into a two-flop synchronizer"
+reason = "Gray-coded FIFO pointers and result count, and the status levels core_idle and u_sequencer.strip_error, each into a two-flop synchronizer; the strip-error flag changes only at the end of a strip load and each of its values lasts at least 13 core cycles, longer than the longest pclk period that the interface allows (80 ns), so that pclk sees every value and detects each rise"
 
 # Job FIFO words
 [[crossing]]
