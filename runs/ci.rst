@@ -325,3 +325,21 @@ frozen RTL's mutant proofs ran beside it:
    rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 982 s
    rtl-signoff-lmm_top_150: passed in 984 s
    ci: passed in 1008 s, build folder removed
+
+``.ci/run`` on a fresh clone of commit c04a4dd (the documents' floor on
+``pclk``, the first frame after ``rst_n``, release 1.4's insertion and the
+interface's details, with the new reason of the crossing entry in the
+three tops' configurations) passed in 753 s (13 minutes), with an empty
+HOME, on an otherwise idle machine:
+
+.. code-block:: none
+
+   grade-rtl-bad: passed in 246 s
+   ci: passed in 253 s
+   rtl-signoff-lmm_tile_150: passed in 500 s
+   rtl-signoff-lmm_tile: passed in 568 s
+   rtl-signoff-lmm_top: passed in 611 s
+   rtl-signoff-lmm_top_eco: passed in 640 s
+   rtl-signoff-lmm_top_150: OPEN  mutants      1 of 2 items passed, 730 s
+   rtl-signoff-lmm_top_150: passed in 731 s
+   ci: passed in 750 s, build folder removed
