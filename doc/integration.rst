@@ -141,9 +141,9 @@ grade. The specification caps the core insertion delay at 5.1 ns to every
 flop and SRAM at the slow corner in this grade as well (*Ashwell-LMM
 specification*, section Clocking of the grade), so your tree up to the
 ``clk`` pin may take 5.1 ns less the grade's latest arrival inside the
-block. In release 1.4 that arrival is 2.819 ns, which leaves your tree 2.28
-ns: 0.59 ns less than in release 1.3.1, whose latest arrival was 2.229 ns
-(R18) and left 2.87 ns.
+block. In release 1.4 that arrival is 2.819 ns (R30), which leaves your tree
+2.28 ns: 0.59 ns less than in release 1.3.1, whose latest arrival was 2.229
+ns (R18) and left 2.87 ns.
 
 .. list-table:: Clock arrivals of the grade's top in release 1.4 (ns)
    :header-rows: 1
